@@ -5,8 +5,8 @@ fbist is a 1.6:1 rectangle with its long side south. The flash banks sit below i
 enters on the south edge, where the four compare lanes capture it. The fuse bank of the flash redundancy
 takes the south-east corner, and the block keeps that corner empty. The macros follow the data from south
 to north: lanes, then the expected-word source, then the image stores, and above them the program
-stores and two columns of fail-logger stores. ``flow/floorplan.tcl`` computes all of this from the
-synthesized netlist and the LEF sizes of the macros, and ``flow/pdn.tcl`` builds the grid on it. The
+stores and two columns of fail-logger stores. ``flow/floorplan.tcl`` places all of this inside the
+frozen outline from the LEF sizes of the macros, and ``flow/pdn.tcl`` builds the grid on it. The
 figures below are those of the current netlist.
 
 Outline
@@ -24,8 +24,12 @@ the site and row grid. With the die width W = 1.6 H, the usable area is
 
   (W - 20.16)(H - 22.68) - (W/5 - 10.08)(H/4 - 11.34) = (cells + macros) / 0.52
 
-which is a quadratic in H. The floorplan solves it and rounds the core to whole sites (0.48 um) and rows
-(3.78 um).
+which is a quadratic in H. Solved for the netlist at RTL freeze and rounded to whole sites (0.48 um) and
+rows (3.78 um), it gave the die below. That outline is now frozen: the chip lands its TopMetal2 straps on
+the ten taps along the north and south edges, so the die's width and height are fixed figures in
+``flow/floorplan.tcl`` and no longer follow the netlist. The floorplan still prints the utilization that
+the netlist gives in this outline. ``scripts/check_utilization.tcl`` fails outside 52% +/- 3 points, and
+``scripts/check_floorplan.tcl`` fails outside 51% to 53% and on any other die size.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +76,8 @@ Metal5 straps cross them. A 15 um placement blockage surrounds each macro, and t
      - background generator, broadcast source, ``flash_wdata`` registers
    * - image row
      - 191.34 um, on top of the source strip
-     - ``u_image_lo`` and ``u_image_hi`` at R0, pins facing the source strip, with three equal gaps over the
-       lane span west of the keep-out
+     - ``u_image_lo`` and ``u_image_hi`` at R0, pins facing the source strip, 60 um from the west end of
+       the lane span and from the keep-out, with the middle gap (230.72 um) between them
    * - logger columns
      - 703 um wide, 768 um tall, from the north edge
      - banks 0 and 1 on the west edge, banks 3 and 2 on the east edge, each ``u_log`` at R0 over
@@ -143,16 +147,24 @@ current netlist the macros stand at these lower-left corners (um):
      - 869.40
    * - u_image_lo.u_macro
      - R0
-     - 126.72
+     - 70.08
      - 313.74
    * - u_image_hi.u_macro
      - R0
-     - 1028.16
+     - 1085.28
      - 313.74
 
-The floorplan stops with an error if the image gaps, the rows between the image row and the logger
-columns, the room above the code table or the north pin span come out too small. We ran it at a die with
-10% less area (``CORE_UTILIZATION=57.8``, 2290.08 x 1432.62 um), and everything still fits.
+Most wires between the centre and the source strip and lanes cross the image row in its middle gap. The
+congestion report names scheduler, background and image-port nets there, and the trunks of the lane clock
+gates pass it too. With three equal gaps of 117 um, global routing found the middle gap at 135% of what detailed
+routing can fill, 27 gcell edges short of tracks there, and two clock trunk nets tapered to default width
+inside it, while the outer gaps carried little. The side gaps are now two halos and a 30 um channel each,
+and the middle gap takes the rest (runs/08_image_channel.rst).
+
+The floorplan stops with an error if the middle image gap is narrower than a side gap, or if the rows
+between the image row and the logger columns, the room above the code table or the north pin span come
+out too small. Before the outline was frozen we ran it at a die with 10% less area (2290.08 x 1432.62 um),
+and everything still fitted.
 
 Pins
 ----
@@ -302,8 +314,8 @@ sign-off measures the routed block.
 Taps
 ~~~~
 
-The tap points follow the die, so they move with the netlist until the outline is frozen. For the current
-die (W = 2412.96 um, H = 1508.22 um) the pin centres are:
+The tap points follow the die, and with the outline frozen they are fixed. For the die
+(W = 2412.96 um, H = 1508.22 um) the pin centres are:
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +368,8 @@ length``, and lines that start with ``#`` are comments. Any other line fails the
      - 51% to 53% at the floorplan, 51% to 56% once placed (placement adds buffers and sizes cells up)
    * - aspect
      - die width over height within 0.01 of 1.6
+   * - outline
+     - die 2412.96 x 1508.22 um, the frozen outline, within 0.005 um
    * - keepout_cells, keepout_placement, keepout_obstructions, keepout_wires
      - the south-east fifth by quarter holds no instance, row, signal wire, grid shape or pin, and has a
        placement blockage and an obstruction on every routing layer
@@ -374,5 +388,6 @@ length``, and lines that start with ``#`` are comments. Any other line fails the
        listed as there are scan flops
 
 ``tests/cases/floorplan_bad.tcl`` writes a copy of a placed DEF with ``u_code`` turned to R90, a cell
-moved into the keep-out and a Metal3 wire drawn across it. The check fails it on keepout_cells,
-keepout_wires, macro_orientation, macro_halo and macro_arrangement.
+moved into the keep-out, a Metal3 wire drawn across it and the die 4.8 um narrower. The check fails it on keepout_cells,
+keepout_wires, macro_orientation, macro_halo, macro_arrangement and, with the die 4.8 um narrower,
+outline.

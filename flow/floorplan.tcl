@@ -29,9 +29,10 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set utilization 52.0
-if {[info exists ::env(CORE_UTILIZATION)]} { set utilization $::env(CORE_UTILIZATION) }
-set aspect 1.6
+# The outline is frozen at 2412.96 x 1508.22 um, since the chip lands its TopMetal2 straps on
+# the taps along the north and south edges. doc/floorplan.rst derives it from the plan's 52%.
+set die_width 2412.96
+set die_height 1508.22
 set keepout_width 0.2
 set keepout_height 0.25
 
@@ -45,22 +46,17 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-
-# Usable area is the core less the keep-out: a quadratic in the die height H with W = 1.6 H.
-set needed [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-set quad_a [expr {$aspect * (1.0 - $keepout_width * $keepout_height)}]
-set quad_b [expr {-(2.0 * $margin_x + 2.0 * $aspect * $margin_y \
-                    - $keepout_width * $aspect * $margin_y - $keepout_height * $margin_x)}]
-set quad_c [expr {3.0 * $margin_x * $margin_y - $needed}]
-set height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
-set sites [expr {round(($aspect * $height - 2.0 * $margin_x) / $site_width)}]
-set rows [expr {round(($height - 2.0 * $margin_y) / $row_height)}]
-set die_width [expr {$sites * $site_width + 2.0 * $margin_x}]
-set die_height [expr {$rows * $row_height + 2.0 * $margin_y}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$die_width - $margin_x}]
 set core_top [expr {$die_height - $margin_y}]
+
+foreach {span pitch what} [list [expr {$core_right - $core_left}] $site_width width \
+                                [expr {$core_top - $core_bottom}] $row_height height] {
+  if {abs($span / $pitch - round($span / $pitch)) > 1e-6} {
+    error "floorplan: core $what $span um is not a whole number of $pitch um"
+  }
+}
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
@@ -175,17 +171,20 @@ set y [snap_down [expr {$y - $back_gap - [height $code]}] $row_height]
 put $code $prog_x $y R0
 set code_bottom $y
 
-# Image stores over the source strip, centred on the lane span west of the keep-out.
+# Image stores over the source strip, on the lane span west of the keep-out.
+# Nearly every wire between the centre and the lanes crosses the image row in the middle gap,
+# while the outer gaps carry little, so the middle gap takes all but a side channel at each end.
 set image_y [snap_up [expr {$core_bottom + $lane_band + $source_strip}] $row_height]
 set lane_span [expr {$keepout_left - $core_left}]
-set image_gap [expr {($lane_span - [width $image_lo] - [width $image_hi]) / 3.0}]
-put $image_lo [snap_down [expr {$core_left + $image_gap}] $site_width] $image_y R0
-put $image_hi [snap_down [expr {$keepout_left - $image_gap - [width $image_hi]}] $site_width] $image_y R0
+set side_gap [expr {2.0 * $halo + 30.0}]
+set image_gap [expr {$lane_span - [width $image_lo] - [width $image_hi] - 2.0 * $side_gap}]
+put $image_lo [snap_down [expr {$core_left + $side_gap}] $site_width] $image_y R0
+put $image_hi [snap_down [expr {$keepout_left - $side_gap - [width $image_hi]}] $site_width] $image_y R0
 set image_top [expr {$image_y + max([height $image_lo], [height $image_hi])}]
 
 # fit
 set fit_rules [list \
-  "image gaps of at least two halos" [expr {$image_gap >= 2.0 * $halo}] \
+  "middle image gap wider than the side gaps" [expr {$image_gap >= $side_gap}] \
   "logic rows between image row and logger columns" [expr {$column_bottom - $image_top >= 2.0 * $halo + $channel}] \
   "decoder room between image row and code table" [expr {$code_bottom - $image_top >= 2.0 * $halo + 2.0 * $channel}] \
   "north span for clock and test pins" [expr {$prog_x - $west_column_right >= 2.0 * $column_gap + 200.0}] \

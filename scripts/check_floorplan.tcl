@@ -22,6 +22,7 @@ set floorplan_tolerance 1.0
 set placed_low 51.0
 set placed_high 56.0
 set target_aspect 1.6
+set frozen_die {2412.96 1508.22}
 set aspect_tolerance 0.01
 set minimum_halo 10.0
 set top_signal_layer Metal5
@@ -104,6 +105,9 @@ set status [catch {
   set aspect [expr {$die_width / $die_height}]
   rule aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
+  lassign $frozen_die frozen_width frozen_height
+  rule outline [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] \
+    [format "die %.2f x %.2f um against the frozen %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
 
   # keep-out
   set inside {}

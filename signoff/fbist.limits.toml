@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 31,000 cells planned; the ceiling allows for synthesis settings
-cells = 62000
+# 25,400 cells planned after the first synthesis; the ceiling allows for synthesis settings
+cells = 51000
 
 # aclk is the core clock divided by two, with its edges on clk's
 related_clocks = [["clk", "aclk"]]
@@ -71,3 +71,9 @@ min = 512
 figure = "compare_gbps"
 value = "bench_compare_bits_per_cycle / period_ns"
 min = 58.88
+
+# frozen outline: 2412.96 x 1508.22 um, a 1.6:1 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3635000
+max = 3645000

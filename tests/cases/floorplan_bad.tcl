@@ -1,4 +1,4 @@
-# placed layout with a turned macro, a cell and a wire in the fuse keep-out; scripts/check_floorplan.tcl must fail on it
+# placed layout with a turned macro, a cell and a wire in the fuse keep-out, and a narrower die; scripts/check_floorplan.tcl must fail on it
 
 # Stock OpenROAD stops at the setup's wire values while no design is linked, after the LEFs.
 if {[catch {source [file join [file dirname [info script]] .. .. flow setup.tcl]} message]
@@ -38,5 +38,7 @@ $encoder newPath [[ord::get_db_tech] findLayer Metal3] ROUTED
 $encoder addPoint [expr {[$die xMax] - 80000}] [expr {[$die yMin] + 60000}]
 $encoder addPoint [expr {[$die xMax] - 20000}] [expr {[$die yMin] + 60000}]
 $encoder end
+
+$block setDieArea [odb::Rect rect [$die xMin] [$die yMin] [expr {[$die xMax] - 4800}] [$die yMax]]
 
 write_def $::env(BAD_DEF)
