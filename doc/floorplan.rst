@@ -388,6 +388,7 @@ length``, and lines that start with ``#`` are comments. Any other line fails the
        listed as there are scan flops
 
 ``tests/cases/floorplan_bad.tcl`` writes a copy of a placed DEF with ``u_code`` turned to R90, a cell
-moved into the keep-out, a Metal3 wire drawn across it and the die 4.8 um narrower. The check fails it on keepout_cells,
-keepout_wires, macro_orientation, macro_halo, macro_arrangement and, with the die 4.8 um narrower,
-outline.
+moved into the keep-out, a Metal3 wire drawn across it and the die 4.8 um narrower. The check fails it on
+outline, keepout_cells, keepout_placement, keepout_obstructions, keepout_wires, macro_orientation,
+macro_halo and macro_arrangement. The keep-out rules fail more widely than the drawn faults alone would
+make them, because the check derives the keep-out from the narrower die.
