@@ -109,3 +109,13 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 735,902
      - ``07_trunk_layers.rst``
+   * - middle image gap widened to 230.72 um, trial through finish
+     - b854118
+     - layout groups of sign-off, our trunk check passes
+     - +1.350 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (router)
+     - 734,175
+     - ``08_image_channel.rst``
