@@ -162,3 +162,24 @@ from a second read of the plan made after the RTL was started.
      - The port skew is limited to 100 ps either way, added to the uncertainty between the two clocks, and
        handed to chip timing.
      - ``constraints/fbist_func.sdc``, sign-off timing, integration notes
+   * - 24
+     - Scan shift on the final netlist puts random values on every macro's enable and ``BIST_EN`` pins, so
+       a macro is accessed in the cycle next to a ``BIST_EN`` change, which the SRAM datasheet forbids, and
+       all 13 macros draw access current through the whole shift.
+     - moderate
+     - Every macro enable, functional and BIST, is held low while ``test_mode`` is high.
+     - ``scan_shift`` on the final netlist (sign-off's gate-level runs), with the SRAM models' ``BIST_EN``
+       spacing check
+   * - 25
+     - The background generator's assertion ``a_hold`` fires in scan shift on the RTL, because ``scan_en``
+       opens the gates in front of ``expected_word`` and ``flash_wdata``, which then follow the generator.
+     - minor
+     - The assertion is off while ``scan_en`` is high and for the edge after it.
+     - ``scan_shift``
+   * - 26
+     - With three equal gaps between the image stores, nearly all traffic between the centre and the lanes
+       crosses the middle one. Global routing ends with edges short of tracks there, and two clock trunk
+       nets lose their double width in it.
+     - moderate
+     - The outer gaps are 60 um and the middle gap takes the rest (230.72 um).
+     - global route overflow, our clock trunk check (``runs/08_image_channel.rst``)

@@ -278,6 +278,7 @@ module fbist
 
   fbist_sram_1p_512x32 u_prog_even (
     .clk        (clk),
+    .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (prog_even_req),
     .write      (prog_even_write),
@@ -296,6 +297,7 @@ module fbist
 
   fbist_sram_1p_512x32 u_prog_odd (
     .clk        (clk),
+    .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (prog_odd_req),
     .write      (prog_odd_write),
@@ -314,6 +316,7 @@ module fbist
 
   fbist_sram_1p_256x32 u_code (
     .clk        (clk),
+    .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (code_req),
     .write      (code_write),
@@ -449,6 +452,7 @@ module fbist
 
   fbist_sram_1p_512x64 u_image_lo (
     .clk        (clk),
+    .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (image_lo_req),
     .write      (image_lo_write),
@@ -468,6 +472,7 @@ module fbist
 
   fbist_sram_1p_512x64 u_image_hi (
     .clk        (clk),
+    .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (image_hi_req),
     .write      (image_hi_write),
@@ -633,6 +638,7 @@ module fbist
 
     fbist_sram_2p_256x32 u_log (
       .clk        (clk),
+      .test_mode  (test_mode),
       .port_rst_n (core_early_n),
       .write_req  (log_write_req),
       .write_addr (log_write_addr),
@@ -652,6 +658,7 @@ module fbist
 
     fbist_sram_2p_256x16 u_colcnt (
       .clk        (clk),
+      .test_mode  (test_mode),
       .port_rst_n (core_early_n),
       .write_req  (count_write_req),
       .write_addr (count_write_addr),

@@ -376,8 +376,10 @@ module fbist_background
   a_same_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !($past(valid_d3) && $past(port_rst_n)) || flash_wdata == expected_word);
 
-  // neither register moves without a command
-  a_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(!$past(valid_d3) && $past(port_rst_n)) || ($stable(expected_word) && $stable(flash_wdata)));
+  // Neither register moves without a command. Scan shift opens the gates, so the rule is off
+  // while scan_en is high and for the edge after it.
+  a_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
+    !(!$past(valid_d3) && $past(port_rst_n) && !$past(scan_en))
+    || ($stable(expected_word) && $stable(flash_wdata)));
 
 endmodule

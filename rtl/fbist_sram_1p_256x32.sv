@@ -1,6 +1,7 @@
 // 256 x 32 single-port store: register stage, macro and MBIST collar
 module fbist_sram_1p_256x32 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        port_rst_n,
   input  logic        req,
   input  logic        write,
@@ -86,9 +87,10 @@ module fbist_sram_1p_256x32 (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Scan test drives the pins at random, so the macro stays disabled while test_mode is high.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (men & ~test_mode),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr_pin),
@@ -98,7 +100,7 @@ module fbist_sram_1p_256x32 (
     .A_BM        (bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en_pin),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (bist_men & ~test_mode),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr_pin),

@@ -1,6 +1,7 @@
 // 256 x 32 two-port store: written through port A, read through port B
 module fbist_sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        port_rst_n,
   input  logic        write_req,
   input  logic [7:0]  write_addr,
@@ -125,9 +126,10 @@ module fbist_sram_2p_256x32 (
 
   // Port A never reads, so its data output is left open.
   /* verilator lint_off PINCONNECTEMPTY */
+  // Scan test drives the pins at random, so the macro stays disabled while test_mode is high.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_men),
+    .A_MEN       (a_men & ~test_mode),
     .A_WEN       (a_wen),
     .A_REN       (a_ren),
     .A_ADDR      (a_addr),
@@ -137,14 +139,14 @@ module fbist_sram_2p_256x32 (
     .A_BM        (a_bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en_pin),
-    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_MEN  (bist_a_men & ~test_mode),
     .A_BIST_WEN  (bist_a_wen),
     .A_BIST_REN  (bist_a_ren),
     .A_BIST_ADDR (bist_addr_pin),
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
-    .B_MEN       (b_men),
+    .B_MEN       (b_men & ~test_mode),
     .B_WEN       (b_wen),
     .B_REN       (b_ren),
     .B_ADDR      (b_addr),
@@ -154,7 +156,7 @@ module fbist_sram_2p_256x32 (
     .B_BM        (b_bm),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en_pin),
-    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_MEN  (bist_b_men & ~test_mode),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (1'b1),
     .B_BIST_ADDR (bist_addr_pin),
