@@ -65,5 +65,5 @@ Test
 ----
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk`` and one on ``aclk``.
-``test_mode`` must be 1 during scan: it bypasses the reset synchronizers and holds the flash commands idle
-and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.
+``test_mode`` must be 1 during scan: it bypasses the reset synchronizers, keeps every SRAM disabled and
+holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.

@@ -36,7 +36,8 @@ All ports are synchronous to ``clk`` except the AXI ports, which are synchronous
    * - test_mode
      - in
      - 1
-     - 1 in scan test: bypasses the reset synchronizers, forces flash commands idle and ``fuse_valid`` low
+     - 1 in scan test: bypasses the reset synchronizers, forces flash commands idle and ``fuse_valid`` low,
+       and keeps every SRAM macro disabled
    * - scan_en
      - in
      - 1

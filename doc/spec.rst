@@ -181,6 +181,10 @@ to 100 ps of skew between the two ports, either way, by adding it to the uncerta
 Clock gates (sg13g2_slgcp_1) serve the lane capture and expected registers, the logger, the decoder and
 the register banks. They pass the clock while ``scan_en`` is high.
 
+The SRAM macros are not in the scan chains. While ``test_mode`` is high their enables, functional and
+BIST, are held low, because shift and capture put random values on their pins, and the datasheet
+forbids an access next to a change of ``BIST_EN``.
+
 Resets
 ------
 
