@@ -218,10 +218,68 @@ check_utilization: $(LAYOUT_DIR)/7_final.stamp
 	STAGE=floorplan ODB=$(LAYOUT_DIR)/3_pdn.odb timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
 	STAGE=final ODB=$(FINAL).odb timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
 
-# electromigration from sign-off's current files of its last whole run
+# electromigration, tap currents and drop from sign-off's ir folder of its last whole run
+GRID_INPUTS = --def $(FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(foreach macro,$(MACROS),--macro-lef $(SRAM_DIR)/lef/$(macro).lef)
 check_em:
-	python3 scripts/check_em.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL).def \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(foreach macro,$(MACROS),--macro-lef $(SRAM_DIR)/lef/$(macro).lef)
+	python3 scripts/check_em.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json $(GRID_INPUTS)
+
+# Drop and current-density pictures for doc/power.rst. RUN names the run that made the sign-off
+# folder, for the caption (make ir_map RUN="make signoff on 8481e21").
+.PHONY: ir_map
+ir_map:
+	@[ -n "$(RUN)" ] || { echo 'ir_map: name the sign-off run, as in RUN="make signoff on 8481e21"'; exit 1; }
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir $(GRID_INPUTS) \
+	  --run "$(RUN)" --drop-png doc/ir_drop.png --density-png doc/em_density.png
+
+# Power, drop and electromigration of each activity on the final layout, one sign-off folder each.
+# The read element is judged at 1.25 times its current, the others at their own.
+ACTIVITIES := read mbist program shift
+activity_read := -D "run=test=workload" -D start=workload_start_ns -D end=workload_end_ns -D mode=func
+activity_mbist := -D "run=+test=mbist" -D start=mbist_start_ns -D end=mbist_end_ns -D mode=func
+activity_program := -D "run=test=program_erase" -D start=program_start_ns -D end=program_end_ns -D mode=func
+activity_shift := -D "run=+test=scan_shift +period_ns=40" -D start=shift_start_ns -D end=shift_end_ns -D mode=shift
+scale_read := 1.25
+POWER_CORNER ?= typ_1p20V_25C
+POWER_OUT = build/power_$*$(if $(filter typ_1p20V_25C,$(POWER_CORNER)),,_$(POWER_CORNER))
+POWER_TARGETS := $(addprefix power_,$(ACTIVITIES))
+.PHONY: power_modes $(POWER_TARGETS)
+power_modes: $(POWER_TARGETS)
+
+$(POWER_TARGETS): power_%:
+	@python3 -c 'import sys, tomllib; \
+	  configs = [tomllib.load(open(name, "rb")) for name in sys.argv[1:]]; \
+	  [config.pop(key, None) for config in configs for key in ("name", "vars")]; \
+	  [config.update(power=config["power"]["sources"]) for config in configs]; \
+	  sys.exit(0 if configs[0] == configs[1] else sys.argv[2] + " no longer repeats " + sys.argv[1])' \
+	  signoff/$(DESIGN).toml signoff/$(DESIGN)_activity.toml
+	@failed=; \
+	signoff run signoff/$(DESIGN)_activity.toml -j $(THREADS) -D activity=$* $(activity_$*) \
+	  -D corner=$(POWER_CORNER) --only power,ir --out $(POWER_OUT) || failed="$$failed signoff"; \
+	python3 scripts/check_em.py --ir $(POWER_OUT)/ir --report $(POWER_OUT)/report.json $(GRID_INPUTS) \
+	  --scale $(or $(scale_$*),1) > $(POWER_OUT)/em.txt || failed="$$failed check_em"; \
+	cat $(POWER_OUT)/em.txt; \
+	if [ -n "$$failed" ]; then echo "power_$*: failed:$$failed"; exit 1; fi
+
+# The whole bench with the kit's SRAM models in place of ours: the RTL and the final netlist in the
+# simulator, and the RTL in Verilator too. The netlist stays out of Verilator, which fails on it with
+# the kit's cell models (runs/08_kit_models.rst). Every part runs after a failure, and the target fails
+# if any run did.
+KIT_OUT ?= build/kit
+KIT_ARGS := --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --stuck tb/kit/fbist_kit_stuck.sv \
+  --collisions tb/kit/fbist_kit_collisions.sv
+
+.PHONY: bench_kit
+bench_kit:
+	@failed=; \
+	python3 scripts/bench_kit.py --label "bench_kit rtl" --simulator "$(SIMULATE_RTL)" $(KIT_ARGS) \
+	  --out $(KIT_OUT)/rtl || failed="$$failed rtl"; \
+	python3 scripts/bench_kit.py --label "bench_kit final" --netlist $(FINAL).v \
+	  --simulator "$(SIMULATE_NETLIST)" $(KIT_ARGS) --out $(KIT_OUT)/final || failed="$$failed final"; \
+	python3 scripts/bench_kit.py --label "bench_kit rtl verilator" --verilator --threads $(THREADS) $(KIT_ARGS) \
+	  --out $(KIT_OUT)/rtl_verilator || failed="$$failed rtl_verilator"; \
+	if [ -n "$$failed" ]; then echo "bench_kit: failed:$$failed"; exit 1; fi; \
+	echo "bench_kit: every run passed"
 
 OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes a copy of sign-off's current files with every current scaled, or with a broken row."""
+"""Writes a copy of sign-off's ir folder with every current scaled, or with a broken row."""
 
 import argparse
+import shutil
 from pathlib import Path
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -25,4 +26,6 @@ for net in args.nets.split(","):
             fields[6] = f"{float(fields[6]) * args.factor:.4e}"
             body.append(",".join(fields))
     (out / f"{net}.current.csv").write_text("\n".join([lines[0]] + body) + "\n")
+    for kept in (f"{net}.voltage.csv", f"{net}.log"):
+        shutil.copyfile(Path(args.ir) / kept, out / kept)
     print(f"{out / (net + '.current.csv')}: {'one broken row added' if args.broken_row else f'currents times {args.factor:g}'}")
