@@ -124,14 +124,11 @@ $(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_route.stamp FORCE
 	LAYOUT_IN=$(LAYOUT_DIR)/6_route.odb LAYOUT_OUT=$(LAYOUT_DIR)/6_eco.odb \
 	$(RUN_LAYOUT) flow/eco.tcl)
 
-# final database, netlist, parasitics, abstract, and one timing view per corner in its own session
+# final database, netlist and parasitics; the timing views are written by make handoff
 finish: $(LAYOUT_DIR)/7_final.stamp
 $(LAYOUT_DIR)/7_final.stamp: $(LAYOUT_DIR)/6_eco.stamp FORCE
 	$(call run_stage,finish,$(LAYOUT_DIR)/6_eco.odb $(BACK_INPUTS) flow/finish.tcl,,\
-	LAYOUT_IN=$(LAYOUT_DIR)/6_eco.odb LAYOUT_OUT=$(FINAL).odb $(RUN_LAYOUT) flow/finish.tcl && \
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner LAYOUT_IN=$(FINAL).odb $(RUN_LAYOUT) flow/finish.tcl || exit 1; \
-	done)
+	LAYOUT_IN=$(LAYOUT_DIR)/6_eco.odb LAYOUT_OUT=$(FINAL).odb $(RUN_LAYOUT) flow/finish.tcl)
 
 # layout with the kit's cell and SRAM layouts merged in
 gds: $(LAYOUT_DIR)/7_final_gds.stamp
@@ -295,6 +292,72 @@ signoff: gds picture
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# hand-off to chip integration
+# The views come from the final database and sign-off's last whole run on it, and nothing here
+# reruns a flow stage. The folder is rebuilt from scratch each time, and the target fails on a
+# missing or empty file or on a view that the reading check finds wrong.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+signoff_suffix = $(word $(1),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+HANDOFF_INPUTS := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(SIGNOFF_OUT)/report.json \
+  $(SIGNOFF_OUT)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log \
+  $(SIGNOFF_OUT)/ir/$(rail).voltage.csv $(SIGNOFF_OUT)/ir/$(rail).current.csv) \
+  $(foreach index,1 2 3,$(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,$(index)).spef)
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib)) \
+  $(DESIGN)_workload.saif $(DESIGN)_power.txt \
+  $(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv ir/$(rail).current.csv) em.txt README.rst
+# In scan shift test_mode holds the flash commands idle and fuse_valid low, and fuse_ready is only
+# ever read together with fuse_valid, so these ports have no arcs there. The reading check fails if
+# one of them gains an arc.
+HANDOFF_SHIFT_CONSTANT := flash*_cmd* fuse_valid fuse_ready
+HANDOFF_ENV := DESIGN=$(DESIGN) LAYOUT_IN=$(FINAL).odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+
+.PHONY: handoff
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing or empty (make gds, then make signoff)"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/ir $(HANDOFF_WORK)
+	cp $(FINAL).gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FINAL).v $(HANDOFF)/$(DESIGN).v
+	cp $(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,1).spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,2).spef $(HANDOFF)/$(DESIGN)_typical.spef
+	cp $(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,3).spef $(HANDOFF)/$(DESIGN)_fast.spef
+	cp $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv \
+	  $(SIGNOFF_OUT)/ir/$(rail).current.csv) $(HANDOFF)/ir/
+	$(MAKE) --no-print-directory check_em > $(HANDOFF)/em.txt
+	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
+	$(HANDOFF_ENV) HANDOFF_STEP=sdc $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/sdc.log 2>&1
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_ENV) HANDOFF_STEP=view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/view_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	python3 scripts/activity_saif.py --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	  --report $(SIGNOFF_OUT)/report.json --design $(DESIGN) --out $(HANDOFF)/$(DESIGN)_workload.saif
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) HANDOFF_STEP=power HANDOFF_CORNER=$$corner \
+	    $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/power_$$corner.log 2>&1 || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "corner $$corner, functional mode, workload activity"; cat $(HANDOFF_WORK)/power_$$corner.txt; echo; \
+	done > $(HANDOFF)/$(DESIGN)_power.txt
+	python3 scripts/handoff_readme.py --dir $(HANDOFF) --design $(DESIGN) --signoff $(SIGNOFF_OUT) \
+	  --layout $(LAYOUT_DIR) --out $(HANDOFF)/README.rst $(HANDOFF_FILES)
+	$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) \
+	  --report $(SIGNOFF_OUT)/report.json --def $(FINAL).def \
+	  --pin-map $(PLATFORM_DIR)/sg13g2.map --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  $(foreach port,$(HANDOFF_SHIFT_CONSTANT),--no-arcs 'shift:$(port)')
+	@missing=; for file in $(HANDOFF_FILES); do [ -s $(HANDOFF)/$$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing or empty:$$missing"; exit 1; fi; \
+	echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 clean:
 	rm -rf $(BUILD)

@@ -107,10 +107,11 @@ so up to three more rounds of diode repair and detailed routing follow, with the
 Final views
 -----------
 
-``flow/finish.tcl`` tops up the fill, writes the database, the DEF and the hand-off views, and then extracts
-the parasitics. The database is written first because the extraction drops the router's patches from it.
-``scripts/gds_merge.py`` streams the final DEF to GDS with KLayout and puts the kit's cell and SRAM layouts
-in place of their abstracts. It stops if a cell has no layout or a via of the DEF is missing.
+``flow/finish.tcl`` tops up the fill, writes the database, the DEF and the netlist, and then extracts
+the parasitics for its own timing reports. The database is written first because the extraction drops the
+router's patches from it. ``scripts/gds_merge.py`` streams the final DEF to GDS with KLayout and puts the
+kit's cell and SRAM layouts in place of their abstracts. It stops if a cell has no layout or a via of the
+DEF is missing.
 
 .. list-table::
    :header-rows: 1
@@ -124,31 +125,19 @@ in place of their abstracts. It stops if a cell has no layout or a via of the DE
    * - netlist, without fill cells
      - ``7_final.v``
      - ``flow/finish.tcl``
-   * - LEF abstract
-     - ``7_final.lef``
-     - ``flow/finish.tcl``
-   * - constraints of each mode
-     - ``7_final_func.sdc``, ``7_final_shift.sdc``
-     - ``flow/finish.tcl``
-   * - parasitics
+   * - parasitics, one nominal extraction
      - ``7_final.spef``
      - ``flow/finish.tcl``
-   * - Liberty, one for each corner
-     - ``7_final_slow.lib``, ``7_final_typical.lib``, ``7_final_fast.lib``
-     - ``flow/finish.tcl`` with ``VIEW_CORNER``
    * - GDS
      - ``7_final.gds``
      - ``scripts/gds_merge.py``
 
-The LEF abstract keeps the block's own shapes on each layer. On TopMetal2 that is the fuse keep-out alone,
-so the chip can run its straps over the block to the TopMetal1 taps.
-
-Each Liberty view is written in a session that loads its own corner's libraries and nothing else. With all
-corners loaded, the fast view took the slow corner's minimum period, and other flows have seen it take the
-slow clock-to-output as well, which hides hold misses at the chip's level. The views are made from the
-functional constraints without their driving cells, which would otherwise count the port driver into every
-arc. The SPEF comes from one nominal extraction. Sign-off extracts its own, with maximum RC at the slow
-corner and minimum RC at the fast one.
+The abstract, the constraints written out resolved, and the Liberty views of each mode at each corner are
+made by ``make handoff`` from the final database and sign-off's parasitics at each RC corner
+(``flow/handoff.tcl``, described in ``doc/handoff.rst``). Each Liberty view is written in a session that
+loads its own corner's libraries and SPEF and nothing else. With all corners loaded, the fast view took the
+slow corner's minimum period, and other flows have seen it take the slow clock-to-output as well, which
+hides hold misses at the chip's level.
 
 ECO
 ---

@@ -1,0 +1,229 @@
+Hand-off views
+==============
+
+``make handoff`` gathers the views of the routed block into ``build/fbist/handoff/``. It reads the final
+database of the layout flow and the output of sign-off's last whole run on that database, and reruns no
+flow stage. Every file is rebuilt each time, and the target fails if one is missing or empty, or if the
+reading check below finds the views at odds with each other. Nothing in the folder is kept in the
+repository. Its ``README.rst`` lists each file, the step that made it, the commit, and whether the tree
+was clean.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - source
+   * - ``fbist.gds``
+     - layout with the kit's cell and SRAM layouts merged in
+     - the merge after the finish stage
+   * - ``fbist.lef``
+     - abstract
+     - ``flow/handoff.tcl``, step ``abstract``
+   * - ``fbist.v``
+     - routed netlist, fill cells left out
+     - the finish stage
+   * - ``fbist_slow.spef``, ``fbist_typical.spef``, ``fbist_fast.spef``
+     - parasitics at each RC corner
+     - sign-off's extraction of the same layout, unchanged
+   * - ``fbist_func.sdc``, ``fbist_shift.sdc``
+     - constraints of each mode, every figure resolved
+     - ``flow/handoff.tcl``, step ``sdc``
+   * - ``fbist_MODE_CORNER.lib`` (six)
+     - timing view of each mode at each corner
+     - ``flow/handoff.tcl``, step ``view``
+   * - ``fbist_workload.saif``
+     - switching activity of the peak workload
+     - ``scripts/activity_saif.py``
+   * - ``fbist_power.txt``
+     - power at each corner with that activity
+     - ``flow/handoff.tcl``, step ``power``
+   * - ``ir/VDD.log``, ``ir/VSS.log`` and their ``.voltage.csv`` and ``.current.csv``
+     - static IR drop, node voltages and grid currents
+     - sign-off's power-grid analysis, unchanged
+   * - ``em.txt``
+     - electromigration against the derated limit
+     - ``make check_em``
+
+Abstract
+~~~~~~~~
+
+The abstract is written from the final database with the keep-out's TopMetal2 obstruction removed in
+that session alone, because TopMetal2 belongs to the chip. Every layer that the block draws on, Metal1 to
+TopMetal1, is closed over the whole block, the keep-out included. Shapes within 5 um of the edge are
+written as drawn, so that the router at the chip can reach the signal pins. Nothing is blocked on
+TopMetal2 or on TopVia2, so the chip's straps can cross the block and drop onto the ten TopMetal1 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - in the abstract
+   * - Metal1 to Metal5
+     - closed, with the drawn shapes kept near the edges and the signal pins open at the edge
+   * - TopMetal1
+     - closed; the taps are the VDD and VSS pins
+   * - TopMetal2, TopVia2
+     - open over the whole block
+   * - keep-out (south-east fifth by quarter)
+     - closed on Metal1 to TopMetal1, open on TopMetal2
+
+Note that the tap pins lie under the TopMetal1 obstruction, as the grid's straps run into them. A chip
+tool that refuses a via onto a pin overlapped by its own cell's obstruction will not connect them.
+
+Timing views and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written in a session that holds one corner's libraries and that corner's SPEF
+alone, as in the finish stage. The finish stage's own views are read on the flow's extraction, which
+has one RC corner. The hand-off views are read on sign-off's parasitics instead, so that the fast view
+sees the fast corner's wires. Sign-off extracts once and writes each corner with its own capacitance
+unit (``*C_UNIT`` 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast). A reader that ignores a
+fractional unit would see typical wires at every corner. The flow does not write corner SPEF itself,
+since its extraction rules hold one corner and sign-off's files are the ones that timing was closed on.
+
+The constraints are read as in the layout stages, with the tree built and sign-off's parasitics loaded,
+and written out by ``write_sdc``. The port budgets then appear as plain delays with ``-reference_pin`` on
+the clock pin of the register whose arrival stands for the mean. ``write_sdc`` names the slow library in
+every ``set_driving_cell``; that name is dropped so that the file can be read at any corner. The views are
+written from the same files without their ``set_driving_cell`` lines.
+
+Activity and power
+~~~~~~~~~~~~~~~~~~
+
+Sign-off measures the workload's activity on the routed netlist over the read element (5795.218 to
+77059.438 ns, 8192 cycles) and keeps it as a density and duty for every pin. ``scripts/activity_saif.py``
+writes the same figures as SAIF, with 1 ps units, the ports at the top and each leaf pin under its
+instance. The hand-off's power at each corner reads that SAIF, and every one of the 129,755 pins is
+annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sequential
+     - clock
+     - combinational
+     - macros
+     - total
+   * - slow (1.08 V, 125 C)
+     - 22.36 mW
+     - 12.92 mW
+     - 4.62 mW
+     - 1.50 mW
+     - 41.40 mW
+   * - typical (1.20 V, 25 C)
+     - 26.15 mW
+     - 15.96 mW
+     - 5.42 mW
+     - 1.55 mW
+     - 49.08 mW
+   * - fast (1.32 V, -40 C)
+     - 31.74 mW
+     - 19.51 mW
+     - 6.28 mW
+     - 2.10 mW
+     - 59.63 mW
+
+These figures come from the router's own power analysis. Sign-off's power check, on the same activity
+at the typical corner, gives 62.37 mW. Clock, combinational and macro power agree within 0.1 mW. The
+whole difference is the internal power of the flops, 22.6 mW here against 35.8 mW there. Stock OpenROAD,
+given sign-off's own per-pin activity, gives sign-off's figure on the same database, so the two analyses
+read the flops' internal power tables differently. The IR and EM results were computed at sign-off's 62.37 mW, so the chip should
+budget with that figure. Note also that stock OpenROAD's SAIF reader matched only 80,798 of the file's
+129,755 pins, because it does not find instance names that hold escaped brackets. A chip flow on that
+reader would take the remaining pins' activity from propagation (63.92 mW at typical in our trial).
+
+Reading the views
+-----------------
+
+``scripts/check_handoff.py`` reads the folder as the chip will, prints one line for each check, and exits
+with 1 if any check fails or cannot run. ``make handoff`` runs it last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - provenance
+     - the DEF and GDS hash to the inputs of sign-off's report, so the SPEF, IR and activity belong to them
+   * - abstract_size
+     - the GDS top cell spans exactly the LEF's SIZE from the origin
+   * - abstract_pins
+     - every LEF pin is drawn on its layer's pin datatype with its label, and every label is a LEF pin
+   * - abstract_blockages
+     - no drawn Metal1 to TopMetal1 shape of the flattened GDS lies outside the LEF's obstructions and
+       pins, TopMetal2 has no obstruction, pin or drawn shape, and TopVia2 is not blocked
+   * - abstract_keepout
+     - the south-east fifth of the width by quarter of the height is blocked on Metal1 to TopMetal1 and
+       holds no pin
+   * - abstract_ports
+     - the LEF's signal pins are the netlist's ports with the same directions, and the supplies are VDD
+       and VSS
+   * - sdc_MODE
+     - the file runs in a Tcl interpreter that knows only the SDC commands (so ``source``, ``proc``,
+       ``expr`` or a variable fails it), every port it names is a netlist port, every pin's instance is a
+       netlist instance, and every clock it names is created in it
+   * - liberty_MODE_CORNER
+     - the view holds one cell with the netlist's ports and directions, its clock pins are the SDC's clock
+       ports, its library conditions are the corner's, every input with a delay has a setup check and
+       every output a clock-to-output arc against that delay's clock, and ports under case analysis have
+       no arcs
+   * - liberty_corner_order
+     - the mean clock-to-output delay rises from fast to typical to slow in each mode
+   * - spef_CORNER
+     - every net of the SPEF is a netlist net, every net with two or more connections has parasitics,
+       and every instance it names is in the netlist
+   * - spef_corners
+     - the capacitance units differ and rise from fast to slow
+   * - saif_annotation
+     - every pin was annotated from the SAIF in each corner's power session
+
+In scan shift ``test_mode`` holds the flash commands idle and ``fuse_valid`` low, and ``fuse_ready`` is only
+read together with ``fuse_valid``. These ports have no arcs in the shift views, and the Makefile lists
+them, so that the check fails if one of them gains an arc.
+
+``tests/cases/handoff_bad.py`` writes a copy of the folder with a TopMetal2 obstruction and the keep-out
+opened on Metal3 in the LEF, a ``source`` line and an ``expr`` in the functional SDC, a renamed port in
+the slow functional view, and a renamed net in the fast SPEF. The check fails it on abstract_blockages,
+abstract_keepout, sdc_func, liberty_func_slow and spef_fast.
+
+Results
+~~~~~~~
+
+``make handoff`` on the database that sign-off passed (finish stage hash ``e11500457fcb4538``), run at
+commit 78c0cd0 with uncommitted changes elsewhere in the tree, passed all 20 checks in 46 s. The power
+table above comes from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - result
+   * - outline
+     - 2412.96 x 1508.22 um in both the LEF and the GDS
+   * - pins
+     - 955 signal pins and 10 taps (VDD, VSS), each drawn and labelled in the GDS
+   * - blockages
+     - Metal1 to TopMetal1 closed, TopMetal2 open, no drawn metal outside the abstract
+   * - keep-out
+     - x from 1930.37 um, y to 377.06 um, blocked on Metal1 to TopMetal1
+   * - constraints
+     - 2887 (func) and 2886 (shift) plain commands, 955 ports named, clocks ``clk`` and ``aclk``
+   * - timing views
+     - 955 pins each, 951 port delays matched by arcs in the functional views, mean clock-to-output
+       1.42, 2.08 and 3.24 ns from fast to slow
+   * - parasitics
+     - 37,328 nets in each SPEF, none missing or unknown to the netlist
+   * - activity
+     - 129,755 pins annotated at each corner
+
+What was not read
+~~~~~~~~~~~~~~~~~
+
+The check does not compare arc values with sign-off's slack, the SPEF's resistances or coupling, the
+abstract's antenna figures, the IR and EM reports beyond their presence, or the GDS beyond the top cell's
+extent, pins and metal. No chip-level tool has placed, routed or timed the block from these views.

@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Write the hand-off folder's README: each file, what made it, and the commit it came from."""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+def describe(name, design):
+    stem = name[len(design):].lstrip("_") if name.startswith(design) else name
+    if name == f"{design}.gds":
+        return "layout, with the kit's cell and SRAM layouts merged in", "scripts/gds_merge.py (make gds)"
+    if name == f"{design}.lef":
+        return ("abstract: pins, Metal1 to TopMetal1 closed over the block and the fuse keep-out, "
+                "TopMetal2 open"), "write_abstract_lef, flow/handoff.tcl step abstract"
+    if name == f"{design}.v":
+        return "routed netlist, without fill cells", "write_verilog in the finish stage (flow/finish.tcl)"
+    if name.endswith(".spef"):
+        corner = stem[:-len(".spef")]
+        return (f"parasitics at the {corner} corner ({CORNERS[corner]})",
+                "sign-off's extraction of the same layout, copied unchanged")
+    if name.endswith(".sdc"):
+        mode = stem[:-len(".sdc")]
+        return (f"constraints of the {mode} mode, every figure resolved",
+                "write_sdc after reading constraints/ on sign-off's parasitics, flow/handoff.tcl step sdc")
+    if name.endswith(".lib"):
+        mode, corner = stem[:-len(".lib")].split("_")
+        return (f"timing view of the {mode} mode at the {corner} corner",
+                f"write_timing_model with the {corner} libraries and parasitics alone, flow/handoff.tcl step view")
+    if name.endswith(".saif"):
+        return ("switching activity of the peak workload over sign-off's window",
+                "scripts/activity_saif.py from sign-off's per-pin activity")
+    if name.endswith("_power.txt"):
+        return "power at each corner with that activity", "report_power, flow/handoff.tcl step power"
+    if name.startswith("ir/") and name.endswith(".log"):
+        return f"static IR drop of {name[3:-4]}", "sign-off's power-grid analysis, copied unchanged"
+    if name.startswith("ir/") and name.endswith(".voltage.csv"):
+        return f"voltage at every cell supply pin of {name[3:-12]}", "sign-off's power-grid analysis"
+    if name.startswith("ir/") and name.endswith(".current.csv"):
+        return f"current in every grid resistor of {name[3:-12]}", "sign-off's power-grid analysis"
+    if name == "em.txt":
+        return "electromigration against the derated limit", "make check_em (scripts/check_em.py)"
+    if name == "README.rst":
+        return "this file", "scripts/handoff_readme.py"
+    sys.exit(f"handoff_readme: no description for {name}")
+
+
+def git(*arguments):
+    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.rstrip("\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off's output folder")
+    parser.add_argument("--layout", required=True, help="the flow's layout folder")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("files", nargs="+")
+    args = parser.parse_args()
+
+    commit = git("rev-parse", "HEAD")
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    report = json.load(open(os.path.join(args.signoff, "report.json")))
+    stamps = {}
+    for stage in ("7_final", "7_final_gds"):
+        with open(os.path.join(args.layout, f"{stage}.stamp")) as stamp:
+            stamps[stage] = stamp.read().strip()
+
+    lines = [
+        f"{args.design} hand-off",
+        "=" * len(f"{args.design} hand-off"),
+        "",
+        f"These views of {args.design} come from the final database in {args.layout} and from sign-off's "
+        f"last whole run on it, whose verdict was {report['verdict']}.",
+        "",
+        f"The folder was assembled at commit ``{commit}``, " +
+        ("with a clean tree." if not changed else
+         "with uncommitted changes to " + ", ".join(f"``{name}``" for name in changed) + "."),
+        f"The finish stage's input hash was ``{stamps['7_final'][:16]}`` and the merge's "
+        f"``{stamps['7_final_gds'][:16]}``.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - file",
+        "     - contents",
+        "     - made by",
+    ]
+    for name in args.files:
+        contents, maker = describe(name, args.design)
+        if name != "README.rst" and not os.path.getsize(os.path.join(args.dir, name)):
+            sys.exit(f"handoff_readme: {name} is empty")
+        lines += [f"   * - ``{name}``", f"     - {contents}", f"     - {maker}"]
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
