@@ -260,7 +260,7 @@ $(POWER_TARGETS): power_%:
 
 # The whole bench with the kit's SRAM models in place of ours: the RTL and the final netlist in the
 # simulator, and the RTL in Verilator too. The netlist stays out of Verilator, which fails on it with
-# the kit's cell models (runs/08_kit_models.rst). Every part runs after a failure, and the target fails
+# the kit's cell models (runs/09_kit_models.rst). Every part runs after a failure, and the target fails
 # if any run did.
 KIT_OUT ?= build/kit
 KIT_ARGS := --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --stuck tb/kit/fbist_kit_stuck.sv \

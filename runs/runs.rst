@@ -119,3 +119,13 @@ markers, or sign-off's deck where it ran.
      - 0 (router)
      - 734,175
      - ``08_image_channel.rst``
+   * - whole bench with the kit's SRAM models, RTL and 8481e21 netlist
+     - 2298c19, 1b30cac
+     - simulation only, 33 of 33 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``09_kit_models.rst``
