@@ -278,7 +278,7 @@ bench_kit:
 	if [ -n "$$failed" ]; then echo "bench_kit: failed:$$failed"; exit 1; fi; \
 	echo "bench_kit: every run passed"
 
-OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck
+OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck bench_kit
 
 # The whole sign-off from a clean checkout: the layout, sign-off's own run, then our checks.
 # Every check runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record
