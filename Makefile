@@ -62,6 +62,7 @@ endef
 .PHONY: all synth floorplan scan pdn place cts repair route finish gds picture
 .PHONY: eco equivalence early bench check_floorplan ci signoff clean FORCE
 .PHONY: scan_flush xcheck check_clock check_utilization check_em readme_picture
+.PHONY: bench_lanes2
 all: gds picture
 
 # synthesis
@@ -160,6 +161,26 @@ $(BUILD)/early.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
+# The testbench on the RTL built with two lanes, which sign-off does not simulate. Each run must
+# end with BENCH PASS, and the workload must measure 256 compared bits a cycle.
+LANES2_TESTS := workload march_faults program_erase reset_core
+LANES2_DIR := $(BUILD)/bench_lanes2
+bench_lanes2:
+	@rm -rf $(LANES2_DIR); mkdir -p $(LANES2_DIR); failed=; \
+	for test in $(LANES2_TESTS); do \
+	  log=$(LANES2_DIR)/$$test.log; \
+	  if timeout 600 $(SIMULATE_RTL) -f tb/fbist_tb.f -DFBIST_LANES=2 --top fbist_tb +test=$$test > $$log 2>&1 && \
+	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench_lanes2: $$test passed"; \
+	  else \
+	    grep -E "MISMATCH|BENCH|Error" $$log | head -n 10; \
+	    echo "bench_lanes2: $$test FAILED, log in $$log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	grep -h "^FIGURE" $(LANES2_DIR)/workload.log; \
+	grep -qx "FIGURE compare_bits_per_cycle 256.00" $(LANES2_DIR)/workload.log || failed="$$failed compare_bits_per_cycle"; \
+	if [ -n "$$failed" ]; then echo "bench_lanes2: failed:$$failed"; exit 1; fi
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(LAYOUT_DIR)/4_place.stamp
 	ODB=$(LAYOUT_DIR)/4_4_detail_place.odb SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
@@ -167,7 +188,7 @@ check_floorplan: $(LAYOUT_DIR)/4_place.stamp
 
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it.
-CI_STEPS := bench synth floorplan scan pdn place equivalence early check_floorplan
+CI_STEPS := bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \

@@ -61,11 +61,12 @@
       "+test=backpressure",
       "+test=long_program",
       "+test=windows",
-      "+test=mbist +sram_stuck=g_bank[2].u_log",
+      "+test=mbist +sram_stuck=u_code,g_bank[2].u_log",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/spec.rst",

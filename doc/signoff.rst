@@ -29,8 +29,10 @@ Checks of our own
      - RTL from ``design.json``, or a netlist, and the kit's models
    * - electromigration
      - ``scripts/check_em.py``
-     - 42% of the technology LEF's DC limit at 1.25 times the current
-     - sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, the DEF that it judged, the LEFs
+     - 42% of the technology LEF's DC limit at 1.25 times the current (70% of the derated limit); the tap
+       currents must add up to the power over the supply within 1%
+     - sign-off's ``ir/NET.current.csv``, ``NET.voltage.csv`` and ``NET.log`` for both rails, its
+       ``report.json``, the DEF that it judged, the LEFs
    * - clock trunk width
      - ``scripts/check_clock.tcl``
      - every trunk net double width on Metal3 to Metal5
@@ -169,3 +171,210 @@ What these checks leave out
 * The EM check trusts the even share of an array's current among its cuts, and it does not judge the
   supply pins inside the macros and cells.
 * The trunk check takes up to 5 um a segment as pin access, whatever the layer.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic from the RTL as it
+reads it, each a single bit inverted or stuck, or a lost reset, and counts one as caught when a bench
+run fails or hangs. The draw is a function of each expression's own text and of the seed, so the frozen
+RTL gives the same mutants under the same numbers at every run. A mutant that a proof shows to change no
+output is replaced, and so is one that changes only a macro's pins while it is idle, reads that no
+output uses, or one address bit at every access. One that is undecided after about a minute stays a
+survivor. The mutated copy holds every mutant behind a select that the run's ``+signoff_mutant=N`` sets,
+so one survivor can be run again alone with the command line beside its log.
+
+The figures below come from ``signoff run signoff/fbist.toml --only lock,design,bench,coverage,mutants``
+on the RTL in which ``test_mode`` holds the macro enables low, with its output in ``build/tb_bench2``.
+Lock, design, bench and coverage passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+     - figure
+   * - all modules
+     - 29 of 30
+     - 26
+     - 96.7%
+   * - control logic
+     - 19 of 20
+     - 14
+     - 95.0%
+
+Two more mutants over all modules and one in control logic were proved equivalent, and one over all
+modules was set aside. All four were replaced in the draw.
+
+Holding the macro enables low in test mode changed the text of the SRAM wrappers and moved the draw, so
+numbers 12 to 18 now name other mutants than in earlier runs. The table lists every mutant that
+survived a run, with the test that now catches it or the reason that none can. Two survivors of the
+earlier draw are no longer drawn, and they are listed by their change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - change
+     - answer
+   * - 12
+     - ``~test_mode`` stuck at 1 in the port A BIST enable of ``g_bank[0].u_log``
+     - caught by the ``scan_shift`` run, which writes the memories in test mode
+   * - 14
+     - ``test_mode`` stuck at 0 in the BIST enable of ``u_prog_odd``
+     - caught by the same check
+   * - 17
+     - ``~test_mode`` stuck at 1 in the functional enable of ``u_image_lo``
+     - caught by the same check
+   * - 21
+     - ``g_lane[1].u_lane.element_d4`` never reset
+     - equivalent, shown below
+   * - 92
+     - ``u_mbist.done_q`` never reset
+     - equivalent under the minimum reset length, shown below
+   * - 106
+     - ``u_background.gates_open`` stuck at 0
+     - caught by the ``scan_shift`` run, which compares ``flash_wdata`` with the model in every shift cycle
+   * - earlier draw
+     - ``u_code.u_port.addr_q[6]`` inverted at ``A_ADDR`` of the code table macro
+     - caught by the ``mbist`` run, which now also gives ``u_code`` a stuck bit
+   * - earlier draw
+     - clock inverted at ``A_BIST_CLK`` of ``u_prog_odd``
+     - caught by the SRAM model's clock check, from the first clock edges of every run
+
+Macro enables in test mode (12, 14, 17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro enable, functional and BIST, is held low while ``test_mode`` is high. A mutant that drops
+this gate on one enable shows only when the logic behind that enable starts an access in test mode,
+which no run did before. The ``scan_shift`` run now does so at the functional clock rate, with
+``test_mode`` high and ``scan_en`` low as in a capture cycle. It writes the complement of known words
+into the program, code, image and counter windows and then runs a whole MBIST, whose result it does not
+judge. After ``test_mode`` falls it reads back every one of these words:
+
+* the program words of the test, and the last two words of the program window, so that the odd store
+  is covered even by a one-word program
+* the code table of the test
+* image rows 0 and 511, all four slices
+* the first eight counts of every bank
+* every log record of the test
+
+MBIST start clears the log counts, and a log entry at or above its count keeps its contents, so the
+records can still be read. Each mutant lets one macro take the writes, and the first word that it
+changed fails the run:
+
+.. code-block:: text
+
+   12:  test mode: log 0 record 0 at 8000 reads 00000000, expected 0200013f
+   14:  test mode: program word 1023 at 1ffc reads 00000000, expected 5ac303ff
+   17:  test mode: image row 0 slice 0 at 4000 reads 3ca5ffff, expected c35a0000
+
+The netlists of the layouts before this gating fail the check, as they should. Sign-off's gate-level
+check passed all 24 runs on the synthesized and final netlists of a trial layout of 7cf87c2, the first
+with the gating.
+
+Background clock gates stuck closed (106)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gates_open`` drives the test enable of the two gates in front of ``expected_word`` and
+``flash_wdata``. Its reset term does nothing that the registers lack without it, since
+``expected_word`` has an asynchronous reset and the ``flash_wdata`` gate already opens for its
+synchronous one:
+
+.. code-block:: systemverilog
+
+   .enable (valid_d3 | ~port_rst_n),
+
+Its ``scan_en`` term makes the gates pass the clock while ``scan_en`` is high, as the specification asks
+of every clock gate. Both registers then load the generator's word in every shift cycle. With the term
+stuck at 0 they keep the word of the last command.
+
+The ``scan_shift`` run makes the difference visible at ``flash_wdata``. Its short test ends on an
+ascending LFSR read, which leaves the generator at ``ADDR_LAST``, and the bench then writes a new
+``LFSR_SEED``. No command follows, so the gates stay closed and ``flash_wdata`` must still carry the
+last read's word. From the second shift edge on, ``flash_wdata`` must equal the model's word for the
+same template and address under the new seed. The seed is the last bus write before the shift, because
+``scan_en`` also opens the gates of the configuration registers, which then load the last write data.
+The mutant keeps the old word:
+
+.. code-block:: text
+
+   scan_shift: flash_wdata 05ff52721fd43fc4e432e4a96229891f99c in shift cycle 1, expected the
+   generator's word 006488e8314fe55ecaa93e334cb25385b75 (2999 cycles differ)
+
+The design's assertion ``a_hold``, which holds both registers between commands, is off while
+``scan_en`` is high and for the edge after it.
+
+Note that in a netlist with the scan chains stitched, ``flash_wdata`` comes from scan flops that shift
+chain data. The bench tells the two cases apart by ``scan_out``, which stays at 0 until the chains are
+stitched. Where ``scan_out`` carries data, the bench says so in its log and checks instead that
+``flash_wdata`` changes in at least three quarters of the shift cycles. Once the random scan input has
+come through, less than one chain length (about 450 flops) in, it changes in every cycle. With the gate
+stuck closed, the clock would pass only when the gate's own enable, itself a scan flop, is high. On the
+flattened final netlist that sign-off's gate-level check last simulated (output folder ``tb_gatesim``),
+the bench saw a change in all 2999 cycles it judged, from all four start states. On a copy of that
+netlist with the test enable of ``u_wdata_gate`` tied to 0 it saw 144 and failed.
+
+Stuck bit seen through both ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro has one array behind its functional and its BIST pins, and both pin sets address it the same
+way. A defective cell is therefore at the same word whichever port reads it, and MBIST only locates
+faults that the host and the decoder would meet at that word. Our SRAM model puts the stuck bit of a
+macro named in ``+sram_stuck`` at bit 0 of its last word. After MBIST has reported it, the ``mbist`` run
+writes ones into that word and into every word one address bit away through the host window, and reads
+them back: only the last word may lose bit 0. With bit 6 of the functional address inverted, the host's
+word 255 lands on array word 191, which is whole, and the check fails. The program, code, image and
+count windows are covered this way, and the run names ``u_code`` and ``g_bank[2].u_log``.
+
+BIST clock check
+~~~~~~~~~~~~~~~~
+
+The macro takes a functional access on the rising edge of ``CLK`` and a BIST access on the rising edge
+of ``BIST_CLK``. The collar registers each operation onto the BIST pins on a rising ``clk`` edge and
+the macro must act on the next one, as for the functional pins, so the specification's unit timing
+holds only when both clock pins rise with ``clk``. An inverted ``BIST_CLK`` moves every BIST access to
+the falling edge. In a zero-delay simulation that still reads and writes the right words, which is why
+the mutant survived. The model now records the time of each rise of ``CLK`` and ``BIST_CLK`` on every
+port, and at each fall of ``BIST_CLK`` it raises an error unless the last rises of the two came at the
+same time. The comparison is made half a period after the edges, so the order of events within one time
+step does not matter, and it holds on netlists too.
+
+Lane tag without a reset (21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``element_d4`` is only read into ``fail_element``, which goes into log records and column updates only
+with a fail flag. The stage-3 gate is open while the lane's reset is low:
+
+.. code-block:: systemverilog
+
+   assign gates_open = scan_en | ~rst_n;
+   ...
+   always_ff @(posedge stage3_clk or negedge rst_n) begin
+     ...
+       element_d4 <= element_d3;
+
+``element_d3`` is cleared at once by the reset, so at the first ``clk`` edge inside any reset the
+unreset register also takes 0, and from then on the two designs hold the same state. Until that edge
+``fail_element`` is itself held by its asynchronous reset. The core's ``rst_n`` comes from the fourth
+synchronizer stage and stays low for at least one whole cycle, and in test mode the raw reset must
+still last the 8 ``clk`` cycles that the specification gives. So no legal input sequence tells the
+mutant apart.
+
+MBIST done pulse without a reset (92)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``done_q`` is a one-cycle pulse of ``finish``, and its only reader is ``mbist_done_q`` in the register
+file, which the same reset clears:
+
+.. code-block:: systemverilog
+
+   assign finish = (state_q == LEAVE) && (step_q == RELEASE_STEP);
+   ...
+       done_q <= finish;
+
+While the reset is low ``state_q`` is ``IDLE``, so ``finish`` is 0 and the unreset ``done_q`` falls at
+the first edge inside the reset. The register file sees ``mbist_done`` only after its own reset ends, by
+which time both designs hold 0. The mutant differs only for a raw reset in test mode that contains no
+rising ``clk`` edge, which the minimum length of 8 cycles excludes.

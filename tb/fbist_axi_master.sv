@@ -29,6 +29,9 @@ module fbist_axi_master (
   bit random_timing;
   int timeout_cycles;
 
+  // The monitor rests during scan shift, where the slave's registers carry scan data.
+  bit paused;
+
   int protocol_errors;
   int transfers;
 
@@ -36,6 +39,7 @@ module fbist_axi_master (
 
   initial begin
     random_timing = 0;
+    paused = 0;
     timeout_cycles = 4000;
     protocol_errors = 0;
     transfers = 0;
@@ -219,7 +223,7 @@ module fbist_axi_master (
   end
 
   always @(posedge aclk) begin
-    if (!areset_n) begin
+    if (!areset_n || paused) begin
       reads_open = 0;
       aw_taken = 0;
       w_taken = 0;

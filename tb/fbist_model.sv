@@ -242,6 +242,10 @@ package fbist_model_pkg;
     word_t compare_mask;
     bit [127:0] image [IMAGE_ROWS];
 
+    // With fewer lanes than banks, a read element reads the banks of lane group g (bank / lanes == g)
+    // in turn, one cycle each, at every address.
+    int lanes;
+
     fbist_fault_map faults;
     fbist_flash_state flash;
     fbist_flash_state flash_before;
@@ -262,6 +266,7 @@ package fbist_model_pkg;
 
     function new(fbist_fault_map faults);
       this.faults = faults;
+      lanes = 4;
       flash = new(faults);
       flash_before = new(faults);
       set_reset_values();
@@ -341,21 +346,39 @@ package fbist_model_pkg;
       return int'(addr_last) - int'(addr_first) + 1;
     endfunction
 
+    function int lane_groups();
+      return 4 / lanes;
+    endfunction
+
+    function bit bank_reads(int bank, int group);
+      return bank_enable[bank] && bank / lanes == group;
+    endfunction
+
+    // command cycles that one address takes in an element
+    function int address_cycles(bit [31:0] march);
+      if (march[2:0] == OP_READ)
+        return lane_groups();
+      return pulse_of(march);
+    endfunction
+
     function longint element_cycles(int index);
-      return longint'(address_count()) * pulse_of(elements[index]);
+      return longint'(address_count()) * address_cycles(elements[index]);
     endfunction
 
     function word_t expected_word(bit [31:0] march, bit [15:0] addr);
       return template_word(march, addr, lfsr_seed, image[addr[8:0]]);
     endfunction
 
-    // The command on every enabled bank in a given cycle of an element
+    // The command in a given cycle of an element, on every enabled bank of the lane group that
+    // reads (group -1: every enabled bank)
     function void command_at(int index, longint step, output bit [2:0] command,
-                             output bit [15:0] addr, output bit [1:0] margin, output word_t wdata);
+                             output bit [15:0] addr, output bit [1:0] margin, output word_t wdata,
+                             output int group);
       bit [31:0] march;
       longint offset;
       march = elements[index];
-      offset = step / pulse_of(march);
+      offset = step / address_cycles(march);
+      group = (march[2:0] == OP_READ) ? int'(step % lane_groups()) : -1;
       addr = march[TPL_DESCEND] ? 16'(addr_last - offset) : 16'(addr_first + offset);
       margin = march[TPL_MARGIN_LSB +: 2];
       case (march[2:0])
@@ -398,26 +421,27 @@ package fbist_model_pkg;
       end
     endfunction
 
-    // Run the decoded program from the saved flash state, for at most max_cycles command cycles
+    // Run the decoded program from the saved flash state, for at most max_cycles command cycles.
+    // A read address takes one cycle for each lane group, a program or erase one for each pulse cycle.
     function void run(longint max_cycles = -1);
       bit [31:0] march;
       bit [15:0] addr;
       word_t word;
-      int pulse;
+      int steps;
       flash.copy_from(flash_before);
       clear_results();
       cycles_run = 0;
       elements_run = 0;
       foreach (elements[index]) begin
         march = elements[index];
-        pulse = pulse_of(march);
+        steps = address_cycles(march);
         if (max_cycles >= 0 && cycles_run >= max_cycles)
           break;
         elements_run++;
         for (int offset = 0; offset < address_count(); offset++) begin
           addr = march[TPL_DESCEND] ? 16'(addr_last - offset) : 16'(addr_first + offset);
           word = expected_word(march, addr);
-          for (int p = 0; p < pulse; p++) begin
+          for (int step = 0; step < steps; step++) begin
             if (max_cycles >= 0 && cycles_run >= max_cycles)
               break;
             cycles_run++;
@@ -425,7 +449,7 @@ package fbist_model_pkg;
               if (!bank_enable[b])
                 continue;
               case (march[2:0])
-                OP_READ:    record_read(b, index, addr, word);
+                OP_READ:    if (bank_reads(b, step)) record_read(b, index, addr, word);
                 OP_PROGRAM: flash.program_word(b, addr, word);
                 default:    flash.erase(b, addr);
               endcase

@@ -41,6 +41,17 @@ module fbist_tb;
   // a response that is not to wait on a running test comes within this many aclk cycles
   localparam int PROMPT_CYCLES = 32;
 
+  // The design is built with four lanes unless the bench is compiled with FBIST_LANES.
+`ifdef FBIST_LANES
+  localparam int LANES = `FBIST_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+  localparam int LANE_GROUPS = 4 / LANES;
+
+  // scan shift clock on both clock ports
+  localparam real SHIFT_PERIOD_NS = 40.0;
+
   // clocks and resets
   real period_ns;
   logic clk;
@@ -57,22 +68,41 @@ module fbist_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
   end
 
-  // Edge n falls at n half periods, so rounding never accumulates.
-  // aclk toggles on every rising clk edge: its rising edges are clk rising edges.
+  // Edge n falls at n half periods from the last change of rate, so rounding never accumulates.
+  // aclk toggles on every rising clk edge: its rising edges are clk rising edges. In scan shift
+  // both ports run at 40 ns together. The rate changes at a falling clk edge with aclk low, so
+  // neither clock gets a short pulse.
   longint edge_count;
+  bit shift_clocks;
+  bit in_shift;
+  realtime clock_origin;
+  real half_period;
+
   initial begin
     clk = 0;
     aclk = 0;
     edge_count = 0;
+    shift_clocks = 0;
+    in_shift = 0;
+    clock_origin = 0.0;
     #0;
+    half_period = period_ns / 2.0;
     forever begin
       edge_count++;
-      #(edge_count * period_ns / 2.0 - $realtime);
+      #(clock_origin + edge_count * half_period - $realtime);
       if (edge_count % 2 == 1) begin
         clk = 1;
-        aclk = ~aclk;
+        aclk = in_shift ? 1'b1 : ~aclk;
       end else begin
         clk = 0;
+        if (in_shift)
+          aclk = 0;
+        if (shift_clocks != in_shift && !aclk) begin
+          in_shift = shift_clocks;
+          half_period = (in_shift ? SHIFT_PERIOD_NS : period_ns) / 2.0;
+          clock_origin = $realtime;
+          edge_count = 0;
+        end
       end
     end
   end
@@ -111,7 +141,11 @@ module fbist_tb;
   logic s_axi_rvalid;
   logic s_axi_rready;
 
-  fbist dut (
+  fbist
+`ifdef FBIST_LANES
+    #(.LANES(LANES))
+`endif
+    dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .aclk          (aclk),
@@ -253,6 +287,10 @@ module fbist_tb;
 
   localparam int HOLD_EDGES = 4;
 
+  // The march makes ten accesses at each of 512 addresses. The power window stops 120 cycles
+  // short of that, so it lies inside the march wherever the start lands.
+  localparam int MBIST_WINDOW_CYCLES = 5000;
+
   int core_low_edges;
   int axi_low_edges;
   bit core_held;
@@ -303,9 +341,16 @@ module fbist_tb;
   realtime first_read_time;
   realtime last_read_time;
 
+  // commands of one element of the test, timed for a power window
+  int marked_element;
+  bit marked_seen;
+  realtime marked_start;
+  realtime marked_end;
+
   initial begin
     armed = 0;
     gap_check = 0;
+    marked_element = -1;
   end
 
   function automatic void arm_stream();
@@ -320,10 +365,37 @@ module fbist_tb;
     first_read_cycle = -1;
     last_read_cycle = -1;
     bank_reads = 0;
+    marked_seen = 0;
   endfunction
 
   function automatic bit stream_complete();
     return stream_element >= model.elements.size();
+  endfunction
+
+  function automatic void next_step();
+    stream_step++;
+    if (stream_step >= model.element_cycles(stream_element)) begin
+      stream_step = 0;
+      stream_element++;
+    end
+  endfunction
+
+  // With two lanes, a read cycle of a lane group whose banks are all disabled is spent idle.
+  function automatic bit silent_step();
+    bit [2:0] command;
+    bit [15:0] addr;
+    bit [1:0] margin;
+    word_t wdata;
+    int group;
+    if (stream_complete())
+      return 0;
+    model.command_at(stream_element, stream_step, command, addr, margin, wdata, group);
+    if (group < 0)
+      return 0;
+    for (int b = 0; b < 4; b++)
+      if (model.bank_reads(b, group))
+        return 0;
+    return 1;
   endfunction
 
   always @(posedge clk) begin
@@ -333,6 +405,8 @@ module fbist_tb;
     bit [1:0] margin;
     word_t wdata;
     int reading;
+    int group;
+    bit commanded;
 
     // outputs sampled here were driven during the cycle that this edge ends
     if (core_seen) begin
@@ -355,16 +429,34 @@ module fbist_tb;
       end else if (!armed) begin
         if (active)
           fail("flash command while no test runs");
-      end else if (active) begin
+      end else if (!active) begin
+        // Idle cycles also come from repair stalls, which fall between addresses, so an idle
+        // cycle takes a silent step but never a step that reads.
+        if (stream_started && silent_step()) begin
+          issued++;
+          next_step();
+          active = 1;
+        end
+      end else begin
+        if (!stream_started)
+          while (silent_step()) begin
+            issued++;
+            next_step();
+          end
         if (stream_complete()) begin
           fail("flash command after the last element");
         end else begin
-          model.command_at(stream_element, stream_step, command, addr, margin, wdata);
+          model.command_at(stream_element, stream_step, command, addr, margin, wdata, group);
           reading = 0;
           for (int b = 0; b < 4; b++) begin
+            commanded = group < 0 ? model.bank_enable[b] : model.bank_reads(b, group);
             if (!model.bank_enable[b]) begin
               if (flash_cmd[b] !== CMD_IDLE)
                 fail($sformatf("disabled bank %0d gets command %0d", b, flash_cmd[b]));
+            end else if (!commanded) begin
+              if (flash_cmd[b] !== CMD_IDLE)
+                fail($sformatf("bank %0d element %0d step %0d: cmd %0d while lane group %0d reads",
+                               b, stream_element, stream_step, flash_cmd[b], group));
             end else if (flash_cmd[b] !== command || flash_addr[b] !== addr || flash_margin[b] !== margin) begin
               fail($sformatf("bank %0d element %0d step %0d: cmd %0d addr %04h margin %0d, expected cmd %0d addr %04h margin %0d",
                              b, stream_element, stream_step, flash_cmd[b], flash_addr[b], flash_margin[b],
@@ -383,6 +475,12 @@ module fbist_tb;
           stream_started = 1;
           last_command_cycle = cycle;
           issued++;
+          if (stream_element == marked_element) begin
+            if (!marked_seen)
+              marked_start = $realtime - period_ns;
+            marked_seen = 1;
+            marked_end = $realtime;
+          end
           if (reading > 0) begin
             if (first_read_cycle < 0) begin
               first_read_cycle = cycle;
@@ -392,11 +490,7 @@ module fbist_tb;
             last_read_time = $realtime - period_ns;
             bank_reads += reading;
           end
-          stream_step++;
-          if (stream_step >= model.element_cycles(stream_element)) begin
-            stream_step = 0;
-            stream_element++;
-          end
+          next_step();
         end
       end
       previous_active = active;
@@ -585,13 +679,72 @@ module fbist_tb;
   logic rst_n_request;
   logic axi_rst_n_request;
   logic test_mode_request;
+  logic scan_en_request;
   event inputs_posted;
 
   always @(inputs_posted) begin
     rst_n = rst_n_request;
     axi_rst_n = axi_rst_n_request;
     test_mode = test_mode_request;
+    scan_en = scan_en_request;
   end
+
+  // Random scan data goes in at every falling clk edge while shifting.
+  bit shift_data;
+
+  initial
+    shift_data = 0;
+
+  always @(negedge clk)
+    if (shift_data)
+      scan_in = 16'($urandom);
+
+  int shift_cycles;
+
+  initial
+    shift_cycles = 0;
+
+  always @(posedge clk)
+    if (scan_en === 1'b1)
+      shift_cycles++;
+
+  // flash_wdata during the shift
+  bit shift_word_armed;
+  word_t shift_word_expected;
+  logic [136:0] shift_word_held;
+  int shift_word_edges;
+  int shift_word_samples;
+  int shift_word_mismatches;
+  int shift_word_changes;
+  logic [136:0] shift_word_previous;
+  bit chain_data_seen;
+  logic [136:0] shift_word_first_bad;
+  int shift_word_first_bad_cycle;
+
+  initial
+    shift_word_armed = 0;
+
+  // A value seen at a shift edge was loaded at the edge before, so the first shift edge is not
+  // judged. scan_out is constant 0 until the chains are stitched in the layout.
+  always @(posedge clk)
+    if (shift_word_armed && scan_en === 1'b1) begin
+      if (shift_word_edges > 0) begin
+        shift_word_samples++;
+        if (scan_out !== '0)
+          chain_data_seen = 1;
+        if (flash_wdata !== shift_word_previous)
+          shift_word_changes++;
+        shift_word_previous = flash_wdata;
+        if (flash_wdata !== shift_word_expected) begin
+          if (shift_word_mismatches == 0) begin
+            shift_word_first_bad = flash_wdata;
+            shift_word_first_bad_cycle = shift_word_edges;
+          end
+          shift_word_mismatches++;
+        end
+      end
+      shift_word_edges++;
+    end
 
   logic [15:0] write_addr;
   logic [31:0] write_data;
@@ -653,10 +806,12 @@ module fbist_tb;
       aborted = read_aborted;
     endtask
 
-    task set_inputs(input logic core_reset_n, input logic axi_reset_n, input logic scan_test);
+    task set_inputs(input logic core_reset_n, input logic axi_reset_n, input logic scan_test,
+                    input logic shift_enable = 1'b0);
       rst_n_request = core_reset_n;
       axi_rst_n_request = axi_reset_n;
       test_mode_request = scan_test;
+      scan_en_request = shift_enable;
       -> inputs_posted;
       #0;
     endtask
@@ -796,9 +951,10 @@ module fbist_tb;
       axi_write(A_CTRL, ctrl, RESP_OKAY);
     endtask
 
+    // A read element takes a cycle for each lane group at every address.
     task wait_test_end(input int limit_cycles, output logic [31:0] status);
       longint deadline;
-      deadline = cycle + limit_cycles;
+      deadline = cycle + longint'(limit_cycles) * LANE_GROUPS;
       forever begin
         read_status(status);
         if (status[ST_DONE] === 1'b1 && status[ST_BUSY] === 1'b0)
@@ -1049,7 +1205,7 @@ module fbist_tb;
       run_test();
 
       check(model_fails() == 0, "workload: the model predicts fails");
-      check(issued == 8192, $sformatf("workload: %0d command cycles, expected 8192", issued));
+      check(issued == 8192 * LANE_GROUPS, $sformatf("workload: %0d command cycles, expected %0d", issued, 8192 * LANE_GROUPS));
       check(last_command_cycle - first_command_cycle + 1 == issued,
             $sformatf("workload: %0d command cycles span %0d cycles", issued, last_command_cycle - first_command_cycle + 1));
       check(bank_reads == 4 * 8192, $sformatf("workload: %0d bank reads", bank_reads));
@@ -1224,9 +1380,16 @@ module fbist_tb;
       prog.add(T_END);
       prog.build();
       load_program(prog);
+
+      // the LFSR program element on all banks is the window of the program power figures
+      marked_element = 2;
       run_test();
+      marked_element = -1;
       check(model_fails() == 0, "program_erase: the model predicts fails");
       check_results(0, 2);
+      check(marked_seen, "program_erase: no command of the LFSR program element");
+      $display("FIGURE program_start_ns %0.3f", marked_start);
+      $display("FIGURE program_end_ns %0.3f", marked_end);
 
       // pulses of 0 act as 1; bank 2 is left out and keeps its words
       set_registers(4'b1011, 16'h0FF8, 16'h1017, 0, 0, 0, 32'h0000_0001);
@@ -1637,10 +1800,46 @@ module fbist_tb;
       expect_read(A_MBIST_FAIL, 32'(mbist_expected), {what, ": MBIST_FAIL"});
     endtask
 
+    // A macro's stuck cell is at the word where MBIST finds it, whichever port reads it. For each
+    // stuck macro with a host window, the stuck word and every word one address bit away are
+    // written with ones and read back: only the stuck word may lose bit 0.
+    task check_stuck_words();
+      logic [15:0] window_base [MACROS];
+      int word_bytes [MACROS];
+      int address_bits [MACROS];
+      int stuck_word;
+      int word_index;
+      logic [15:0] addr;
+      logic [31:0] ones;
+      window_base = '{A_PROGRAM, A_PROGRAM + 16'h4, A_CODE, A_IMAGE, A_IMAGE + 16'h8,
+                      16'h0, 16'h0, 16'h0, 16'h0, A_COUNT, A_COUNT + 16'h400, A_COUNT + 16'h800, A_COUNT + 16'hC00};
+      word_bytes = '{8, 8, 4, 16, 16, 0, 0, 0, 0, 4, 4, 4, 4};
+      address_bits = '{9, 9, 8, 9, 9, 8, 8, 8, 8, 8, 8, 8, 8};
+      for (int m = 0; m < MACROS; m++) begin
+        if (!mbist_expected[m] || word_bytes[m] == 0)
+          continue;
+        ones = (m >= 9) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+        stuck_word = (1 << address_bits[m]) - 1;
+        for (int flip = -1; flip < address_bits[m]; flip++) begin
+          word_index = (flip < 0) ? stuck_word : stuck_word ^ (1 << flip);
+          addr = window_base[m] + 16'(word_bytes[m] * word_index);
+          axi_write(addr, ones, RESP_OKAY);
+        end
+        for (int flip = -1; flip < address_bits[m]; flip++) begin
+          word_index = (flip < 0) ? stuck_word : stuck_word ^ (1 << flip);
+          addr = window_base[m] + 16'(word_bytes[m] * word_index);
+          expect_read(addr, (flip < 0) ? ones & ~32'h1 : ones,
+                      $sformatf("%s word %0d after MBIST found its stuck bit", macro_names[m], word_index));
+        end
+      end
+    endtask
+
     // MBIST over all macros, refused starts both ways, logs cleared
     task test_mbist();
       fbist_program prog;
       logic [31:0] status;
+      realtime window_start;
+      realtime window_end;
 
       // a test with fails fills the logs
       faults.add_column(0, 8'h07, 11, 0);
@@ -1675,6 +1874,8 @@ module fbist_tb;
       for (int b = 0; b < 4; b++)
         expect_read(A_LOG_COUNT + 16'(4 * b), 32'h0, "LOG_COUNT after MBIST");
 
+      check_stuck_words();
+
       // memories are undefined after MBIST: load again and run
       load_program(prog);
       run_test();
@@ -1706,8 +1907,16 @@ module fbist_tb;
       check_results(0, 2);
       wait_fuse_drained();
 
-      // a second MBIST with the counters and logs full of data
+      // A second MBIST with the counters and logs full of data. Its march over every macro is the
+      // window of the MBIST power figures, which ends a little before the march does.
       axi_write(A_CTRL, CTRL_MBIST, RESP_OKAY);
+      window_start = $realtime;
+      wait_cycles(MBIST_WINDOW_CYCLES);
+      window_end = $realtime;
+      read_status(status);
+      check(status[ST_MBIST_BUSY] === 1'b1, "mbist: MBIST ended inside the power window");
+      $display("FIGURE mbist_start_ns %0.3f", window_start);
+      $display("FIGURE mbist_end_ns %0.3f", window_end);
       wait_mbist(status);
       check(status[ST_REFUSED] === 1'b0, $sformatf("mbist: STATUS %08h", status));
       check_mbist_result(status, "mbist");
@@ -2076,6 +2285,193 @@ module fbist_tb;
       check_results(1);
       wait_fuse_drained();
     endtask
+
+    // Every SRAM enable is held low while test_mode is high, so no access reaches a macro in
+    // scan test. At the functional rate with test_mode high and scan_en low, the bench writes the
+    // complement of known words into every writable window and runs a whole MBIST, whose result
+    // is not judged. Once test_mode is low again, every word must read as before.
+    task check_memories_hold(fbist_program prog);
+      logic [31:0] status;
+      int program_indices [$];
+      int image_rows [2];
+      bit [15:0] count;
+
+      // the last two words reach the odd program store even for a one-word program
+      foreach (prog.words[i])
+        program_indices.push_back(i);
+      for (int i = PROGRAM_WORDS - 2; i < PROGRAM_WORDS; i++) begin
+        write_program_word(i, 32'h5AC3_0000 | 32'(i));
+        program_indices.push_back(i);
+      end
+      image_rows = '{0, IMAGE_ROWS - 1};
+      foreach (image_rows[r])
+        for (int slice = 0; slice < 4; slice++)
+          write_image(image_rows[r], slice, 32'hC35A_0000 | 32'(16 * image_rows[r] + slice));
+
+      @(negedge clk);
+      set_inputs(1, 1, 1, 0);
+      wait_cycles(4);
+      foreach (program_indices[k])
+        axi_write(A_PROGRAM + 16'(4 * program_indices[k]), ~model.program_words[program_indices[k]], RESP_OKAY);
+      for (int n = 0; n < prog.table_size; n++)
+        axi_write(A_CODE + 16'(4 * n), ~model.code_table[n], RESP_OKAY);
+      foreach (image_rows[r])
+        for (int slice = 0; slice < 4; slice++)
+          axi_write(A_IMAGE + 16'(16 * image_rows[r] + 4 * slice),
+                    ~model.image[image_rows[r]][32 * slice +: 32], RESP_OKAY);
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 8; c++)
+          axi_write(A_COUNT + 16'(1024 * b + 4 * c), {16'b0, ~model.column_count[b][c]}, RESP_OKAY);
+      axi_write(A_CTRL, CTRL_MBIST, RESP_OKAY);
+      wait_mbist(status);
+      @(negedge clk);
+      set_inputs(1, 1, 0, 0);
+      wait_cycles(4);
+
+      // MBIST clears the log counts, and a log entry at or above the count keeps its contents.
+      foreach (program_indices[k])
+        expect_read(A_PROGRAM + 16'(4 * program_indices[k]), model.program_words[program_indices[k]],
+                    $sformatf("test mode: program word %0d", program_indices[k]));
+      for (int n = 0; n < prog.table_size; n++)
+        expect_read(A_CODE + 16'(4 * n), model.code_table[n], $sformatf("test mode: code table word %0d", n));
+      foreach (image_rows[r])
+        for (int slice = 0; slice < 4; slice++)
+          expect_read(A_IMAGE + 16'(16 * image_rows[r] + 4 * slice), model.image[image_rows[r]][32 * slice +: 32],
+                      $sformatf("test mode: image row %0d slice %0d", image_rows[r], slice));
+      for (int b = 0; b < 4; b++) begin
+        check(model.log_count[b] > 0, $sformatf("test mode: the model logs no fail in bank %0d", b));
+        for (int i = 0; i < model.log_count[b]; i++)
+          expect_read(A_LOG + 16'(1024 * b + 4 * i), model.log_records[b][i],
+                      $sformatf("test mode: log %0d record %0d", b, i));
+        for (int c = 0; c < 8; c++) begin
+          count = model.column_count[b][c];
+          expect_read(A_COUNT + 16'(1024 * b + 4 * c), {16'b0, count},
+                      $sformatf("test mode: count bank %0d column %0d", b, c));
+        end
+      end
+    endtask
+
+    // Scan shift at 40 ns on both clocks, for the gate-level activity. The RTL only reserves the
+    // scan ports, so the chains are not checked here. What is checked: the flash commands stay
+    // idle and fuse_valid low throughout, the clock gates pass the clock to the generator's
+    // registers, and after the shift a reset leaves the block at its reset values, ready to run
+    // a test.
+    task test_scan_shift();
+      fbist_program prog;
+      int shift_length;
+      realtime window_start;
+      realtime window_end;
+      bit [31:0] last_read;
+      bit [15:0] last_addr;
+      bit [31:0] test_seed;
+      bit [31:0] shift_seed;
+
+      shift_length = 3000;
+      test_seed = 32'h1357_2468;
+      shift_seed = 32'h9E37_79B9;
+
+      // A short test first, so the shift starts from a used state. It ends on an ascending LFSR
+      // read, so the generator is left at ADDR_LAST with a word that depends on LFSR_SEED.
+      set_registers(4'hF, 16'h0100, 16'h013F, 0, 1, 1, test_seed);
+      last_read = make_template(OP_READ, 0, PAT_LFSR);
+      last_addr = model.addr_last;
+      prog = new_program();
+      prog.add(make_template(OP_PROGRAM, 0, PAT_LFSR));
+      prog.add(make_template(OP_READ, 1, PAT_CHECKER, 1));
+      prog.add(last_read);
+      prog.add(T_END);
+      prog.build();
+      load_program(prog);
+      run_test();
+      check_results(0, 2);
+
+      check_memories_hold(prog);
+
+      // A new seed changes the generator's word at once, but with no command the gates stay
+      // closed and flash_wdata keeps the last read's word. The seed must be the last bus write,
+      // because in the shift the open gates of the configuration registers load the last write
+      // data, and the seed then stays as it is.
+      axi_write(A_LFSR_SEED, shift_seed, RESP_OKAY);
+      model.lfsr_seed = shift_seed;
+      wait_cycles(4);
+      @(negedge clk);
+      shift_word_held = template_word(last_read, last_addr, test_seed, model.image[last_addr[8:0]]);
+      shift_word_expected = model.expected_word(last_read, last_addr);
+      check(shift_word_expected != shift_word_held, "scan_shift: the new seed leaves the generator's word as it was");
+      check(flash_wdata === shift_word_held,
+            $sformatf("scan_shift: flash_wdata %035h after the seed write, expected the last read's word %035h",
+                      flash_wdata, shift_word_held));
+
+      // both clocks at the shift rate, then test_mode and scan_en
+      u_axi.paused = 1;
+      shift_clocks = 1;
+      while (!in_shift)
+        @(posedge clk);
+      @(negedge clk);
+      shift_cycles = 0;
+      shift_word_edges = 0;
+      shift_word_samples = 0;
+      shift_word_mismatches = 0;
+      shift_word_changes = 0;
+      shift_word_previous = shift_word_held;
+      chain_data_seen = 0;
+      shift_word_armed = 1;
+      set_inputs(1, 1, 1, 1);
+      shift_data = 1;
+      window_start = $realtime;
+      wait_cycles(shift_length);
+      window_end = $realtime;
+      @(negedge clk);
+      shift_word_armed = 0;
+      check(shift_cycles == shift_length, $sformatf("scan_shift: %0d shift cycles, expected %0d", shift_cycles, shift_length));
+      $display("FIGURE shift_start_ns %0.3f", window_start);
+      $display("FIGURE shift_end_ns %0.3f", window_end);
+
+      // The gates pass the clock while scan_en is high. Without chains, both registers then load
+      // the generator's word, which now carries the new seed, from the first shift edge on. With
+      // the chains stitched, flash_wdata shifts chain data, which changes it in nearly every cycle
+      // once the random scan input has come through, less than a chain (about 450 flops) in. A
+      // gate stuck closed would pass the clock only when its own enable, also a scan flop, is high.
+      check(shift_word_samples == shift_length - 1,
+            $sformatf("scan_shift: flash_wdata seen in %0d shift cycles, expected %0d", shift_word_samples, shift_length - 1));
+      if (!chain_data_seen) begin
+        check(shift_word_mismatches == 0,
+              $sformatf("scan_shift: flash_wdata %035h in shift cycle %0d, expected the generator's word %035h (%0d cycles differ)",
+                        shift_word_first_bad, shift_word_first_bad_cycle, shift_word_expected, shift_word_mismatches));
+      end else begin
+        $display("scan_shift: scan_out carries chain data, so flash_wdata is checked to change in the shift");
+        check(4 * shift_word_changes >= 3 * shift_word_samples,
+              $sformatf("scan_shift: flash_wdata changed in %0d of %0d shift cycles, expected three quarters or more",
+                        shift_word_changes, shift_word_samples));
+      end
+
+      // Capture with both resets low while test_mode still passes them straight in, then leave
+      // test mode inside the reset and release it at the functional rate.
+      shift_data = 0;
+      set_inputs(1, 1, 1, 0);
+      @(negedge clk);
+      set_inputs(0, 0, 1, 0);
+      wait_cycles(8);
+      @(negedge clk);
+      set_inputs(0, 0, 0, 0);
+      shift_clocks = 0;
+      while (in_shift)
+        @(posedge clk);
+      wait_cycles(8);
+      #(0.3 * period_ns);
+      set_inputs(1, 1, 0, 0);
+      wait_cycles(8);
+      u_axi.paused = 0;
+      check(core_held == 0 && axi_held == 0, "scan_shift: a reset still held after the release");
+
+      // Registers are at their reset values, so the code limits are loaded again with the
+      // program before the test runs.
+      check_reset_values();
+      set_registers(4'hF, 16'h0100, 16'h013F, 0, 1, 1, test_seed);
+      load_program(prog);
+      run_test();
+      check_results(0, 2);
+    endtask
   endclass
 
   fbist_bench bench;
@@ -2103,6 +2499,7 @@ module fbist_tb;
     faults = new();
     bench = new();
     model = new(faults);
+    model.lanes = LANES;
     flash_store = new(faults);
     g_flash[0].u_flash.store = flash_store;
     g_flash[1].u_flash.store = flash_store;
@@ -2132,6 +2529,7 @@ module fbist_tb;
       "reset_core":    bench.test_reset_core();
       "reset_axi":     bench.test_reset_axi();
       "reset_min":     bench.test_reset_min();
+      "scan_shift":    bench.test_scan_shift();
       default:         fail({"unknown test ", test_name});
     endcase
 
@@ -2154,7 +2552,7 @@ module fbist_tb;
 
   // watchdog
   initial begin
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 400_000 * LANE_GROUPS;
     #1;
     wait (cycle >= watchdog_cycles);
     $display("watchdog: %0d cycles in test %s", cycle, test_name);

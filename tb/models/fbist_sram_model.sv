@@ -125,6 +125,28 @@ module fbist_sram_model #(
       end
     end
 
+    // The macro takes a functional or a BIST access on the rising edge of that port's clock pin,
+    // and the design times both kinds on the rising core clock edge. So every rise of BIST_CLK
+    // must come with a rise of the functional CLK at the same time. The check runs half a period
+    // later, at the fall of BIST_CLK, so it does not depend on the order of events within a step.
+    realtime clock_rise;
+    realtime bist_clock_rise;
+
+    initial begin
+      clock_rise = -1.0;
+      bist_clock_rise = -1.0;
+    end
+
+    always @(posedge clk[p])
+      clock_rise = $realtime;
+
+    always @(posedge bist_clk[p])
+      bist_clock_rise = $realtime;
+
+    always @(negedge bist_clk[p])
+      if (bist_clock_rise != clock_rise)
+        $error("%m: BIST_CLK rose at %0.3f ns, the functional clock at %0.3f ns", bist_clock_rise, clock_rise);
+
     // No access one cycle before or after a change of BIST_EN. The rule is
     // armed after four quiet edges, which the design's reset gives, so the
     // random state before the first reset is not judged.
