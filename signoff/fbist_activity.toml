@@ -90,6 +90,7 @@ run = "test=workload"
 start = "workload_start_ns"
 end = "workload_end_ns"
 mode = "func"
+corner = "typ_1p20V_25C"
 
 # Each activity's run prints the first and last cycle of its busy span, which bound the window.
 # The sources are the ten taps, as in signoff/fbist.toml.
