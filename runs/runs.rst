@@ -129,3 +129,13 @@ markers, or sign-off's deck where it ran.
      - 
      - 
      - ``09_kit_models.rst``
+   * - frozen outline, wider middle gap, SRAMs off in scan test, make signoff from a clean checkout
+     - ceadf39
+     - sign-off PASS, every own check passes
+     - +1.352 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 (deck)
+     - 739,029
+     - ``10_closure_signoff.rst``
