@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-fbist is delivered as a hard block: GDS, a LEF abstract, Liberty views at the slow, typical and fast
-corners, the routed netlist, SPEF, and the constraints of both modes. This page lists what the chip must
-provide and what it may rely on.
+fbist is delivered as a hard block: GDS, a LEF abstract, Liberty views of both modes at the slow, typical
+and fast corners, the routed netlist, SPEF at each RC corner, the constraints of both modes, the peak
+workload's activity, and the IR and EM results. ``make handoff`` gathers them in one folder
+(``doc/handoff.rst``). This page lists what the chip must provide and what it may rely on.
 
 Clocks
 ------
@@ -57,9 +58,124 @@ Power
 -----
 
 The block's supply pins are TopMetal1 taps, five per rail: at 1/6, 1/2 and 5/6 of the width on the north
-edge and at 0.2 and 0.6 of the width on the south edge, each VDD tap beside its VSS tap. The chip's
-TopMetal2 straps must land on these taps. The block draws nothing on TopMetal2, and keeps the south-east
-keep-out free on every layer for the flash redundancy fuse bank.
+edge and at 0.2 and 0.6 of the width on the south edge, each VDD tap 40 um west of its VSS tap. Each tap
+pin is 20 x 20 um. The chip's TopMetal2 straps must land on these taps through TopVia2. The block draws
+nothing on TopMetal2, and keeps the south-east keep-out free on every layer for the flash redundancy fuse
+bank. ``doc/power.rst`` gives the block's own IR and EM results in full.
+
+The table gives each tap's current during the peak workload (the all-bank read element) and at 1.25 times
+it, the current that the specification's targets apply to, from ``make signoff`` on ceadf39. The MBIST
+march draws less in total (60.6 mW) but more at the north 3 taps, 11.78 mA (VDD) and 11.61 mA (VSS), so
+size that feed from the larger figure. The last columns give the least TopVia2 cuts and TopMetal2 width
+that carry the larger rail's current at 1.25 times under the same derating as the block's grid (60% of
+the LEF's DC limit, then 70% of that: 4.2 mA a cut and 6.72 mA/um). A strap that feeds several taps must
+carry their sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD centre (um)
+     - VSS centre (um)
+     - VDD mA, 1x / 1.25x
+     - VSS mA, 1x / 1.25x
+     - TopVia2 cuts
+     - TopMetal2 width (um)
+   * - north 1
+     - 382.24, 1498.22
+     - 422.24, 1498.22
+     - 10.69 / 13.36
+     - 11.37 / 14.21
+     - 4
+     - 2.11
+   * - north 2
+     - 1186.72, 1498.22
+     - 1226.72, 1498.22
+     - 7.79 / 9.74
+     - 6.79 / 8.49
+     - 3
+     - 1.45
+   * - north 3
+     - 1990.72, 1498.22
+     - 2030.72, 1498.22
+     - 8.66 / 10.82
+     - 8.45 / 10.56
+     - 3
+     - 1.61
+   * - south 1
+     - 462.40, 10.00
+     - 502.40, 10.00
+     - 12.17 / 15.21
+     - 12.33 / 15.41
+     - 4
+     - 2.29
+   * - south 2
+     - 1427.68, 10.00
+     - 1467.68, 10.00
+     - 12.12 / 15.16
+     - 12.49 / 15.61
+     - 4
+     - 2.32
+   * - all five
+     -
+     -
+     - 51.43 / 64.29
+     - 51.43 / 64.29
+     -
+     -
+
+Straps over a VDD and VSS pair run side by side. The kit's recommended rule TM2.bR asks for 5 um between
+TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um (2 um
+otherwise, TM2.b). With the taps of a pair 40 um apart, two equal straps over them can each be up to
+35 um wide.
+
+The block's own static drop, with its taps held at the supply, is at most 0.46% of the supply at the
+workload (5.52 mV, VSS) and 0.58% at 1.25 times (6.90 mV). The chip's own drop from its supply to the
+taps adds to these figures. If the chip holds the block's cells to the specification's 2% from its own
+supply, its grid up to the taps may take about 1.4% of the supply at 1.25 times the workload.
+
+The block's power during the peak workload, from the sign-off command's power analysis of the routed
+netlist with extracted parasitics (``make power_read`` with ``POWER_CORNER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - power
+     - of which clock tree
+     - of which SRAMs
+     - leakage
+   * - slow, 125 C
+     - 1.08 V
+     - 51.75 mW
+     - 12.52 mW
+     - 1.50 mW
+     - 0.055 mW
+   * - typical, 25 C
+     - 1.20 V
+     - 61.71 mW
+     - 15.41 mW
+     - 1.55 mW
+     - 0.011 mW
+   * - fast, -40 C
+     - 1.32 V
+     - 74.88 mW
+     - 18.78 mW
+     - 2.10 mW
+     - 0.026 mW
+
+At the typical corner, MBIST over all 13 SRAMs draws 60.6 mW, a program element 28.8 mW and scan shift at
+25 MHz 25.2 mW.
+
+Abstract
+--------
+
+The LEF abstract closes Metal1 to TopMetal1 over the whole block, the keep-out included, with the drawn
+shapes kept within 5 um of the edges so that the signal pins can be reached. TopMetal2 and TopVia2 are
+open everywhere. The ten taps are the VDD and VSS pins on TopMetal1, and they lie under the TopMetal1
+obstruction, as the block's straps run into them. ``doc/handoff.rst`` lists the hand-off views and how
+they were read.
 
 Test
 ----
