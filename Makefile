@@ -326,7 +326,8 @@ signoff_suffix = $(word $(1),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
 HANDOFF_INPUTS := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(SIGNOFF_OUT)/report.json \
   $(SIGNOFF_OUT)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log \
   $(SIGNOFF_OUT)/ir/$(rail).voltage.csv $(SIGNOFF_OUT)/ir/$(rail).current.csv) \
-  $(foreach index,1 2 3,$(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,$(index)).spef)
+  $(foreach index,1 2 3,$(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,$(index)).spef) \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,build/power_read_$(corner)/report.json)
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib)) \
@@ -341,7 +342,8 @@ HANDOFF_ENV := DESIGN=$(DESIGN) LAYOUT_IN=$(FINAL).odb HANDOFF_DIR=$(HANDOFF) HA
 .PHONY: handoff
 handoff:
 	@for file in $(HANDOFF_INPUTS); do \
-	  [ -s $$file ] || { echo "handoff: $$file is missing or empty (make gds, then make signoff)"; exit 1; }; \
+	  [ -s $$file ] || { echo "handoff: $$file is missing or empty (make signoff, then make power_read with" \
+	    "POWER_CORNER=slow_1p08V_125C and fast_1p32V_m40C)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/ir $(HANDOFF_WORK)
@@ -367,9 +369,16 @@ handoff:
 	  $(HANDOFF_ENV) HANDOFF_STEP=power HANDOFF_CORNER=$$corner \
 	    $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/power_$$corner.log 2>&1 || exit 1; \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  echo "corner $$corner, functional mode, workload activity"; cat $(HANDOFF_WORK)/power_$$corner.txt; echo; \
-	done > $(HANDOFF)/$(DESIGN)_power.txt
+	{ echo "sign-off's power analysis, functional mode, workload activity (the figures to budget with)"; \
+	  for pair in slow:build/power_read_slow_1p08V_125C typical:$(SIGNOFF_OUT) fast:build/power_read_fast_1p32V_m40C; do \
+	    python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	      print("corner", sys.argv[2], " ".join(f"{key} {figures[key]:.3f}" for key in ("power_mw", \
+	      "clock_power_mw", "macro_power_mw", "leakage_power_mw")))' $${pair#*:}/report.json $${pair%%:*} || exit 1; \
+	  done; echo; \
+	  echo "the router's power analysis of the same activity, read from the SAIF"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "corner $$corner, functional mode, workload activity"; cat $(HANDOFF_WORK)/power_$$corner.txt; echo; \
+	  done; } > $(HANDOFF)/$(DESIGN)_power.txt
 	python3 scripts/handoff_readme.py --dir $(HANDOFF) --design $(DESIGN) --signoff $(SIGNOFF_OUT) \
 	  --layout $(LAYOUT_DIR) --out $(HANDOFF)/README.rst $(HANDOFF_FILES)
 	$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) \

@@ -40,7 +40,7 @@ Contents
      - ``scripts/activity_saif.py``
    * - ``fbist_power.txt``
      - power at each corner with that activity
-     - ``flow/handoff.tcl``, step ``power``
+     - sign-off's power runs, then ``flow/handoff.tcl``, step ``power``, as a cross-check
    * - ``ir/VDD.log``, ``ir/VSS.log`` and their ``.voltage.csv`` and ``.current.csv``
      - static IR drop, node voltages and grid currents
      - sign-off's power-grid analysis, unchanged
@@ -97,45 +97,37 @@ Activity and power
 Sign-off measures the workload's activity on the routed netlist over the read element (5795.218 to
 77059.438 ns, 8192 cycles) and keeps it as a density and duty for every pin. ``scripts/activity_saif.py``
 writes the same figures as SAIF, with 1 ps units, the ports at the top and each leaf pin under its
-instance. The hand-off's power at each corner reads that SAIF, and every one of the 129,755 pins is
-annotated.
+instance.
+
+``fbist_power.txt`` first gives sign-off's power of that activity at each corner: the typical figure of
+the whole sign-off run and the slow and fast ones of ``make power_read`` with ``POWER_CORNER`` set, which
+the hand-off needs before it runs. These are the figures that the IR and EM results rest on, and the
+ones to budget with. Below them it gives the router's own power analysis of the SAIF at each corner, which
+reads every one of the 130,837 pins of the SAIF but comes out about a fifth lower:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - sequential
-     - clock
-     - combinational
-     - macros
-     - total
+     - sign-off
+     - the router, from the SAIF
    * - slow (1.08 V, 125 C)
-     - 22.36 mW
-     - 12.92 mW
-     - 4.62 mW
-     - 1.50 mW
-     - 41.40 mW
+     - 51.75 mW
+     - 40.86 mW
    * - typical (1.20 V, 25 C)
-     - 26.15 mW
-     - 15.96 mW
-     - 5.42 mW
-     - 1.55 mW
-     - 49.08 mW
+     - 61.71 mW
+     - 48.43 mW
    * - fast (1.32 V, -40 C)
-     - 31.74 mW
-     - 19.51 mW
-     - 6.28 mW
-     - 2.10 mW
-     - 59.63 mW
+     - 74.88 mW
+     - 58.80 mW
 
-These figures come from the router's own power analysis. Sign-off's power check, on the same activity
-at the typical corner, gives 62.37 mW. Clock, combinational and macro power agree within 0.1 mW. The
-whole difference is the internal power of the flops, 22.6 mW here against 35.8 mW there. Stock OpenROAD,
-given sign-off's own per-pin activity, gives sign-off's figure on the same database, so the two analyses
-read the flops' internal power tables differently. The IR and EM results were computed at sign-off's 62.37 mW, so the chip should
-budget with that figure. Note also that stock OpenROAD's SAIF reader matched only 80,798 of the file's
-129,755 pins, because it does not find instance names that hold escaped brackets. A chip flow on that
-reader would take the remaining pins' activity from propagation (63.92 mW at typical in our trial).
+Clock, combinational and macro power agree within 0.1 mW at the typical corner. The whole difference is
+the internal power of the flops. Stock OpenROAD, given sign-off's own per-pin activity, gives sign-off's
+figure on the same database, so the router reads the flops' internal power differently. We have not found
+why, and the router's figures are kept only as a cross-check of the SAIF's coverage. Note also that stock
+OpenROAD's SAIF reader matched only 80,798 of an earlier layout's 129,755 pins, because it does not find
+instance names that hold escaped brackets. A chip flow on that reader would take the remaining pins'
+activity from propagation (63.92 mW at typical in that trial).
 
 Reading the views
 -----------------
