@@ -69,7 +69,8 @@ march draws less in total (60.6 mW) but more at the north 3 taps, 11.78 mA (VDD)
 size that feed from the larger figure. The last columns give the least TopVia2 cuts and TopMetal2 width
 that carry the larger rail's current at 1.25 times under the same derating as the block's grid (60% of
 the LEF's DC limit, then 70% of that: 4.2 mA a cut and 6.72 mA/um). A strap that feeds several taps must
-carry their sum.
+carry their sum. At the fast corner every tap carries about 10% more (74.9 mW), and the south taps then
+need 5 cuts and 2.56 um of TopMetal2 at 1.25 times.
 
 .. list-table::
    :header-rows: 1

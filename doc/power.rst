@@ -11,7 +11,8 @@ This document gives what the routed block draws and how close the grid comes to 
 currents that chip integration needs at the taps.
 
 Unless a table says otherwise, every figure below comes from the sign-off folder of ``make signoff`` on
-commit 8481e21, read by ``make check_em``. The pictures come from ``make ir_map`` on the same folder.
+ceadf39 (clean checkout), read by ``make check_em``. The pictures come from ``make ir_map`` on the same
+folder.
 
 Limits
 ------
@@ -79,17 +80,18 @@ on the final netlist with extracted parasitics at the typical corner (1.20 V, 25
    * - window
      - 5,795.2 ns to 77,059.4 ns (71,264 ns, 8,196 cycles)
    * - power
-     - 62.37 mW (internal 46.59, switching 15.77, leakage 0.01)
+     - 61.71 mW (internal 45.99, switching 15.71, leakage 0.01)
    * - of which clock network
-     - 15.96 mW
+     - 15.41 mW
    * - of which SRAMs
      - 1.55 mW
    * - current per rail
-     - 51.98 mA at the workload, 64.97 mA at 1.25 times
+     - 51.43 mA at the workload, 64.29 mA at 1.25 times
 
-The cells in the lowest fifth of the block's height, the lane band and the source strip, draw 36.4 mW of
-the 62.4 mW (58%). The lanes and the background generator alone draw 26.4 mW. The SRAMs are nearly idle
-during a read element, since only the program stores are read and no fail is logged.
+The cells in the lowest fifth of the block's height, the lane band and the source strip, draw 34.8 mW of
+the 61.7 mW (56%). The lanes and the background generator alone draw 26.4 mW. The SRAMs are nearly idle
+during a read element. No fail is logged and the background comes from the generator, so no macro is
+enabled in the window, and the 1.55 mW is the clock power of the two-port log and column-count stores.
 
 Electromigration
 ----------------
@@ -112,15 +114,15 @@ VDD:
      - place
      - tap
    * - Metal1 rail
-     - 0.280 mA/um
+     - 0.295 mA/um
      - 0.60 mA/um
-     - 46.6%
-     - rail at y = 37.80, x = 519.9, at the stack of the strap east of the tap strap
+     - 49.1%
+     - rail at y = 15.12, x = 357.1, at the stack of the narrow strap at x = 357.9, on its west side
      - south 1
    * - Via1 to Via4, rail stacks
-     - 0.057 mA a cut
+     - 0.054 mA a cut
      - 0.24 mA a cut
-     - 23.7%
+     - 22.5%
      - (462.40, 15.12), under the tap strap
      - south 1
    * - Via4 onto SRAM pins
@@ -130,31 +132,31 @@ VDD:
      - (379.52, 1421.02), ``g_bank[0].u_log``
      - north 1
    * - Metal5 strap
-     - 0.544 mA/um
+     - 0.535 mA/um
      - 1.20 mA/um
-     - 45.4%
-     - y = 13.2, x = 438.6 to 453.2, between the tap strap and its west neighbour
-     - south 1
+     - 44.6%
+     - y = 13.2, x = 1403.4 to 1418.4, between the tap strap and its west neighbour (44.5% at south 1)
+     - south 2
    * - TopVia1, rail stacks
-     - 0.057 mA a cut
+     - 0.054 mA a cut
      - 0.84 mA a cut
-     - 6.8%
+     - 6.4%
      - (462.40, 15.12)
      - south 1
    * - TopVia1, strap crossings
-     - 0.134 mA a cut
+     - 0.133 mA a cut
      - 0.84 mA a cut
-     - 16.0%
+     - 15.8%
      - (1241.76, 1487.43), 4 cuts
      - north 2
    * - TopVia1, SRAM grids
-     - 0.056 mA a cut
+     - 0.055 mA a cut
      - 0.84 mA a cut
-     - 6.7%
+     - 6.5%
      - (1243.88, 1428.10), ``u_prog_even``
      - north 2
    * - TopMetal1 strap
-     - 0.667 mA/um
+     - 0.668 mA/um
      - 9.0 mA/um
      - 7.4%
      - tap strap at its tap
@@ -172,16 +174,16 @@ VSS:
      - place
      - tap
    * - Metal1 rail
-     - 0.269 mA/um
+     - 0.295 mA/um
      - 0.60 mA/um
-     - 44.8%
-     - rail at y = 56.70, x = 1282 to 1289, entering the stack of the strap at x = 1290.9
-     - south 2
+     - 49.1%
+     - rail at y = 94.50, x = 768 to 773, entering the stack of the strap at x = 768.2 from the east
+     - south 1
    * - Via1 to Via4, rail stacks
-     - 0.048 mA a cut
+     - 0.047 mA a cut
      - 0.24 mA a cut
-     - 20.2%
-     - (502.40, 11.34), under the tap strap
+     - 19.4%
+     - (502.40, 34.02), under the tap strap
      - south 1
    * - Via4 onto SRAM pins
      - 0.011 mA a cut
@@ -190,39 +192,39 @@ VSS:
      - (430.51, 1436.02), ``g_bank[0].u_log``
      - north 1
    * - Metal5 strap
-     - 0.534 mA/um
+     - 0.539 mA/um
      - 1.20 mA/um
-     - 44.5%
+     - 44.9%
      - y = 31.7, x = 510.8 to 526.7, between the tap strap and its east neighbour
      - south 1
    * - TopVia1, rail stacks
-     - 0.048 mA a cut
+     - 0.047 mA a cut
      - 0.84 mA a cut
-     - 5.8%
-     - (502.40, 11.34)
+     - 5.5%
+     - (502.40, 34.02)
      - south 1
    * - TopVia1, strap crossings
      - 0.096 mA a cut
      - 0.84 mA a cut
-     - 11.4%
-     - (1492.00, 32.13), 8 cuts, east of the tap strap (the same at south 1)
-     - south 2
+     - 11.5%
+     - (526.72, 32.13), 8 cuts, east of the tap strap (11.3% at south 2)
+     - south 1
    * - TopVia1, SRAM grids
-     - 0.025 mA a cut
+     - 0.024 mA a cut
      - 0.84 mA a cut
      - 2.9%
      - (422.24, 1436.02), ``g_bank[0].u_log``
      - north 1
    * - TopMetal1 strap
-     - 0.783 mA/um
+     - 0.772 mA/um
      - 9.0 mA/um
-     - 8.7%
+     - 8.6%
      - tap strap at its tap
      - south 2
 
-Every wire and via is within the target. The worst share is 46.6%, so the block can take 1.50 times the
-peak workload's current at 1.25 times before a Metal1 rail reaches 70%. Metal2 to Metal4 carry no grid
-wire of their own.
+Every wire and via is within the target. The worst share is 49.1%, on a Metal1 rail of each net, so the
+block can take 1.43 times the peak workload's current at 1.25 times before a Metal1 rail reaches 70%.
+Metal2 to Metal4 carry no grid wire of their own.
 
 .. image:: em_density.png
    :width: 100%
@@ -242,51 +244,102 @@ Static drop
      - target at 1.25 times
      - worst cell
    * - VDD
-     - 5.10 mV (0.43%)
-     - 6.38 mV (0.53%)
+     - 5.15 mV (0.43%)
+     - 6.43 mV (0.54%)
      - 24 mV (2%)
-     - ``_34250_`` (nand2) at (1621.92, 14.63), first row of the lane band, 190 um east of south 2
+     - ``output8449`` (buf_1, driving ``flash_wdata[69]``) at (971.49, 14.95), first row of the lane band,
+       midway between south 1 and south 2
    * - VSS
-     - 5.29 mV (0.44%)
-     - 6.61 mV (0.55%)
+     - 5.52 mV (0.46%)
+     - 6.90 mV (0.57%)
      - 24 mV (2%)
-     - ``_33331_`` (and2) at (982.70, 64.49), lane band, midway between south 1 and south 2
+     - ``rebuffer7273`` (buf_1) at (991.72, 64.05), lane band, midway between south 1 and south 2
 
 .. image:: ir_drop.png
    :width: 100%
 
 The map gives the largest drop of any cell pin in each 4 um square, on a scale up to the worse rail's
 worst, with the worst cell framed. Note that the taps are ideal sources here, so whatever the chip's
-TopMetal2 drops on the way to them adds to these figures. The block uses 0.55% of the 2% at 1.25 times,
-which leaves about 1.45% for the chip's straps.
+TopMetal2 drops on the way to them adds to these figures. The block uses 0.57% of the 2% at 1.25 times,
+which leaves about 1.43% for the chip's straps.
 
 Hot spots
 ---------
 
 Both the current density and the drop peak in the lane band along the south edge, because that is where
-the current is drawn: 58% of the block's power in the lowest fifth of its height, while the SRAMs above
+the current is drawn: 56% of the block's power in the lowest fifth of its height, while the SRAMs above
 draw almost nothing during a read element.
 
 The Metal1 rails are worst where a rail enters the via stack of a strap. Each stack feeds half a strap
 pitch of rail on either side, about 20 um, so a rail's current is set by the density of the cells that it
 serves and by the strap pitch, not by the distance to a tap. The worst VDD rail is at the stack of the
-narrow strap just east of the south 1 tap strap, and the worst VSS rail at a stack between the two south
-taps. Of the rail segments over 30% of the derated limit, 178 of 180 on VDD and all 238 on VSS lie in
-the lowest 300 um.
+narrow strap just west of the north 1 tap strap, 105 um west of the south 1 tap. The worst VSS rail is at
+a stack between the two south taps, 266 um east of south 1. Of the rail segments over 30% of the derated
+limit, all 437 on VDD and 496 of 499 on VSS lie in the lowest 300 um. The other three lie on one VSS rail
+in the logger channel of the east column.
 
 The Metal5 hot spots are few and local: the lowest Metal5 strap of each net at each south tap, over the
 15 um between the 20 um tap strap and the next narrow strap of the same net. That short piece carries
 the tap's current sideways into the neighbouring strap, which serves the lane band. Two segments per rail
 are over 40%, and the next ones, one strap higher, are at 34%. The rail stacks under the south tap
-straps come next (24% and 20%). They have only two cuts, since the rail is 0.44 um wide, and the rows
+straps come next (23% and 19%). They have only two cuts, since the rail is 0.44 um wide, and the rows
 right under a tap draw straight from them.
 
-The drop follows the same pattern. The VSS drop is largest midway between the two south taps, the point
-of the lane band farthest from both.
+The drop follows the same pattern. On both rails it is largest midway between the two south taps, the
+point of the lane band farthest from both, which lies right below the middle gap of the image row.
+
+Since 8481e21 the middle image gap has grown from 117 um to 230.72 um, with ``u_image_lo`` moved 57 um
+west and ``u_image_hi`` 57 um east (floorplan document, section Macros). The TopMetal1 straps and the grid
+of the lane band are where they were, and only the grid pieces of the image row moved with the stores.
+The placement changed with the floorplan, though, and with it the hot spots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``make signoff`` on 8481e21
+     - ``make signoff`` on ceadf39
+   * - power, all and in the lowest fifth
+     - 62.37 mW, 36.4 mW (58%)
+     - 61.71 mW, 34.8 mW (56%)
+   * - power of the cells in the middle image gap
+     - 0.91 mW
+     - 2.55 mW
+   * - worst drop, VDD
+     - 5.10 mV, 190 um east of south 2
+     - 5.15 mV, midway between the south taps
+   * - worst drop, VSS
+     - 5.29 mV, midway between the south taps
+     - 5.52 mV, midway between the south taps
+   * - worst VSS drop inside the middle image gap
+     - 4.49 mV
+     - 5.46 mV
+   * - worst Metal1 rail at 1.25 times, VDD
+     - 46.6%, strap east of the south 1 tap strap
+     - 49.1%, strap west of the north 1 tap strap
+   * - worst Metal1 rail at 1.25 times, VSS
+     - 44.8%, x = 1282 to 1289
+     - 49.1%, x = 768 to 773
+   * - Metal1 rail segments over 30%, VDD and VSS
+     - 180 and 238
+     - 437 and 499
+   * - worst Metal5 strap at 1.25 times, VDD and VSS
+     - 45.4% and 44.5%
+     - 44.6% and 44.9%
+
+The wider gap holds almost three times the power that the old one did, and it sits over the midpoint of
+the two south taps. So the VDD drop has moved from the east end of the lane band to that midpoint, where
+the VSS drop already was, and the VSS drop just inside the gap's south end (about 20 um above the image
+stores' lower edges) has risen by 1 mV. That rise is the warm patch between the two image stores in the
+map. The Metal5 pieces and the rail stacks at the south taps are the same places within a point. The
+Metal1 rails rose by 2.5 and 4.3 points although the block draws 1% less, and twice as many rail
+segments are over 30%. Their currents follow the local cell density along the band, not its total. The
+worst VDD rail is now the one that was second on 8481e21 (45.5%), and the worst VSS rail has moved from
+the eastern half of the span between the south taps to its western half.
 
 If a later derivative needs more margin, the first limit is the Metal1 rail in the lane band, which would
-reach 70% at 1.50 times the judged current (1.25 times the workload's). The Metal5 piece beside the south
-taps follows at 1.54 times.
+reach 70% at 1.43 times the judged current (1.25 times the workload's). The Metal5 piece beside the south
+taps follows at 1.56 times.
 No single change moves both, and we would make these two together:
 
 - A second TopMetal1 pair between every two pairs over the lane band. Each stack then serves half as much
@@ -297,8 +350,8 @@ No single change moves both, and we would make these two together:
   because a Metal5 strap wider than the gap between two rails blocks their via stacks.
 
 By the same scaling, the limit would then be the Metal5 strap one pitch higher, at 34%, and the block
-could take about 2.0 times the judged current instead of 1.5. These are estimates that we have not run.
-The drop has far more room (0.55% of 2%), so neither change is needed for it.
+could take about 2.0 times the judged current instead of 1.43. These are estimates that we have not run.
+The drop has far more room (0.57% of 2%), so neither change is needed for it.
 
 Tap currents
 ------------
@@ -324,61 +377,62 @@ their sum, and the MBIST figures below are larger at the north 3 tap.
      - TopMetal2 width (um)
    * - north 1
      - 382.24, 1498.22
-     - 10.68
-     - 13.35
+     - 10.69
+     - 13.36
      - 422.24, 1498.22
-     - 11.53
-     - 14.41
+     - 11.37
+     - 14.21
      - 4
-     - 2.14
+     - 2.11
    * - north 2
      - 1186.72, 1498.22
-     - 7.68
-     - 9.60
+     - 7.79
+     - 9.74
      - 1226.72, 1498.22
-     - 6.68
-     - 8.35
+     - 6.79
+     - 8.49
      - 3
-     - 1.43
+     - 1.45
    * - north 3
      - 1990.72, 1498.22
-     - 8.97
-     - 11.21
+     - 8.66
+     - 10.82
      - 2030.72, 1498.22
-     - 8.67
-     - 10.83
+     - 8.45
+     - 10.56
      - 3
-     - 1.67
+     - 1.61
    * - south 1
      - 462.40, 10.00
-     - 12.35
-     - 15.44
+     - 12.17
+     - 15.21
      - 502.40, 10.00
-     - 12.43
-     - 15.53
+     - 12.33
+     - 15.41
      - 4
-     - 2.31
+     - 2.29
    * - south 2
      - 1427.68, 10.00
-     - 12.30
-     - 15.37
+     - 12.12
+     - 15.16
      - 1467.68, 10.00
-     - 12.67
-     - 15.83
+     - 12.49
+     - 15.61
      - 4
-     - 2.36
+     - 2.32
    * - all five
      -
-     - 51.97
-     - 64.97
+     - 51.43
+     - 64.29
      -
-     - 51.97
-     - 64.97
+     - 51.43
+     - 64.29
      -
      -
 
 Each tap pin is 20 x 20 um, with room for far more TopVia2 cuts than these. The south taps carry the lane
-band and take 47% to 48% of the current during a read element.
+band and take 47% to 48% of the current during a read element. These are typical-corner figures, as the
+sign-off command judges them. The fast corner raises every tap current by about 10% (section Corners).
 
 What the check does not judge
 -----------------------------
@@ -398,23 +452,23 @@ that ``flow/pdn.tcl`` draws.
      - largest current at 1.25 times
    * - VDD
      - cell supply pins, Metal1
-     - 16,245
-     - 0.112 mA
+     - 17,309
+     - 0.089 mA
    * - VDD
      - SRAM supply pins, Metal4
      - 5,584
-     - 0.658 mA
+     - 0.636 mA
    * - VSS
      - cell supply pins, Metal1
-     - 16,658
-     - 0.117 mA
+     - 16,765
+     - 0.095 mA
    * - VSS
      - SRAM supply pins, Metal4
      - 4,832
-     - 1.486 mA
+     - 1.471 mA
 
-For scale, 0.117 mA on a 0.44 um cell rail would be 0.27 mA/um (44% of the Metal1 derated limit), and
-1.486 mA on the narrowest SRAM pin, 2.81 um, would be 0.53 mA/um (44% of the Metal4 derated limit).
+For scale, 0.095 mA on a 0.44 um cell rail would be 0.22 mA/um (36% of the Metal1 derated limit), and
+1.471 mA on the narrowest SRAM pin, 2.81 um, would be 0.52 mA/um (44% of the Metal4 derated limit).
 
 Other activities
 ----------------
@@ -442,13 +496,12 @@ each. The other activities are judged at their own power, without the 1.25 facto
      - ``test=program_erase``, the LFSR program element on all four banks, 64 cycles
      - func, 8.695 ns
    * - scan shift
-     - ``+test=scan_shift +sram_shift +period_ns=40``, 3,000 shift cycles of random data into all 16 chains
+     - ``+test=scan_shift +period_ns=40``, 3,000 shift cycles of random data into all 16 chains
      - shift, 40 ns
 
 The figures come from ``make power_read``, ``make power_mbist``, ``make power_program`` and ``make
-power_shift`` on the layout of 8481e21, with the testbench that prints the windows of the other three.
-For the read element the table also gives the figure at its own power, which is the 1.25 times figure
-over 1.25.
+power_shift`` on the same layout as ``make signoff`` on ceadf39. For the read element the table also gives
+the figure at its own power, which is the 1.25 times figure over 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -461,94 +514,95 @@ over 1.25.
      - scan shift
 
    * - power
-     - 78.0 mW
-     - 62.37 mW
-     - 61.14 mW
-     - 29.40 mW
-     - 38.74 mW
+     - 77.1 mW
+     - 61.71 mW
+     - 60.62 mW
+     - 28.75 mW
+     - 25.21 mW
 
    * - of which SRAMs
      -
      - 1.55 mW
      - 37.60 mW
      - 1.48 mW
-     - 15.02 mW
+     - 1.76 mW
 
    * - worst drop, VDD
-     - 0.53%
+     - 0.54%
      - 0.43%
      - 0.26%
      - 0.19%
-     - 0.17%
+     - 0.13%
 
    * - worst drop, VSS
-     - 0.55%
-     - 0.44%
-     - 0.31%
-     - 0.17%
-     - 0.17%
+     - 0.57%
+     - 0.46%
+     - 0.30%
+     - 0.21%
+     - 0.14%
 
    * - Metal1, worst share of the derated limit
-     - 46.6%
-     - 37.3%
-     - 27.5%
-     - 24.4%
-     - 14.3%
+     - 49.1%
+     - 39.3%
+     - 22.2%
+     - 19.3%
+     - 10.7%
 
    * - Metal5
-     - 45.4%
-     - 36.3%
-     - 34.7%
-     - 14.0%
-     - 17.7%
+     - 44.9%
+     - 35.9%
+     - 34.4%
+     - 13.4%
+     - 12.9%
 
    * - TopMetal1
-     - 8.7%
-     - 7.0%
-     - 6.7%
+     - 8.6%
+     - 6.9%
+     - 6.6%
      - 3.2%
-     - 4.4%
+     - 2.6%
 
    * - Via1 to Via4, rail stacks
-     - 23.7%
-     - 19.0%
-     - 10.2%
-     - 7.6%
-     - 6.0%
+     - 22.5%
+     - 18.0%
+     - 9.0%
+     - 6.2%
+     - 4.5%
 
    * - Via4 onto SRAM pins
      - 4.6%
-     - 3.7%
-     - 4.4%
+     - 3.6%
+     - 4.3%
      - 1.9%
-     - 2.7%
+     - 1.5%
 
    * - TopVia1, strap crossings
-     - 16.0%
-     - 12.8%
+     - 15.8%
+     - 12.7%
      - 18.6%
-     - 6.9%
-     - 9.1%
+     - 6.8%
+     - 5.8%
 
    * - TopVia1, SRAM grids
-     - 6.7%
-     - 5.4%
-     - 9.1%
-     - 2.9%
-     - 4.1%
+     - 6.5%
+     - 5.2%
+     - 9.0%
+     - 2.8%
+     - 2.4%
 
    * - SRAM supply pins, largest current
-     - 1.486 mA
-     - 1.189 mA
-     - 1.289 mA
-     - 0.609 mA
-     - 0.855 mA
+     - 1.471 mA
+     - 1.177 mA
+     - 1.280 mA
+     - 0.604 mA
+     - 0.494 mA
 
 Each share is the larger of the two rails. MBIST draws 2% less than the read element in all, but it moves
-the current north: the SRAMs draw 37.6 mW, the worst rails, straps and drop move to the program stores
-under the north 2 tap, and the north 3 tap over the east logger column carries the most. Its TopVia1
-arrays at north 2 (18.6% and 9.1%) and the SRAM pins on VDD (0.752 mA) exceed even the read element's
-figures at 1.25 times, and so do its north 3 tap currents:
+the current north. The SRAMs draw 37.6 mW, and the worst rails and Metal5 straps move to the program
+stores under the north 2 tap, as does the worst VSS drop. The worst VDD drop (0.26%) lies in the middle
+image gap, at the collar of ``u_image_hi``. The north 1 and north 3 taps over the two logger columns
+carry the most. The TopVia1 arrays at north 2 (18.6% and 9.0%) and the SRAM pins on VDD (0.739 mA)
+exceed even the read element's figures at 1.25 times, and so do the north 3 tap currents:
 
 .. list-table::
    :header-rows: 1
@@ -559,46 +613,104 @@ figures at 1.25 times, and so do its north 3 tap currents:
      - VSS mA, MBIST
      - VSS mA, read at 1.25 times
    * - north 1
-     - 11.26
-     - 13.35
-     - 11.96
-     - 14.41
+     - 11.20
+     - 13.36
+     - 11.85
+     - 14.21
    * - north 2
-     - 8.86
-     - 9.60
-     - 7.35
-     - 8.35
+     - 8.96
+     - 9.74
+     - 7.43
+     - 8.49
    * - north 3
-     - 12.02
-     - 11.21
-     - 11.79
-     - 10.83
+     - 11.78
+     - 10.82
+     - 11.61
+     - 10.56
    * - south 1
-     - 9.09
-     - 15.44
-     - 9.21
-     - 15.53
+     - 8.84
+     - 15.21
+     - 9.08
+     - 15.41
    * - south 2
-     - 9.71
-     - 15.37
-     - 10.63
-     - 15.83
+     - 9.72
+     - 15.16
+     - 10.55
+     - 15.61
 
-So the chip should size the north 3 feed for 12.0 mA, which is still 3 TopVia2 cuts and 1.79 um of
-TopMetal2 by the rule above. The program element draws less than half of the read element's power, since
-it issues program commands and compares nothing.
+So the read element at 1.25 times sets the largest current of every tap but north 3, and MBIST sets that
+of north 3. The chip should size the north 3 feed for 11.8 mA, which is still 3 TopVia2 cuts and 1.75 um
+of TopMetal2 by the rule above. The program element and scan shift draw at most 5.75 mA and 4.80 mA at any
+tap. The program element draws less than half of the read element's power, since it issues program
+commands and compares nothing.
 
-Scan shift draws 38.7 mW. Its 40 ns clock holds that below the read element's power, although a shift
-cycle takes 1.55 nJ against 0.54 nJ for a read cycle. The SRAMs draw 15.0 mW of it, because the wrappers' enable registers are scan flops and the random shift data drives the
-macros' enables. Whether that is acceptable for the SRAMs is a question for their data sheet, and the
-testbench's SRAM model only accepts it when the run names ``+sram_shift``, which turns off its rule on
-``BIST_EN`` changing next to an access. The run needs ``+period_ns=40``, since the sign-off command
-requires the workload to run the mode's clock at its signed-off period. It then runs ``aclk`` at 80 ns
-outside the shift, which the command notes and accepts as slower. The figures hold for random shift data,
-as the testbench drives it, and a pattern that toggles more would draw more.
+Scan shift draws 25.2 mW. Its 40 ns clock holds that far below the read element's power, although a
+shift cycle takes 1.01 nJ against 0.54 nJ for a read cycle. The SRAMs draw only 1.76 mW of it. The
+macros' enables, functional and BIST, are held low while ``test_mode`` is high, so shift never accesses
+them, and that power comes from their clocks and from the random values that the scan flops put on their
+other pins. The run needs ``+period_ns=40``, since the sign-off command requires the workload to run the
+mode's clock at its signed-off period. It then runs ``aclk`` at 80 ns outside the shift, which the
+command notes and accepts as slower. The figures hold for random shift data, as the testbench drives it,
+and a pattern that toggles more would draw more.
 
 No figure of the other three activities exceeds a target at its own power (2% drop, 70% of the derated
 limit), so none is a miss.
+
+Corners
+-------
+
+The read element was also run at the slow and fast corners, with the same activity and the same
+1.25 factor. The activity comes from one run without cell delays, so only the libraries' energies and
+the supply change between the columns. The slow column comes from ``make power_read
+POWER_CORNER=slow_1p08V_125C`` and the fast one from ``make power_read POWER_CORNER=fast_1p32V_m40C``, both
+on the same layout. The typical column is ``make signoff`` on ceadf39, which ``make power_read`` repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - power
+     - 51.75 mW
+     - 61.71 mW
+     - 74.88 mW
+   * - internal, switching, leakage
+     - 38.32, 13.38, 0.06 mW
+     - 45.99, 15.71, 0.01 mW
+     - 56.74, 18.11, 0.03 mW
+   * - of which clock network
+     - 12.52 mW
+     - 15.41 mW
+     - 18.78 mW
+   * - of which SRAMs
+     - 1.50 mW
+     - 1.55 mW
+     - 2.10 mW
+   * - current per rail at 1.25 times
+     - 59.90 mA
+     - 64.29 mA
+     - 70.91 mA
+   * - worst drop at 1.25 times, VDD and VSS
+     - 0.56% and 0.61%
+     - 0.54% and 0.57%
+     - 0.54% and 0.57%
+   * - worst share of the derated limit at 1.25 times
+     - 47.7% (Metal1, VDD)
+     - 49.1% (Metal1, both rails)
+     - 53.8% (Metal1, VSS)
+   * - largest tap current at 1.25 times
+     - 14.58 mA (south 2, VSS)
+     - 15.61 mA (south 2, VSS)
+     - 17.19 mA (south 2, VSS)
+
+The fast corner draws the most current, 10% more than the typical one, and its worst Metal1 rail is at
+53.8%, still within the 70% target. At 1.25 times its south taps need 5 TopVia2 cuts and 2.56 um of
+TopMetal2 rather than 4 cuts and 2.32 um. The slow corner draws the least but has the largest drop in
+percent (0.61% on VSS), because its drop, though smaller in mV, is taken of a lower supply. Every figure at every
+corner is within its target, and the worst rails, straps and cells lie in the same places, within
+14 um. MBIST, the program element and scan shift were run at the typical corner only.
 
 Regenerating
 ------------
@@ -611,9 +723,16 @@ After a new layout and ``make signoff``, these commands give every figure and pi
   supply within 1%.
 - ``make ir_map RUN="make signoff on COMMIT"`` redraws ``doc/ir_drop.png`` and ``doc/em_density.png`` from
   the same folder, with the run named in the caption.
-- ``make power_modes`` reruns the four activities on the final DEF (about 7 minutes each). It first checks
+- ``make power_modes`` reruns the four activities on the final DEF (about 4 minutes each). It first checks
   that ``signoff/fbist_activity.toml`` still repeats ``signoff/fbist.toml`` but for its workload.
+- ``make power_read POWER_CORNER=slow_1p08V_125C`` (or ``fast_1p32V_m40C``) runs the read element at
+  another corner into ``build/power_read_CORNER``.
+
+The power by region and the counts of rail segments in the section Hot spots are read from the same
+sign-off folder, from its per-instance power and the resistor currents that ``check_em`` judges, placed
+by the final DEF.
 
 ``tests/cases/em_bad.py`` writes a copy of an ir folder with every current doubled, or with a broken row.
-``check_em`` fails the first on Metal1 and Metal5 (93% and 91% of the derated limit), refuses it with the
-power of the original run because the taps then carry twice that current, and cannot read the second.
+On the folder of ceadf39, ``check_em`` fails the first on Metal1 and Metal5 (98% and 90% of the derated
+limit), refuses it with the power of the original run because the taps then carry twice that current,
+and cannot read the second.
