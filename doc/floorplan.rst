@@ -7,7 +7,7 @@ takes the south-east corner, and the block keeps that corner empty. The macros f
 to north: lanes, then the expected-word source, then the image stores, and above them the program
 stores and two columns of fail-logger stores. ``flow/floorplan.tcl`` places all of this inside the
 frozen outline from the LEF sizes of the macros, and ``flow/pdn.tcl`` builds the grid on it. The
-figures below are those of the current netlist.
+figures below are those of the netlist of ceadf39.
 
 Outline
 -------
@@ -37,7 +37,7 @@ the netlist gives in this outline. ``scripts/check_utilization.tcl`` fails outsi
    * - figure
      - value
    * - standard cells, flops as scan flops
-     - 634,044 um2
+     - 634,904 um2
    * - macros (13)
      - 1,124,282 um2
    * - die
@@ -47,9 +47,9 @@ the netlist gives in this outline. ``scripts/check_utilization.tcl`` fails outsi
    * - keep-out
      - x >= 1930.08 um, y <= 378.00 um
    * - utilization at the floorplan
-     - 52.00% of the core less the keep-out, 49.47% of the core
+     - 52.03% of the core less the keep-out, 49.49% of the core
    * - utilization after placement
-     - 53.55% of the core less the keep-out, 50.95% of the core
+     - 53.51% of the core less the keep-out, 50.91% of the core
 
 The keep-out is one fifth of the die width by one quarter of its height, rounded outwards to the site and
 row grid. It holds no rows, a placement blockage covers it, and every routing layer from Metal1 to
