@@ -196,6 +196,14 @@ they should be added as bound checkers in ``tb/kit``, including unknown read dat
 not run sign-off's gate-level, coverage or mutant checks with the kit's models, because the sign-off
 configuration was not changed.
 
+On the closure layout
+---------------------
+
+``make bench_kit`` is now one of our checks in ``make signoff``. In that run from a clean checkout of
+ceadf39, with the twelfth run ``scan_shift`` in the bench and the SRAM enables held low in scan test, all
+12 runs passed in each part: on the RTL in the simulator, on the final routed netlist in the simulator,
+and on the RTL in Verilator.
+
 Not run
 -------
 
