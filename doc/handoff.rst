@@ -186,9 +186,9 @@ abstract_keepout, sdc_func, liberty_func_slow and spef_fast.
 Results
 ~~~~~~~
 
-``make handoff`` on the database that sign-off passed (finish stage hash ``e11500457fcb4538``), run at
-commit 78c0cd0 with uncommitted changes elsewhere in the tree, passed all 20 checks in 46 s. The power
-table above comes from the same run.
+``make handoff`` on a clean checkout of release 1.0 (commit 4545674), after ``make signoff`` and the
+read element's power runs at the slow and fast corners there, passed all 20 checks
+(``runs/11_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +206,12 @@ table above comes from the same run.
    * - constraints
      - 2887 (func) and 2886 (shift) plain commands, 955 ports named, clocks ``clk`` and ``aclk``
    * - timing views
-     - 955 pins each, 951 port delays matched by arcs in the functional views, mean clock-to-output
-       1.42, 2.08 and 3.24 ns from fast to slow
+     - 955 pins each, 951 port delays matched by arcs in the functional views and 935 in the shift
+       views, mean clock-to-output 1.41, 2.10 and 3.31 ns from fast to slow
    * - parasitics
-     - 37,328 nets in each SPEF, none missing or unknown to the netlist
+     - 37,823 nets in each SPEF, none missing or unknown to the netlist
    * - activity
-     - 129,755 pins annotated at each corner
+     - every pin annotated at each corner
 
 What was not read
 ~~~~~~~~~~~~~~~~~

@@ -139,3 +139,13 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 739,029
      - ``10_closure_signoff.rst``
+   * - release 1.0, make signoff and make handoff from a clean checkout
+     - 4545674
+     - sign-off PASS with the record check, every own check, hand-off 20 of 20
+     - +1.352 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 (deck)
+     - 739,029
+     - ``11_release.rst``
