@@ -21,14 +21,14 @@ RUN_OPENROAD := openroad -no_init -exit
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs are taken off both designs, since only the layout
 # drives them. Where the reference reports an x of the RTL, the netlist may give it any value.
-# $(1) folder, $(2) netlist, $(3) synthesis stages
+# $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL files if not the design's own
 EQUIVALENCE_BUDGET ?= 1800
 define check_equivalence
 rm -rf $(1) && mkdir -p $(1)/in && \
 $(SYNTHESIS) ref --top $(DESIGN) -G LANES=$(LANES) \
   --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
-  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) && \
+  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(or $(4),$(RTL_FILES)) && \
 perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/\bscan_out\s*,\s*//; s/^(\s*)output(.*?)\bscan_out;/$$1wire$$2scan_out;/m' \
   $(2) > $(1)/in/net.v && \
 cp -r $(3) $(1)/in/stages && \
