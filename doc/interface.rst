@@ -265,6 +265,58 @@ test the same way, after the reads in flight. A program of more than 128 element
 matches no length, ends the test with ``STATUS.error`` after the elements before it. ``ELEMENTS`` counts
 the templates that were run.
 
+Stop on first fail
+------------------
+
+With ``STOP_ON_FAIL[0]`` set when a test starts, the first failing compare of the test ends it as
+``CTRL.abort`` would. This is meant as a go/no-go screen that saves tester time on failing parts. The
+register can be written only while idle, so its value is fixed for the whole test.
+
+Count the cycle in which the failing read's command is on the flash ports as cycle 0. The word is
+compared in cycles 3 and 4, the fail is registered once more at the end of cycle 5, and the stop takes
+effect in cycle 7 with the same effect as an abort taken in that cycle. Commands that are on the ports in
+cycles 1 to 7 still leave, and from cycle 8 on every ``flashN_cmd`` is idle. In a read element over every
+enabled bank this means exactly seven more commands on each enabled bank's port. Every read that has left
+is compared, logged, counted and queued for repair as usual, so the log can hold records of reads after
+the failing one. The test then ends with ``STATUS.busy`` falling and ``STATUS.done`` set, as after an
+abort, and ``STATUS.stopped`` is set in the cycle in which the stop takes effect. ``STATUS.error``,
+``ELEMENTS`` and the repair records keep their meaning.
+
+Only the first failing compare of a test stops it. ``STATUS.stopped`` means that this stop was raised
+in the last test, and the next ``CTRL.start`` clears it. With ``STOP_ON_FAIL`` at 0, or with no fail, a test
+runs to its END exactly as in release 1.0 and ``STATUS.stopped`` stays 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - fail in the same cycle as a ``CTRL.abort`` write that is taken
+     - The abort acts at once, as without the option. The stop is still raised in cycle 7, has no further
+       effect on the ports, and sets ``STATUS.stopped``.
+   * - ``CTRL.abort`` taken before the fail, with the failing read in flight
+     - as the row above: the test ends as the abort made it end, and ``STATUS.stopped`` is set
+   * - scheduler held by a full repair queue
+     - No command leaves during the hold. The stop ends the test from the hold; the reads in flight are
+       logged and every repair record that was queued is sent on the fuse port after the test.
+   * - fail on the last read of the program
+     - The scheduler has already taken END, so the test ends at the same cycle as without the option,
+       with ``STATUS.done`` and ``STATUS.stopped`` set.
+   * - LANES = 2 (banks sharing a lane read in turn)
+     - The same seven-cycle rule, counted from the failing read's own command. Commands to the other
+       group of banks in cycles 1 to 7 still leave.
+   * - MBIST
+     - MBIST compares nothing on the lanes and is never stopped by the option. A write to
+       ``STOP_ON_FAIL`` during MBIST answers SLVERR and is ignored.
+   * - ``rst_n`` during the stop
+     - The core reset ends the test as in the reset table and clears ``STOP_ON_FAIL`` and
+       ``STATUS.stopped``.
+   * - ``axi_rst_n`` during the stop
+     - The test and the stop go on. ``STOP_ON_FAIL`` and ``STATUS.stopped`` keep their values and can be
+       read once the slave is out of reset.
+   * - ``STOP_ON_FAIL`` written during a test
+     - SLVERR, ignored; the test runs on with the value it started with.
+
 Canonical code
 --------------
 
@@ -303,7 +355,8 @@ image window, and ignored in the program, code and counter windows, which always
      - STATUS
      - R
      - 0
-     - [0] busy, [1] done, [2] error, [3] MBIST busy, [4] MBIST done, [5] MBIST fail, [6] refused
+     - [0] busy, [1] done, [2] error, [3] MBIST busy, [4] MBIST done, [5] MBIST fail, [6] refused,
+       [7] stopped (from release 1.1)
    * - 0008
      - BANK_ENABLE
      - RW
@@ -339,6 +392,11 @@ image window, and ignored in the program, code and counter windows, which always
      - R
      - 0
      - [7:0] templates run in the last test
+   * - 0028
+     - STOP_ON_FAIL
+     - RW
+     - 0
+     - [0] end a test at its first failing compare (from release 1.1)
    * - 0030 to 0040
      - COMPARE_MASK0 to 4
      - RW
@@ -388,6 +446,10 @@ image window, and ignored in the program, code and counter windows, which always
 ``STATUS.done`` and ``STATUS.error`` stay set until the next start. ``STATUS.refused`` is set when a start
 or an MBIST start is ignored, and cleared by the next start or MBIST start that is taken. Memories keep
 their contents through every reset.
+
+Release 1.0 answers DECERR at 0028, and its ``STATUS`` bit 7 reads 0. From release 1.1 on, 0028 is
+``STOP_ON_FAIL`` and answers as the other configuration registers do. With ``STOP_ON_FAIL`` at 0 this is
+the only difference between the two releases that can be seen at the ports.
 
 The MBIST fail bits are, from bit 0: program even, program odd, code table, image low, image high, log 0
 to 3, column counts 0 to 3.

@@ -1,0 +1,75 @@
+# Release 1.1: the stop-on-fail option, as a functional ECO on release 1.0's routed database
+#
+# Release 1.0's sources and scripts are left as they are. The patch is applied to a copy of the
+# sources under the ECO's build folder, the copy is synthesized only for the equivalence proof,
+# and the layout change is one script on release 1.0's final database.
+
+ECO := stop_on_fail
+ECO_NAME := $(DESIGN)-$(ECO)
+ECO_PATCH := eco/$(ECO).patch
+ECO_BUILD := build/$(DESIGN)_$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_FINAL := $(ECO_LAYOUT)/7_final
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_SIGNOFF_OUT := build/signoff/$(ECO_NAME)
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES := $(RTL_FILES) $(shell find tb tests/cases -type f | sort) design.json $(ECO_PATCH)
+
+# The ECO's stages log into its own build folder, and hand that on to none of their prerequisites.
+ECO_STAMPS := $(ECO_SRC)/stamp $(ECO_SYNTH)/stamp $(ECO_LAYOUT)/7_final.stamp $(ECO_LAYOUT)/7_final_gds.stamp \
+  $(ECO_BUILD)/picture.stamp $(ECO_BUILD)/equivalence/stamp
+$(ECO_STAMPS): private STAGE_LOGS := $(ECO_BUILD)/logs
+$(ECO_STAMPS): private REPORTS := $(ECO_REPORTS)
+
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_picture eco_equivalence eco_bench eco_bench_lanes2
+
+# Patched copy of the sources. Sign-off resolves the paths of a design file from the project's
+# root, so the ECO's design file names the copy's files by their paths from the root.
+eco_sources: $(ECO_SRC)/stamp
+$(ECO_SRC)/stamp: FORCE
+	$(call run_stage,eco_sources,$(ECO_SOURCES),$(ECO_SRC),\
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && \
+	cp -r rtl tb design.json $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH) && \
+	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DESIGN))
+
+# the patched RTL synthesized, for the equivalence proofs only
+eco_synth: $(ECO_SYNTH)/stamp
+$(ECO_SYNTH)/stamp: $(ECO_SRC)/stamp FORCE
+	$(call run_stage,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC),LANES=$(LANES),\
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH) $(SYNTHESIZE))
+
+# the change itself, on release 1.0's final database
+ECO_LAYOUT_INPUTS := $(FINAL).odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_order.txt \
+  eco/$(ECO).tcl $(BACK_INPUTS)
+eco_layout: $(ECO_LAYOUT)/7_final.stamp
+$(ECO_LAYOUT)/7_final.stamp: $(LAYOUT_DIR)/7_final.stamp FORCE
+	$(call run_stage,eco_layout,$(ECO_LAYOUT_INPUTS),,\
+	LAYOUT_IN=$(FINAL).odb LAYOUT_OUT=$(ECO_FINAL).odb REPORTS=$(ECO_REPORTS) \
+	SCAN_CHAINS_IN=$(LAYOUT_DIR)/scan_chains.txt SCAN_ORDER_IN=$(LAYOUT_DIR)/scan_order.txt \
+	SCAN_CHAINS_OUT=$(ECO_LAYOUT)/scan_chains.txt SCAN_ORDER_OUT=$(ECO_LAYOUT)/scan_order.txt \
+	$(RUN_LAYOUT) eco/$(ECO).tcl)
+
+# equivalence of the ECO's final netlist with the patched RTL
+eco_equivalence: $(ECO_BUILD)/equivalence/stamp
+$(ECO_BUILD)/equivalence/stamp: $(ECO_LAYOUT)/7_final.stamp $(ECO_SYNTH)/stamp FORCE
+	$(call run_stage,eco_equivalence,$(ECO_FINAL).v $(ECO_RTL_FILES) tools/tools.mk,LANES=$(LANES),\
+	$(call check_equivalence,$(ECO_BUILD)/equivalence/run,$(ECO_FINAL).v,$(ECO_SYNTH)/stages,$(ECO_RTL_FILES)))
+
+eco_gds: $(ECO_LAYOUT)/7_final_gds.stamp
+$(ECO_LAYOUT)/7_final_gds.stamp: $(ECO_LAYOUT)/7_final.stamp FORCE
+	$(call run_stage,eco_gds,$(ECO_FINAL).def scripts/gds_merge.py,,\
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_FINAL).def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef --gds $(SRAM_DIR)/gds/$(macro).gds) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --map $(PLATFORM_DIR)/sg13g2.map --out $(ECO_FINAL).gds)
+
+eco_picture: $(ECO_BUILD)/picture.stamp
+$(ECO_BUILD)/picture.stamp: $(ECO_LAYOUT)/7_final.stamp FORCE
+	$(call run_stage,eco_picture,$(ECO_FINAL).def scripts/layout_picture.tcl,,\
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def PICTURE=$(ECO_BUILD)/$(DESIGN).png $(RUN_OPENROAD) scripts/layout_picture.tcl)
