@@ -149,3 +149,13 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 739,029
      - ``11_release.rst``
+   * - hold-cell census of release 1.0, sign-off parasitics, fast corner
+     - 4545674
+     - analysis
+     - 
+     - 
+     - +0.041 (sign-off parasitics)
+     - 
+     - 
+     - 739,029, of which hold cells 24,360
+     - ``12_hold_census.rst``
