@@ -39,21 +39,22 @@ export SDC_SHIFT := $(SHIFT_SDC)
 export RESULTS := $(LAYOUT_DIR)
 
 # $(1) stage, $(2) input files, $(3) settings, $(4) command
+STAGE_LOGS = $(BUILD)/logs
 define run_stage
-@mkdir -p $(BUILD)/logs $(REPORTS) $(LAYOUT_DIR) $(dir $@)
+@mkdir -p $(STAGE_LOGS) $(REPORTS) $(LAYOUT_DIR) $(dir $@)
 @hash=$$( { sha256sum $(2) && echo "$(3) $(TOOL_VERSIONS)"; } | sha256sum | cut -d ' ' -f 1 ); \
 if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
   echo "$(1): up to date"; \
 else \
   rm -f $@; \
-  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+  echo "$(1): running, log in $(STAGE_LOGS)/$(1).log"; \
   start=$$(date +%s); \
-  if ( $(4) ) > $(BUILD)/logs/$(1).log 2>&1; then \
+  if ( $(4) ) > $(STAGE_LOGS)/$(1).log 2>&1; then \
     echo "$$hash" > $@; \
     echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
   else \
-    tail -n 40 $(BUILD)/logs/$(1).log; \
-    echo "$(1): failed after $$(( $$(date +%s) - start )) s, log in $(BUILD)/logs/$(1).log"; \
+    tail -n 40 $(STAGE_LOGS)/$(1).log; \
+    echo "$(1): failed after $$(( $$(date +%s) - start )) s, log in $(STAGE_LOGS)/$(1).log"; \
     exit 1; \
   fi; \
 fi
@@ -163,13 +164,16 @@ bench:
 
 # The testbench on the RTL built with two lanes, which sign-off does not simulate. Each run must
 # end with BENCH PASS, and the workload must measure 256 compared bits a cycle.
+# LANES2_ROOT names another copy of the sources (the ECO's).
 LANES2_TESTS := workload march_faults program_erase reset_core
 LANES2_DIR := $(BUILD)/bench_lanes2
+LANES2_ROOT := .
 bench_lanes2:
 	@rm -rf $(LANES2_DIR); mkdir -p $(LANES2_DIR); failed=; \
 	for test in $(LANES2_TESTS); do \
-	  log=$(LANES2_DIR)/$$test.log; \
-	  if timeout 600 $(SIMULATE_RTL) -f tb/fbist_tb.f -DFBIST_LANES=2 --top fbist_tb +test=$$test > $$log 2>&1 && \
+	  log=$$(realpath $(LANES2_DIR))/$$test.log; \
+	  if ( cd $(LANES2_ROOT) && timeout 600 $(SIMULATE_RTL) -f tb/fbist_tb.f -DFBIST_LANES=2 --top fbist_tb \
+	         +test=$$test ) > $$log 2>&1 && \
 	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "bench_lanes2: $$test passed"; \
 	  else \
@@ -182,17 +186,21 @@ bench_lanes2:
 	if [ -n "$$failed" ]; then echo "bench_lanes2: failed:$$failed"; exit 1; fi
 
 # floorplan and scan targets on the placed design
-check_floorplan: $(LAYOUT_DIR)/4_place.stamp
-	ODB=$(LAYOUT_DIR)/4_4_detail_place.odb SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+PLACED_ODB ?= $(LAYOUT_DIR)/4_4_detail_place.odb
+PLACED_PREREQ ?= $(LAYOUT_DIR)/4_place.stamp
+check_floorplan: $(PLACED_PREREQ)
+	ODB=$(PLACED_ODB) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
 	$(RUN_LAYOUT) scripts/check_floorplan.tcl
 
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
-# the one before it.
-CI_STEPS := bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2
+# the one before it. The benches need no layout and always run.
+CI_BENCHES := bench bench_lanes2 eco_bench eco_bench_lanes2
+CI_STEPS := bench eco_bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2 \
+  eco_bench_lanes2
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \
-	  if [ -n "$$broken" ] && [ $$step != bench ]; then \
+	  if [ -n "$$broken" ] && ! echo " $(CI_BENCHES) " | grep -q " $$step "; then \
 	    echo "ci: $$step skipped, since $$broken failed"; skipped=$$((skipped + 1)); continue; \
 	  fi; \
 	  echo "ci: $$step"; \
@@ -200,7 +208,7 @@ ci:
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "ci: step $$step FAILED"; failed=$$((failed + 1)); \
-	    if [ $$step != bench ]; then broken=$$step; fi; \
+	    if ! echo " $(CI_BENCHES) " | grep -q " $$step "; then broken=$$step; fi; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
@@ -210,30 +218,48 @@ ci:
 readme_picture: $(BUILD)/picture.stamp
 	convert $(BUILD)/$(DESIGN).png -resize 600x -colors 64 PNG8:doc/layout.png
 
+# The routed layout at full size for doc/, drawn again without the signal and clock wires, which
+# would cover the macros, rows and power grid. The rows show at this width, and not at 2,400 pixels.
+.PHONY: full_picture
+full_picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def PICTURE=$(BUILD)/$(DESIGN)_full.png PICTURE_WIDTH=3600 \
+	  PICTURE_DISPLAY='{Nets/Signal false} {Nets/Clock false} {Rows/* true}' \
+	  $(RUN_OPENROAD) scripts/layout_picture.tcl
+	convert $(BUILD)/$(DESIGN)_full.png -colors 64 PNG8:doc/layout_full.png
+
 # our own checks of what sign-off does not measure
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(SRAM_DIR)/verilog
 CHECKS := $(BUILD)/checks
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ACTIVITY_CONFIG := signoff/$(DESIGN)_activity.toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+DESIGN_FILE := design.json
+POWER_ROOT := build
+FLOORPLAN_ODB = $(LAYOUT_DIR)/3_pdn.odb
 
-scan_flush: $(LAYOUT_DIR)/7_final.stamp
+# The checks below read the final layout. Another layout (the ECO's) is checked by calling them with
+# FINAL, LAYOUT_DIR and the output folders set, and FINAL_PREREQ empty.
+FINAL_PREREQ ?= $(LAYOUT_DIR)/7_final.stamp
+
+scan_flush: $(FINAL_PREREQ)
 	python3 scripts/scan_flush.py --netlist $(FINAL).v --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  --order $(LAYOUT_DIR)/scan_order.txt --simulator "$(SIMULATE_NETLIST)" \
 	  --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --out $(CHECKS)/scan_flush --timeout 900
 
-xcheck: $(LAYOUT_DIR)/7_final.stamp
-	python3 scripts/xcheck.py --simulator "$(SIMULATE_RTL)" --cells $(CELL_MODELS) --srams $(SRAM_MODELS) \
+xcheck: $(FINAL_PREREQ)
+	python3 scripts/xcheck.py --design $(DESIGN_FILE) --simulator "$(SIMULATE_RTL)" --cells $(CELL_MODELS) --srams $(SRAM_MODELS) \
 	  --out $(CHECKS)/xcheck_rtl
-	python3 scripts/xcheck.py --netlist $(FINAL).v --simulator "$(SIMULATE_NETLIST)" \
+	python3 scripts/xcheck.py --design $(DESIGN_FILE) --netlist $(FINAL).v --simulator "$(SIMULATE_NETLIST)" \
 	  --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --out $(CHECKS)/xcheck_final
 
-check_clock: $(LAYOUT_DIR)/7_final.stamp
+check_clock: $(FINAL_PREREQ)
 	for corner in slow fast; do \
 	  CORNER=$$corner ODB=$(FINAL).odb SPEF=$(FINAL).spef timeout 1200 $(RUN_LAYOUT) scripts/check_clock.tcl || exit 1; \
 	done
 
-check_utilization: $(LAYOUT_DIR)/7_final.stamp
-	STAGE=floorplan ODB=$(LAYOUT_DIR)/3_pdn.odb timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
+check_utilization: $(FINAL_PREREQ)
+	STAGE=floorplan ODB=$(FLOORPLAN_ODB) timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
 	STAGE=final ODB=$(FINAL).odb timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
 
 # electromigration, tap currents and drop from sign-off's ir folder of its last whole run
@@ -241,6 +267,14 @@ GRID_INPUTS = --def $(FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(foreach macro,$(MACROS),--macro-lef $(SRAM_DIR)/lef/$(macro).lef)
 check_em:
 	python3 scripts/check_em.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json $(GRID_INPUTS)
+
+# hold cells of the final layout by the endpoint that each pads, at the fast corner with sign-off's
+# parasitics of its last whole run
+.PHONY: hold_census
+hold_census:
+	@mkdir -p $(REPORTS)
+	ODB=$(FINAL).odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics REPORT=$(REPORTS)/hold_census.txt \
+	  timeout 900 $(RUN_LAYOUT) scripts/hold_census.tcl
 
 # Drop and current-density pictures for doc/power.rst. RUN names the run that made the sign-off
 # folder, for the caption (make ir_map RUN="make signoff on 8481e21").
@@ -259,7 +293,7 @@ activity_program := -D "run=test=program_erase" -D start=program_start_ns -D end
 activity_shift := -D "run=+test=scan_shift +period_ns=40" -D start=shift_start_ns -D end=shift_end_ns -D mode=shift
 scale_read := 1.25
 POWER_CORNER ?= typ_1p20V_25C
-POWER_OUT = build/power_$*$(if $(filter typ_1p20V_25C,$(POWER_CORNER)),,_$(POWER_CORNER))
+POWER_OUT = $(POWER_ROOT)/power_$*$(if $(filter typ_1p20V_25C,$(POWER_CORNER)),,_$(POWER_CORNER))
 POWER_TARGETS := $(addprefix power_,$(ACTIVITIES))
 .PHONY: power_modes $(POWER_TARGETS)
 power_modes: $(POWER_TARGETS)
@@ -270,9 +304,9 @@ $(POWER_TARGETS): power_%:
 	  [config.pop(key, None) for config in configs for key in ("name", "vars")]; \
 	  [config.update(power=config["power"]["sources"]) for config in configs]; \
 	  sys.exit(0 if configs[0] == configs[1] else sys.argv[2] + " no longer repeats " + sys.argv[1])' \
-	  signoff/$(DESIGN).toml signoff/$(DESIGN)_activity.toml
+	  $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG)
 	@failed=; \
-	signoff run signoff/$(DESIGN)_activity.toml -j $(THREADS) -D activity=$* $(activity_$*) \
+	signoff run $(ACTIVITY_CONFIG) -j $(THREADS) -D activity=$* $(activity_$*) \
 	  -D corner=$(POWER_CORNER) --only power,ir --out $(POWER_OUT) || failed="$$failed signoff"; \
 	python3 scripts/check_em.py --ir $(POWER_OUT)/ir --report $(POWER_OUT)/report.json $(GRID_INPUTS) \
 	  --scale $(or $(scale_$*),1) > $(POWER_OUT)/em.txt || failed="$$failed check_em"; \
@@ -284,7 +318,7 @@ $(POWER_TARGETS): power_%:
 # the kit's cell models (runs/09_kit_models.rst). Every part runs after a failure, and the target fails
 # if any run did.
 KIT_OUT ?= build/kit
-KIT_ARGS := --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --stuck tb/kit/fbist_kit_stuck.sv \
+KIT_ARGS = --design $(DESIGN_FILE) --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --stuck tb/kit/fbist_kit_stuck.sv \
   --collisions tb/kit/fbist_kit_collisions.sv
 
 .PHONY: bench_kit
@@ -304,15 +338,24 @@ OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck be
 # The whole sign-off from a clean checkout: the layout, sign-off's own run, then our checks.
 # Every check runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
+# make signoff runs release 1.0's layout and then the ECO's (eco/stop_on_fail.mk).
 signoff: gds picture
 	@failed=; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff_checks || failed="$$failed $(DESIGN)"; \
+	$(MAKE) --no-print-directory eco_signoff || failed="$$failed $(ECO_NAME)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both layouts passed every check"
+
+.PHONY: signoff_checks
+signoff_checks:
+	@failed=; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS) check_em; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "signoff $(SIGNOFF_CONFIG): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(SIGNOFF_CONFIG): every check passed"
 
 # hand-off to chip integration
 # The views come from the final database and sign-off's last whole run on it, and nothing here
@@ -320,6 +363,9 @@ signoff: gds picture
 # missing or empty file or on a view that the reading check finds wrong.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
+# the stamps whose hashes the README quotes, and any notes that it appends
+HANDOFF_STAMPS ?= 7_final 7_final_gds
+HANDOFF_NOTES ?=
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 signoff_suffix = $(word $(1),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
@@ -327,7 +373,7 @@ HANDOFF_INPUTS := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(SIGNOFF_OU
   $(SIGNOFF_OUT)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log \
   $(SIGNOFF_OUT)/ir/$(rail).voltage.csv $(SIGNOFF_OUT)/ir/$(rail).current.csv) \
   $(foreach index,1 2 3,$(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,$(index)).spef) \
-  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,build/power_read_$(corner)/report.json)
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(POWER_ROOT)/power_read_$(corner)/report.json)
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib)) \
@@ -370,7 +416,7 @@ handoff:
 	    $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/power_$$corner.log 2>&1 || exit 1; \
 	done
 	{ echo "sign-off's power analysis, functional mode, workload activity (the figures to budget with)"; \
-	  for pair in slow:build/power_read_slow_1p08V_125C typical:$(SIGNOFF_OUT) fast:build/power_read_fast_1p32V_m40C; do \
+	  for pair in slow:$(POWER_ROOT)/power_read_slow_1p08V_125C typical:$(SIGNOFF_OUT) fast:$(POWER_ROOT)/power_read_fast_1p32V_m40C; do \
 	    python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	      print("corner", sys.argv[2], " ".join(f"{key} {figures[key]:.3f}" for key in ("power_mw", \
 	      "clock_power_mw", "macro_power_mw", "leakage_power_mw")))' $${pair#*:}/report.json $${pair%%:*} || exit 1; \
@@ -380,7 +426,8 @@ handoff:
 	    echo "corner $$corner, functional mode, workload activity"; cat $(HANDOFF_WORK)/power_$$corner.txt; echo; \
 	  done; } > $(HANDOFF)/$(DESIGN)_power.txt
 	python3 scripts/handoff_readme.py --dir $(HANDOFF) --design $(DESIGN) --signoff $(SIGNOFF_OUT) \
-	  --layout $(LAYOUT_DIR) --out $(HANDOFF)/README.rst $(HANDOFF_FILES)
+	  --layout $(LAYOUT_DIR) $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) \
+	  $(foreach notes,$(HANDOFF_NOTES),--notes $(notes)) --out $(HANDOFF)/README.rst $(HANDOFF_FILES)
 	$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) \
 	  --report $(SIGNOFF_OUT)/report.json --def $(FINAL).def \
 	  --pin-map $(PLATFORM_DIR)/sg13g2.map --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
@@ -393,3 +440,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# release 1.1, the stop-on-fail ECO
+include eco/stop_on_fail.mk

@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it, each working concrete cases
 through it. Every fault below was shown with a failing case, and the plan and the RTL carry the fix. The
 last column names the testbench run (``+test=NAME``) or flow step that covers the case. Rows 19 to 23 come
-from a second read of the plan made after the RTL was started.
+from a second read of the plan made after the RTL was started. Rows 27 to 32 come from a read of the plan
+for the stop-on-fail option of release 1.1, made as an ECO on release 1.0's layout, and the rows after
+them from faults that the ECO's own work found.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,65 @@ from a second read of the plan made after the RTL was started.
      - moderate
      - The outer gaps are 60 um and the middle gap takes the rest (230.72 um).
      - global route overflow, our clock trunk check (``runs/08_image_channel.rst``)
+   * - 27
+     - The ECO's sign-off reads release 1.0's sources. Sign-off resolves every path of a design file from
+       the project's root, so a patched design file in a build copy that still names ``rtl/`` and ``tb/``
+       runs bench, coverage, mutants and the RTL proof on the unpatched files, and running sign-off inside
+       the copy loses the locked limits and ``runs/``.
+     - serious
+     - ``make eco_sources`` writes the ECO's design file with the patched copy's files named by their paths
+       from the root (``scripts/eco_design.py``), and the ECO's sign-off runs from the root.
+     - the ECO's sign-off: bench runs ``+test=stop_on_fail``, and rtl and equiv pass only with the new
+       registers
+   * - 28
+     - The bench may have twelve runs, and release 1.0 uses all twelve, so a new run fails the design
+       check.
+     - serious
+     - ``reset_min`` does both seeds in one run, and the stop cases take the freed place as one run.
+     - design and bench in the ECO's sign-off
+   * - 29
+     - The ``windows`` run expects DECERR at several free addresses and spare bits that read 0, and a
+       register inserted into the configuration array would rename every later register, which breaks
+       register matching in the proofs.
+     - serious
+     - ``STOP_ON_FAIL`` is a register of its own at 0028, which no run probes, and every other register
+       keeps its address, fields and name. With the option clear, the only change is that 0028 answers
+       OKAY, which the interface states.
+     - every release 1.0 run unchanged on the patched RTL, equiv and rtl in the ECO's sign-off
+   * - 30
+     - A new flop left out of the chains, or stitched into the ``aclk`` chain, breaks full scan or the rule
+       that no chain crosses clocks, and the scan flush would read release 1.0's chain files.
+     - serious
+     - Each new register is a scan flop stitched ahead of the nearest ``clk`` chain flop, and the ECO
+       writes its own chain and order files.
+     - our scan flush on the ECO's layout through every chain
+   * - 31
+     - The record check compares a run only with rows of its own name, and ``runs/signoff.csv`` holds
+       ``fbist`` rows alone.
+     - moderate
+     - One recorded sign-off of the ECO before the release commit, with its rows committed.
+     - record in the release run
+   * - 32
+     - The EM check, the power targets and the hand-off read ``build/fbist`` and the activity
+       configuration that names release 1.0's DEF, so they would describe the old layout.
+     - serious
+     - The ECO has its own activity configuration, sign-off folder, power folders and hand-off folder,
+       given to the same targets (``ECO_OVERRIDES`` in ``eco/stop_on_fail.mk``).
+     - the ECO's ``check_em`` and hand-off README, which name the ECO's DEF and stamps
+   * - 33
+     - The patch's three registers all on ``test_abort_q``'s clock leaf and reset net, and four gates on
+       ``u_axi.req_write``, take those nets past the kit's fanout limit of 8 (found on the first ECO
+       layout).
+     - moderate
+     - The ECO takes each new register's clock and reset from the nearest leaf of the same root with room,
+       and feeds several patch gates from one start net through a tap buffer.
+     - the ECO script stops on a start net over the limit; sign-off's electrical check
+   * - 34
+     - A stop whose last command ends an element counts the next element in ``ELEMENTS``, though none
+       of its commands leaves. The interface said that ``ELEMENTS`` counts the templates that were run.
+       A plain abort within four cycles of an element's end does the same in release 1.0 (found by the
+       stop-on-fail run).
+     - minor
+     - No RTL change. The interface now defines ``ELEMENTS`` as the templates that the scheduler has
+       taken, with the four-cycle rule after an abort or a stop, and the model counts so.
+     - ``stop_on_fail``

@@ -262,8 +262,12 @@ Repair records that are still queued from the last test are sent, and are not cl
 The test ends when the scheduler has taken an END template and every read has been compared and logged.
 ``STATUS.busy`` then falls and ``STATUS.done`` is set. ``CTRL.abort`` stops issuing at once and ends the
 test the same way, after the reads in flight. A program of more than 128 elements, or a code word that
-matches no length, ends the test with ``STATUS.error`` after the elements before it. ``ELEMENTS`` counts
-the templates that were run.
+matches no length, ends the test with ``STATUS.error`` after the elements before it.
+
+``ELEMENTS`` counts the templates that the scheduler has taken. It takes a template in the cycle in which
+it generates the last command of the element before, four cycles before that command reaches the ports.
+After an abort or a stop, an element whose first command would have reached the ports no more than four
+cycles after the last command that left is therefore counted, although none of its commands left.
 
 Stop on first fail
 ------------------

@@ -18,10 +18,12 @@ ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_NAME)
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+RELEASE_LAYOUT := $(BUILD)/layout
+RELEASE_FINAL := $(RELEASE_LAYOUT)/7_final
 ECO_SOURCES := $(RTL_FILES) $(shell find tb tests/cases -type f | sort) design.json $(ECO_PATCH)
 
 # The ECO's stages log into its own build folder, and hand that on to none of their prerequisites.
-ECO_STAMPS := $(ECO_SRC)/stamp $(ECO_SYNTH)/stamp $(ECO_LAYOUT)/7_final.stamp $(ECO_LAYOUT)/7_final_gds.stamp \
+ECO_STAMPS := $(ECO_SRC)/stamp $(ECO_SYNTH)/stamp $(ECO_LAYOUT)/eco.stamp $(ECO_LAYOUT)/eco_gds.stamp \
   $(ECO_BUILD)/picture.stamp $(ECO_BUILD)/equivalence/stamp
 $(ECO_STAMPS): private STAGE_LOGS := $(ECO_BUILD)/logs
 $(ECO_STAMPS): private REPORTS := $(ECO_REPORTS)
@@ -45,24 +47,24 @@ $(ECO_SYNTH)/stamp: $(ECO_SRC)/stamp FORCE
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH) $(SYNTHESIZE))
 
 # the change itself, on release 1.0's final database
-ECO_LAYOUT_INPUTS := $(FINAL).odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_order.txt \
+ECO_LAYOUT_INPUTS := $(RELEASE_FINAL).odb $(RELEASE_LAYOUT)/scan_chains.txt $(RELEASE_LAYOUT)/scan_order.txt \
   eco/$(ECO).tcl $(BACK_INPUTS)
-eco_layout: $(ECO_LAYOUT)/7_final.stamp
-$(ECO_LAYOUT)/7_final.stamp: $(LAYOUT_DIR)/7_final.stamp FORCE
+eco_layout: $(ECO_LAYOUT)/eco.stamp
+$(ECO_LAYOUT)/eco.stamp: $(RELEASE_LAYOUT)/7_final.stamp FORCE
 	$(call run_stage,eco_layout,$(ECO_LAYOUT_INPUTS),,\
-	LAYOUT_IN=$(FINAL).odb LAYOUT_OUT=$(ECO_FINAL).odb REPORTS=$(ECO_REPORTS) \
-	SCAN_CHAINS_IN=$(LAYOUT_DIR)/scan_chains.txt SCAN_ORDER_IN=$(LAYOUT_DIR)/scan_order.txt \
+	LAYOUT_IN=$(RELEASE_FINAL).odb LAYOUT_OUT=$(ECO_FINAL).odb REPORTS=$(ECO_REPORTS) \
+	SCAN_CHAINS_IN=$(RELEASE_LAYOUT)/scan_chains.txt SCAN_ORDER_IN=$(RELEASE_LAYOUT)/scan_order.txt \
 	SCAN_CHAINS_OUT=$(ECO_LAYOUT)/scan_chains.txt SCAN_ORDER_OUT=$(ECO_LAYOUT)/scan_order.txt \
 	$(RUN_LAYOUT) eco/$(ECO).tcl)
 
 # equivalence of the ECO's final netlist with the patched RTL
 eco_equivalence: $(ECO_BUILD)/equivalence/stamp
-$(ECO_BUILD)/equivalence/stamp: $(ECO_LAYOUT)/7_final.stamp $(ECO_SYNTH)/stamp FORCE
+$(ECO_BUILD)/equivalence/stamp: $(ECO_LAYOUT)/eco.stamp $(ECO_SYNTH)/stamp FORCE
 	$(call run_stage,eco_equivalence,$(ECO_FINAL).v $(ECO_RTL_FILES) tools/tools.mk,LANES=$(LANES),\
 	$(call check_equivalence,$(ECO_BUILD)/equivalence/run,$(ECO_FINAL).v,$(ECO_SYNTH)/stages,$(ECO_RTL_FILES)))
 
-eco_gds: $(ECO_LAYOUT)/7_final_gds.stamp
-$(ECO_LAYOUT)/7_final_gds.stamp: $(ECO_LAYOUT)/7_final.stamp FORCE
+eco_gds: $(ECO_LAYOUT)/eco_gds.stamp
+$(ECO_LAYOUT)/eco_gds.stamp: $(ECO_LAYOUT)/eco.stamp FORCE
 	$(call run_stage,eco_gds,$(ECO_FINAL).def scripts/gds_merge.py,,\
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_FINAL).def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -70,6 +72,30 @@ $(ECO_LAYOUT)/7_final_gds.stamp: $(ECO_LAYOUT)/7_final.stamp FORCE
 	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --map $(PLATFORM_DIR)/sg13g2.map --out $(ECO_FINAL).gds)
 
 eco_picture: $(ECO_BUILD)/picture.stamp
-$(ECO_BUILD)/picture.stamp: $(ECO_LAYOUT)/7_final.stamp FORCE
+$(ECO_BUILD)/picture.stamp: $(ECO_LAYOUT)/eco.stamp FORCE
 	$(call run_stage,eco_picture,$(ECO_FINAL).def scripts/layout_picture.tcl,,\
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def PICTURE=$(ECO_BUILD)/$(DESIGN).png $(RUN_OPENROAD) scripts/layout_picture.tcl)
+
+# Sign-off's run, our checks, power and the hand-off on the ECO's layout are the targets of the
+# release, called with the ECO's layout, sources, configurations and output folders.
+ECO_OVERRIDES := FINAL=$(ECO_FINAL) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_PREREQ= PLACED_PREREQ= \
+  PLACED_ODB=$(ECO_FINAL).odb FLOORPLAN_ODB=$(RELEASE_LAYOUT)/3_pdn.odb CHECKS=$(ECO_CHECKS) \
+  KIT_OUT=$(ECO_BUILD)/kit DESIGN_FILE=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG) \
+  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ACTIVITY_CONFIG=signoff/$(DESIGN)_$(ECO)_activity.toml \
+  POWER_ROOT=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work \
+  HANDOFF_STAMPS="eco eco_gds" HANDOFF_NOTES=$(ECO_BUILD)/handoff_notes.rst
+
+.PHONY: eco_signoff eco_handoff $(addprefix eco_,$(POWER_TARGETS))
+eco_signoff: eco_gds eco_picture eco_equivalence
+	@$(MAKE) --no-print-directory signoff_checks $(ECO_OVERRIDES)
+
+$(addprefix eco_,$(POWER_TARGETS)): eco_%:
+	@$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
+
+# the patched testbench on the patched RTL, in CI
+eco_bench: eco_sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
+
+eco_bench_lanes2: eco_sources
+	@$(MAKE) --no-print-directory bench_lanes2 LANES2_ROOT=$(ECO_SRC) LANES2_DIR=$(ECO_BUILD)/bench_lanes2 \
+	  LANES2_TESTS="workload march_faults program_erase reset_core stop_on_fail"
