@@ -85,7 +85,7 @@ ECO_OVERRIDES := FINAL=$(ECO_FINAL) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_PREREQ= PLACE
   POWER_ROOT=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work \
   HANDOFF_STAMPS="eco eco_gds" HANDOFF_NOTES=$(ECO_BUILD)/handoff_notes.rst
 
-.PHONY: eco_signoff eco_handoff $(addprefix eco_,$(POWER_TARGETS))
+.PHONY: eco_signoff eco_handoff eco_own_checks $(addprefix eco_,$(POWER_TARGETS))
 eco_signoff: eco_gds eco_picture eco_equivalence
 	@$(MAKE) --no-print-directory signoff_checks $(ECO_OVERRIDES)
 
@@ -99,3 +99,19 @@ eco_bench: eco_sources
 eco_bench_lanes2: eco_sources
 	@$(MAKE) --no-print-directory bench_lanes2 LANES2_ROOT=$(ECO_SRC) LANES2_DIR=$(ECO_BUILD)/bench_lanes2 \
 	  LANES2_TESTS="workload march_faults program_erase reset_core stop_on_fail"
+
+# our own checks alone on the ECO's layout, for work between sign-off runs
+eco_own_checks: eco_gds
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  echo "eco: $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_OVERRIDES) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco_own_checks: failed:$$failed"; exit 1; fi
+
+# close-up of the ECO's new cells and nets for doc/, drawn from the layouts already built
+.PHONY: eco_closeup
+eco_closeup:
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def RELEASE_DEF=$(RELEASE_FINAL).def \
+	  PICTURE=$(ECO_BUILD)/$(DESIGN)_closeup.png $(RUN_OPENROAD) scripts/eco_picture.tcl
+	convert $(ECO_BUILD)/$(DESIGN)_closeup.png -colors 64 PNG8:doc/eco_closeup.png
