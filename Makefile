@@ -278,11 +278,13 @@ hold_census:
 
 # Drop and current-density pictures for doc/power.rst. RUN names the run that made the sign-off
 # folder, for the caption (make ir_map RUN="make signoff on 8481e21").
+IR_DROP_PNG := doc/ir_drop.png
+EM_DENSITY_PNG := doc/em_density.png
 .PHONY: ir_map
 ir_map:
 	@[ -n "$(RUN)" ] || { echo 'ir_map: name the sign-off run, as in RUN="make signoff on 8481e21"'; exit 1; }
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir $(GRID_INPUTS) \
-	  --run "$(RUN)" --drop-png doc/ir_drop.png --density-png doc/em_density.png
+	  --run "$(RUN)" --drop-png $(IR_DROP_PNG) --density-png $(EM_DENSITY_PNG)
 
 # Power, drop and electromigration of each activity on the final layout, one sign-off folder each.
 # The read element is judged at 1.25 times its current, the others at their own.

@@ -83,11 +83,17 @@ ECO_OVERRIDES := FINAL=$(ECO_FINAL) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_PREREQ= PLACE
   KIT_OUT=$(ECO_BUILD)/kit DESIGN_FILE=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ACTIVITY_CONFIG=signoff/$(DESIGN)_$(ECO)_activity.toml \
   POWER_ROOT=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work \
-  HANDOFF_STAMPS="eco eco_gds" HANDOFF_NOTES=$(ECO_BUILD)/handoff_notes.rst
+  HANDOFF_STAMPS="eco eco_gds" HANDOFF_NOTES=$(ECO_BUILD)/handoff_notes.rst \
+  IR_DROP_PNG=doc/$(ECO)_ir_drop.png EM_DENSITY_PNG=doc/$(ECO)_em_density.png
 
-.PHONY: eco_signoff eco_handoff eco_own_checks $(addprefix eco_,$(POWER_TARGETS))
+.PHONY: eco_signoff eco_handoff eco_own_checks eco_ir_map eco_power_modes $(addprefix eco_,$(POWER_TARGETS))
 eco_signoff: eco_gds eco_picture eco_equivalence
 	@$(MAKE) --no-print-directory signoff_checks $(ECO_OVERRIDES)
+
+eco_power_modes: $(addprefix eco_,$(POWER_TARGETS))
+
+eco_ir_map:
+	@$(MAKE) --no-print-directory ir_map $(ECO_OVERRIDES)
 
 $(addprefix eco_,$(POWER_TARGETS)): eco_%:
 	@$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
@@ -115,3 +121,9 @@ eco_closeup:
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def RELEASE_DEF=$(RELEASE_FINAL).def \
 	  PICTURE=$(ECO_BUILD)/$(DESIGN)_closeup.png $(RUN_OPENROAD) scripts/eco_picture.tcl
 	convert $(ECO_BUILD)/$(DESIGN)_closeup.png -colors 64 PNG8:doc/eco_closeup.png
+
+# worst setup and hold paths through the ECO's cells, on sign-off's parasitics of its last whole run
+.PHONY: eco_paths
+eco_paths:
+	ODB=$(ECO_FINAL).odb RELEASE_DEF=$(RELEASE_FINAL).def SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	  REPORT=$(ECO_REPORTS)/eco_paths.txt timeout 900 $(RUN_LAYOUT) scripts/eco_paths.tcl
