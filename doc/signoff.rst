@@ -227,7 +227,7 @@ earlier draw are no longer drawn, and they are listed by their change.
    * - 17
      - ``~test_mode`` stuck at 1 in the functional enable of ``u_image_lo``
      - caught by the same check
-   * - 21
+   * - 21 (22 in the ECO's draw)
      - ``g_lane[1].u_lane.element_d4`` never reset
      - equivalent, shown below
    * - 92
@@ -378,3 +378,21 @@ While the reset is low ``state_q`` is ``IDLE``, so ``finish`` is 0 and the unres
 the first edge inside the reset. The register file sees ``mbist_done`` only after its own reset ends, by
 which time both designs hold 0. The mutant differs only for a raw reset in test mode that contains no
 rising ``clk`` edge, which the minimum length of 8 cycles excludes.
+
+The stop-on-fail ECO
+--------------------
+
+Release 1.1's layout is signed off by its own configuration, ``signoff/fbist_stop_on_fail.toml`` (name
+``fbist-stop_on_fail``), which includes the same locked limits. Its design file,
+``build/fbist_stop_on_fail/design.json``, is written by ``make eco_sources`` and names the patched copy of
+the RTL and testbench by paths from the project's root, so the bench, coverage, mutants and the rtl proof
+read the patched sources. ``equiv`` compares the ECO's final netlist with the patched RTL synthesized
+again. Its ``[frozen]`` table compares the final DEF with release 1.0's and keeps placement, ports, pins,
+pin order, outline and the clock tree, with the three new registers as the only new sinks that it lets
+through. The ECO's own targets stand in the same file as goals: no cell moved, removed or resized, and
+at most 80 cells added.
+
+Every check of our own runs on the ECO's layout too, called by ``eco/stop_on_fail.mk`` with the ECO's
+final database, chain files, design file and sign-off folder (``ECO_OVERRIDES``). The patched RTL changes
+the text of ``fbist_regs.sv`` and moves the mutant draw, so in the ECO's runs the survivor that release
+1.0 numbers 21 is number 22; the two survivors are the same two mutants as above.
