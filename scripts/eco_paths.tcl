@@ -11,6 +11,7 @@ dict for {corner suffix} $corner_suffix {
     error "no SPEF for corner $corner: $spef"
   }
   read_spef -name signoff_$corner $spef
+  read_spef -corner $corner $spef
   dict set scene_spef $corner signoff_$corner
 }
 source flow/modes.tcl
