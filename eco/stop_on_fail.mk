@@ -127,3 +127,18 @@ eco_closeup:
 eco_paths:
 	ODB=$(ECO_FINAL).odb RELEASE_DEF=$(RELEASE_FINAL).def SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
 	  REPORT=$(ECO_REPORTS)/eco_paths.txt timeout 900 $(RUN_LAYOUT) scripts/eco_paths.tcl
+
+# GDS layers whose merged shapes differ between release 1.0 and the ECO. Release 1.0's merge is a
+# prerequisite so that its GDS comes from the same database as the ECO, not from an older build.
+.PHONY: eco_masks
+eco_masks: $(RELEASE_LAYOUT)/7_final_gds.stamp $(ECO_LAYOUT)/eco_gds.stamp
+	$(PYTHON_EXE) scripts/gds_mask_diff.py --before $(RELEASE_FINAL).gds --after $(ECO_FINAL).gds \
+	  --map $(PLATFORM_DIR)/sg13g2.map --properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --out $(ECO_BUILD)/masks.txt
+
+# The hand-off of the ECO's layout, with a note on what changed for the chip and the masks that
+# differ from release 1.0's appended to its README.
+eco_handoff: eco_masks
+	{ cat eco/$(ECO)_handoff.rst; echo; echo "Masks that differ from release 1.0's::"; echo; \
+	  sed 's/^/   /' $(ECO_BUILD)/masks.txt; } > $(ECO_BUILD)/handoff_notes.rst
+	@$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES)

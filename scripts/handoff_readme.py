@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+STAGES = {"7_final": "finish stage", "7_final_gds": "merge", "eco": "ECO stage", "eco_gds": "ECO merge"}
 
 
 def describe(name, design):
@@ -59,6 +60,10 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off's output folder")
     parser.add_argument("--layout", required=True, help="the flow's layout folder")
+    parser.add_argument("--stamp", action="append", dest="stamps",
+                        help="a stage stamp in --layout whose input hash is quoted (default: 7_final and 7_final_gds)")
+    parser.add_argument("--notes", action="append", default=[],
+                        help="reStructuredText to append after the file table")
     parser.add_argument("--out", required=True)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
@@ -67,9 +72,14 @@ def main():
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     report = json.load(open(os.path.join(args.signoff, "report.json")))
     stamps = {}
-    for stage in ("7_final", "7_final_gds"):
+    for stage in args.stamps or ["7_final", "7_final_gds"]:
         with open(os.path.join(args.layout, f"{stage}.stamp")) as stamp:
             stamps[stage] = stamp.read().strip()
+    (first, first_hash), *others = [(STAGES.get(stage, f"{stage} stage"), value[:16])
+                                    for stage, value in stamps.items()]
+    hashes = f"The {first}'s input hash was ``{first_hash}``"
+    for position, (stage, value) in enumerate(others):
+        hashes += (" and" if position == len(others) - 1 else ",") + f" the {stage}'s ``{value}``"
 
     lines = [
         f"{args.design} hand-off",
@@ -81,8 +91,7 @@ def main():
         f"The folder was assembled at commit ``{commit}``, " +
         ("with a clean tree." if not changed else
          "with uncommitted changes to " + ", ".join(f"``{name}``" for name in changed) + "."),
-        f"The finish stage's input hash was ``{stamps['7_final'][:16]}`` and the merge's "
-        f"``{stamps['7_final_gds'][:16]}``.",
+        hashes + ".",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -96,6 +105,11 @@ def main():
         if name != "README.rst" and not os.path.getsize(os.path.join(args.dir, name)):
             sys.exit(f"handoff_readme: {name} is empty")
         lines += [f"   * - ``{name}``", f"     - {contents}", f"     - {maker}"]
+    for notes in args.notes:
+        text = open(notes).read().strip("\n")
+        if not text.strip():
+            sys.exit(f"handoff_readme: {notes} is empty")
+        lines += ["", *text.splitlines()]
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 
