@@ -213,6 +213,18 @@ read element's power runs at the slow and fast corners there, passed all 20 chec
    * - activity
      - every pin annotated at each corner
 
+Release 1.1
+-----------
+
+``make eco_handoff`` builds the same folder for the stop-on-fail ECO's layout in
+``build/fbist_stop_on_fail/handoff``, from the ECO's final database, its sign-off folder
+(``build/signoff/fbist-stop_on_fail``) and its power runs (``make eco_power_read`` at the slow and fast
+corners). The README quotes the ECO stage's and the ECO merge's input hashes and ends with what changed
+for the chip (``eco/stop_on_fail_handoff.rst``) and the table of GDS layers that differ from release
+1.0's (``make eco_masks``). The ECO's sign-off report names release 1.0's DEF as well, as the start of its
+frozen check, so the reading check's provenance test takes the input whose path equals the DEF's before
+one with the same file name. All 20 checks passed on the folder.
+
 What was not read
 ~~~~~~~~~~~~~~~~~
 

@@ -184,3 +184,25 @@ Test
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk`` and one on ``aclk``.
 ``test_mode`` must be 1 during scan: it bypasses the reset synchronizers, keeps every SRAM disabled and
 holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with the stop-on-fail option added as a functional ECO
+(``runs/13_stop_on_fail_eco.rst``). ``make eco_handoff`` gathers its views in
+``build/fbist_stop_on_fail/handoff``, and its README lists what changed. For the chip:
+
+- Pins and abstract: the ports, pin shapes, outline, keep-out and taps are release 1.0's, and the LEF
+  abstract is the same file byte for byte. The block places and connects as before.
+- Timing views: written again from the ECO's layout on its own sign-off parasitics. Every arc of release
+  1.0's views is still there, and where the tables have the same shape the values moved by at most
+  23 ps (slow), 12 ps (typical) and 7 ps (fast) in the functional views and 28 ps in the shift views. The
+  block's constraints are unchanged, but the written SDC names another reference register for the mean
+  clock arrival.
+- Power, IR and EM: the workload draws 61.73 mW at typical (release 1.0: 61.71 mW), and the tap currents
+  above change by 0.02 mA at most.
+- Masks: 14 drawn layers change, from NWell, Activ, GatPoly, pSD and Cont up to Metal5 and Via4, because
+  the ECO adds 49 cells. TopVia1 and TopMetal1 do not change. The hand-off README and the run record
+  give the table.
+- Function: ``STOP_ON_FAIL`` at 0028 and ``STATUS`` bit 7 (``doc/interface.rst``). Software that leaves
+  the option clear sees release 1.0's block, except that 0028 answers OKAY instead of DECERR.

@@ -736,3 +736,79 @@ by the final DEF.
 On the folder of ceadf39, ``check_em`` fails the first on Metal1 and Metal5 (98% and 90% of the derated
 limit), refuses it with the power of the original run because the taps then carry twice that current,
 and cannot read the second.
+
+Release 1.1
+-----------
+
+The stop-on-fail ECO of release 1.1 adds 49 cells near the register file and changes no part of the
+grid, so its supply figures are release 1.0's within rounding. They come from the ECO's own sign-off
+folder (``make eco_signoff SIGNOFF_FLAGS=--record`` on 841a912) and its own activity configuration,
+``signoff/fbist_stop_on_fail_activity.toml`` (``make eco_power_*``), which name the ECO's DEF. The
+workload is the read element with the option clear. Shares are the larger of the two rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - activity, corner
+     - power
+     - worst drop
+     - Metal1
+     - Metal5
+     - Via1 to Via4
+     - TopVia1
+     - TopMetal1
+   * - read element, typical, 1.25 times
+     - 61.73 mW
+     - 0.58%
+     - 49.1%
+     - 45.0%
+     - 22.5%
+     - 15.8%
+     - 8.6%
+   * - read element, slow, 1.25 times
+     - 51.77 mW
+     - 0.61%
+     - 47.7%
+     - 42.1%
+     - 21.4%
+     - 14.6%
+     - 8.0%
+   * - read element, fast, 1.25 times
+     - 74.90 mW
+     - 0.57%
+     - 53.8%
+     - 49.4%
+     - 23.9%
+     - 17.5%
+     - 9.4%
+   * - MBIST, typical
+     - 60.64 mW
+     - 0.30%
+     - 22.2%
+     - 34.4%
+     - 9.0%
+     - 18.6%
+     - 6.6%
+   * - program element, typical
+     - 28.77 mW
+     - 0.21%
+     - 19.3%
+     - 13.5%
+     - 6.2%
+     - 6.8%
+     - 3.2%
+   * - scan shift, typical
+     - 25.23 mW
+     - 0.14%
+     - 10.8%
+     - 12.9%
+     - 4.5%
+     - 5.9%
+     - 2.6%
+
+Rows marked 1.25 times give the drop and the shares at 1.25 times the activity's power (the drop that
+the sign-off command reports at the activity's own power, times 1.25); the other rows are at their own
+power, as in release 1.0's tables above. Every figure is within its target, and the worst places are
+those of release 1.0.
+``doc/stop_on_fail_ir_drop.png`` and ``doc/stop_on_fail_em_density.png`` are the drop map and density
+picture of the ECO's layout (``make eco_ir_map``).

@@ -454,7 +454,11 @@ def main():
         inputs = json.load(open(args.report))["inputs"]
         failures = []
         for source, copy in ((args.def_file, args.def_file), (args.def_file[:-4] + ".gds", path(f"{design}.gds"))):
-            keys = [key for key in inputs if os.path.basename(key) == os.path.basename(source)]
+            # The ECO's report also names release 1.0's DEF, as the frozen check's start, so a key
+            # equal to the path comes before one with the same file name.
+            keys = [key for key in inputs if os.path.normpath(key) == os.path.normpath(source)]
+            if not keys:
+                keys = [key for key in inputs if os.path.basename(key) == os.path.basename(source)]
             if len(keys) != 1:
                 failures.append(f"sign-off's report names {len(keys)} inputs called {os.path.basename(source)}")
             elif inputs[keys[0]] != sha256(copy):
