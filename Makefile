@@ -387,11 +387,17 @@ HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
 HANDOFF_SHIFT_CONSTANT := flash*_cmd* fuse_valid fuse_ready
 HANDOFF_ENV := DESIGN=$(DESIGN) LAYOUT_IN=$(FINAL).odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
 
-.PHONY: handoff
-handoff:
+# make handoff gathers the views of the current release, 1.1 (eco/stop_on_fail.mk); make handoff_1_0
+# those of release 1.0. Both run handoff_views on their own layout and folders.
+.PHONY: handoff handoff_1_0 handoff_views
+handoff: eco_handoff
+
+handoff_1_0: handoff_views
+
+handoff_views:
 	@for file in $(HANDOFF_INPUTS); do \
-	  [ -s $$file ] || { echo "handoff: $$file is missing or empty (make signoff, then make power_read with" \
-	    "POWER_CORNER=slow_1p08V_125C and fast_1p32V_m40C)"; exit 1; }; \
+	  [ -s $$file ] || { echo "handoff: $$file is missing or empty (make signoff, then the read element's" \
+	    "power at POWER_CORNER=slow_1p08V_125C and fast_1p32V_m40C)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/ir $(HANDOFF_WORK)

@@ -247,3 +247,10 @@ them from faults that the ECO's own work found.
      - No RTL change. The interface now defines ``ELEMENTS`` as the templates that the scheduler has
        taken, with the four-cycle rule after an abort or a stop, and the model counts so.
      - ``stop_on_fail``
+   * - 35
+     - The hand-off reading check matched the sign-off report's inputs by file name. The ECO's report
+       names two files called ``7_final.def``, release 1.0's as the frozen start and the ECO's own, so the
+       provenance test could not tell which DEF sign-off had judged, and the ECO's hand-off failed.
+     - minor
+     - The test takes the input whose path equals the DEF's before one with the same file name.
+     - ``make handoff`` on the ECO's layout (provenance)

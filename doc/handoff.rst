@@ -1,7 +1,8 @@
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of the routed block into ``build/fbist/handoff/``. It reads the final
+``make handoff_1_0`` gathers the views of release 1.0's routed block into ``build/fbist/handoff/``, and
+``make handoff`` those of the current release (section Release 1.1). It reads the final
 database of the layout flow and the output of sign-off's last whole run on that database, and reruns no
 flow stage. Every file is rebuilt each time, and the target fails if one is missing or empty, or if the
 reading check below finds the views at odds with each other. Nothing in the folder is kept in the
@@ -133,7 +134,7 @@ Reading the views
 -----------------
 
 ``scripts/check_handoff.py`` reads the folder as the chip will, prints one line for each check, and exits
-with 1 if any check fails or cannot run. ``make handoff`` runs it last.
+with 1 if any check fails or cannot run. Both hand-off targets run it last.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +217,7 @@ read element's power runs at the slow and fast corners there, passed all 20 chec
 Release 1.1
 -----------
 
-``make eco_handoff`` builds the same folder for the stop-on-fail ECO's layout in
+``make handoff`` (or ``make eco_handoff``) builds the same folder for the stop-on-fail ECO's layout in
 ``build/fbist_stop_on_fail/handoff``, from the ECO's final database, its sign-off folder
 (``build/signoff/fbist-stop_on_fail``) and its power runs (``make eco_power_read`` at the slow and fast
 corners). The README quotes the ECO stage's and the ECO merge's input hashes and ends with what changed

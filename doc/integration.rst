@@ -3,7 +3,8 @@ Integration notes
 
 fbist is delivered as a hard block: GDS, a LEF abstract, Liberty views of both modes at the slow, typical
 and fast corners, the routed netlist, SPEF at each RC corner, the constraints of both modes, the peak
-workload's activity, and the IR and EM results. ``make handoff`` gathers them in one folder
+workload's activity, and the IR and EM results. ``make handoff`` gathers them in one folder for the
+current release, 1.1, and ``make handoff_1_0`` for release 1.0
 (``doc/handoff.rst``). This page lists what the chip must provide and what it may rely on.
 
 Clocks
@@ -189,7 +190,7 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0's layout with the stop-on-fail option added as a functional ECO
-(``runs/13_stop_on_fail_eco.rst``). ``make eco_handoff`` gathers its views in
+(``runs/13_stop_on_fail_eco.rst``). ``make handoff`` gathers its views in
 ``build/fbist_stop_on_fail/handoff``, and its README lists what changed. For the chip:
 
 - Pins and abstract: the ports, pin shapes, outline, keep-out and taps are release 1.0's, and the LEF

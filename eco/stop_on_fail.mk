@@ -141,4 +141,4 @@ eco_masks: $(RELEASE_LAYOUT)/7_final_gds.stamp $(ECO_LAYOUT)/eco_gds.stamp
 eco_handoff: eco_masks
 	{ cat eco/$(ECO)_handoff.rst; echo; echo "Masks that differ from release 1.0's::"; echo; \
 	  sed 's/^/   /' $(ECO_BUILD)/masks.txt; } > $(ECO_BUILD)/handoff_notes.rst
-	@$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES)
+	@$(MAKE) --no-print-directory handoff_views $(ECO_OVERRIDES)

@@ -159,3 +159,23 @@ markers, or sign-off's deck where it ran.
      - 
      - 739,029, of which hold cells 24,360
      - ``12_hold_census.rst``
+   * - stop-on-fail ECO, first whole sign-off (release 1.0 bench)
+     - 54ace42
+     - sign-off, all but record
+     - +1.353
+     - 0
+     - +0.042
+     - 
+     - 0 (deck)
+     - 739,669
+     - ``13_stop_on_fail_eco.rst``
+   * - stop-on-fail ECO, recorded sign-off
+     - 841a912
+     - sign-off, SIGNOFF PASS
+     - +1.353
+     - 0
+     - +0.042
+     - 
+     - 0 (deck)
+     - 739,669
+     - ``13_stop_on_fail_eco.rst``
