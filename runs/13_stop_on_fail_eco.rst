@@ -71,6 +71,10 @@ The final run, from ``build/fbist_stop_on_fail/logs/eco_layout.log`` and ``repor
    patch, extracted: setup 1.506 ns, hold 0.157 ns
    cells added 49, removed 0, resized 0, moved 0; nets routed again 98
 
+The script's two guards were seen to stop it on a copy of the script: without the tap buffers it
+stops with ``write (u_axi.req_write) would drive 10 sinks``, and with the fanout limit set to 6 it stops
+with ``no CLK leaf from clk with room for another sink within 100 um``.
+
 No repair was needed: the patch's slack on global-route estimates was above the script's 50 ps hold and
 100 ps setup margins, so neither ``repair_timing`` ran, and ``repair_design`` repaired no net. Detailed routing of the 98 nets took 2 s and ended with no violation, and no antenna was
 found. The whole stage takes about 15 s on four threads.
