@@ -179,3 +179,13 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 739,669
      - ``13_stop_on_fail_eco.rst``
+   * - release 1.1, clean checkout, both layouts
+     - c1ce3d9
+     - sign-off, SIGNOFF PASS on both, hand-off
+     - +1.353
+     - 0
+     - +0.042
+     - 
+     - 0 (deck)
+     - 739,669
+     - ``14_release_1_1.rst``
