@@ -25,14 +25,9 @@ not that one but the status read, below.
 The patch synthesized from the patched RTL has 25,676 cells against 25,497 for release 1.0, but the ECO
 does not use that netlist: the layout script maps the patch by hand onto the routed netlist, in 40 gates,
 3 scan flops and 6 tap buffers, and the proof against the patched RTL decides whether the mapping is
-right.
-
-.. code-block:: text
-
-   make eco_equivalence, the ECO's final netlist against the patched RTL:
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
-   release 1.0's final netlist against the same patched RTL:
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+right. ``make eco_equivalence`` proves the ECO's final netlist equal to the patched RTL, and the same
+proof of release 1.0's final netlist against the patched RTL fails, as it must (the verdicts are quoted
+in ``tools/README.rst``).
 
 Layout runs
 -----------
