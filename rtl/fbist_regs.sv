@@ -413,29 +413,26 @@ module fbist_regs
                         done_q,
                         test_active};
 
+  // The selects decode distinct word addresses, so at most one is set, and an AND-OR of the
+  // sources gives the word that a chain of ifs would. Written as a chain, synthesis kept the
+  // priority and put every bit behind all 39 selects, some 45 gates, which set the worst path at
+  // 130 MHz; the AND-OR is a tree a few gates deep.
+  logic [31:0] config_data;
+
   always_comb begin
-    register_data = 32'd0;
-    if (sel_status) begin
-      register_data = status_word;
-    end
-    if (sel_mbist_fail) begin
-      register_data = {19'd0, mbist_fail};
-    end
-    if (sel_elements) begin
-      register_data = {24'd0, element_count};
-    end
-    if (sel_stop) begin
-      register_data = {31'd0, stop_enable_q};
-    end
-    if (sel_log_count) begin
-      register_data = {log_overflow[16 * req_addr[3:2] +: 16], 7'd0, log_count[9 * req_addr[3:2] +: 9]};
-    end
+    config_data = 32'd0;
     for (int index = 0; index < CONFIGS; index++) begin
-      if (sel_config[index]) begin
-        register_data = config_value[index];
-      end
+      config_data = config_data | ({32{sel_config[index]}} & config_value[index]);
     end
   end
+
+  assign register_data = ({32{sel_status}} & status_word)
+                       | ({32{sel_mbist_fail}} & {19'd0, mbist_fail})
+                       | ({32{sel_elements}} & {24'd0, element_count})
+                       | ({32{sel_stop}} & {31'd0, stop_enable_q})
+                       | ({32{sel_log_count}} & {log_overflow[16 * req_addr[3:2] +: 16], 7'd0,
+                                                 log_count[9 * req_addr[3:2] +: 9]})
+                       | config_data;
 
   // host bus
   logic       issue;
