@@ -7,6 +7,11 @@
 DESIGN := fbist
 LANES ?= 4
 THREADS ?= 4
+# The layout is built at the faster of the two speed grades, 130 MHz, and signed off at both
+# (signoff/fbist.toml at 115 MHz, signoff/fbist_130.toml at 130 MHz). The functional SDC reads
+# the period from CLK_PERIOD_NS; synthesis takes its own, which defaults to the layout's.
+CLK_PERIOD_NS ?= 7.692
+SYNTH_PERIOD_NS ?= $(CLK_PERIOD_NS)
 BUILD ?= build/$(DESIGN)
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -22,6 +27,8 @@ include tools/tools.mk
 
 FUNC_SDC := constraints/fbist_func.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# sign-off at the grade that the layout is built at, which the hold round and the early checks use
+LAYOUT_CONFIG := signoff/$(DESIGN)_130.toml
 SHIFT_SDC := constraints/fbist_shift.sdc
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
@@ -34,7 +41,9 @@ FINAL := $(LAYOUT_DIR)/7_final
 BACK_INPUTS := flow/setup.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 PYTHON_EXE ?= python3
 
-export DESIGN LANES THREADS MACROS RTL_FILES NETLIST REPORTS
+export DESIGN LANES THREADS MACROS RTL_FILES NETLIST REPORTS CLK_PERIOD_NS
+# the period that a stage's hash holds: the SDC's text does not change with it
+STAGE_PERIOD = CLK_PERIOD_NS=$(CLK_PERIOD_NS)
 export SDC := $(FUNC_SDC)
 export SDC_SHIFT := $(SHIFT_SDC)
 export RESULTS := $(LAYOUT_DIR)
@@ -43,7 +52,7 @@ export RESULTS := $(LAYOUT_DIR)
 STAGE_LOGS = $(BUILD)/logs
 define run_stage
 @mkdir -p $(STAGE_LOGS) $(REPORTS) $(LAYOUT_DIR) $(dir $@)
-@hash=$$( { sha256sum $(2) && echo "$(3) $(TOOL_VERSIONS)"; } | sha256sum | cut -d ' ' -f 1 ); \
+@hash=$$( { sha256sum $(2) && echo "$(3) $(TOOL_VERSIONS) $(STAGE_PERIOD)"; } | sha256sum | cut -d ' ' -f 1 ); \
 if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
   echo "$(1): up to date"; \
 else \
@@ -69,9 +78,10 @@ all: gds picture
 
 # synthesis
 synth: $(SYNTH)/stamp
+$(SYNTH)/stamp: STAGE_PERIOD = CLK_PERIOD_NS=$(SYNTH_PERIOD_NS)
 $(SYNTH)/stamp: FORCE
 	$(call run_stage,synth,$(RTL_FILES) design.json tools/synth.tcl $(FUNC_SDC),LANES=$(LANES),\
-	SYNTH_DIR=$(SYNTH) $(SYNTHESIZE))
+	SYNTH_DIR=$(SYNTH) CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(SYNTHESIZE))
 
 # floorplan, macros and pins
 floorplan: $(LAYOUT_DIR)/1_floorplan.stamp
@@ -129,9 +139,9 @@ ROUTE_SPEF := $(foreach index,1 2 3,$(ROUTE_SIGNOFF)/parasitics/$(call signoff_s
 .PHONY: route_timing
 route_timing: $(LAYOUT_DIR)/6_route_timing.stamp
 $(LAYOUT_DIR)/6_route_timing.stamp: $(LAYOUT_DIR)/6_route.stamp FORCE
-	$(call run_stage,route_timing,$(LAYOUT_DIR)/6_route.def $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml,,\
+	$(call run_stage,route_timing,$(LAYOUT_DIR)/6_route.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_CONFIG) signoff/$(DESIGN).limits.toml,,\
 	rm -rf $(ROUTE_SIGNOFF); \
-	signoff run $(SIGNOFF_CONFIG) -D layout=6_route --only slack -j $(THREADS) --out $(ROUTE_SIGNOFF); \
+	signoff run $(LAYOUT_CONFIG) -D layout=6_route --only slack -j $(THREADS) --out $(ROUTE_SIGNOFF); \
 	for spef in $(ROUTE_SPEF); do [ -s $$spef ] || { echo "route_timing: no $$spef"; exit 1; }; done)
 
 # last violations repaired on the routed database with sign-off's parasitics
@@ -167,11 +177,21 @@ $(BUILD)/equivalence/stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
 	$(call run_stage,equivalence,$(LAYOUT_DIR)/4_4_detail_place.v $(RTL_FILES) tools/tools.mk,LANES=$(LANES),\
 	$(call check_equivalence,$(BUILD)/equivalence/run,$(LAYOUT_DIR)/4_4_detail_place.v,$(SYNTH)/stages))
 
+# The placed netlist against an earlier release's RTL (REFERENCE_COMMIT), for an RTL change that
+# keeps every cycle. With make equivalence, which proves the same netlist against this RTL, it
+# shows the two RTL versions equal; the checker takes only a gate netlist as the candidate.
+REFERENCE_COMMIT ?= 7bc9398
+.PHONY: rtl_equivalence
+rtl_equivalence: $(LAYOUT_DIR)/4_place.stamp
+	rm -rf $(BUILD)/rtl_reference && mkdir -p $(BUILD)/rtl_reference
+	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(BUILD)/rtl_reference
+	$(call check_equivalence,$(BUILD)/rtl_equivalence,$(LAYOUT_DIR)/4_4_detail_place.v,$(SYNTH)/stages,$(addprefix $(BUILD)/rtl_reference/,$(RTL_FILES)))
+
 # sign-off's constraint checks on the placed layout
 early: $(BUILD)/early.stamp
 $(BUILD)/early.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
-	$(call run_stage,early,$(LAYOUT_DIR)/4_4_detail_place.def $(FUNC_SDC) $(SHIFT_SDC) signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml,,\
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/4_4_detail_place.def)
+	$(call run_stage,early,$(LAYOUT_DIR)/4_4_detail_place.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_CONFIG) signoff/$(DESIGN).limits.toml,,\
+	signoff run $(LAYOUT_CONFIG) --early $(LAYOUT_DIR)/4_4_detail_place.def)
 
 # sign-off's lock, design, testbench, coverage and mutant checks, from the sources alone
 bench:
@@ -208,7 +228,7 @@ check_floorplan: $(PLACED_PREREQ)
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it. The benches need no layout and always run.
 CI_BENCHES := bench bench_lanes2
-CI_STEPS := bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2
+CI_STEPS := check_configs bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \
@@ -294,6 +314,19 @@ views_compare:
 	    $(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib || exit 1; \
 	done; done
 
+# Setup paths by class, launching unit to capturing unit, with depth, wire and load, at the period
+# of CLK_PERIOD_NS: on the repaired database after the tree with the placement estimate
+# (PATH_STAGE=placed), or on the final one with the parasitics of the 130 MHz sign-off's last run.
+PATH_STAGE ?= final
+PATH_SLACK_MAX ?= 1.2
+.PHONY: path_classes
+path_classes:
+	rm -rf $(REPORTS)/path_classes_$(PATH_STAGE)
+	$(if $(filter placed,$(PATH_STAGE)),ODB=$(LAYOUT_DIR)/5_2_cts_repair.odb,ODB=$(FINAL).odb SPEF_DIR=$(SIGNOFF_130_OUT)/parasitics) \
+	  OUT=$(REPORTS)/path_classes_$(PATH_STAGE) SLACK_MAX=$(PATH_SLACK_MAX) timeout 1200 $(RUN_LAYOUT) scripts/path_classes.tcl \
+	  > $(REPORTS)/path_classes_$(PATH_STAGE).log 2>&1
+	python3 scripts/path_classes.py $(REPORTS)/path_classes_$(PATH_STAGE)/*.json
+
 # hold cells of the final layout by the endpoint that each pads, at the fast corner with sign-off's
 # parasitics of its last whole run; with MAX_HOLD_CELLS set, more cells than that fail
 .PHONY: hold_census
@@ -336,26 +369,33 @@ ir_map:
 # Power, drop and electromigration of each activity on the final layout, one sign-off folder each.
 # The read element is judged at 1.25 times its current, the others at their own.
 ACTIVITIES := read mbist program shift
-activity_read := -D "run=test=workload" -D start=workload_start_ns -D end=workload_end_ns -D mode=func
-activity_mbist := -D "run=+test=mbist" -D start=mbist_start_ns -D end=mbist_end_ns -D mode=func
-activity_program := -D "run=test=program_erase" -D start=program_start_ns -D end=program_end_ns -D mode=func
-activity_shift := -D "run=+test=scan_shift +period_ns=40" -D start=shift_start_ns -D end=shift_end_ns -D mode=shift
+run_read := test=workload
+run_mbist := +test=mbist
+run_program := test=program_erase
+run_shift := +test=scan_shift +period_ns=40
+activity_read := -D start=workload_start_ns -D end=workload_end_ns -D mode=func
+activity_mbist := -D start=mbist_start_ns -D end=mbist_end_ns -D mode=func
+activity_program := -D start=program_start_ns -D end=program_end_ns -D mode=func
+activity_shift := -D start=shift_start_ns -D end=shift_end_ns -D mode=shift
 scale_read := 1.25
 POWER_CORNER ?= typ_1p20V_25C
-POWER_OUT = $(POWER_ROOT)/power_$*$(if $(filter typ_1p20V_25C,$(POWER_CORNER)),,_$(POWER_CORNER))
+# POWER_GRADE=130 runs the functional activities at 7.692 ns, in the SDC and in the bench alike;
+# scan shift keeps its 40 ns at both grades.
+POWER_GRADE ?= 115
+grade_period_115 := 8.695
+grade_period_130 := 7.692
+grade_run = $(if $(filter 115,$(POWER_GRADE)),,$(if $(filter shift,$*),, +period_ns=$(grade_period_$(POWER_GRADE))))
+POWER_OUT = $(POWER_ROOT)/power_$*$(if $(filter 115,$(POWER_GRADE)),,_$(POWER_GRADE))$(if $(filter typ_1p20V_25C,$(POWER_CORNER)),,_$(POWER_CORNER))
 POWER_TARGETS := $(addprefix power_,$(ACTIVITIES))
 .PHONY: power_modes $(POWER_TARGETS)
 power_modes: $(POWER_TARGETS)
 
 $(POWER_TARGETS): power_%:
-	@python3 -c 'import sys, tomllib; \
-	  configs = [tomllib.load(open(name, "rb")) for name in sys.argv[1:]]; \
-	  [config.pop(key, None) for config in configs for key in ("name", "vars")]; \
-	  [config.update(power=config["power"]["sources"]) for config in configs]; \
-	  sys.exit(0 if configs[0] == configs[1] else sys.argv[2] + " no longer repeats " + sys.argv[1])' \
-	  $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG)
+	@python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG) --mode-vars --power-sources
 	@failed=; \
-	signoff run $(ACTIVITY_CONFIG) -j $(THREADS) -D activity=$* $(activity_$*) \
+	[ -n "$(grade_period_$(POWER_GRADE))" ] || { echo "power_$*: POWER_GRADE is 115 or 130"; exit 1; }; \
+	signoff run $(ACTIVITY_CONFIG) -j $(THREADS) -D activity=$* -D "run=$(run_$*)$(grade_run)" $(activity_$*) \
+	  -D period=$(grade_period_$(POWER_GRADE)) \
 	  -D corner=$(POWER_CORNER) --only power,ir --out $(POWER_OUT) || failed="$$failed signoff"; \
 	python3 scripts/check_em.py --ir $(POWER_OUT)/ir --report $(POWER_OUT)/report.json $(GRID_INPUTS) \
 	  --scale $(or $(scale_$*),1) > $(POWER_OUT)/em.txt || failed="$$failed check_em"; \
@@ -386,15 +426,18 @@ power_trace:
 # rest. Typical comes from the whole sign-off run, slow and fast from make power_read. Each corner
 # reads the SRAM models that its own power run read (power/macro*.lib in the sign-off folder).
 POWER_SPLIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-POWER_SPLIT ?= $(POWER_ROOT)/power_split
+# POWER_GRADE=130 splits the 130 MHz runs: make power_read POWER_GRADE=130 at the slow and fast
+# corners, and the 130 MHz sign-off's own folder at the typical one.
+split_suffix = $(if $(filter 115,$(POWER_GRADE)),,_$(POWER_GRADE))
+POWER_SPLIT ?= $(POWER_ROOT)/power_split$(split_suffix)
 
 .PHONY: power_split
 power_split:
 	@mkdir -p $(POWER_SPLIT)
 	@failed=; \
 	for corner in $(POWER_SPLIT_CORNERS); do \
-	  folder=$(POWER_ROOT)/power_read_$$corner; \
-	  if [ $$corner = typ_1p20V_25C ]; then folder=$(SIGNOFF_OUT); fi; \
+	  folder=$(POWER_ROOT)/power_read$(split_suffix)_$$corner; \
+	  if [ $$corner = typ_1p20V_25C ]; then folder=$(if $(split_suffix),$(SIGNOFF_130_OUT),$(SIGNOFF_OUT)); fi; \
 	  SIGNOFF_DIR=$$folder CORNER=$$corner THREADS=$(THREADS) SPLIT_OUT=$(POWER_SPLIT)/$$corner.tsv \
 	  POWER_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $$(ls $$folder/power/macro*.lib 2>/dev/null)" \
 	    $(RUN_OPENROAD) scripts/power_split.tcl > $(POWER_SPLIT)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
@@ -435,22 +478,42 @@ check_skew:
 
 OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck bench_kit check_hold_cells check_skew
 
-# The whole sign-off from a clean checkout: the layout, sign-off's own run, then our checks.
-# Every check runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# the 130 MHz grade's sign-off of the same layout, in a folder of its own
+SIGNOFF_130_CONFIG := signoff/$(DESIGN)_130.toml
+SIGNOFF_130_OUT := build/signoff/$(DESIGN)-130
+
+# The configurations that sign off one layout must differ only in the grade's period, the
+# workload's period and the goals (and the activity runs' configuration in its own keys).
+.PHONY: check_configs check_em_130 check_em_130_fast
+check_configs:
+	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG) --drop name vars goal --mode-vars --power-sources
+	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG) --mode-vars --power-sources
+
+# Electromigration at 1.25 times the 130 MHz workload's power: at the typical corner from the
+# 130 MHz sign-off's own folder, and at the fast corner from a power run of its own.
+check_em_130:
+	$(MAKE) --no-print-directory check_em SIGNOFF_OUT=$(SIGNOFF_130_OUT)
+check_em_130_fast:
+	$(MAKE) --no-print-directory power_read POWER_GRADE=130 POWER_CORNER=fast_1p32V_m40C
+
+# The whole sign-off from a clean checkout: the layout, sign-off's own run at each grade, then our
+# checks. Every check runs even after a failure, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both configurations.
 .PHONY: signoff_checks
 signoff: gds picture
 	@$(MAKE) --no-print-directory signoff_checks
 
 signoff_checks:
 	@failed=; \
+	$(MAKE) --no-print-directory check_configs || failed="$$failed check_configs"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS) check_em; do \
+	signoff run $(SIGNOFF_130_CONFIG) --out $(SIGNOFF_130_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_130"; \
+	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff $(SIGNOFF_CONFIG): failed:$$failed"; exit 1; fi; \
-	echo "signoff $(SIGNOFF_CONFIG): every check passed"
+	if [ -n "$$failed" ]; then echo "signoff $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG): every check passed"
 
 # hand-off to chip integration
 # The views come from the final database and sign-off's last whole run on it, and nothing here
@@ -462,17 +525,22 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_STAMPS ?= 7_final 7_final_gds
 HANDOFF_NOTES ?= doc/release_notes.rst
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+# func_130 is the functional mode at the 130 MHz grade; scan shift is the same at both grades.
+HANDOFF_MODES := func shift func_130
 HANDOFF_INPUTS := $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(SIGNOFF_OUT)/report.json \
   $(SIGNOFF_OUT)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log \
   $(SIGNOFF_OUT)/ir/$(rail).voltage.csv $(SIGNOFF_OUT)/ir/$(rail).current.csv) \
   $(foreach index,1 2 3,$(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,$(index)).spef) \
-  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(POWER_ROOT)/power_read_$(corner)/report.json)
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(POWER_ROOT)/power_read_$(corner)/report.json) \
+  $(SIGNOFF_130_OUT)/report.json $(foreach rail,VDD VSS,$(SIGNOFF_130_OUT)/ir/$(rail).current.csv) \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(POWER_ROOT)/power_read_130_$(corner)/report.json) \
+  $(POWER_ROOT)/power_read_130_fast_1p32V_m40C/em.txt
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib)) \
   $(DESIGN)_workload.saif $(DESIGN)_power.txt \
-  $(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv ir/$(rail).current.csv) em.txt README.rst
+  $(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv ir/$(rail).current.csv) em.txt \
+  em_130.txt em_130_fast.txt README.rst
 # In scan shift test_mode holds the flash commands idle and fuse_valid low, and fuse_ready is only
 # ever read together with fuse_valid, so these ports have no arcs there. The reading check fails if
 # one of them gains an arc.
@@ -484,7 +552,7 @@ HANDOFF_ENV := DESIGN=$(DESIGN) LAYOUT_IN=$(FINAL).odb HANDOFF_DIR=$(HANDOFF) HA
 handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty (make signoff, then the read element's" \
-	    "power at POWER_CORNER=slow_1p08V_125C and fast_1p32V_m40C)"; exit 1; }; \
+	    "power at POWER_CORNER=slow_1p08V_125C and fast_1p32V_m40C, at POWER_GRADE=115 and 130)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/ir $(HANDOFF_WORK)
@@ -496,8 +564,13 @@ handoff:
 	cp $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv \
 	  $(SIGNOFF_OUT)/ir/$(rail).current.csv) $(HANDOFF)/ir/
 	$(MAKE) --no-print-directory check_em > $(HANDOFF)/em.txt
+	$(MAKE) --no-print-directory check_em_130 > $(HANDOFF)/em_130.txt
+	cp $(POWER_ROOT)/power_read_130_fast_1p32V_m40C/em.txt $(HANDOFF)/em_130_fast.txt
 	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
-	$(HANDOFF_ENV) HANDOFF_STEP=sdc $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/sdc.log 2>&1
+	$(HANDOFF_ENV) HANDOFF_STEP=sdc CLK_PERIOD_NS=8.695 HANDOFF_SDC_MODES="func shift" HANDOFF_SDC_SUFFIX= \
+	  $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/sdc.log 2>&1
+	$(HANDOFF_ENV) HANDOFF_STEP=sdc CLK_PERIOD_NS=7.692 HANDOFF_SDC_MODES=func HANDOFF_SDC_SUFFIX=_130 \
+	  $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_130.log 2>&1
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(HANDOFF_ENV) HANDOFF_STEP=view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
@@ -510,8 +583,10 @@ handoff:
 	  $(HANDOFF_ENV) HANDOFF_STEP=power HANDOFF_CORNER=$$corner \
 	    $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/power_$$corner.log 2>&1 || exit 1; \
 	done
-	{ echo "sign-off's power analysis, functional mode, workload activity (the figures to budget with)"; \
-	  for pair in slow:$(POWER_ROOT)/power_read_slow_1p08V_125C typical:$(SIGNOFF_OUT) fast:$(POWER_ROOT)/power_read_fast_1p32V_m40C; do \
+	{ echo "sign-off's power analysis, functional mode, workload activity (the figures to budget with), 115 MHz unless named"; \
+	  for pair in slow:$(POWER_ROOT)/power_read_slow_1p08V_125C typical:$(SIGNOFF_OUT) fast:$(POWER_ROOT)/power_read_fast_1p32V_m40C \
+	    slow_130MHz:$(POWER_ROOT)/power_read_130_slow_1p08V_125C typical_130MHz:$(SIGNOFF_130_OUT) \
+	    fast_130MHz:$(POWER_ROOT)/power_read_130_fast_1p32V_m40C; do \
 	    python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	      print("corner", sys.argv[2], " ".join(f"{key} {figures[key]:.3f}" for key in ("power_mw", \
 	      "clock_power_mw", "macro_power_mw", "leakage_power_mw")))' $${pair#*:}/report.json $${pair%%:*} || exit 1; \

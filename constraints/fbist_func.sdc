@@ -1,11 +1,24 @@
 # fbist, functional mode (test_mode 0, scan_en 0)
 
 # clocks
-create_clock -name clk -period 8.695 [get_ports clk]
+# The block has two speed grades on one layout: 115 MHz (8.695 ns, the default) and 130 MHz
+# (7.692 ns). CLK_PERIOD_NS selects the grade: sign-off sets it in each configuration's modes,
+# and the flow builds the layout at the faster grade. Port delays are the chip's and stay in ns.
+if {[info exists ::CLK_PERIOD_NS]} {
+  set clk_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+} else {
+  set clk_period 8.695
+}
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+  error "fbist_func.sdc: CLK_PERIOD_NS '$clk_period' is not a period in ns"
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # aclk is clk divided by two in the chip's clock unit, so every aclk edge lies on a clk edge.
 # The two are timed together, with no clock groups.
-create_clock -name aclk -period 17.39 [get_ports aclk]
+create_clock -name aclk -period [expr {2.0 * $clk_period}] [get_ports aclk]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -86,6 +99,6 @@ set_input_delay -clock aclk 0.0 [get_ports axi_rst_n]
 # rst_n and axi_rst_n are asynchronous and reach only the first stage of their own synchronizer
 # in this mode. Each must arrive within one period of that synchronizer's clock, and the
 # synchronizer retimes both edges, so no hold check applies.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 17.39 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2.0 * $clk_period}] -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -22,6 +22,9 @@ if {$step eq "abstract"} {
 }
 
 # constraints of both modes, resolved against sign-off's parasitics
+# The session's CLK_PERIOD_NS sets the functional period. HANDOFF_SDC_MODES names the modes to
+# write and HANDOFF_SDC_SUFFIX the grade's suffix of their files: the 130 MHz grade's functional
+# constraints go to fbist_func_130.sdc, and scan shift, the same at both grades, is written once.
 if {$step eq "sdc"} {
   source flow/setup.tcl
   set scene_spef {}
@@ -35,13 +38,14 @@ if {$step eq "sdc"} {
 
   # write_sdc names the slow library in every set_driving_cell, which a session at another corner
   # can't read. The library is dropped, so that sg13g2_buf_4 is taken from whichever is loaded.
-  foreach mode {func shift} {
-    write_sdc -mode $mode -digits 6 $work/${design}_$mode.sdc
-    set in [open $work/${design}_$mode.sdc]
+  set suffix $::env(HANDOFF_SDC_SUFFIX)
+  foreach mode $::env(HANDOFF_SDC_MODES) {
+    write_sdc -mode $mode -digits 6 $work/${design}_$mode$suffix.sdc
+    set in [open $work/${design}_$mode$suffix.sdc]
     set text [read $in]
     close $in
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-    set sdc_out [open $out/${design}_$mode.sdc w]
+    set sdc_out [open $out/${design}_$mode$suffix.sdc w]
     puts -nonewline $sdc_out $text
     close $sdc_out
   }

@@ -13,9 +13,12 @@ synth = "build/fbist/synth/fbist.v"
 def = "build/fbist/layout/$layout.def"
 gds = "build/fbist/layout/$layout.gds"
 
+# The functional SDC takes the grade's period from CLK_PERIOD_NS: 115 MHz here, the block's own
+# grade and the period of design.json. signoff/fbist_130.toml signs off the same layout at 130 MHz.
 [[mode]]
 name = "func"
 sdc = ["constraints/fbist_func.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"

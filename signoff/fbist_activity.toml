@@ -11,9 +11,11 @@ synth = "build/fbist/synth/fbist.v"
 def = "build/fbist/layout/$layout.def"
 gds = "build/fbist/layout/$layout.gds"
 
+# The grade's period: 8.695 ns, or 7.692 ns with -D period=7.692 and the run's +period_ns to match.
 [[mode]]
 name = "func"
 sdc = ["constraints/fbist_func.sdc"]
+vars = { CLK_PERIOD_NS = "$period" }
 
 [[mode]]
 name = "shift"
@@ -97,6 +99,7 @@ min = 1.0
 
 [vars]
 activity = "read"
+period = "8.695"
 run = "test=workload"
 start = "workload_start_ns"
 end = "workload_end_ns"
