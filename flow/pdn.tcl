@@ -39,6 +39,7 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
+set core_bottom_um [um [$core yMin]]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
@@ -54,11 +55,42 @@ set metal5_width 2.6
 set metal5_pitch [expr {10 * $row_height}]
 set tap_length 20.0
 
+# The straps carry the current north and south to the taps, and the drop along them makes the
+# Metal1 rails shunt current from strap to strap through the via stacks: at 130 MHz that shunt set the
+# rails' worst electromigration figure. Straps of 8 um halve the drop along them; those beside a tap
+# strap keep 4 um, since the tap's 20 um pair leaves no room for more. TopMetal1 carries no signals.
+set wide_width 8.0
 for {set k 1} {$k < $strap_count} {incr k} {
-  set width [expr {[dict exists $taps $k] ? $tap_width : $narrow_width}]
+  if {[dict exists $taps $k]} {
+    set width $tap_width
+  } elseif {[dict exists $taps [expr {$k - 1}]] || [dict exists $taps [expr {$k + 1}]]} {
+    set width $narrow_width
+  } else {
+    set width $wide_width
+  }
   set centre [expr {round($k * $strap_pitch / $site_width) * $site_width}]
   set strap_centre($k) $centre
   set strap_width($k) $width
+}
+
+# Lane band straps. The lanes and the source strip draw over half the block's power in its lowest
+# fifth, and at 130 MHz the Metal1 rails there would carry more than the electromigration target
+# allows between two via stacks. A narrow pair midway between every two pairs of the main grid, from
+# the south edge to the top of the lane band, halves the rail length that feeds each stack there.
+# Beside a tap strap, whose 20 um pair leaves no room midway, the rail ran 56 um from the tap
+# stack to the next stack of its net; there a pair stands in the 20 um gap between the tap's VDD
+# and VSS straps, VSS west and VDD east, which cuts that run to 32 um.
+set band_top [expr {$core_bottom_um + 200.0}]
+set band_width 3.0
+set band_straps {}
+for {set k 1} {$k < $strap_count - 1} {incr k} {
+  set next [expr {$k + 1}]
+  if {[dict exists $taps $k]} {
+    lappend band_straps $strap_centre($k) GROUND
+  }
+  if {[dict exists $taps $k] || [dict exists $taps $next]} { continue }
+  set centre [expr {round(($strap_centre($k) + $strap_centre($next)) / 2.0 / $site_width) * $site_width}]
+  lappend band_straps $centre POWER
 }
 
 # A row piece that holds no whole strap of each net would have floating rails, so it goes.
@@ -89,6 +121,11 @@ foreach k [lsort -integer [array names strap_centre]] {
     -offset [expr {$strap_centre($k) - $strap_width($k) - $core_left}] -pitch $die_width \
     -number_of_straps 2 -starts_with POWER -extend_to_boundary
 }
+foreach {centre first} $band_straps {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $band_width -spacing $band_width \
+    -offset [expr {$centre - $band_width - $core_left}] -pitch $die_width \
+    -number_of_straps 2 -starts_with $first -extend_to_boundary
+}
 
 # Metal5 straps sit between two rails, since a strap over a rail stops the via stacks there.
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
@@ -118,6 +155,17 @@ foreach obstruction [$block getObstructions] {
   break
 }
 if {$fence eq {}} { error "pdn: no keep-out obstruction at the south-east corner" }
+# The band straps are drawn full height and cut back to the band by a TopMetal1 fence above it, 1 um
+# wider than the pair on each side (a fence that hugs the pair removes the whole strap). pdngen leaves
+# out a via stack whose TopMetal1 lies within the layer's spacing (1.64 um) of an obstruction, so the
+# band pairs are 3 um wide: the fence then stands 2.6 um from the 8 um pairs on either side.
+set band_half [expr {1.5 * $band_width + 1.0}]
+foreach {centre first} $band_straps {
+  lappend fence [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+    [dbu [expr {$centre - $band_half}]] [dbu $band_top] \
+    [dbu [expr {$centre + $band_half}]] [$die yMax]]
+}
+puts [format "pdn: %d lane band strap pairs up to y = %.2f um" [expr {[llength $band_straps] / 2}] $band_top]
 
 pdngen
 
