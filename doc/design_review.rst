@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, each working concrete cases
-through it. Every fault below was shown with a failing case, and the plan and the RTL carry the fix. The
+The plan was read against the requirements in separate reviews, each working concrete cases through
+it. Every fault below was shown with a failing case, and the plan and the RTL carry the fix. The
 last column names the testbench run (``+test=NAME``) or flow step that covers the case. Rows 19 to 23 come
 from a second read of the plan made after the RTL was started. Rows 27 to 32 come from a read of the plan
 for the stop-on-fail option of release 1.1, made as an ECO on release 1.0's layout, and the rows after
 them from faults that the ECO's own work found. Rows 36 to 41 come from a read of the plan for release
-1.2's hold recovery, and the rows after them from faults that its work found.
+1.2's hold recovery, and rows 42 to 44 from faults that its work found. Rows 45 to 48 come from a read of
+the plan for release 1.3's 130 MHz grade, and the rows after them from faults that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +333,37 @@ them from faults that the ECO's own work found. Rows 36 to 41 come from a read o
      - Not changed. Port classes in our reports are indicative, and sign-off's slack check is the judge of
        every port path.
      - sign-off's slack check
+   * - 45
+     - Moving the locked period to 130 MHz would have left no signed-off release if 130 MHz were missed:
+       release 1.2's commit would fail the lock check, and the new layout could not be signed off at
+       115 MHz either, since the bench and sign-off's workload run at the design file's period.
+     - serious
+     - The lock does not move. The 130 MHz grade is a second sign-off configuration of the same layout
+       (``signoff/fbist_130.toml``), with the SDC's period a variable and its workload run at 7.692 ns;
+       release 1.2 stays the release until a 130 MHz layout passes both configurations.
+     - ``make signoff``: sign-off of ``fbist`` and ``fbist-130`` on one layout, with the lock check
+   * - 46
+     - The chip's supply feeds at 130 MHz were missing from what the chip must provide: the tap currents
+       rise by 130/115, and the TopVia2 cuts and TopMetal2 width that the integration notes gave for
+       115 MHz fall short of the target at 130 MHz.
+     - serious
+     - The integration notes give the tap currents at 130 MHz (typical, fast and MBIST), the TopVia2 cuts
+       and TopMetal2 width of each tap and the block's share of the drop, from the EM check of the new
+       layout.
+     - ``make check_em_130`` and ``make check_em_130_fast`` (tap tables); ``doc/integration.rst``
+   * - 47
+     - The budget between ``clk`` and ``aclk`` was stated 0.1 ns too large: the SDC adds 0.1 ns of port
+       skew to the setup uncertainty between the two clocks, so the budget at 130 MHz is 7.332 ns, and
+       the register read path that sets the worst slack projected to +0.18 ns against it.
+     - serious
+     - The budget table gives 7.332 ns for ``clk`` to ``aclk`` and back, and the register read path is the
+       first class fixed (row 49).
+     - sign-off's setup check of ``fbist-130``, functional mode, slow corner
+   * - 48
+     - The host window's three-cycle read was taken to be fixed by the locked testbench, which only
+       bounds each AXI answer; that would have ruled out a register on the read return for a reason that
+       does not hold.
+     - minor
+     - The host window's latency is the specification's own count and may move with the specification
+       and the model, proved by the bench. Release 1.3 did not need to move it (row 49).
+     - the bench on the RTL and both netlists

@@ -252,52 +252,77 @@ positions and the grid.
 Timing budgets
 --------------
 
-All budgets are at the slow corner, after the 0.26 ns setup uncertainty.
+All budgets are at the slow corner, after the 0.26 ns setup uncertainty. The block has two speed
+grades on one layout: 115 MHz (``clk`` 8.695 ns, ``aclk`` 17.39 ns), the period of the design file and
+of ``signoff/fbist.toml``, and 130 MHz (``clk`` 7.692 ns, ``aclk`` 15.384 ns), which
+``signoff/fbist_130.toml`` signs off. The layout is built at 130 MHz. Port delays are the chip's and
+stay in ns, so at 130 MHz the block's share of every port path shrinks by the whole 1.003 ns of the
+cycle's change. Scan shift runs at 40 ns at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget
+     - budget at 115 MHz
+     - budget at 130 MHz
      - how it is met
    * - SRAM output to register
      - 8.435 - 7.1 = about 1.3 ns
+     - 7.432 - 7.1 = about 0.3 ns
      - output register at the macro's pins, no logic between; the macros are clocked 0.7 to 0.9 ns ahead
        of the registers around them at this corner (``doc/flow.rst``), which the read paths gain
    * - flash read data pin to capture register
-     - 8.435 - 3.5 = 4.9 ns
+     - 8.435 - 3.5 = 4.94 ns
+     - 7.432 - 3.5 = 3.93 ns
      - lane input register behind the bank's pins
    * - register to flash output pin
-     - 8.435 - 3.9 = 4.5 ns
+     - 8.435 - 3.9 = 4.54 ns
+     - 7.432 - 3.9 = 3.53 ns
      - port registers at the pins, one gate after them
    * - register to fuse output pin, fuse input
-     - 8.435 - 3.1 = 5.3 ns
+     - 8.435 - 3.1 = 5.34 ns
+     - 7.432 - 3.1 = 4.33 ns
      - port registers beside the east pins
    * - AXI, either way
-     - 17.39 - 0.26 - 8.7 = 8.4 ns
+     - 17.39 - 0.26 - 8.7 = 8.43 ns
+     - 15.384 - 0.26 - 8.7 = 6.42 ns
      - slave registers beside the west pins
+   * - register to register on ``clk``
+     - 8.695 - 0.26 = 8.435 ns
+     - 7.692 - 0.26 = 7.432 ns
+     - the deepest logic is the decoder's refill and the register read (below)
+   * - ``clk`` to ``aclk`` and back
+     - 8.695 - 0.36 = 8.335 ns
+     - 7.692 - 0.36 = 7.332 ns
+     - plain register-to-register paths between related clocks; the SDC adds 0.1 ns of port skew to the
+       0.26 ns of uncertainty between the two clocks
    * - expected word broadcast
+     - one cycle per stage
      - one cycle per stage
      - registered at the source, then at the end of cycles 0 and 1 at each lane, up to 1,000 um of
        buffered wire on Metal3 to Metal5 per stage
    * - decoder length select and window shift
      - one cycle
+     - one cycle
      - the only loop in the decoder, with all its inputs registered
    * - lane fail flag
      - two cycles
+     - two cycles
      - the OR of 137 bits is split over cycles 3 and 4
-   * - clk to aclk and back
-     - 8.695 ns less 0.1 ns of port skew
-     - plain register-to-register paths between related clocks
+
+The register read from the host side (a request address on ``aclk`` to the response word on ``clk``) is
+the worst path of the 115 MHz layout. Release 1.3 writes the register file's read as an AND-OR of the
+decoded selects, which at most one of is set, in place of a chain of 39 prioritized selects: the same
+function in every cycle, about 16 gates deep instead of 45 (``runs/17_release_1_3_timing.rst``).
 
 Throughput
 ----------
 
 Four lanes compare 4 x 128 = 512 data bits every cycle of a read element, which at 8.695 ns is
-512 / 8.695 ns = 58.88 Gb/s. The workload run of the testbench counts the data bits compared from the
-first to the last compare of its read element and prints them per cycle, so the pipeline fill does not
-count against the figure. The limit holds this to at least 512, and to 58.88 Gb/s at the signed-off
-period.
+512 / 8.695 ns = 58.88 Gb/s, and at the 130 MHz grade's 7.692 ns 66.56 Gb/s. The workload run of the
+testbench counts the data bits compared from the first to the last compare of its read element and
+prints them per cycle, so the pipeline fill does not count against the figure. The limit holds this to
+at least 512, and to 58.88 Gb/s at 115 MHz; the 130 MHz configuration holds it to 66.5 Gb/s.
 
 Unit timing
 -----------
