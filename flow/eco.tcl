@@ -94,6 +94,42 @@ if {[worst_slack -min] < 0.005} {
   repair_hold 0.01 0.0
 }
 
+# Sign-off's timing folders of the routed database list its slew and capacitance misses. Fifteen nets
+# whose names in sign-off's SPEF differ from the database's are read without parasitics here, so
+# repair_design can miss what sign-off finds: at 130 MHz an inverter driving six pins read 2.512 ns of
+# slew at an and2's input (limit 2.507 ns) at sign-off and none here. Each listed net's driver is sized
+# up by one step of its own function.
+set signoff_timing [file join [file dirname $::env(ECO_SPEF_DIR)] timing]
+set missed_nets {}
+foreach report [glob -nocomplain $signoff_timing/*/*/max_slew.rpt $signoff_timing/*/*/max_capacitance.rpt] {
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { error "sign-off's $report names $pin_name, which the database lacks" }
+    set net [get_nets -of_objects $pin]
+    if {[lsearch -exact $missed_nets [get_full_name $net]] < 0} { lappend missed_nets [get_full_name $net] }
+  }
+  close $file
+}
+foreach net_name $missed_nets {
+  set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $drivers] != 1} { error "net $net_name has [llength $drivers] drivers" }
+  set inst [get_cells -of_objects $drivers]
+  set master [get_property $inst ref_name]
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family drive]} { error "cannot size $master up" }
+  set stronger {}
+  foreach cell [get_lib_cells */${family}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${family}_(\\d+)\$" $name -> other] && $other > $drive && [get_property $cell dont_use] == 0} {
+      if {$stronger eq "" || $other < [lindex $stronger 1]} { set stronger [list $name $other] }
+    }
+  }
+  if {$stronger eq ""} { error "no stronger cell than $master for net $net_name" }
+  replace_cell $inst [lindex $stronger 0]
+  puts "ECO: $net_name, sign-off's electrical miss: [get_full_name $inst] $master -> [lindex $stronger 0]"
+}
+
 # The cells that kept their master are locked while legalizing, so that only the new and
 # resized cells move.
 set locked {}
