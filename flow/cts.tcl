@@ -143,6 +143,11 @@ global_connect
 # the same time. repair_post_cts.tcl trims each pin into its window.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set register_skew 0.05
+# The tree builder sizes its leaves for a slew at the registers that it takes from the libraries'
+# pace (83.6 ps here). On the 130 MHz placement that built 1,830 buffers of 46,000 um2, against
+# 1,386 on release 1.2's, and put the cell area 7,600 um2 over its goal. A load ratio of 0.8 aims
+# a third slower (about 111 ps), well within the flops' clock slew limits.
+set tree_load_ratio 0.8
 set sram_lead 0.85
 foreach pin [sram_clock_pins] {
   set_clock_latency -$sram_lead $pin
@@ -166,7 +171,7 @@ foreach name [dict keys $capture_clocks] {
 }
 puts "flash read capture: [dict size $capture_clocks] registers built $capture_lead ns early"
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $tree_cells -sink_clustering_size 8 -apply_ndr none \
-  -max_skew $register_skew -latency_as_skew
+  -max_skew $register_skew -latency_as_skew -load_ratio $tree_load_ratio
 
 # port buffers
 # The tree builder puts a buffer on each clock port wherever it likes. We move it under its pin,
