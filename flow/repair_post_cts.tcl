@@ -65,15 +65,17 @@ proc sram_advance {} {
 # SRAMs' hold need and lengthens their read paths. Hold binds at the fast corner, where the advance
 # over the pins' own launchers is trimmed into a window: a clock pin further ahead than its top
 # gets a buffer in front of it, placed at the pin, and another in each later round while it stays
-# ahead. A net that now drives buffers alone has become part of the trunk and takes the wide rule.
+# ahead. A net that now drives a buffer has become part of the trunk and takes the wide rule, as the
+# trunk check counts it, even where it also reaches registers (on the 130 MHz layout a leaf net that
+# fed registers and an SRAM's new buffer kept the default rule and ran 38 um below Metal3).
 set advance_low 0.30
 set advance_high 0.40
-proc drives_buffers_alone {net} {
+proc drives_a_buffer {net} {
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     set cell [lindex [get_lib_cells */[get_property [get_property $pin instance] ref_name]] 0]
-    if {![get_property $cell is_buffer]} { return 0 }
+    if {[get_property $cell is_buffer]} { return 1 }
   }
-  return 1
+  return 0
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -91,7 +93,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name sram_clock \
       -net_name sram_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set_dont_touch [get_full_name $buffer]
-    if {[drives_buffers_alone $net]} {
+    if {[drives_a_buffer $net]} {
       [sta::sta_to_db_net [get_nets $net]] setNonDefaultRule $rule
     }
     puts "SRAM clock, round $round: [get_full_name $buffer] ahead of [join $loads {, }]"
