@@ -327,6 +327,15 @@ path_classes:
 	  > $(REPORTS)/path_classes_$(PATH_STAGE).log 2>&1
 	python3 scripts/path_classes.py $(REPORTS)/path_classes_$(PATH_STAGE)/*.json
 
+# Setup and hold at the clock gates' enables at both grades, with the 130 MHz sign-off's parasitics
+.PHONY: gate_checks
+gate_checks:
+	for period in 7.692 8.695; do \
+	  CLK_PERIOD_NS=$$period ODB=$(FINAL).odb SPEF_DIR=$(SIGNOFF_130_OUT)/parasitics \
+	    timeout 1200 $(RUN_LAYOUT) scripts/gate_checks.tcl > $(REPORTS)/gate_checks_$$period.log 2>&1 || exit 1; \
+	  grep '^gate_checks' $(REPORTS)/gate_checks_$$period.log; \
+	done
+
 # hold cells of the final layout by the endpoint that each pads, at the fast corner with sign-off's
 # parasitics of its last whole run; with MAX_HOLD_CELLS set, more cells than that fail
 .PHONY: hold_census

@@ -92,10 +92,10 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# 512 compared bits a cycle at 7.692 ns are 66.56 Gb/s. The cell area keeps release 1.2's bound.
+# 512 compared bits a cycle at 7.692 ns are 66.56 Gb/s (compare_gbps is the locked limits' formula,
+# bench_compare_bits_per_cycle / period_ns). The cell area keeps release 1.2's bound.
 [[goal]]
 figure = "compare_gbps"
-value = "bench_compare_bits_per_cycle / period_ns"
 min = 66.5
 
 [[goal]]
