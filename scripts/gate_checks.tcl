@@ -6,14 +6,7 @@ foreach name {ODB SPEF_DIR} {
 }
 read_db $::env(ODB)
 source flow/setup.tcl
-set scene_spef {}
-dict for {corner suffix} $corner_suffix {
-  set spef [file join $::env(SPEF_DIR) [lindex $suffix 0].spef]
-  if {![file exists $spef]} { error "gate_checks: no $spef" }
-  read_spef -name signoff_$corner $spef
-  read_spef -corner $corner $spef
-  dict set scene_spef $corner signoff_$corner
-}
+source scripts/signoff_parasitics.tcl
 source flow/modes.tcl
 
 set pins [get_pins -hierarchical -quiet -filter "lib_pin_name == GATE" *]

@@ -11,14 +11,7 @@ foreach name {ODB OUT SLACK_MAX} {
 read_db $::env(ODB)
 source flow/setup.tcl
 if {[info exists ::env(SPEF_DIR)]} {
-  set scene_spef {}
-  dict for {corner suffix} $corner_suffix {
-    set spef [file join $::env(SPEF_DIR) [lindex $suffix 0].spef]
-    if {![file exists $spef]} { error "path_classes: no $spef" }
-    read_spef -name signoff_$corner $spef
-    read_spef -corner $corner $spef
-    dict set scene_spef $corner signoff_$corner
-  }
+  source scripts/signoff_parasitics.tcl
 }
 source flow/modes.tcl
 if {![info exists scene_spef]} {
