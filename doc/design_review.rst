@@ -8,7 +8,7 @@ from a second read of the plan made after the RTL was started. Rows 27 to 32 com
 for the stop-on-fail option of release 1.1, made as an ECO on release 1.0's layout, and the rows after
 them from faults that the ECO's own work found. Rows 36 to 41 come from a read of the plan for release
 1.2's hold recovery, and rows 42 to 44 from faults that its work found. Rows 45 to 48 come from a read of
-the plan for release 1.3's 130 MHz grade, and the rows after them from faults that its work found.
+the plan for release 1.3's 130 MHz grade, and rows 49 to 57 from faults that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +367,70 @@ the plan for release 1.3's 130 MHz grade, and the rows after them from faults th
      - The host window's latency is the specification's own count and may move with the specification
        and the model, proved by the bench. Release 1.3 did not need to move it (row 49).
      - the bench on the RTL and both netlists
+   * - 49
+     - At 7.692 ns the register read from a request address to the response word was the worst path
+       (+0.073 ns placed, +0.178 ns by sign-off on release 1.2's routed layout): synthesis kept the
+       priority of the register file's chain of ifs and put every bit behind all 39 selects, 45 gates deep.
+     - serious
+     - The read is an AND-OR of the selects, which decode distinct word addresses: the same word in every
+       cycle, 14 to 16 gates deep (+1.087 ns on the release layout, our reading of sign-off's
+       parasitics). No cycle moved, and the host window keeps its three-cycle read.
+     - ``make rtl_equivalence`` (placed netlist against release 1.2's RTL) with ``make equivalence``
+       (against this RTL); sign-off's setup check of ``fbist-130``
+   * - 50
+     - The ECO round's 5 ps bound on its first setup reading stopped the first 130 MHz round: an SRAM output
+       sets the worst setup path, and the round computes a slower edge at a 512x64 store's ``A_DOUT`` than
+       sign-off from the same Liberty and SPEF (0.136 against 0.100 ns), 10 ps less slack.
+     - minor
+     - Setup may differ by 15 ps, hold still by 5 ps.
+     - the round's check in ``make signoff``
+   * - 51
+     - The ECO round repaired hold only below 0 by its own reading, which may lie up to 5 ps above
+       sign-off's: on the first 130 MHz layout sign-off read -0.9 ps and the round +0.3 ps, and nothing was
+       repaired.
+     - serious
+     - The round repairs once its worst end is under 5 ps, to its 0.01 ns margin.
+     - ``6_eco_slack.txt`` and sign-off's hold check of the release run
+   * - 52
+     - Sign-off's first full run of the 130 MHz layout failed its electrical check on one pin (2.512 ns of
+       slew at an and2's input, limit 2.507 ns). The ECO round reads fifteen nets without parasitics, whose
+       names in sign-off's SPEF differ from the database's, and its ``repair_design`` saw nothing.
+     - serious
+     - The round reads the slew and capacitance misses that sign-off's slack run lists and sizes each
+       listed net's driver one step up.
+     - sign-off's electrical check of both configurations
+   * - 53
+     - Twice the via stacks in the lane band did not lower the worst Metal1 rails at 130 MHz (71.4% at the
+       fast corner against the 70% target): those rails carry current from strap to strap through the
+       stacks, driven by the drop along the straps, not the current of the cells between two stacks.
+     - serious
+     - The main TopMetal1 straps are 8 um wide (``doc/floorplan.rst``, Sizing for 130 MHz).
+     - ``make check_em_130`` and ``make check_em_130_fast``
+   * - 54
+     - The fence that cuts the lane band straps back to the band stood 1.1 um from the 8 um straps, within
+       TopMetal1's spacing, and the grid generator left out every via stack of those straps above the band,
+       without an error: the Metal1 rails read 192% at the fast corner and the drop 1.37% (1.71% at 1.25
+       times). Sign-off's drop check, 1.6% at the workload's power, would have passed it.
+     - serious
+     - The band pairs are 3 um wide, so the fence keeps 2.6 um from the 8 um pairs.
+     - our EM check, which failed it; the grid's stack count per row in the run record
+   * - 55
+     - On the 130 MHz placement the tree builder built 1,830 buffers (46,000 um2) against release 1.2's 1,386,
+       and sign-off read the cell area at 738,590 um2, over the 731,000 um2 goal of both configurations.
+     - serious
+     - The tree aims its leaves a third slower (``-load_ratio 0.8``, 111 ps at the slowest register):
+       1,335 buffers of 30,500 um2; the release layout reads 720,890 um2.
+     - the cell_area_um2 goal of both configurations
+   * - 56
+     - A leaf net that fed registers and a new SRAM clock buffer of the advance trim kept the default rule
+       and ran 38 um below Metal3: the trim gave the wide rule only to nets that drove buffers alone, and
+       the trunk check counts any net that drives a clock cell.
+     - moderate
+     - Every net that drives an SRAM clock buffer takes the wide rule.
+     - ``make check_clock`` (trunk width)
+   * - 57
+     - A goal that defined ``compare_gbps`` again in the 130 MHz configuration was refused by sign-off, and
+       its goals check failed.
+     - minor
+     - The goal bounds the locked limits' own figure at 66.5 Gb/s.
+     - the goals check of ``fbist-130``

@@ -225,9 +225,13 @@ one strap width (20 um) apart.
      - 3.78 um (every row)
      - via stacks to TopMetal1 at every crossing, at most two cuts wide
    * - TopMetal1 straps
-     - 4 um
-     - W/60 (40.22 um), pairs centred on k W/60, VDD and VSS 4 um apart
-     - run from die edge to die edge
+     - 8 um (4 um beside a tap strap)
+     - W/60 (40.22 um), pairs centred on k W/60, VDD and VSS one width apart
+     - run from die edge to die edge; 4 um until release 1.2
+   * - TopMetal1 lane band straps
+     - 3 um
+     - midway between two main pairs, and one pair (VSS west, VDD east) in the 20 um gap of each tap pair
+     - from the south edge to 211.34 um, the top of the lane band (release 1.3)
    * - TopMetal1 tap straps
      - 20 um
      - at k = 10, 30, 50 (north taps) and 12, 36 (south taps)
@@ -310,6 +314,52 @@ the worst drop was 8.0 mV on VDD and 8.2 mV on VSS, both at clock gates in the l
 from 13.4 to 9.3 mV, since most of the drop at a clock gate is in the Metal1 rail between two straps. The
 trial has no clock tree yet and its activity is not the workload's, so these figures are estimates until
 sign-off measures the routed block.
+
+Sizing for 130 MHz (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 130 MHz the workload draws 13% more, and release 1.2's grid projected to 65.5% of the derated limit on
+the Metal1 rails at the typical corner and 71.7% at the fast corner at 1.25 times the workload's power,
+against the 70% target. The hot spots are Metal1 rails of the lane band, near the south taps. Three grids
+were built and judged by our EM check (``scripts/check_em.py``) on sign-off's drop analysis at 1.25 times
+the 130 MHz workload; the figures are the worst Metal1 share of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - typical, VDD / VSS
+     - fast, VDD / VSS
+     - what it showed
+   * - release 1.2's, 4 um pairs at W/60, plus 4 um lane band pairs midway up to 211 um (twice the stacks
+       in the band)
+     - 55.5% / 64.8%
+     - 60.7% / 71.4%
+     - the band pairs changed nothing: the worst rails are not the runs between two stacks
+   * - 8 um pairs with 4 um band pairs, the band fence 1 um wider than a pair
+     - 
+     - 156% / 192%, drop 1.4%
+     - the fence stood 1.1 um from the 8 um pairs, within TopMetal1's 1.64 um spacing, and the grid
+       generator left out every stack of the 8 um pairs above the band
+   * - 8 um pairs (4 um beside a tap strap), 3 um band pairs, fence 2.6 um from the 8 um pairs
+     - see ``doc/power.rst``
+     - 53.1% / 62.2% (on the layout before the final clock tree), 58.7% / 50.7% on the release layout
+     - the release grid
+
+What the first grid showed was measured by solving it again with one layer changed at a time (sign-off's
+drop analysis, VSS, fast corner, the same per-cell power): twice the via cuts in every stack took the worst
+rail from 71.4% to 92.4%, half of them to 63.4%, Metal5 at half its sheet resistance to 64.0%, and TopMetal1
+at half its sheet resistance to 55.6%. By superposition, the worst rail piece (x = 1380.4 um, y = 56.7 um)
+carried 12 uA from the cells within 40 um and 84 uA from cells up to 800 um away: the rails carry current
+from strap to strap through the stacks, driven by the drop along the straps towards the taps, and less
+drop along the straps is what lowers it. TopMetal1 carries no signals, so the main straps were doubled to
+8 um at no cost to the read buses' Metal3 to Metal5 tracks; more or wider Metal5 straps would have cost
+those tracks, and a lower cell density in the band would not have touched the shunt. The pairs beside a
+tap strap stay 4 um, since the tap's 20 um pair leaves 4.2 um. The band pairs stay from the first grid, at 3 um
+so that their fence keeps 2.6 um from the 8 um pairs. They halve the rail run that feeds each stack in the
+band, but on their own they did not lower the worst rail, and no grid without them was built with the
+8 um pairs, so their share in the release figure is not known. TopMetal1 now covers about 40% of the
+core (45 pairs of 8 um, 9 of 4 um and the five 20 um tap pairs across the 2,413 um width).
 
 Taps
 ~~~~

@@ -9,6 +9,20 @@ and fast corners. From the clock tree on, ``flow/modes.tcl`` reads the constrain
 setup at the slow corner and hold at the fast corner in both modes. The tool that runs each stage is named
 in ``tools/README.rst``.
 
+Speed grades
+------------
+
+Since release 1.3 the block has two speed grades on one layout. The functional SDC takes the period of
+``clk`` from ``CLK_PERIOD_NS`` (``aclk`` runs at twice it): 8.695 ns, the default and the design file's, or
+7.692 ns. The Makefile sets ``CLK_PERIOD_NS ?= 7.692`` and exports it, so every stage from synthesis on is
+built and repaired at 130 MHz, and the period is part of every stage's hash, since the SDC's text does
+not change with it. Hold does not depend on the period, and every setup check gains the 1.003 ns of the
+cycle's change at 115 MHz. ``signoff/fbist.toml`` signs off the layout at 115 MHz and
+``signoff/fbist_130.toml`` at 130 MHz, each setting the period in its functional mode's variables;
+``make check_configs`` fails if they differ in anything else but their names, the workload's period and
+their goals. The hold round after routing (below) times the routed database with the 130 MHz
+configuration, the grade the layout is built at.
+
 Clock tree
 ----------
 
@@ -25,7 +39,16 @@ clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) are sinks of t
 skew limit the tree builder spends skew on setup, and in releases 1.0 and 1.1 the lane stages behind their
 clock gates ended over 100 ps after the registers that launch into them, which the hold repairs then paid
 for. From release 1.2 the registers are balanced within 50 ps (``-max_skew``), and where we want skew we
-ask for it by name (section Skew by design).
+ask for it by name (section Skew by design). The builder sizes its leaves for a slew at the registers that
+it takes from the libraries' pace, 83.6 ps here. On the 130 MHz placement of release 1.3 that built 1,830
+buffers of 46,000 um2 (1,386 on release 1.2's placement) and put the cell area over its goal, so since
+release 1.3 the tree is built with ``-load_ratio 0.8``, which aims a third slower (111 ps at the slowest
+register): 1,335 buffers of 30,500 um2 on the same placement.
+
+A net that drives an SRAM clock buffer of the advance trim (below) becomes a trunk net in the trunk check's
+sense, even where it still reaches registers, and takes the wide rule; until release 1.2 only a net that
+drove buffers alone did, and on the first 130 MHz layout one leaf net kept the default rule and ran 38 um
+below Metal3.
 
 Every net from a clock port down to the last buffer level gets the non-default rule ``clock_trunk``: twice
 the default width and spacing (0.40 um wires at 0.42 um spacing on Metal3 to Metal5). These are the nets that
@@ -301,6 +324,17 @@ corner's scenes take and once more for the plain corner of ``flow/setup.tcl``, w
 also time. The stage's hash covers the three SPEF files, so a new extraction reruns the round. The
 route-timing stage needs the SPEF files and not a passing verdict: a hold miss there is what the round is
 for. Hold is repaired only at ends that miss, to 0.01 ns.
+
+The round's first reading must equal sign-off's within 5 ps for hold and 15 ps for setup, or it stops. At
+130 MHz an SRAM output sets the worst setup path, and the round computes a slower edge at a 512x64 store's
+``A_DOUT`` than sign-off from the same Liberty and SPEF (0.136 against 0.100 ns), so that path reads 10 ps
+less here. Since the round may read hold up to 5 ps above sign-off, it repairs hold once its own worst end
+is under 5 ps, not under 0: on the first 130 MHz layout sign-off read -0.9 ps where the round read
++0.3 ps. Fifteen nets whose names in sign-off's SPEF differ from the database's have no parasitics in the
+round, so the round also reads the slew and capacitance misses that sign-off's slack run lists in its
+timing reports (``max_slew.rpt``, ``max_capacitance.rpt``) and sizes each listed net's driver one step
+up; on the first 130 MHz layout that was one inverter driving six pins (2.512 ns of slew at the slow
+corner against a 2.507 ns limit), which ``repair_design`` in the round had not seen.
 
 The round takes out the fill, repairs, and legalizes with every cell that kept its master locked, so that
 only the new and resized cells move. It then compares each net's pins, cells and places with those from

@@ -277,7 +277,9 @@ set status [catch {
         set best_gap $gap
       }
     }
-    if {$best_gap eq "" || $best_gap > 2e-12} { error "no $clock register arrives with the input ports in $scene" }
+    # The driving cell's share has reached 2.6 ps on the aclk ports (release 1.3), so the nearest
+    # register below may lie up to 5 ps under the earliest port.
+    if {$best_gap eq "" || $best_gap > 5e-12} { error "no $clock register arrives with the input ports in $scene (nearest below by [expr {$best_gap eq "" ? "none" : [format %.1f [expr {1e12 * $best_gap}]]}] ps)" }
     dict set port_references $key $best
   }
 
