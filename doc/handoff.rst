@@ -29,24 +29,28 @@ Contents
    * - ``fbist_slow.spef``, ``fbist_typical.spef``, ``fbist_fast.spef``
      - parasitics at each RC corner
      - sign-off's extraction of the same layout, unchanged
-   * - ``fbist_func.sdc``, ``fbist_shift.sdc``
-     - constraints of each mode, every figure resolved
-     - ``flow/handoff.tcl``, step ``sdc``
-   * - ``fbist_MODE_CORNER.lib`` (six)
-     - timing view of each mode at each corner
+   * - ``fbist_func.sdc``, ``fbist_shift.sdc``, ``fbist_func_130.sdc``
+     - constraints of each mode, every figure resolved; ``func`` at 115 MHz, ``func_130`` the functional
+       mode at 130 MHz (scan shift is the same at both grades)
+     - ``flow/handoff.tcl``, step ``sdc``, once at each grade (``CLK_PERIOD_NS``)
+   * - ``fbist_MODE_CORNER.lib`` (nine)
+     - timing view of each mode (``func``, ``shift``, ``func_130``) at each corner, each written in a
+       session that holds one corner
      - ``flow/handoff.tcl``, step ``view``
    * - ``fbist_workload.saif``
      - switching activity of the peak workload
      - ``scripts/activity_saif.py``
    * - ``fbist_power.txt``
-     - power at each corner with that activity
+     - power at each corner with that activity, at 115 MHz, and sign-off's power at each corner at
+       130 MHz
      - sign-off's power runs, then ``flow/handoff.tcl``, step ``power``, as a cross-check
    * - ``ir/VDD.log``, ``ir/VSS.log`` and their ``.voltage.csv`` and ``.current.csv``
      - static IR drop, node voltages and grid currents
      - sign-off's power-grid analysis, unchanged
-   * - ``em.txt``
-     - electromigration against the derated limit
-     - ``make check_em``
+   * - ``em.txt``, ``em_130.txt``, ``em_130_fast.txt``
+     - electromigration against the derated limit, with the tap table, at 115 MHz (typical) and at
+       130 MHz (typical and fast)
+     - ``make check_em``, ``make check_em_130``, the 130 MHz fast-corner power run
 
 Abstract
 ~~~~~~~~

@@ -64,14 +64,16 @@ pin is 20 x 20 um. The chip's TopMetal2 straps must land on these taps through T
 nothing on TopMetal2, and keeps the south-east keep-out free on every layer for the flash redundancy fuse
 bank. ``doc/power.rst`` gives the block's own IR and EM results in full.
 
-The table gives each tap's current during the peak workload (the all-bank read element) and at 1.25 times
-it, the current that the specification's targets apply to, from release 1.2's recorded ``make signoff``
-on 19c1043. The MBIST march draws less in total (61.1 mW) but more at the north 2 and north 3 taps, up to
-11.96 mA (VDD) and 11.77 mA (VSS) at north 3, so size those feeds from the larger figure. The last columns
-give the least TopVia2 cuts and TopMetal2 width that carry the larger rail's current at 1.25 times under the
-same derating as the block's grid (60% of the LEF's DC limit, then 70% of that: 4.2 mA a cut and 6.72
-mA/um). A strap that feeds several taps must carry their sum. At the fast corner every tap carries about
-10% more (78.2 mW), and the south taps then need 5 cuts and 2.69 um of TopMetal2 at 1.25 times.
+The block has two speed grades on one layout (release 1.3): 115 MHz and 130 MHz. The table gives, for
+each tap, the larger rail's current at 1.25 times the workload's power (the current that the
+specification's targets apply to), from our EM check of the release layout: at 115 MHz at the typical
+corner, and at 130 MHz at the typical and fast corners and under the MBIST march (at its own power,
+times 1.25). The last columns give the least TopVia2 cuts and TopMetal2 width that carry the largest of
+the 130 MHz figures under the same derating as the block's grid (60% of the LEF's DC limit, then 70% of
+that: 4.2 mA a cut and 6.72 mA/um); a chip that runs the block at 115 MHz only may size from the first
+column the same way. A strap that feeds several taps must carry their sum. At 130 MHz every tap needs
+more than the notes of releases 1.0 to 1.2 gave: the south taps 5 cuts and 2.81 um (4 cuts and 2.44 um
+before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
 
 .. list-table::
    :header-rows: 1
@@ -79,96 +81,142 @@ mA/um). A strap that feeds several taps must carry their sum. At the fast corner
    * - tap
      - VDD centre (um)
      - VSS centre (um)
-     - VDD mA, 1x / 1.25x
-     - VSS mA, 1x / 1.25x
+     - 115 MHz typical (mA)
+     - 130 MHz typical
+     - 130 MHz fast
+     - 130 MHz MBIST
      - TopVia2 cuts
      - TopMetal2 width (um)
    * - north 1
      - 382.24, 1498.22
      - 422.24, 1498.22
-     - 11.12 / 13.90
-     - 11.86 / 14.83
-     - 4
-     - 2.21
+     - 15.70
+     - 17.75
+     - 19.64
+     - 17.24
+     - 5
+     - 2.92
    * - north 2
      - 1186.72, 1498.22
      - 1226.72, 1498.22
-     - 8.11 / 10.13
-     - 7.07 / 8.84
+     - 9.76
+     - 11.03
+     - 12.17
+     - 11.85
      - 3
-     - 1.51
+     - 1.81
    * - north 3
      - 1990.72, 1498.22
      - 2030.72, 1498.22
-     - 9.04 / 11.30
-     - 8.82 / 11.02
-     - 3
-     - 1.68
+     - 11.81
+     - 13.35
+     - 14.80
+     - 17.50
+     - 5
+     - 2.60
    * - south 1
      - 462.40, 10.00
      - 502.40, 10.00
-     - 12.63 / 15.78
-     - 12.77 / 15.96
-     - 4
-     - 2.38
+     - 15.14
+     - 17.11
+     - 18.87
+     - 12.52
+     - 5
+     - 2.81
    * - south 2
      - 1427.68, 10.00
      - 1467.68, 10.00
-     - 12.76 / 15.94
-     - 13.13 / 16.41
-     - 4
-     - 2.44
-   * - all five
-     -
-     -
-     - 53.65 / 67.06
-     - 53.64 / 67.05
-     -
-     -
+     - 15.12
+     - 17.09
+     - 18.85
+     - 14.62
+     - 5
+     - 2.81
+
+The five taps of a rail together carry 66.1 mA at 115 MHz and 74.8 mA at 130 MHz at typical, and
+82.6 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``).
 
 Straps over a VDD and VSS pair run side by side. The kit's recommended rule TM2.bR asks for 5 um between
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um (2 um
 otherwise, TM2.b). With the taps of a pair 40 um apart, two equal straps over them can each be up to
 35 um wide.
 
-The block's own static drop, with its taps held at the supply, is at most 0.47% of the supply at the
-workload (5.60 mV, VSS) and 0.58% at 1.25 times (7.00 mV). The chip's own drop from its supply to the
-taps adds to these figures. If the chip holds the block's cells to the specification's 2% from its own
-supply, its grid up to the taps may take about 1.4% of the supply at 1.25 times the workload.
+The block's own static drop, with its taps held at the supply, is at most 0.41% of the supply at the
+workload at 115 MHz (4.91 mV, VSS) and 0.51% at 1.25 times, and 0.46% (5.55 mV) and 0.58% at 130 MHz;
+at the fast corner at 130 MHz 0.46% and 0.58% of 1.32 V. The chip's own drop from its supply to the taps
+adds to these figures. If the chip holds the block's cells to the specification's 2% from its own supply,
+its grid up to the taps may take about 1.4% of the supply at 1.25 times the 130 MHz workload (1.5% at
+115 MHz).
 
 The block's power during the peak workload, from the sign-off command's power analysis of the routed
-netlist with extracted parasitics (``make power_read`` with ``POWER_CORNER``):
+netlist with extracted parasitics (``make power_read`` with ``POWER_CORNER``, and ``POWER_GRADE=130``
+for the 130 MHz rows, whose workload runs at 7.692 ns):
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade
+     - corner
      - supply
      - power
-     - of which clock tree
+     - of which clock network
      - of which SRAMs
-     - leakage
-   * - slow, 125 C
+   * - 115 MHz
+     - slow, 125 C
      - 1.08 V
-     - 53.87 mW
-     - 14.93 mW
+     - 53.15 mW
+     - 14.34 mW
      - 1.50 mW
-     - 0.054 mW
-   * - typical, 25 C
+   * - 115 MHz
+     - typical, 25 C
      - 1.20 V
-     - 64.38 mW
-     - 18.53 mW
+     - 63.49 mW
+     - 17.77 mW
      - 1.55 mW
-     - 0.011 mW
-   * - fast, -40 C
+   * - 115 MHz
+     - fast, -40 C
      - 1.32 V
-     - 78.24 mW
-     - 22.80 mW
+     - 77.18 mW
+     - 21.86 mW
      - 2.10 mW
-     - 0.025 mW
+   * - 130 MHz
+     - slow, 125 C
+     - 1.08 V
+     - 60.07 mW
+     - 16.21 mW
+     - 1.70 mW
+   * - 130 MHz
+     - typical, 25 C
+     - 1.20 V
+     - 71.77 mW
+     - 20.09 mW
+     - 1.75 mW
+   * - 130 MHz
+     - fast, -40 C
+     - 1.32 V
+     - 87.24 mW
+     - 24.71 mW
+     - 2.38 mW
 
-At the typical corner, MBIST over all 13 SRAMs draws 61.1 mW, a program element 29.8 mW and scan shift at
-25 MHz 25.5 mW.
+At the typical corner MBIST over all 13 SRAMs draws 60.82 mW at 115 MHz and 68.75 mW at 130 MHz. The
+program element and scan shift were last measured on release 1.2's layout (29.8 mW and 25.5 mW, scan
+shift at 25 MHz at both grades).
+
+130 MHz grade
+-------------
+
+A chip that runs the block at 130 MHz (``clk`` 7.692 ns, ``aclk`` 15.384 ns, still ``clk`` divided by
+two) uses the 130 MHz constraints and timing views of the hand-off (``fbist_func_130.sdc`` and
+``fbist_func_130_*.lib``; scan shift is the same at both grades). What changes for the chip:
+
+- Flash read data must be valid two ``clk`` cycles after the address, 15.38 ns (17.39 ns at 115 MHz),
+  with the same 3.5 ns input budget and 3.9 ns output budget of the ports.
+- ``PULSE`` counts cycles, so the same counts give pulses 115/130 as long; the longest 16-bit pulse is
+  504 us (570 us at 115 MHz). Software that programs pulse lengths in time must scale its counts.
+- AXI runs at 65 MHz with the same 8.7 ns port budgets; every answer still comes within the same number
+  of ``aclk`` cycles.
+- Supply feeds: the tap table above, and the drop share above.
+- Throughput: 512 compared bits a cycle are 66.56 Gb/s.
 
 Abstract
 --------
@@ -185,6 +233,24 @@ Test
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk`` and one on ``aclk``.
 ``test_mode`` must be 1 during scan: it bypasses the reset synchronizers, keeps every SRAM disabled and
 holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function on the same floorplan and outline, built at 130 MHz
+and signed off at 115 and 130 MHz (``runs/17_release_1_3_timing.rst``, ``runs/18_release_1_3.rst``).
+``make handoff`` gathers the views of both grades in ``build/fbist/handoff``, with the release notes at the
+end of its README. For the chip:
+
+- Two grades: the section 130 MHz grade above says what the chip must provide at 130 MHz; at 115 MHz
+  nothing changes in the ports' timing.
+- Supply: the tap table above gives the feeds of both grades; at 130 MHz they need more TopVia2 cuts and
+  TopMetal2 width than release 1.2's notes gave (at the south taps 5 cuts and 2.81 um against 4 and 2.44).
+- Pins and abstract: the ports, pin shapes, outline, keep-out and taps are release 1.2's; the grid's wider
+  TopMetal1 straps lie inside the abstract's TopMetal1 obstruction.
+- Timing views: written again for both grades; the chip must time its paths to and from the block again.
+- Masks: every drawn layer changes, TopVia1 and TopMetal1 included, since the grid is new.
+- Function and registers: unchanged; the register read is a new structure with the same cycles.
 
 Release 1.2
 -----------

@@ -1018,3 +1018,105 @@ power, as in the tables above. Every figure is within its target, and the worst 
 those of release 1.0.
 ``doc/stop_on_fail_ir_drop.png`` and ``doc/stop_on_fail_em_density.png`` are the drop map and density
 picture of the ECO's layout (``make eco_ir_map``).
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the same function (the register read rewritten, every cycle kept) on the
+same floorplan and outline, built at 130 MHz and signed off at 115 and 130 MHz, with a new grid: 8 um
+TopMetal1 straps (4 um beside a tap strap) and 3 um pairs in the lane band (``doc/floorplan.rst``,
+section Sizing for 130 MHz). The 130 MHz grade runs the workload at 7.692 ns; sign-off's power of
+``fbist-130`` is that activity at the typical corner, and ``make power_read POWER_GRADE=130`` gives it at
+the other corners. ``make power_split`` (``POWER_GRADE=130`` for the 130 MHz folders) repeats sign-off's
+figure of each folder to the last digit and splits it; the figures below are from the release layout
+(``runs/17_release_1_3_timing.rst``; the clean release run is in ``runs/18_release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - corner
+     - power (mW)
+     - hold cells
+     - clock network
+     - SRAMs
+     - rest
+   * - 115 MHz
+     - slow
+     - 53.145
+     - 0.022
+     - 14.344
+     - 1.503
+     - 37.277
+   * - 115 MHz
+     - typical
+     - 63.491
+     - 0.028
+     - 17.772
+     - 1.550
+     - 44.141
+   * - 115 MHz
+     - fast
+     - 77.175
+     - 0.035
+     - 21.857
+     - 2.104
+     - 53.180
+   * - 130 MHz
+     - slow
+     - 60.068
+     - 0.025
+     - 16.214
+     - 1.697
+     - 42.133
+   * - 130 MHz
+     - typical
+     - 71.768
+     - 0.031
+     - 20.089
+     - 1.752
+     - 49.896
+   * - 130 MHz
+     - fast
+     - 87.235
+     - 0.040
+     - 24.707
+     - 2.377
+     - 60.112
+
+At 130 MHz the workload draws 71.77 mW at typical, 13.0% more than at 115 MHz (63.49 mW); the clock
+network draws 20.09 mW of it (17.77 mW at 115 MHz; release 1.2's tree drew 18.5 mW of 64.4 mW at
+115 MHz). The tree is leaner than release 1.2's (1,368 buffers of 30,500 um2 against 1,423 of 33,000 um2;
+1,547 against 1,603 instances on the clock network as the split counts them, clock gates included), since
+its leaves aim at a slower edge (``doc/flow.rst``). The
+hold cells draw almost nothing (126 cells). MBIST over all 13 SRAMs draws 60.82 mW at 115 MHz and
+68.75 mW at 130 MHz at typical (``make power_mbist``, at ``POWER_GRADE=130`` for the second).
+
+Drop and electromigration at 130 MHz, at 1.25 times the workload's power (our EM check), worst share of
+the derated limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - typical, VDD / VSS
+     - fast, VDD / VSS
+   * - Metal1
+     - 53.4% / 46.3%
+     - 58.7% / 50.7%
+   * - Metal5
+     - 49.0% / 49.9%
+     - 54.1% / 55.0%
+   * - Via1 to Via4 rail stacks
+     - 18.1% / 18.0%
+     - 19.4% / 19.8%
+   * - TopVia1 strap crossings
+     - 17.8% / 12.6%
+     - 19.7% / 13.9%
+   * - TopMetal1
+     - 9.6% / 9.9%
+     - 10.6% / 10.9%
+
+Every power wire and via is within the 70% target at both corners. The block's own static drop at
+130 MHz is 0.42% (VDD) and 0.46% (VSS) of the supply at typical (0.52% and 0.58% at 1.25 times), and at
+the fast corner 0.42% and 0.46% of 1.32 V (0.52% and 0.58% at 1.25 times), within the 2%.

@@ -1,3 +1,26 @@
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function, register map and ports in a new layout of the same floorplan and
+outline, built at 130 MHz and signed off at two speed grades: 115 MHz (``signoff/fbist.toml``) and 130 MHz
+(``signoff/fbist_130.toml``). The register file's read is written as an AND-OR of its selects; it gives
+the same word in every cycle, and the netlist is proved equal to release 1.2's RTL. For the chip:
+
+- Speed grades: the 115 MHz views (``fbist_func_*.lib``, ``fbist_func.sdc``) and the 130 MHz views
+  (``fbist_func_130_*.lib``, ``fbist_func_130.sdc``) come from the same layout; scan shift
+  (``fbist_shift*``) is the same at both. At 130 MHz the flash read data is due 15.38 ns after the address,
+  ``PULSE`` counts give pulses 115/130 as long (at most 504 us), and AXI runs at 65 MHz.
+- Supply feeds: every tap needs more at 130 MHz (the south taps 5 TopVia2 cuts and 2.81 um of TopMetal2,
+  north 3 5 cuts and 2.60 um under MBIST); the integration notes give each tap's currents at both grades.
+- Power: 63.49 mW (typical) at 115 MHz and 71.77 mW at 130 MHz for the workload; 53.15 / 77.18 mW and
+  60.07 / 87.24 mW at the slow and fast corners.
+- Pins and abstract: the ports, pin shapes, outline, keep-out and taps are release 1.2's. The power grid's
+  TopMetal1 straps are now 8 um wide, with 3 um pairs along the south edge, all inside the block's
+  TopMetal1 obstruction.
+- Timing views: written again from the new layout; values moved, and the chip must time its paths to and
+  from the block again with the new views of its grade. ``make views_compare`` lists the changes.
+- Masks: a full-layer revision; every drawn layer from NWell to TopMetal1 changes.
+
 Release 1.2
 -----------
 

@@ -54,6 +54,24 @@ Checks of our own
      - mean nominal skew of each ``clk`` to ``clk`` class within 30 ps at the slow and fast corners, every
        SRAM clock pin 0.30 to 0.40 ns ahead of its launchers at the fast corner
      - final database, sign-off's SPEF of each corner
+   * - configurations of one layout
+     - ``scripts/config_compare.py`` (``make check_configs``, also in CI)
+     - ``signoff/fbist_130.toml`` and ``signoff/fbist_activity.toml`` repeat ``signoff/fbist.toml`` but
+       for their names, variables, the functional mode's period, the power workload and (130 MHz) the goals
+     - the three configurations
+   * - electromigration at 130 MHz
+     - ``scripts/check_em.py`` (``make check_em_130``, ``make check_em_130_fast``)
+     - as above, at 1.25 times the 130 MHz workload, typical and fast corners
+     - the 130 MHz sign-off's ``ir`` folder (typical); a power and drop run at the fast corner
+       (``make power_read POWER_GRADE=130 POWER_CORNER=fast_1p32V_m40C``)
+
+``make signoff`` runs both configurations and then these checks. Of the figures that depend on the
+period, the drop is sign-off's at each grade and EM is ours at each grade; the trunk width, insertion
+delay, hold cells and skew are figures of the one layout and its parasitics, which do not change with the
+period, so they are measured once. The configuration check failed when the 130 MHz file's goals were
+left in the comparison (the goal lists differ), which is what it is for. ``make path_classes`` and ``make
+gate_checks`` report setup by path class and at the clock gates' enables at either grade; they judge
+nothing.
 
 Scan flush
 ~~~~~~~~~~
