@@ -269,3 +269,103 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 719,402, of which hold cells 1,100
      - ``16_release_1_2.rst``
+   * - release 1.2's netlist placed at 7.692 ns
+     - cbaca6d (synthesis at 8.695 ns)
+     - after the tree and repair
+     - +0.073
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``17_release_1_3_timing.rst``
+   * - release 1.2's routed layout timed at 130 MHz
+     - 7bc9398's layout, cbaca6d's configuration
+     - sign-off slack
+     - +0.178
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``17_release_1_3_timing.rst``
+   * - register read as AND-OR, placed at 7.692 ns
+     - 6fad6cb
+     - after the tree and repair
+     - +0.524
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``17_release_1_3_timing.rst``
+   * - first 130 MHz layout, 4 um straps with lane band straps
+     - b818f3f's grid before the 8 um straps
+     - routed, sign-off slack, EM
+     - +0.518
+     - 0
+     - +0.007
+     - 
+     - 
+     - EM 71.4% at fast (over)
+     - ``17_release_1_3_timing.rst``
+   * - 8 um straps, fence within spacing
+     - b818f3f (before the 3 um band pairs)
+     - routed, EM
+     - +0.511
+     - 0
+     - -0.001
+     - 
+     - 
+     - EM 192%, stacks missing
+     - ``17_release_1_3_timing.rst``
+   * - 8 um straps, 3 um band pairs
+     - 4247987
+     - routed, sign-off; electrical failed on one pin
+     - +0.510
+     - 0
+     - +0.029
+     - 
+     - 0
+     - EM 62.2% at fast
+     - ``17_release_1_3_timing.rst``
+   * - the same with the ECO's electrical repair
+     - 52e97d3
+     - sign-off; goals failed (cell area 738,590 um2)
+     - +0.511
+     - 0
+     - +0.029
+     - 
+     - 0 (deck)
+     - 738,590
+     - ``17_release_1_3_timing.rst``
+   * - tree at load ratio 0.8 (release layout)
+     - 98ca4c4 to abb9e28
+     - sign-off, SIGNOFF PASS at 115 MHz
+     - +0.528
+     - 0
+     - +0.0106
+     - 
+     - 0 (deck)
+     - 720,888, hold cells 1,642
+     - ``17_release_1_3_timing.rst``
+   * - flash capture lead 0.065, 0.058, 0.058 with SRAM lead 0.90
+     - abb9e28 with flow/cts.tcl changed
+     - sign-off slack, skew check
+     - +0.372 to +0.463
+     - 0
+     - +0.013 to +0.030
+     - 
+     - 
+     - skew check failed in each
+     - ``17_release_1_3_timing.rst``
+   * - release 1.3 candidate, clean checkout, both grades
+     - abb9e28
+     - sign-off, SIGNOFF PASS of fbist and fbist-130; our skew check failed
+     - +0.528 (130 MHz), +1.531 (115 MHz)
+     - 0
+     - +0.0106
+     - 
+     - 0 (deck)
+     - 720,888, of which hold cells 1,642
+     - ``18_release_1_3.rst``
