@@ -26,11 +26,11 @@ def describe(name, design):
                 "sign-off's extraction of the same layout, copied unchanged")
     if name.endswith(".sdc"):
         mode = stem[:-len(".sdc")]
-        return (f"constraints of the {mode} mode, every figure resolved",
+        return (f"constraints of the {grade(mode)}, every figure resolved",
                 "write_sdc after reading constraints/ on sign-off's parasitics, flow/handoff.tcl step sdc")
     if name.endswith(".lib"):
-        mode, corner = stem[:-len(".lib")].split("_")
-        return (f"timing view of the {mode} mode at the {corner} corner",
+        mode, corner = stem[:-len(".lib")].rsplit("_", 1)
+        return (f"timing view of the {grade(mode)} at the {corner} corner",
                 f"write_timing_model with the {corner} libraries and parasitics alone, flow/handoff.tcl step view")
     if name.endswith(".saif"):
         return ("switching activity of the peak workload over sign-off's window",
@@ -44,10 +44,28 @@ def describe(name, design):
     if name.startswith("ir/") and name.endswith(".current.csv"):
         return f"current in every grid resistor of {name[3:-12]}", "sign-off's power-grid analysis"
     if name == "em.txt":
-        return "electromigration against the derated limit", "make check_em (scripts/check_em.py)"
+        return ("electromigration against the derated limit and the tap table, 115 MHz, typical corner",
+                "make check_em (scripts/check_em.py)")
+    if name == "em_130.txt":
+        return ("electromigration against the derated limit and the tap table, 130 MHz, typical corner",
+                "make check_em_130 (scripts/check_em.py)")
+    if name == "em_130_fast.txt":
+        return ("electromigration against the derated limit and the tap table, 130 MHz, fast corner",
+                "make check_em_130_fast (scripts/check_em.py on a power and drop run at that corner)")
     if name == "README.rst":
         return "this file", "scripts/handoff_readme.py"
     sys.exit(f"handoff_readme: no description for {name}")
+
+
+def grade(mode):
+    """A mode's name in words: func_130 is the functional mode at the 130 MHz grade."""
+    if mode == "func":
+        return "func mode at 115 MHz"
+    if mode == "func_130":
+        return "func mode at 130 MHz"
+    if mode == "shift":
+        return "shift mode (40 ns at both grades)"
+    sys.exit(f"handoff_readme: no mode {mode}")
 
 
 def git(*arguments):
