@@ -17,9 +17,11 @@ the same word in every cycle, and the netlist is proved equal to release 1.2's R
 - Pins and abstract: the ports, pin shapes, outline, keep-out and taps are release 1.2's. The power grid's
   TopMetal1 straps are now 8 um wide, with 3 um pairs along the south edge, all inside the block's
   TopMetal1 obstruction.
-- Timing views: written again from the new layout; values moved, and the chip must time its paths to and
-  from the block again with the new views of its grade. ``make views_compare`` lists the changes.
-- Masks: a full-layer revision; every drawn layer from NWell to TopMetal1 changes.
+- Timing views: written again from the new layout. At 115 MHz every arc of release 1.2's views is kept and
+  none is new; values moved by up to 0.52 ns of clock-to-output (``s_axi_rdata`` at the slow corner) and
+  0.86 ns on the ``rst_n`` constraint, so the chip must time its paths to and from the block again with
+  the views of its grade. ``make views_compare`` lists the changes.
+- Masks: a full-layer revision; 16 drawn layers change, from NWell to TopMetal1 (``make masks``).
 
 Release 1.2
 -----------

@@ -98,3 +98,29 @@ TNS is 0 in every mode and corner. The worst setup path at 130 MHz runs from ``u
 its read register (``rdata_q[55]``): the macro's access time and two cells. That macro's ``A_CLK`` is the
 pin that our skew check finds too little ahead (0.271 ns at the fast corner, 0.655 ns at the slow one,
 against 0.30 ns); more advance would give this path the time and cost hold cells at its inputs.
+
+Power and hand-off
+------------------
+
+The power runs gave 53.145 mW (slow) and 77.175 mW (fast) at 115 MHz, 60.068 mW (slow) at 130 MHz and
+68.752 mW for MBIST at 130 MHz, each with our EM check passing at its own scale, the same figures as in
+the working build (``doc/power.rst``). ``make handoff`` first stopped in ``scripts/handoff_readme.py``,
+which could not name the 130 MHz views (``fbist_func_130_slow.lib``); with the script of commit 6a41d87
+copied into the checkout it built the folder and passed its reading check:
+
+.. code-block:: text
+
+   check_handoff: 24 passed, 0 failed
+   handoff: 30 files in build/fbist/handoff
+
+The folder holds the views of both grades: ``fbist_func.sdc`` and ``fbist_func_{slow,typical,fast}.lib``
+at 115 MHz, ``fbist_func_130.sdc`` and ``fbist_func_130_*.lib`` at 130 MHz, the shift mode's once, and
+``em.txt``, ``em_130.txt`` and ``em_130_fast.txt``. Against release 1.2's folder, ``make views_compare``
+(115 MHz and shift views) finds every arc kept and none gained (1,908 in the functional view), with the
+largest moves at the slow corner 0.52 ns of clock-to-output at ``s_axi_rdata[29]`` and 0.86 ns of the
+``rst_n`` setup constraint. The abstract differs from release 1.2's in the pins' antenna figures and the
+cut-outs of the routing obstruction along the edges; pins, outline and taps are the same.
+
+Masks against release 1.2's merged GDS (``make masks``): 16 drawn layers differ, NWell, Activ, GatPoly,
+pSD, Cont, Metal1 to Metal5, Via1 to Via4, TopVia1 and TopMetal1 (with the Metal1 pins and labels, the
+text layer and the diode recognition layer); the TopMetal1 pins are the same. It is a full-layer revision.
