@@ -169,6 +169,12 @@ starts at 0.30 ns. Its top keeps the trim's rounds few and the paths into the ma
 limit. On release 1.2's layout the pins sit 0.315 to 0.390 ns ahead at the fast corner (0.725 to
 0.881 ns at the slow one).
 
+On release 1.3's layout, whose tree aims its leaves a third slower, the same settings left the flash input
+class at +74 ps (slow) and +48 ps (fast) and two of the 52 SRAM clock pins outside the window (0.271 and
+0.408 ns); the other classes read +2 / +5 ps (clk to clk) and -0 / +0 ps (scan hops). Three other leads
+missed as well (``runs/17_release_1_3_timing.rst``), and the targets stand in ``signoff/pending``. Hold is
+met with 126 hold cells.
+
 ``make check_skew`` holds the class means to 30 ps and every SRAM clock pin to the window at the fast
 corner, and fails otherwise. It failed on release 1.0's layout (44 limits: the flash input class at +59 ps
 at the slow corner and every SRAM pin 85 to 211 ps ahead at the fast one).
