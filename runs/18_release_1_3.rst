@@ -124,3 +124,21 @@ cut-outs of the routing obstruction along the edges; pins, outline and taps are 
 Masks against release 1.2's merged GDS (``make masks``): 16 drawn layers differ, NWell, Activ, GatPoly,
 pSD, Cont, Metal1 to Metal5, Via1 to Via4, TopVia1 and TopMetal1 (with the Metal1 pins and labels, the
 text layer and the diode recognition layer); the TopMetal1 pins are the same. It is a full-layer revision.
+
+The commit with the recorded figures
+------------------------------------
+
+Commit e2435ac adds the recorded figures of both configurations to abb9e28 (with the records and
+documents). ``make signoff THREADS=8`` on a clean clone of it, started at the end of the session, rebuilt
+the same final DEF (MD5 ``f7f002602cd5e065502fad992aaf4c1b``) and passed the 115 MHz configuration with
+the record check comparing every figure:
+
+.. code-block:: text
+
+   route_timing: done in 58 s
+   eco: done in 12 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS fbist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 130 MHz configuration and our checks of that run had not ended when the session's results were
+written, so they are not recorded here.
