@@ -260,9 +260,17 @@ set status [catch {
   }
 
   # port budget references
-  # The constraints give every input port a zero minimum delay from the early clock arrival at one
-  # register. The timer adds the driving cell's delay into the load of each port, so the register
-  # is the one whose early arrival lies closest below the earliest port.
+  # Sign-off times each corner in a session of its own, where the constraints take as every input
+  # port's reference the register nearest the clock's mean arrival at that corner. This session
+  # holds several corners and read the constraints before its scenes had their parasitics, so its
+  # own reference can lie elsewhere: on release 1.3's layout 70 ps (slow) and 40 ps (fast) below
+  # the mean. The nominal skew of a port class therefore counts from sign-off's reference for the
+  # mode and corner, read from the constraints that sign-off wrote (effective.sdc beside its
+  # parasitics). The session's own reference, which its port launch times follow, is the register
+  # whose early arrival lies closest below the earliest port, since the timer adds the driving
+  # cell's delay into each port's load.
+  set signoff_timing [file join [file dirname $::env(SPEF_DIR)] timing]
+  set session_references {}
   set port_references {}
   dict for {key times} $port_launch {
     lassign $key clock scene
@@ -280,7 +288,28 @@ set status [catch {
     # The driving cell's share has reached 2.6 ps on the aclk ports (release 1.3), so the nearest
     # register below may lie up to 5 ps under the earliest port.
     if {$best_gap eq "" || $best_gap > 5e-12} { error "no $clock register arrives with the input ports in $scene (nearest below by [expr {$best_gap eq "" ? "none" : [format %.1f [expr {1e12 * $best_gap}]]}] ps)" }
-    dict set port_references $key $best
+    dict set session_references $key $best
+
+    lassign [split $scene _] mode corner
+    set sdc [file join $signoff_timing $mode [lindex [dict get $corner_suffix $corner] 0] effective.sdc]
+    if {![file isfile $sdc] || ![file readable $sdc] || [file size $sdc] == 0} {
+      error "cannot read sign-off's constraints of $scene, $sdc"
+    }
+    set file [open $sdc]
+    set references {}
+    foreach line [split [read $file] \n] {
+      if {![string match set_input_delay* $line] || ![string match "*-clock \\\[get_clocks {$clock}\\\]*" $line]} continue
+      if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} { dict set references $pin 1 }
+    }
+    close $file
+    if {[dict size $references] != 1} {
+      error "sign-off's constraints of $scene give [dict size $references] reference registers for $clock's ports, $sdc"
+    }
+    set reference [lindex [dict keys $references] 0]
+    if {[get_pins -quiet $reference] eq ""} { error "sign-off's $clock reference $reference of $scene is not in the database" }
+    set reference [get_full_name [get_pins $reference]]
+    pin_arrival $reference $scene mid
+    dict set port_references $key $reference
   }
 
   # skew per class
@@ -342,19 +371,27 @@ set status [catch {
   }
 
   puts $out ""
-  puts $out "Launch arrival taken for input ports (ps): the arrival at the port as timed. The minimum input"
-  puts $out "delay is 0 from the early clock arrival of the register that the constraints take as the port"
-  puts $out "budget reference (at_mean_arrival, nearest the clock's mean arrival), and the timer adds the"
-  puts $out "driving cell's delay into each port's load (spread). The reference's halfway arrival gives the"
-  puts $out "nominal skew."
-  puts $out [format "%-6s %-11s %6s %8s %8s %8s  %s" clock scene paths early spread halfway reference]
+  puts $out "Input port launch and references (ps). early and spread: the arrival at the ports as this"
+  puts $out "session times them, from the early clock arrival of the session's own reference register,"
+  puts $out "plus the driving cell's delay into each port's load. signoff: halfway arrival of the reference"
+  puts $out "register that sign-off's constraints name for the mode and corner, which gives the nominal skew;"
+  puts $out "session: the same of this session's reference; mean: mean halfway arrival of the clock's flops."
+  puts $out [format "%-6s %-11s %6s %8s %8s %8s %8s %8s  %s" clock scene paths early spread mean signoff session \
+    "sign-off reference / session reference"]
   foreach key [lsort [dict keys $port_launch]] {
     lassign $key clock scene
     set times [dict get $port_launch $key]
     set reference [dict get $port_references $key]
-    puts $out [format "%-6s %-11s %6d %8s %8.2f %8s  %s" $clock $scene [llength $times] [ps [mean $times]] \
-      [expr {1e12 * ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}] \
-      [ps [pin_arrival $reference $scene mid]] $reference]
+    set session [dict get $session_references $key]
+    set clock_mids {}
+    dict for {pin gate} $flop_pins {
+      if {[dict exists $arrivals $pin $scene] && [dict get $arrivals $pin $scene clock] eq $clock} {
+        lappend clock_mids [dict get $arrivals $pin $scene mid]
+      }
+    }
+    puts $out [format "%-6s %-11s %6d %8s %8.2f %8s %8s %8s  %s / %s" $clock $scene [llength $times] [ps [mean $times]] \
+      [expr {1e12 * ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}] [ps [mean $clock_mids]] \
+      [ps [pin_arrival $reference $scene mid]] [ps [pin_arrival $session $scene mid]] $reference $session]
   }
 
   # SRAM clock pins against their launchers
