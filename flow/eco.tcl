@@ -81,6 +81,141 @@ foreach inst [$block getInsts] {
 # hold narrowly, and a clean database should come out of the round unchanged.
 global_route -start_incremental
 
+# SRAM clock pins
+# The tree stage trims each SRAM clock pin into its window at the fast corner on placement
+# estimates (repair_post_cts.tcl), which on release 1.3's layout read a store's launchers 60 ps
+# later and its clock pin 36 ps earlier than sign-off's extraction: a pin behind a trim buffer came
+# out 0.271 ns ahead and another 0.408 ns. The round sets the pins right on sign-off's parasitics,
+# with the advance as make check_skew takes it: the mean halfway arrival of the flops that launch
+# into the inputs that a pin captures (from the worst hold path into each input) less the pin's
+# halfway arrival, at the fast corner. A pin further ahead than the window's top gets an
+# sg13g2_buf_2 in front of it, placed at the pin. A pin behind the window's bottom that a trim
+# buffer of the tree stage drives, with other SRAM clock pins at most, loses that buffer. A pin that
+# neither step can bring into the window is listed and left. The new wires are not in the SPEF, so
+# a step is taken only where the buffer's delay at the fast corner, read in this session, keeps the
+# pin inside the window.
+set advance_low 0.30
+set advance_high 0.40
+set dbu [$block getDbUnitsPerMicron]
+proc halfway_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 5 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+  expr {($early + $late) / 2.0}
+}
+proc sram_clock_advance {} {
+  global macros
+  set cells {}
+  foreach clock_pin [sram_clock_pins] {
+    dict set cells [get_full_name [get_property $clock_pin instance]] [get_property $clock_pin instance]
+  }
+  set macro_inputs [lmap pin [get_pins -of_objects [dict values $cells] -filter "direction == input"] {
+    expr {[get_property $pin is_clock] ? [continue] : $pin}
+  }]
+  set captured {}
+  foreach end [find_timing_paths -path_delay min -scenes func_fast -to $macro_inputs -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict lappend captured [get_full_name [[$end target_clk_path] pin]] [get_property $end endpoint]
+  }
+  set advance {}
+  dict for {clock_pin inputs} $captured {
+    set times {}
+    foreach launcher [get_fanin -to $inputs -startpoints_only -only_cells] {
+      set ref [get_property $launcher ref_name]
+      if {$ref in $macros || [string match *lgcp* $ref]} continue
+      foreach pin [get_pins -of_objects $launcher -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        set time [halfway_arrival $pin func_fast]
+        if {$time ne ""} { lappend times $time }
+      }
+    }
+    set pin_time [halfway_arrival [get_pins $clock_pin] func_fast]
+    if {![llength $times] || $pin_time eq ""} continue
+    dict set advance $clock_pin [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $pin_time}]
+  }
+  return $advance
+}
+# A buffer taken out: its loads go back to its input net. That net keeps the wide rule only where
+# it still drives a buffer, as the trunk check counts it.
+proc take_out_buffer {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no buffer $name to take out" }
+  set input_net NULL
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+  }
+  if {$input_net eq "NULL" || $output_net eq "NULL"} { error "buffer $name is not connected" }
+  unset_dont_touch $name
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  set drives_buffer 0
+  foreach pin [get_pins -of_objects [get_nets [$input_net getName]] -filter "direction == input"] {
+    set cell [lindex [get_lib_cells */[get_property [get_property $pin instance] ref_name]] 0]
+    if {[get_property $cell is_buffer]} { set drives_buffer 1 }
+  }
+  if {!$drives_buffer} { $input_net setNonDefaultRule NULL }
+}
+proc cell_delay {inst scene} {
+  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  expr {[halfway_arrival $output $scene] - [halfway_arrival $input $scene]}
+}
+
+set sram_steps [open $reports/${stage}_sram_clock.txt w]
+puts $sram_steps "SRAM clock pins ahead of their launchers at the fast corner, sign-off's parasitics (ns)"
+puts $sram_steps "window $advance_low to $advance_high"
+set advances [sram_clock_advance]
+dict for {clock_pin advance} $advances {
+  set line [format "%-40s %7.3f" $clock_pin $advance]
+  set net [get_nets -of_objects [get_pins $clock_pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {$advance > $advance_high} {
+    lassign [[sta::sta_to_db_pin [get_pins $clock_pin]] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pin] -buffer_name sram_clock_eco \
+      -net_name sram_clock_eco -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set delay [cell_delay $buffer func_fast]
+    if {$advance - $delay < $advance_low} {
+      take_out_buffer [get_full_name $buffer]
+      append line "  ahead; a buffer's [format %.3f $delay] ns would end it behind, left"
+    } else {
+      set_dont_touch [get_full_name $buffer]
+      set driver_net [sta::sta_to_db_net $net]
+      if {[$driver_net getNonDefaultRule] eq "NULL"} { $driver_net setNonDefaultRule [$block findNonDefaultRule clock_trunk] }
+      append line [format "  ahead; %s in front (%.3f ns), about %.3f" [get_full_name $buffer] $delay [expr {$advance - $delay}]]
+    }
+  } elseif {$advance < $advance_low} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set sram_loads [lmap pin $loads { expr {[get_property [get_property $pin instance] ref_name] in $macros ? $pin : [continue]} }]
+    if {![string match sram_clock* [get_full_name $driver]] || [llength $sram_loads] != [llength $loads]} {
+      append line "  behind; no trim buffer drives it alone, left"
+    } else {
+      set delay [cell_delay $driver func_fast]
+      set furthest [tcl::mathfunc::max {*}[lmap pin $loads {
+        expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] : $advance}
+      }]]
+      if {$furthest + $delay > $advance_high} {
+        append line "  behind; taking out [get_full_name $driver] ([format %.3f $delay] ns) would end a pin of its net ahead, left"
+      } else {
+        take_out_buffer [get_full_name $driver]
+        append line [format "  behind; trim buffer taken out (%.3f ns), about %.3f" $delay [expr {$advance + $delay}]]
+      }
+    }
+  }
+  puts $sram_steps $line
+}
+puts $sram_steps "\nafter the steps (new wires without parasitics)"
+dict for {clock_pin advance} [sram_clock_advance] {
+  puts $sram_steps [format "%-40s %7.3f" $clock_pin $advance]
+}
+close $sram_steps
+
 # Sign-off times the slow corner with 12% more wire capacitance than the nominal rules of the
 # estimates, so slew and capacitance keep a margin of 15% here.
 repair_design -slew_margin 15 -cap_margin 15
