@@ -89,11 +89,11 @@ global_route -start_incremental
 # with the advance as make check_skew takes it: the mean halfway arrival of the flops that launch
 # into the inputs that a pin captures (from the worst hold path into each input) less the pin's
 # halfway arrival, at the fast corner. A pin further ahead than the window's top gets an
-# sg13g2_buf_2 in front of it, placed at the pin. A pin behind the window's bottom that a trim
-# buffer of the tree stage drives, with other SRAM clock pins at most, loses that buffer. A pin that
-# neither step can bring into the window is listed and left. The new wires are not in the SPEF, so
-# a step is taken only where the buffer's delay at the fast corner, read in this session, keeps the
-# pin inside the window.
+# sg13g2_buf_2 in front of it, placed at the pin, with the store's other clock pins on its net. A
+# pin behind the window's bottom that a trim buffer of the tree stage drives, with other SRAM clock
+# pins at most, loses that buffer. A pin that neither step can bring into the window is listed and
+# left. The new wires are not in the SPEF, so a step is taken only where the buffer's delay at the
+# fast corner, read in this session, keeps every pin that it moves inside the window.
 set advance_low 0.30
 set advance_high 0.40
 set dbu [$block getDbUnitsPerMicron]
@@ -172,23 +172,41 @@ set sram_steps [open $reports/${stage}_sram_clock.txt w]
 puts $sram_steps "SRAM clock pins ahead of their launchers at the fast corner, sign-off's parasitics (ns)"
 puts $sram_steps "window $advance_low to $advance_high"
 set advances [sram_clock_advance]
+set handled {}
 dict for {clock_pin advance} $advances {
   set line [format "%-40s %7.3f" $clock_pin $advance]
   set net [get_nets -of_objects [get_pins $clock_pin]]
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  if {$advance > $advance_high} {
+  if {[dict exists $handled $clock_pin]} {
+    append line "  [dict get $handled $clock_pin]"
+  } elseif {$advance > $advance_high} {
+    # The buffer takes the macro's other clock pins on the net along, so that the trunk, which now
+    # drives a buffer and takes the wide rule, ends at the buffer and not at the macro's edge: run
+    # into the store's clock pins beside a default-width net, the wide net came out narrow for 15 um.
+    set macro [get_property [get_pins $clock_pin] instance]
+    set group [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+      expr {[get_full_name [get_property $pin instance]] eq [get_full_name $macro] ? $pin : [continue]}
+    }]
     lassign [[sta::sta_to_db_pin [get_pins $clock_pin]] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pin] -buffer_name sram_clock_eco \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name sram_clock_eco \
       -net_name sram_clock_eco -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set delay [cell_delay $buffer func_fast]
-    if {$advance - $delay < $advance_low} {
+    set least [tcl::mathfunc::min {*}[lmap pin $group {
+      expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] : $advance}
+    }]]
+    if {$least - $delay < $advance_low} {
       take_out_buffer [get_full_name $buffer]
-      append line "  ahead; a buffer's [format %.3f $delay] ns would end it behind, left"
+      append line "  ahead; a buffer's [format %.3f $delay] ns would end a pin of the store behind, left"
     } else {
       set_dont_touch [get_full_name $buffer]
       set driver_net [sta::sta_to_db_net $net]
       if {[$driver_net getNonDefaultRule] eq "NULL"} { $driver_net setNonDefaultRule [$block findNonDefaultRule clock_trunk] }
       append line [format "  ahead; %s in front (%.3f ns), about %.3f" [get_full_name $buffer] $delay [expr {$advance - $delay}]]
+      foreach pin $group {
+        if {[get_full_name $pin] ne $clock_pin} {
+          dict set handled [get_full_name $pin] [format "behind %s with %s (%.3f ns)" [get_full_name $buffer] $clock_pin $delay]
+        }
+      }
     }
   } elseif {$advance < $advance_low} {
     set loads [get_pins -of_objects $net -filter "direction == input"]
