@@ -8,7 +8,7 @@ from a second read of the plan made after the RTL was started. Rows 27 to 32 com
 for the stop-on-fail option of release 1.1, made as an ECO on release 1.0's layout, and the rows after
 them from faults that the ECO's own work found. Rows 36 to 41 come from a read of the plan for release
 1.2's hold recovery, and rows 42 to 44 from faults that its work found. Rows 45 to 48 come from a read of
-the plan for release 1.3's 130 MHz grade, and rows 49 to 57 from faults that its work found.
+the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +434,30 @@ the plan for release 1.3's 130 MHz grade, and rows 49 to 57 from faults that its
      - minor
      - The goal bounds the locked limits' own figure at 66.5 Gb/s.
      - the goals check of ``fbist-130``
+   * - 58
+     - Row 44 left the port classes of our reports indicative, but the skew check holds one of them, the
+       flash input class, to 30 ps. Its session, which holds every corner and reads the constraints before
+       its scenes have parasitics, took a reference register that on release 1.3's first layout lay 72 ps
+       (slow) and 42 ps (fast) below the mean, where sign-off, one corner a session, takes the register
+       nearest the mean. The class read +74 / +48 ps where it is +2 / +6 ps against sign-off's reference,
+       and four tree builds were spent on a figure of the check.
+     - serious
+     - The check counts the port classes from the reference that sign-off's constraints name for each mode
+       and corner, lists both, and fails when those constraints are missing or name two references.
+     - ``make check_skew`` (``runs/19_release_1_3_skew.rst``), seen to fail on both bad inputs
+   * - 59
+     - The tree stage trims the SRAM clock pins on placement estimates, which read a store's launchers up
+       to 62 ps late and its pin 36 ps early, and it averages the launchers of every input of the port,
+       where the check takes those of the inputs that the pin captures. Two pins of release 1.3's first
+       layout ended outside 0.30 to 0.40 ns at the fast corner (0.271 and 0.408 ns).
+     - moderate
+     - The ECO round trims the pins again on sign-off's extraction, with the check's launcher sets.
+     - ``make check_skew`` on the release layout (``runs/20_release_1_3.rst``)
+   * - 60
+     - The ECO round's first trim put a buffer in front of one clock pin of a store whose other clock pin
+       stayed on the net; the net, a trunk net with the wide rule, was routed again into that pin beside
+       the new default-width net and came out at the default width for 14.7 um of Metal4.
+     - moderate
+     - The round's buffer takes the store's other clock pins on the net along, so that the trunk ends at
+       the buffer.
+     - ``make check_clock`` (trunk width), which failed the candidate run of 7b02eb6

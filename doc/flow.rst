@@ -113,7 +113,12 @@ spread of the two clock paths, less the common part, which is the analysis's and
   balanced tree still ends late: +98 ps at the slow corner on the first rebuild. ``flow/cts.tcl`` gives
   these 548 registers a clock latency of -0.045 ns, which the tree builder turns into skew
   (``-latency_as_skew``). The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
-  190 ps at the slow corner, to -92 ps, and 0.045 ns by 77 ps.
+  190 ps at the slow corner, to -92 ps, and 0.045 ns by 77 ps. ``make check_skew`` counts a port class from
+  the reference register that sign-off's constraints name for the mode and corner (``effective.sdc`` in
+  sign-off's timing folders). Sign-off times one corner a session and takes the register nearest the
+  mean there; a session of several corners, like the check's own, takes one register for all corners
+  and picks it before its scenes have parasitics, 72 ps (slow) and 42 ps (fast) below the mean on
+  release 1.3's first layout (``runs/19_release_1_3_skew.rst``).
 - Every SRAM clock pin runs ahead of the registers that launch into its port by 0.30 to 0.40 ns at the
   fast corner (0.7 to 0.9 ns at the slow one). Each picosecond of advance takes one off the SRAM
   pins' hold need and gives one to the read paths, and costs one on the paths into the macros, which have
@@ -121,7 +126,10 @@ spread of the two clock paths, less the common part, which is the analysis's and
   instead (review row 36). The tree builder builds the pins with a latency of -0.85 ns, and
   ``flow/repair_post_cts.tcl`` then trims each pin into the window: a pin further ahead than 0.40 ns at the
   fast corner gets an ``sg13g2_buf_2`` in front of it, placed at the pin, and another in each round while it
-  stays ahead. ``5_sram_clock.txt`` lists each pin's advance after this step.
+  stays ahead. ``5_sram_clock.txt`` lists each pin's advance after this step. The estimates can miss by
+  tens of ps at a single store (on release 1.3's first layout they read ``u_image_hi``'s launchers 62 ps
+  late and its pin 36 ps early), so the ECO round trims the pins once more on sign-off's extraction of
+  the routed database (section ECO).
 - ``u_regs``'s gated branches launch into ``aclk`` (``u_regs.resp_rdata_q`` to ``u_axi.rdata_q``) and
   capture from it (the host requests). Pulled in to the ungated ``clk`` registers with ``aclk`` late, the
   first transfer would lose its hold slack (review row 37). The insertion-delay step ends ``aclk`` 0 to
@@ -169,11 +177,13 @@ starts at 0.30 ns. Its top keeps the trim's rounds few and the paths into the ma
 limit. On release 1.2's layout the pins sit 0.315 to 0.390 ns ahead at the fast corner (0.725 to
 0.881 ns at the slow one).
 
-On release 1.3's layout, whose tree aims its leaves a third slower, the same settings left the flash input
+On release 1.3's first layout, whose tree aims its leaves a third slower, the check read the flash input
 class at +74 ps (slow) and +48 ps (fast) and two of the 52 SRAM clock pins outside the window (0.271 and
-0.408 ns); the other classes read +2 / +5 ps (clk to clk) and -0 / +0 ps (scan hops). Three other leads
-missed as well (``runs/17_release_1_3_timing.rst``), and the targets stand in ``signoff/pending``. Hold is
-met with 126 hold cells.
+0.408 ns). Three other leads missed as well (``runs/17_release_1_3_timing.rst``). The class figures were
+the check's own reference register, 72 and 42 ps below the mean; against sign-off's reference the class
+reads +2 / +6 ps on the same layout. The two pins came from the estimates of the tree stage, and the ECO
+round now trims them on sign-off's extraction (``runs/19_release_1_3_skew.rst``). Release 1.3's layout
+meets every limit; its figures are in ``runs/20_release_1_3.rst``.
 
 ``make check_skew`` holds the class means to 30 ps and every SRAM clock pin to the window at the fast
 corner, and fails otherwise. It failed on release 1.0's layout (44 limits: the flash input class at +59 ps
@@ -330,6 +340,20 @@ corner's scenes take and once more for the plain corner of ``flow/setup.tcl``, w
 also time. The stage's hash covers the three SPEF files, so a new extraction reruns the round. The
 route-timing stage needs the SPEF files and not a passing verdict: a hold miss there is what the round is
 for. Hold is repaired only at ends that miss, to 0.01 ns.
+
+Before it repairs, the round trims the SRAM clock pins into their window at the fast corner on sign-off's
+extraction, with the advance as ``make check_skew`` takes it: the mean halfway arrival of the flops that
+launch into the inputs that a pin captures, from the worst hold path into each input, less the pin's
+halfway arrival. A pin further ahead than 0.40 ns gets an ``sg13g2_buf_2`` at the pin, which also takes
+the store's other clock pins on the same net, so that the net that drives it, now a trunk net with the
+wide rule, ends at the buffer and not at the store's edge (routed again beside the new default-width net
+into the neighbouring pin, such a net came out narrow for 14.7 um); a pin behind 0.30 ns that a trim buffer of the tree stage drives (with other
+SRAM clock pins at most) loses that buffer, and the buffer's input net keeps the wide rule only where it
+still drives a buffer. Each step is taken only where the buffer's delay, read in the round, keeps every
+pin of the net inside the window; a pin that no step can bring in is listed and left, and
+``make check_skew`` then fails. ``6_eco_sram_clock.txt`` lists each pin's advance, the step taken and the
+advance after it (the new wires without parasitics). The hold repair that follows sees the new clock
+arrivals.
 
 The round's first reading must equal sign-off's within 5 ps for hold and 15 ps for setup, or it stops. At
 130 MHz an SRAM output sets the worst setup path, and the round computes a slower edge at a 512x64 store's

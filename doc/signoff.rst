@@ -51,9 +51,10 @@ Checks of our own
      - final database, sign-off's SPEF of each corner
    * - clock skew by design
      - ``scripts/clock_skew.tcl`` (``make check_skew``)
-     - mean nominal skew of each ``clk`` to ``clk`` class within 30 ps at the slow and fast corners, every
-       SRAM clock pin 0.30 to 0.40 ns ahead of its launchers at the fast corner
-     - final database, sign-off's SPEF of each corner
+     - mean nominal skew of each ``clk`` to ``clk`` class within 30 ps at the slow and fast corners (the
+       flash input class against sign-off's port reference), every SRAM clock pin 0.30 to 0.40 ns ahead of
+       its launchers at the fast corner
+     - final database, sign-off's SPEF and constraints of each corner
    * - configurations of one layout
      - ``scripts/config_compare.py`` (``make check_configs``, also in CI)
      - ``signoff/fbist_130.toml`` and ``signoff/fbist_activity.toml`` repeat ``signoff/fbist.toml`` but
@@ -203,12 +204,20 @@ is on the nominal skew (both arrivals halfway between early and late), since the
 adds is the analysis's and no tree removes it (``doc/flow.rst``, section Skew by design). The SRAM advance
 is the mean halfway arrival of the flops that launch into a port's inputs less the port's clock pin
 arrival. The report also gives the worst SRAM hold and setup slack in and out, and each gated branch of
-``u_regs`` against ``aclk``. The script fails to run on a missing SPEF or a clock net without extracted
-capacitance.
+``u_regs`` against ``aclk``. A port class counts from the reference register that sign-off's constraints
+name for the mode and corner (``effective.sdc`` in the timing folders beside the SPEF files), since the
+script's own session, which holds every corner, picks another (``doc/flow.rst``, section Skew by design);
+the report lists both. The script fails to run on a missing SPEF, a clock net without extracted
+capacitance, missing sign-off constraints, or constraints that name more than one reference register for
+a clock's ports.
 
 Both were seen to fail on release 1.0's layout, which a build of 4545674 or c1ce3d9 gives:
 ``make check_hold_cells`` with 2,358 cells, and ``make check_skew`` with 44 limits missed (the flash input
-class at +59 ps at the slow corner and every SRAM clock pin 85 to 211 ps ahead at the fast corner).
+class at +59 ps at the slow corner and every SRAM clock pin 85 to 211 ps ahead at the fast corner; that
+figure counts from the script's own reference register of the time). The check of sign-off's reference
+was seen to fail to run on a sign-off folder without timing folders and on constraints edited to name two
+``clk`` references (``runs/19_release_1_3_skew.rst``); release 1.3's first layout fails the SRAM window
+with it (two pins).
 
 What these checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

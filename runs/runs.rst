@@ -369,3 +369,23 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 720,888, of which hold cells 1,642
      - ``18_release_1_3.rst``
+   * - skew check against sign-off's reference; ECO trim of the SRAM clock pins (scratch build)
+     - b2310a9, 7b02eb6
+     - sign-off slack at 130 MHz, skew check
+     - +0.636
+     - 0
+     - +0.0106
+     - 
+     - 
+     - 
+     - ``19_release_1_3_skew.rst``
+   * - release 1.3 candidate 2, clean checkout, both grades
+     - 7b02eb6
+     - sign-off, SIGNOFF PASS of fbist and fbist-130; our trunk check failed on one net
+     - +0.636 (130 MHz), +1.639 (115 MHz)
+     - 0
+     - +0.0106
+     - 
+     - 0 (deck)
+     - 720,772
+     - ``19_release_1_3_skew.rst``
