@@ -72,8 +72,8 @@ times 1.25). The last columns give the least TopVia2 cuts and TopMetal2 width th
 the 130 MHz figures under the same derating as the block's grid (60% of the LEF's DC limit, then 70% of
 that: 4.2 mA a cut and 6.72 mA/um); a chip that runs the block at 115 MHz only may size from the first
 column the same way. A strap that feeds several taps must carry their sum. At 130 MHz every tap needs
-more than the notes of releases 1.0 to 1.2 gave: the south taps 5 cuts and 2.81 um (4 cuts and 2.44 um
-before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
+more than the notes of releases 1.0 to 1.2 gave: the south taps 5 cuts and 2.81 um or 2.80 um (4 cuts
+and 2.44 um before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
    * - north 1
      - 382.24, 1498.22
      - 422.24, 1498.22
-     - 15.70
+     - 15.71
      - 17.75
      - 19.64
      - 17.24
@@ -108,7 +108,7 @@ before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
    * - north 3
      - 1990.72, 1498.22
      - 2030.72, 1498.22
-     - 11.81
+     - 11.80
      - 13.35
      - 14.80
      - 17.50
@@ -119,7 +119,7 @@ before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
      - 502.40, 10.00
      - 15.14
      - 17.11
-     - 18.87
+     - 18.89
      - 12.52
      - 5
      - 2.81
@@ -131,7 +131,7 @@ before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
      - 18.85
      - 14.62
      - 5
-     - 2.81
+     - 2.80
 
 The five taps of a rail together carry 66.1 mA at 115 MHz and 74.8 mA at 130 MHz at typical, and
 82.6 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``).
@@ -238,7 +238,8 @@ Release 1.3
 -----------
 
 Release 1.3 is a new layout of release 1.2's function on the same floorplan and outline, built at 130 MHz
-and signed off at 115 and 130 MHz (``runs/17_release_1_3_timing.rst``, ``runs/18_release_1_3.rst``).
+and signed off at 115 and 130 MHz (``runs/17_release_1_3_timing.rst``, ``runs/19_release_1_3_skew.rst``,
+``runs/20_release_1_3.rst``).
 ``make handoff`` gathers the views of both grades in ``build/fbist/handoff``, with the release notes at the
 end of its README. For the chip:
 

@@ -1029,7 +1029,8 @@ section Sizing for 130 MHz). The 130 MHz grade runs the workload at 7.692 ns; si
 ``fbist-130`` is that activity at the typical corner, and ``make power_read POWER_GRADE=130`` gives it at
 the other corners. ``make power_split`` (``POWER_GRADE=130`` for the 130 MHz folders) repeats sign-off's
 figure of each folder to the last digit and splits it; the figures below are from the release layout
-(``runs/17_release_1_3_timing.rst``; the clean release run is in ``runs/18_release_1_3.rst``).
+(final DEF MD5 ``a08e4a50b09e245f856848ef9ba7b6d2``), measured in the clean checkout of its candidate run
+(``runs/20_release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1043,7 +1044,7 @@ figure of each folder to the last digit and splits it; the figures below are fro
      - rest
    * - 115 MHz
      - slow
-     - 53.145
+     - 53.146
      - 0.022
      - 14.344
      - 1.503
@@ -1052,12 +1053,12 @@ figure of each folder to the last digit and splits it; the figures below are fro
      - typical
      - 63.491
      - 0.028
-     - 17.772
+     - 17.773
      - 1.550
      - 44.141
    * - 115 MHz
      - fast
-     - 77.175
+     - 77.176
      - 0.035
      - 21.857
      - 2.104
@@ -1071,14 +1072,14 @@ figure of each folder to the last digit and splits it; the figures below are fro
      - 42.133
    * - 130 MHz
      - typical
-     - 71.768
+     - 71.769
      - 0.031
-     - 20.089
+     - 20.090
      - 1.752
      - 49.896
    * - 130 MHz
      - fast
-     - 87.235
+     - 87.236
      - 0.040
      - 24.707
      - 2.377
@@ -1089,8 +1090,13 @@ network draws 20.09 mW of it (17.77 mW at 115 MHz; release 1.2's tree drew 18.5 
 115 MHz). The tree is leaner than release 1.2's (1,368 buffers of 30,500 um2 against 1,423 of 33,000 um2;
 1,547 against 1,603 instances on the clock network as the split counts them, clock gates included), since
 its leaves aim at a slower edge (``doc/flow.rst``). The
-hold cells draw almost nothing (126 cells). MBIST over all 13 SRAMs draws 60.82 mW at 115 MHz and
-68.75 mW at 130 MHz at typical (``make power_mbist``, at ``POWER_GRADE=130`` for the second).
+hold cells draw almost nothing (114 cells). MBIST over all 13 SRAMs draws 60.82 mW at 115 MHz and
+68.75 mW at 130 MHz at typical (``make power_mbist``, at ``POWER_GRADE=130`` for the second). The
+program element draws 29.41 mW at 115 MHz and 33.24 mW at 130 MHz, and scan shift, whose 40 ns clock is
+the same at both grades, 25.32 mW (``make power_program``, ``make power_shift``, typical corner; release
+1.2: 29.8 and 25.5 mW). Their worst drop is 0.25% (program, 130 MHz) and 0.13% (shift) at their own
+power, their worst EM share 26.3% (Metal1, program at 130 MHz), and no tap carries more than 6.96 mA for
+either.
 
 Drop and electromigration at 130 MHz, at 1.25 times the workload's power (our EM check), worst share of
 the derated limit:
@@ -1106,7 +1112,7 @@ the derated limit:
      - 58.7% / 50.7%
    * - Metal5
      - 49.0% / 49.9%
-     - 54.1% / 55.0%
+     - 54.0% / 55.0%
    * - Via1 to Via4 rail stacks
      - 18.1% / 18.0%
      - 19.4% / 19.8%

@@ -222,6 +222,11 @@ both limits. The release keeps the first build, which has the fewest hold cells,
 stand in ``signoff/pending``. Hold, which the targets serve, is met: +10.6 ps at the fast corner, 126 hold
 cells (1,642 um2 by the census), and the flash inputs' worst hold is +29 ps.
 
+Later work (``19_release_1_3_skew.rst``) found that neither miss came from the tree: the flash class was
+counted from the check's own port reference, 72 ps (slow) and 42 ps (fast) below the one that sign-off
+uses, and the two SRAM pins had been trimmed on placement estimates. The builds above therefore chased a
+figure of the check; the release layout keeps this tree and meets every skew limit.
+
 Clock gates
 -----------
 

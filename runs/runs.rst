@@ -389,3 +389,23 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 720,772
      - ``19_release_1_3_skew.rst``
+   * - release 1.3 candidate 3, clean checkout, both grades
+     - bfe61b9
+     - sign-off, SIGNOFF PASS of fbist and fbist-130; every check of ours passed
+     - +0.636 (130 MHz), +1.639 (115 MHz)
+     - 0
+     - +0.0106
+     - 
+     - 0 (deck)
+     - 720,772, of which hold cells 1,526
+     - ``20_release_1_3.rst``
+   * - release 1.3, clean checkout of the release commit, both grades, hand-off
+     - 9c33219
+     - sign-off, SIGNOFF PASS of fbist and fbist-130 with the record check; every check of ours passed
+     - +0.636 (130 MHz), +1.639 (115 MHz)
+     - 0
+     - +0.0106
+     - 
+     - 0 (deck)
+     - 720,772
+     - ``20_release_1_3.rst``
