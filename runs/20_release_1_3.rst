@@ -269,3 +269,28 @@ Masks against release 1.2's merged GDS (``make masks`` in the candidate's clone,
 16 drawn layers differ, NWell, Activ, GatPoly, pSD, Cont, Metal1 to Metal5, Via1 to Via4, TopVia1 and
 TopMetal1, with the Metal1 pins and labels, the text layer and the diode recognition layer; the TopMetal1
 pins are the same. It is a full-layer revision.
+
+Clock gates and hold margins
+----------------------------
+
+On the release layout, in the clone of 9c33219 with sign-off's parasitics, ``make gate_checks`` reads the
+same worst ends as on the first candidate: setup at the 166 clock gates' enables +1.087 ns at 130 MHz and
++2.090 ns at 115 MHz (slow corner, ``u_axi.req_addr[15]`` into a ``u_regs`` byte gate), hold +0.271 ns at
+the fast corner. ``make hold_gap`` (40 s), fast corner, functional mode, gap in ps (estimate less sign-off,
+mean / median / p90 / p99):
+
+.. code-block:: text
+
+   placement          SRAM A_DIN                   416   +36   +28  +110  +203
+   placement          flop D, clk to clk          5972   +39   +15  +117  +362
+   placement          flop D, input port to clk    534   +81   +80  +122  +148
+   placement          scan hop (SCD)              7172    +8    +4   +37  +118
+   global route       SRAM A_DIN                   416   +45   +41  +116  +149
+   global route       flop D, clk to clk          5972   +11    +7   +83  +175
+   global route       flop D, input port to clk    534   +47   +49   +86  +111
+   global route       scan hop (SCD)              7172    +2    +3   +25  +111
+   own extraction     SRAM A_DIN                   416    -5    -2   +36   +41
+
+The flop classes' medians stay within the 0.02 ns margin. The SRAM inputs' p90 reads +110 to +116 ps
+(+96 to +109 ps on the first candidate), above the 0.07 ns that the repairs give them; the ECO round on
+sign-off's parasitics repairs what is left (15 hold cells on this layout). The margins are unchanged.
