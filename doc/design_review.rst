@@ -419,7 +419,7 @@ the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its
        and sign-off read the cell area at 738,590 um2, over the 731,000 um2 goal of both configurations.
      - serious
      - The tree aims its leaves a third slower (``-load_ratio 0.8``, 111 ps at the slowest register):
-       1,335 buffers of 30,500 um2; the release layout reads 720,890 um2.
+       1,335 buffers of 30,500 um2; the first layout read 720,890 um2 and the release layout 720,772 um2.
      - the cell_area_um2 goal of both configurations
    * - 56
      - A leaf net that fed registers and a new SRAM clock buffer of the advance trim kept the default rule
