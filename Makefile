@@ -13,6 +13,8 @@ THREADS ?= 4
 CLK_PERIOD_NS ?= 7.692
 SYNTH_PERIOD_NS ?= $(CLK_PERIOD_NS)
 BUILD ?= build/$(DESIGN)
+# spare cell clusters, added behind the clock tree (flow/spares.tcl); 0 builds release 1.3's layout
+SPARES ?= 1
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -112,8 +114,8 @@ $(LAYOUT_DIR)/4_place.stamp: $(LAYOUT_DIR)/3_pdn.stamp FORCE
 # clock tree
 cts: $(LAYOUT_DIR)/5_1_cts.stamp
 $(LAYOUT_DIR)/5_1_cts.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
-	$(call run_stage,cts,$(LAYOUT_DIR)/4_4_detail_place.odb $(BACK_INPUTS) flow/cts.tcl,,\
-	LAYOUT_IN=$(LAYOUT_DIR)/4_4_detail_place.odb LAYOUT_OUT=$(LAYOUT_DIR)/5_1_cts.odb \
+	$(call run_stage,cts,$(LAYOUT_DIR)/4_4_detail_place.odb $(LAYOUT_DIR)/scan_chains.txt $(BACK_INPUTS) flow/cts.tcl flow/spares.tcl,SPARES=$(SPARES),\
+	LAYOUT_IN=$(LAYOUT_DIR)/4_4_detail_place.odb LAYOUT_OUT=$(LAYOUT_DIR)/5_1_cts.odb SPARES=$(SPARES) \
 	$(RUN_LAYOUT) flow/cts.tcl)
 
 # SRAM clock skew, then setup and hold repair behind the tree in both modes
@@ -273,8 +275,8 @@ FLOORPLAN_ODB = $(LAYOUT_DIR)/3_pdn.odb
 FINAL_PREREQ ?= $(LAYOUT_DIR)/7_final.stamp
 
 scan_flush: $(FINAL_PREREQ)
-	python3 scripts/scan_flush.py --netlist $(FINAL).v --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --order $(LAYOUT_DIR)/scan_order.txt --simulator "$(SIMULATE_NETLIST)" \
+	python3 scripts/scan_flush.py --netlist $(FINAL).v --chains $(LAYOUT_DIR)/scan_chains_final.txt \
+	  --order $(LAYOUT_DIR)/scan_order_final.txt --simulator "$(SIMULATE_NETLIST)" \
 	  --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --out $(CHECKS)/scan_flush --timeout 900
 
 xcheck: $(FINAL_PREREQ)
@@ -291,6 +293,23 @@ check_clock: $(FINAL_PREREQ)
 check_utilization: $(FINAL_PREREQ)
 	STAGE=floorplan ODB=$(FLOORPLAN_ODB) timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
 	STAGE=final ODB=$(FINAL).odb timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl
+
+# Spare clusters, and each change list of eco/changes mapped onto their free cells. The mapping
+# reads the listing of the last spare_report, which is written even when the report fails.
+.PHONY: spare_report spare_mapping
+SPARES_TSV ?= $(REPORTS)/spares.tsv
+spare_report: $(FINAL_PREREQ)
+	mkdir -p $(REPORTS)
+	STAGE=final ODB=$(FINAL).odb timeout 600 $(RUN_LAYOUT) scripts/check_utilization.tcl > $(REPORTS)/spare_utilization.txt
+	UTILIZATION=$(REPORTS)/spare_utilization.txt REPORT=$(REPORTS)/spare_report.txt SPARES_TSV=$(SPARES_TSV) \
+	ODB=$(FINAL).odb timeout 600 $(RUN_LAYOUT) scripts/spare_report.tcl
+
+spare_mapping: $(FINAL_PREREQ)
+	status=0; \
+	for changes in eco/changes/*.txt; do \
+	  python3 scripts/spare_mapping.py --spares $(SPARES_TSV) --changes $$changes || status=1; \
+	done; \
+	exit $$status
 
 # electromigration, tap currents and drop from sign-off's ir folder of its last whole run
 GRID_INPUTS = --def $(FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -485,7 +504,8 @@ check_hold_cells:
 check_skew:
 	$(MAKE) --no-print-directory clock_skew MAX_MEAN_SKEW_PS=30 SRAM_ADVANCE_PS=300,400
 
-OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck bench_kit check_hold_cells check_skew
+OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck bench_kit check_hold_cells check_skew \
+  spare_report spare_mapping
 
 # the 130 MHz grade's sign-off of the same layout, in a folder of its own
 SIGNOFF_130_CONFIG := signoff/$(DESIGN)_130.toml

@@ -1,4 +1,5 @@
-# Clock tree: a trunk from each clock port, the tree builder below it, the wide rule on the trunk nets
+# Clock tree: a trunk from each clock port, the tree builder below it, the wide rule on the trunk nets,
+# then the spare cells
 
 read_db $::env(LAYOUT_IN)
 source flow/setup.tcl
@@ -287,6 +288,18 @@ while 1 {
   incr added $count
 }
 close $balance
+
+# spare cells
+# The chain listings of the finished layout are written here, with the spare flops in them.
+if {$::env(SPARES)} {
+  source flow/spares.tcl
+  detailed_placement
+  global_connect
+  check_placement
+} else {
+  file copy -force $::env(RESULTS)/scan_chains.txt $::env(RESULTS)/scan_chains_final.txt
+  file copy -force $::env(RESULTS)/scan_order.txt $::env(RESULTS)/scan_order_final.txt
+}
 
 write_db $::env(LAYOUT_OUT)
 write_def [file rootname $::env(LAYOUT_OUT)].def

@@ -89,12 +89,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Release 1.2 recovers the hold cells that the earlier repair margins left: the standard cells
-# must come out at least 8,669 um2 below release 1.1's 739,669 um2, and setup at the slow corner
-# keeps 1 ns of slack, which the earlier SRAM clocks take from the paths into the macros.
+# The standard cells keep release 1.2's bound of 731,000 um2 plus the 11,000 um2 allowed for the
+# spare cells of release 1.4 (make spare_report holds the other cells to 731,000 um2). Setup at
+# the slow corner keeps 1 ns of slack, which the earlier SRAM clocks take from the paths into the
+# macros.
 [[goal]]
 figure = "cell_area_um2"
-max = 731000
+max = 742000
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -93,14 +93,14 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # 512 compared bits a cycle at 7.692 ns are 66.56 Gb/s (compare_gbps is the locked limits' formula,
-# bench_compare_bits_per_cycle / period_ns). The cell area keeps release 1.2's bound.
+# bench_compare_bits_per_cycle / period_ns). The cell area has the same bound as at 115 MHz.
 [[goal]]
 figure = "compare_gbps"
 min = 66.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 731000
+max = 742000
 
 # The workload run prints the first and last compare of its read element, which bound the
 # activity window. It runs at this grade's period, so that its activity is the SDC's. The sources

@@ -1,0 +1,361 @@
+# Spare cell clusters, inserted behind the clock tree and stitched into the scan chains
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cluster places in um, and the kind of each (doc/floorplan.rst, Spare cells). The places cover
+# every control register within 270 um on release 1.3's placement and keep out of the bins where
+# the read buses fill Metal3 to Metal5 to half their tracks or more.
+set clusters {
+  regs0   840  730 core
+  regs1   640  710 core
+  regs2   940  580 core
+  sched0 1120  560 standard
+  sched1 1070  410 standard
+  dec0   1000 1100 standard
+  dec1   1220  780 standard
+  dec2    720 1140 standard
+  log0a   490 1180 standard
+  log1a   480  810 standard
+  log0b  1590  670 standard
+  log1b  1880  850 standard
+  log3a  1710 1150 standard
+  log3b  1870 1330 standard
+  log2a  1920  540 standard
+  fuse   2280  610 port
+  axi     330  600 axi
+  lane0   470  210 port
+  lane1   560   40 port
+  source  920   50 port
+  lane2  1430  180 port
+  lane3  1700   20 port
+}
+
+# The mix of every cluster, with what each kind adds
+set mix {
+  sg13g2_mux2_1 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_and2_1 2 sg13g2_or2_1 2 sg13g2_inv_1 2
+  sg13g2_and3_1 1 sg13g2_nor3_1 1 sg13g2_nor4_1 1 sg13g2_nor2b_1 1 sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 2 sg13g2_dlygate4sd3_1 1
+}
+set extra_gates {
+  core     {sg13g2_and3_1 1 sg13g2_and4_1 1}
+  port     {sg13g2_and2_1 1 sg13g2_mux2_1 1}
+  standard {}
+  axi      {}
+}
+set flops_per_cluster 2
+set tie_loads 8
+
+# nets the spare flops share with the design
+proc root_net {net} {
+  # back through buffers to the net that the first other cell drives
+  while 1 {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc reset_of {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return [root_net [[$inst findITerm RESET_B] getNet]]
+    }
+  }
+  error "spares: no register $pattern to take a reset from"
+}
+
+set reset_net(clk) [reset_of u_regs.test_abort_q*]
+set reset_net(aclk) [reset_of u_axi.state_q*]
+set scan_enable [$block findNet scan_en]
+foreach {what net} [list "core reset" $reset_net(clk) "AXI reset" $reset_net(aclk) scan_en $scan_enable] {
+  if {$net eq "NULL"} { error "spares: no net for $what" }
+}
+utl::report "Spares: resets from [$reset_net(clk) getName] and [$reset_net(aclk) getName]"
+
+# leaf nets reached from a clock port through buffers alone, with their fanout
+proc ungated_leaves {port} {
+  set leaves {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} { dict set leaves $net $sinks }
+  }
+  return $leaves
+}
+
+# A spare flop hangs on the nearest ungated leaf net that has room under the fanout limit of 8.
+# On the root nets, before the tree was built, the flops of 22 clusters made the tree builder
+# deepen the tree by four levels and add 600 buffers.
+foreach port {clk aclk} { set open_leaves($port) [ungated_leaves $port] }
+proc nearest_leaf {port x y} {
+  global open_leaves
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance 0
+  dict for {net sinks} $open_leaves($port) {
+    if {$sinks >= 8} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "spares: no ungated leaf of $port with room" }
+  dict incr open_leaves($port) $best
+  return $best
+}
+
+proc master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "spares: no cell $name" }
+  return $master
+}
+
+# Cells are stacked in a block about 24 um wide around the cluster's place, and the detailed
+# placement afterwards moves them to free sites nearby.
+proc put {inst x y index} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set column [expr {$index % 4}]
+  set row [expr {$index / 4}]
+  $inst setLocation [expr {int(($x - 12 + 6 * $column) * $dbu)}] [expr {int(($y - 15 + 3.78 * $row) * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Tie cells of one level, each with at most tie_loads inputs, named per cluster
+proc tie {cluster level pins x y indexvar} {
+  upvar $indexvar index
+  global tie_loads
+  set block [ord::get_db_block]
+  set count 0
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_loads} {
+    set name spare_${cluster}_tie${level}_$count
+    set inst [odb::dbInst_create $block [master sg13g2_tie$level] $name]
+    # A net named as its cell would clash with it in the Verilog netlist.
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm [expr {$level eq "lo" ? "L_LO" : "L_HI"}]] connect $net
+    foreach pin [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
+      $pin connect $net
+    }
+    put $inst $x $y $index
+    incr index
+    lappend ::spare_ties $inst $net
+    incr count
+  }
+  return $count
+}
+
+set spare_ties {}
+set spare_flops {}
+set gates 0
+set flops 0
+set ties 0
+set flop_master [master sg13g2_sdfrbpq_1]
+foreach {cluster x y kind} $clusters {
+  set index 0
+  set low_pins {}
+  set high_pins {}
+  set clock [expr {$kind eq "axi" ? "aclk" : "clk"}]
+
+  # flops on an ungated leaf of the tree, in a chain, D low
+  set flop_names {}
+  for {set number 0} {$number < $flops_per_cluster} {incr number} { lappend flop_names spare_${cluster}_flop$number }
+  if {$kind eq "port"} { lappend flop_names spare_${cluster}_port_flop }
+  foreach name $flop_names {
+    set inst [odb::dbInst_create $block $flop_master $name]
+    [$inst findITerm CLK] connect [nearest_leaf $clock $x $y]
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm Q] connect [odb::dbNet_create $block ${name}_q]
+    lappend low_pins [$inst findITerm D]
+    # A port-group register resets synchronously, so its spare keeps the reset pin high.
+    if {[string match *port_flop $name]} {
+      lappend high_pins [$inst findITerm RESET_B]
+    } else {
+      [$inst findITerm RESET_B] connect $reset_net($clock)
+    }
+    put $inst $x $y $index
+    incr index 4
+    incr flops
+    lappend spare_flops $inst $clock
+  }
+
+  # gates, every input tied low and the output open
+  set spare_gates {}
+  set number 0
+  foreach {name count} [concat $mix [dict get $extra_gates $kind]] {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block [master $name] spare_${cluster}_[string range $name 7 end]_$number]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend low_pins $iterm }
+      }
+      lappend spare_gates $inst
+      put $inst $x $y $index
+      incr index
+      incr number
+      incr gates
+    }
+  }
+
+  incr ties [tie $cluster lo $low_pins $x $y index]
+  if {[llength $high_pins]} { incr ties [tie $cluster hi $high_pins $x $y index] }
+
+  # The placement's tie repair would otherwise give every tied input a tie cell of its own.
+  foreach inst $spare_gates { $inst setDoNotTouch 1 }
+}
+foreach {inst net} $spare_ties {
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+utl::report "Spares: [expr {[llength $clusters] / 4}] clusters, $flops flops, $gates gates, $ties tie cells"
+
+# chains
+# Each spare flop goes in ahead of a chain flop nearby, never between the two stages of a
+# synchronizer, and the clk chains are kept within one flop of each other.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set load [scan_load [$output getNet]]
+        if {$load ne "NULL"} { return $load }
+      }
+    }
+  }
+  return NULL
+}
+
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set load [scan_load $net]
+    if {$load eq "NULL"} break
+    set inst [$load getInst]
+    lappend flops $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  return $flops
+}
+
+set stitched {}
+set file [open $::env(RESULTS)/scan_chains.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\d+) (\S+) (\d+)$} $line -> chain clock length]} { dict set stitched $chain $length }
+}
+close $file
+
+set chains {}
+set chain_clock {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set members [chain_flops $chain]
+  if {![dict exists $stitched $chain] || [llength $members] != [dict get $stitched $chain]} {
+    error "spares: scan chain $chain traces to [llength $members] flops, not as stitched"
+  }
+  dict set chains $chain $members
+  dict set chain_clock $chain [expr {$chain == 15 ? "aclk" : "clk"}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# every pairing of a spare flop and a chain, by the distance to the chain's nearest flop
+set pairs {}
+foreach {spare clock} $spare_flops {
+  lassign [center $spare] x y
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] ne $clock} continue
+    set best ""
+    foreach inst $members {
+      if {[[$inst findITerm SCD] getNet] eq [[$inst findITerm D] getNet]} continue
+      lassign [center $inst] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+    }
+    if {$best ne ""} { lappend pairs [list $spare $chain {*}$best] }
+  }
+}
+
+# Lengths the clk chains may reach: the quotient, and one more for the remainder's chains.
+set total 0
+dict for {chain members} $chains {
+  if {[dict get $chain_clock $chain] eq "clk"} { incr total [llength $members] }
+}
+foreach {spare clock} $spare_flops {
+  if {$clock eq "clk"} { incr total }
+}
+set floor [expr {$total / 15}]
+set longer [expr {$total % 15}]
+proc longer_chains {} {
+  global chains chain_clock floor
+  set count 0
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] eq "clk" && [llength $members] > $floor} { incr count }
+  }
+  return $count
+}
+
+set placed {}
+foreach pair [lsort -real -index 3 $pairs] {
+  lassign $pair spare chain next distance
+  if {[dict exists $placed $spare]} continue
+  set length [llength [dict get $chains $chain]]
+  if {[dict get $chain_clock $chain] eq "clk"} {
+    if {$length > $floor || ($length == $floor && [longer_chains] >= $longer)} continue
+  }
+  # A chain flop already taken as the next stage of another spare is passed by.
+  set members [dict get $chains $chain]
+  set at [lsearch -exact $members $next]
+  set previous [[$next findITerm SCD] getNet]
+  [$spare findITerm SCD] connect $previous
+  [$next findITerm SCD] connect [[$spare findITerm Q] getNet]
+  dict set chains $chain [linsert $members $at $spare]
+  dict set placed $spare $chain
+  puts [format "spare flop %s: chain %d, ahead of %s, %.0f um" [$spare getName] $chain [$next getName] \
+    [expr {$distance / double($dbu)}]]
+}
+foreach {spare clock} $spare_flops {
+  if {![dict exists $placed $spare]} { error "spares: no chain takes [$spare getName]" }
+}
+
+# listings
+set listing [open $::env(RESULTS)/scan_chains_final.txt w]
+set order_listing [open $::env(RESULTS)/scan_order_final.txt w]
+puts $listing "# chain clock length, from scan_in\[chain\] to scan_out\[chain\]"
+puts $order_listing "# chain position instance"
+dict for {chain members} $chains {
+  set traced [chain_flops $chain]
+  if {$traced ne $members} { error "spares: chain $chain does not trace as stitched" }
+  puts $listing "$chain [dict get $chain_clock $chain] [llength $members]"
+  set position 0
+  foreach inst $members {
+    puts $order_listing "$chain $position [sta::get_full_name [sta::db_to_sta_inst $inst]]"
+    incr position
+  }
+  utl::report "Scan chain $chain: [llength $members] flops"
+}
+close $listing
+close $order_listing
