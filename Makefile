@@ -229,8 +229,9 @@ check_floorplan: $(PLACED_PREREQ)
 
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it. The benches need no layout and always run.
-CI_BENCHES := bench bench_lanes2
-CI_STEPS := check_configs bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2
+CI_BENCHES := bench bench_lanes2 eco_bench
+CI_STEPS := check_configs bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2 \
+  eco_bench
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \
@@ -639,3 +640,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the metal-only ECO trial on the spare cells (not released)
+include eco/elements.mk
