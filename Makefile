@@ -312,6 +312,13 @@ spare_mapping: $(FINAL_PREREQ)
 	done; \
 	exit $$status
 
+# the routed layout with its spare clusters ringed and named, for doc/
+.PHONY: spare_picture
+spare_picture: $(FINAL_PREREQ)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def PICTURE=$(BUILD)/$(DESIGN)_spares.png \
+	  $(RUN_OPENROAD) scripts/spare_picture.tcl
+	convert $(BUILD)/$(DESIGN)_spares.png -colors 64 PNG8:doc/spare_clusters.png
+
 # electromigration, tap currents and drop from sign-off's ir folder of its last whole run
 GRID_INPUTS = --def $(FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(foreach macro,$(MACROS),--macro-lef $(SRAM_DIR)/lef/$(macro).lef)

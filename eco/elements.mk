@@ -88,5 +88,4 @@ eco_slack_115: eco_gds
 .PHONY: eco_masks
 eco_masks: $(RELEASE_LAYOUT)/7_final_gds.stamp $(ECO_LAYOUT)/eco_gds.stamp
 	$(PYTHON_EXE) scripts/gds_mask_diff.py --before $(RELEASE_FINAL).gds --after $(ECO_FINAL).gds \
-	  --map $(PLATFORM_DIR)/sg13g2.map --properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --out $(ECO_BUILD)/masks.txt
+	  --threads $(THREADS) --out $(ECO_BUILD)/masks.txt

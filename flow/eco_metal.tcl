@@ -182,6 +182,17 @@ dict for {signal signal_net} $net {
 }
 
 # route
+# The lengths before the route give what each net gains.
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set start_length {}
+foreach signal_net [dict values $touched] {
+  dict set start_length [$signal_net getName] [wire_length $signal_net]
+}
+
 # Only the nets whose pins changed lose their wires. The router may move a neighbour's wire
 # where it must, which changes metal and via masks only.
 global_route -start_incremental
@@ -217,15 +228,10 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $start_cells] - ([dict size $present] - $added)}]
 
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
 set longest ""
 foreach signal_net [dict values $touched] {
-  set length [wire_length $signal_net]
-  if {$longest eq "" || $length > [lindex $longest 1]} { set longest [list [$signal_net getName] $length] }
+  set gain [expr {[wire_length $signal_net] - [dict get $start_length [$signal_net getName]]}]
+  if {$longest eq "" || $gain > [lindex $longest 1]} { set longest [list [$signal_net getName] $gain] }
 }
 
 set left {}
@@ -241,13 +247,15 @@ puts $file "cells removed $removed"
 puts $file "cells resized $resized"
 puts $file "cells moved $moved"
 puts $file "nets routed again [dict size $touched]"
-puts $file [format "longest routed net %s %.1f um" {*}$longest]
+puts $file [format "longest new wire %s, %.1f um more than before" {*}$longest]
 puts $file "spares used [dict size $used]"
 foreach inst [dict keys $used] { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
 puts $file "free spares left"
 dict for {master count} $left { puts $file "  $master $count" }
-puts $file "nets routed again, with their length"
-foreach signal_net [dict values $touched] { puts $file [format "  %s %.1f um" [$signal_net getName] [wire_length $signal_net]] }
+puts $file "nets routed again, length before and after (um)"
+foreach signal_net [dict values $touched] {
+  puts $file [format "  %s %.1f %.1f" [$signal_net getName] [dict get $start_length [$signal_net getName]] [wire_length $signal_net]]
+}
 close $file
 if {$added || $removed || $resized || $moved} {
   error "the ECO changed cells: $added added, $removed removed, $resized resized, $moved moved"

@@ -1,4 +1,4 @@
-# Sign-off's power of one corner, split into hold cells, clock network, SRAMs and the rest
+# Sign-off's power of one corner, split into hold cells, clock network, SRAMs, spare cells and the rest
 
 proc need {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { error "power_split: $name is not set" }
@@ -74,7 +74,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
 }
 
 # parts
-set parts {hold clock sram rest}
+set parts {hold clock sram spare rest}
 foreach part [concat $parts total] {
   set count($part) 0
   set internal($part) 0.0
@@ -91,6 +91,8 @@ foreach inst $instances {
     if {[string match hold* $name]} { incr hold_on_clock }
   } elseif {[string match hold* $name]} {
     set part hold
+  } elseif {[string match spare_* $name]} {
+    set part spare
   } else {
     set part rest
   }
