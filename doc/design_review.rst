@@ -8,7 +8,9 @@ from a second read of the plan made after the RTL was started. Rows 27 to 32 com
 for the stop-on-fail option of release 1.1, made as an ECO on release 1.0's layout, and the rows after
 them from faults that the ECO's own work found. Rows 36 to 41 come from a read of the plan for release
 1.2's hold recovery, and rows 42 to 44 from faults that its work found. Rows 45 to 48 come from a read of
-the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its work found.
+the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its work found. Rows 61 to
+66 come from a read of the plan for release 1.4's spare cells, and rows 67 to 71 from faults that its work
+found.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +463,89 @@ the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its
      - The round's buffer takes the store's other clock pins on the net along, so that the trunk ends at
        the buffer.
      - ``make check_clock`` (trunk width), which failed the candidate run of 7b02eb6
+   * - 61
+     - The placement's tie repair gives every tied input a tie cell of its own: a cluster of 47 tied inputs
+       ends with 47 tie cells, about 690 um2 where 370 were planned, and 18 to 20 clusters put the cell area
+       at 733,200 to 734,600 um2, over the 731,000 um2 goal. Even with shared ties 20 clusters of 394 um2 pass
+       the first cap of 7,500 um2.
+     - serious
+     - Spare gates, tie cells and tie nets are ``dont_touch`` (flops left free, since a ``dont_touch`` flop
+       stops the tree builder); the spares are capped at 11,000 um2, the goal of both configurations is
+       742,000 um2 and the spare report holds the other cells to 731,000 um2.
+     - the goals of both configurations and ``make spare_report``, seen to fail on ``spare_bad.tcl``
+   * - 62
+     - 18 to 20 clusters cannot reach every control register within 250 um: a logger channel is 703 um
+       long, the decoder, scheduler and registers span about 500 x 990 um, and a lane's corners are about
+       290 um from its centre.
+     - serious
+     - Places from a cover of every placed control register, reach measured from the placement, aim 250
+       um and none over 300 um.
+     - ``make spare_report``, reach per unit on the release layout
+   * - 63
+     - The first mix cannot carry release 1.1's own change (3 scan flops, 6 buffers, 40 gates of which 12
+       have three or four inputs, all in the register file beside the scheduler), and the plan put the
+       register file with the AXI slave, whose cluster runs on ``aclk``.
+     - serious
+     - The mix gains ``and3``, ``nor3``, ``and4`` and ``nor4``; the three clusters at the register file
+       carry one more ``and3`` and an ``and4`` each and together hold release 1.1's whole list.
+     - ``make spare_mapping`` with ``eco/changes/stop_on_fail.txt`` (``runs/21_spare_cells.rst``)
+   * - 64
+     - The trial ECO could be neither run nor judged as planned: a change synthesized alone comes out in
+       other cell types and net names than the routed netlist's, and a trial judged by the frozen check and
+       slack alone passes an input left on its tie, swapped multiplexer inputs, an antenna violation or an
+       open. Slack >= 0 at 115 MHz is also below the block's +1.0 ns goal.
+     - serious
+     - The change is written by hand in spare types against named nets, routed without the antenna
+       repair, and judged by a whole sign-off of its own configuration at 130 MHz, with equivalence and RTL
+       checks against the patched copy, and by its 115 MHz slack against +1.0 ns.
+     - ``make eco_signoff`` (``runs/22_metal_eco_trial.rst``)
+   * - 65
+     - The plan declared the spares to sign-off, which has no entry for them; an allow entry that matches
+       no finding fails the structure check.
+     - minor
+     - Nothing is declared; the equivalence checks list the spare flops as unmatched registers.
+     - the release run's unproved-points list (``runs/23_release_1_4.rst``)
+   * - 66
+     - A spare flop on the asynchronous core reset cannot stand in for a port-group register, which resets
+       synchronously, and a spare flop on an ungated leaf used for a register of a gated bank needs an
+       enable.
+     - minor
+     - The lane, source-strip and fuse clusters hold a third flop with its reset pin tied high, with an
+       ``and2`` and a ``mux2``; the mix counts one ``mux2`` for each flop.
+     - ``make spare_report``, cells of each cluster
+   * - 67
+     - Spares placed after the first global placement, as planned, moved 264 flops by 12 um at most, and
+       the tree builder then built 1,902 to 1,978 buffers where release 1.3 has 1,360, up to four levels
+       deeper and 0.3 ns later at every register. The other cells came to 729,552 um2 before routing,
+       1,448 um2 under their bound. Removing the spares again before the tree left the tree at 1,902, so
+       the builder reacts to the small change of the placement.
+     - serious
+     - The spares go in at the end of the tree stage, behind the tree; the spare flops join ungated leaf
+       nets with room and the chains take them ahead of a nearby chain flop.
+     - the placements with and without spares (``runs/21_spare_cells.rst``); ``make spare_report``
+   * - 68
+     - Each tie net had its tie cell's name, which is legal in the database but not in a Verilog netlist:
+       sign-off's netlist reader stopped on the first such pair.
+     - serious
+     - Tie nets are named after their cell with ``_net`` appended.
+     - sign-off's structure and frozen checks, which failed on the first candidate
+   * - 69
+     - The reach aim of 250 um needs 25 clusters, about 11,300 um2, over the spare cap; 22 clusters reach
+       every control register within 275.8 um.
+     - moderate
+     - The aim stays unmet, the 300 um limit is held, and the miss is listed in the README.
+     - ``make spare_report`` (reach per unit)
+   * - 70
+     - A cluster with one spare used is no longer complete in the report's sense, so after a first ECO the
+       reach of nearby units can pass 300 um (369 um for the register file with one ``nand2`` of ``regs1``
+       used) and the report fails on the ECO's layout.
+     - moderate
+     - Listed. The report holds the release layout; an ECO's layout is judged by its own sign-off and the
+       free spares left.
+     - ``tests/cases/spare_bad.tcl`` (spare input on a design net)
+   * - 71
+     - Keeping the ``clk`` chains within one flop puts three spare flops into chains whose nearest flop is
+       over 300 um away (930 um at most), a long scan hop.
+     - minor
+     - Listed. The hop is timed in both modes by sign-off.
+     - the clock stage's log (``spare flop ... chain``)

@@ -400,6 +400,240 @@ names the sources itself, they read::
 
 ``flow/pdn.tcl`` prints the same lines (``pdn: tap``) for each run.
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a fix after tape-out can be made in the metal and
+via layers alone. Release 1.3 had none, and release 1.1's stop-on-fail change, the one change this block has
+needed after layout, added 49 cells and changed every base layer. The spares sit in 22 clusters of about 30
+cells each, near the control logic that a fix is most likely to touch. Each cluster holds gates, two scan
+flops and the tie cells that hold every spare input.
+
+Mix
+~~~
+
+The mix follows the gate-level delta of the two changes we know of: release 1.1's stop-on-fail change, as
+its layout script mapped it, and the ELEMENTS fix of ``eco/elements.patch`` written in spare types
+(``eco/changes/`` lists both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - stop on fail (1.1)
+     - ELEMENTS fix
+     - every cluster
+     - ``regs`` clusters, extra
+     - port clusters, extra
+   * - ``sdfrbpq_1`` scan flop
+     - 3
+     - 0
+     - 2
+     -
+     - 1, reset pin tied high
+   * - ``mux2_1``
+     - 3
+     - 0
+     - 2
+     -
+     - 1
+   * - ``nand2_1``
+     - 2
+     - 1
+     - 3
+     -
+     -
+   * - ``nor2_1``
+     - 4
+     - 2
+     - 3
+     -
+     -
+   * - ``and2_1``
+     - 6
+     - 1
+     - 2
+     -
+     - 1
+   * - ``or2_1``
+     - 6
+     - 0
+     - 2
+     -
+     -
+   * - ``inv_1``
+     - 5
+     - 0
+     - 2
+     -
+     -
+   * - ``and3_1``
+     - 5
+     - 0
+     - 1
+     - 1
+     -
+   * - ``and4_1``
+     - 2
+     - 0
+     - 0
+     - 1
+     -
+   * - ``nor3_1``
+     - 1
+     - 1
+     - 1
+     -
+     -
+   * - ``nor4_1``
+     - 3, and an ``or4``
+     - 0
+     - 1
+     -
+     -
+   * - ``nor2b_1``, ``xor2_1``
+     - 1 each
+     - 0, 1
+     - 1 each
+     -
+     -
+   * - ``a21oi_1``, ``o21ai_1``
+     - 0
+     - 0
+     - 1 each
+     -
+     -
+   * - ``buf_4``
+     - 6 taps
+     - 0
+     - 2
+     -
+     -
+   * - ``dlygate4sd3_1``
+     - 0
+     - 0
+     - 1
+     -
+     -
+
+Release 1.1's change sat in the register file beside the scheduler, so the three ``regs`` clusters there
+carry one more ``and3`` and an ``and4`` each. Together they hold its whole list: 6 flops for 3, 6
+``buf_4`` for 6 taps, 9 ``and3`` and ``and4`` for 7, and its ``or4`` as a ``nand2`` of two ``nor2``
+outputs. The ``a21oi``, ``o21ai`` and the delay cell are there for what neither change needed, an
+and-or term and a hold fix.
+
+The port registers of the lanes, the source strip and the fuse port reset synchronously on the third
+stage of the core reset, so a spare flop on the asynchronous late reset cannot stand in for one. The six
+port clusters hold a third flop with its reset pin tied high, and an ``and2`` and a ``mux2`` beside it for
+the reset term and an enable. Every spare flop sits on an ungated clock leaf, so a register of a gated bank
+needs a ``mux2`` for its enable, and the mix counts one for each flop. The ``axi`` cluster's flops run on
+``aclk`` with the AXI reset and sit in the ``aclk`` chain.
+
+Places and reach
+~~~~~~~~~~~~~~~~
+
+A fix is only as easy as the distance from the logic it changes to the spares. We measure that as the
+reach, the Manhattan distance from each register of a control unit (register file, scheduler, decoder,
+the four loggers, the fuse port and the lanes' stop and compare registers) to the nearest complete
+cluster. The aim is 250 um, and no register may be more than 300 um away.
+
+The places cover every control register of release 1.3's placement within 270 um with the fewest
+clusters. The control registers are spread more widely than the floorplan's regions suggest: the placer
+pulls the loggers' registers towards the middle of the die and the scheduler's port registers to the
+south edge. A greedy cover over a 10 um grid needed 22 clusters at 270 um and 25 at 250 um. Twenty-five
+clusters come to about 11,300 um2, over the cap below, so we kept the 270 um cover. Candidate places were
+taken only where release 1.3's routed layout uses less than half of the Metal3 to Metal5 tracks in every
+50 um bin under the cluster. That keeps the clusters off the read buses between the image macros and
+along the logger channels, so that a fix's wires find tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - place (um)
+     - kind
+     - Metal3-5 use in release 1.3
+   * - ``regs0``, ``regs1``, ``regs2``
+     - (840, 730), (640, 710), (940, 580)
+     - regs
+     - 40%, 32%, 43%
+   * - ``sched0``, ``sched1``
+     - (1120, 560), (1070, 410)
+     - standard
+     - 19%, 42%
+   * - ``dec0``, ``dec1``, ``dec2``
+     - (1000, 1100), (1220, 780), (720, 1140)
+     - standard
+     - 42%, 23%, 34%
+   * - ``log0a``, ``log1a``, ``log0b``, ``log1b``
+     - (490, 1180), (480, 810), (1590, 670), (1880, 850)
+     - standard
+     - 25%, 24%, 13%, 43%
+   * - ``log2a``, ``log3a``, ``log3b``
+     - (1920, 540), (1710, 1150), (1870, 1330)
+     - standard
+     - 31%, 42%, 9%
+   * - ``fuse``
+     - (2280, 610)
+     - port
+     - 4%
+   * - ``axi``
+     - (330, 600)
+     - aclk
+     - 20%
+   * - ``lane0``, ``lane1``, ``source``, ``lane2``, ``lane3``
+     - (470, 210), (560, 40), (920, 50), (1430, 180), (1700, 20)
+     - port
+     - 39%, 47%, 41%, 42%, 35%
+
+Area
+~~~~
+
+A standard cluster comes to about 425 um2 with its seven tie cells, a ``regs`` cluster to 459 um2 and a
+port cluster to 530 um2. The spares are capped at 11,000 um2, 1.5% of the standard-cell area. The
+cell-area goal of both sign-off configurations is 742,000 um2, release 1.3's 731,000 um2 plus that cap,
+and the spare report holds the other cells to 731,000 um2, so that the spares cannot hide growth of the
+clock tree or the repairs.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied low through a tie cell of its own cluster, eight inputs at most on each, and
+gate outputs stay open. The gates and the tie cells and nets are ``dont_touch``, so that no repair
+resizes, buffers or splits them. The spare flops have D tied low, take ``scan_en`` and the late core
+reset as most registers do, and are not ``dont_touch``.
+
+The spares are inserted at the end of the clock tree stage, after the tree is built, and not after the
+first global placement as first planned. With the spares placed before the tree, the tree builder built
+1,902 to 1,978 buffers where release 1.3 has 1,360, four levels deeper and 0.3 ns later at every
+register, and the other cells came within 1,500 um2 of their bound before routing. The spares moved only
+264 flops, by 12 um at most. Taking the spares out again before the tree gave the same 1,902 buffers, so
+the tree builder reacts to a small change of the placement rather than to the spares. Behind the tree,
+each spare flop joins the nearest ungated leaf net with room under the fanout limit of 8, and the
+stitched chains take it just ahead of a chain flop nearby, never between two stages of a synchronizer,
+so that the 15 ``clk`` chains stay within one flop of each other (475 and 476 flops). ``runs/21`` has
+the placements with and without spares.
+
+Spare report
+~~~~~~~~~~~~
+
+``make spare_report`` (``scripts/spare_report.tcl``) reads the final database and lists each cluster
+with its place, cells and ties, the reach of each unit and the worst, the spare area and the other cells'
+area, and the free spares by type. It also writes a listing of the spares (``spares.tsv``) for the
+mapping below. It fails on a tie cell with more than 8 loads, a spare gate with an open output and an
+input off its cluster's ties, a spare flop whose clock passes a clock gate or does not reach its port, a
+spare flop outside the chains, ``clk`` chains more than one flop apart, a reach over 300 um, spares over
+11,000 um2 or other cells over 731,000 um2. The cell area must also equal that of
+``scripts/check_utilization.tcl``. ``tests/cases/spare_bad.tcl`` writes a copy of a database with five
+faults (a tie with 9 loads, a spare input on a design net, a spare flop on a gated clock, a spare flop
+out of its chain, a cluster moved 400 um), and the report fails on each of them, and on release 1.3's
+layout, which has no spares.
+
+``make spare_mapping`` (``scripts/spare_mapping.py``) maps each change list of ``eco/changes`` onto the
+free spares, nearest first from the centre of the register file, and fails when a cell finds no free
+spare of its type within 300 um. A type that has run out may be made from others (an ``or4`` as a
+``nand2`` of two ``nor2`` outputs, an ``or2`` as a ``nor2`` and an inverter, a buffer as two inverters).
+
 Floorplan check
 ---------------
 

@@ -63,6 +63,17 @@ A port net that ran along the north edge to a port buffer 100 um away stayed at 
 that run, because the router keeps default width near a port pin. Moving the port buffer under its pin
 made the port net a short drop.
 
+Spare cells
+~~~~~~~~~~~
+
+Since release 1.4 the clock tree stage ends by adding the spare clusters (``flow/spares.tcl``, described
+in ``doc/floorplan.rst``, section Spare cells). They go in once the tree and the insertion balance are
+built, so that the tree is the one that the placement alone gives. Each spare flop joins the nearest
+ungated leaf net with room under the fanout limit, and the stitched chains take it ahead of a chain flop
+nearby. The stage writes the chain listings with the spares in them as ``scan_chains_final.txt`` and
+``scan_order_final.txt``, which the scan flush reads. The placement's own listings stay as they were, for
+the floorplan check. ``SPARES=0`` builds release 1.3's layout.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
@@ -376,6 +387,32 @@ result.
 On release 1.2's layout the routed database met hold by sign-off's reading (+14.8 ps), so the round changed
 nothing. ``runs/15`` shows a round on a layout built with hold margins of -0.05 ns, where it had misses to
 repair.
+
+Metal-only ECO
+--------------
+
+With the spares in the base layers, a change can be made in the metal and via layers alone.
+``flow/eco_metal.tcl`` reads the released final database and a change script written by hand in spare
+types against named nets of the released netlist, as release 1.1's script was. The change script names
+the existing signals by register pin or by net, the driver pins that leave their nets, and the cells in
+order, each as a type with its pins and signals. For each cell the stage takes the free spare of that
+type nearest the drivers of its signals, lifts its ``dont_touch``, moves its inputs off the ties and
+connects it. It then checks that every signal has exactly one driver and a load, and routes again only
+the nets whose pins changed (``global_route -start_incremental``, the wires of those nets destroyed,
+``global_route -end_incremental``, ``detailed_route``). No cell is added, moved or resized and the fill stays
+as it is, and the stage stops if any cell changed. The router's antenna repair adds diodes, so it is not
+run: a violation stops the stage, and the change script must move the wire to another layer. A hold fix
+takes a spare buffer or delay cell.
+
+The stage writes ``7_final_changes.txt`` with the cells changed (all zero), the nets routed again with
+their lengths, the spares used and the free spares left by type, and the worst paths through the used
+spares on its own extraction. An ECO's sign-off configuration freezes ``base_layers``, ``pins``,
+``pin_order`` and ``outline`` against the released DEF, and its equivalence and RTL checks read the
+patched copy of the sources, which make writes from a patch in ``eco/`` with its own design file.
+
+The stage was tried once on release 1.4's layout with the ELEMENTS fix (``eco/elements.patch``,
+``eco/elements.tcl``, ``eco/elements.mk``, ``signoff/fbist_elements.toml``). The trial is not released,
+and its change is not in ``rtl/``, ``tb/`` or ``doc/``. ``runs/22_metal_eco_trial.rst`` is its record.
 
 Functional ECO
 --------------

@@ -22,7 +22,7 @@ Checks of our own
      - ``scripts/scan_flush.py`` with ``tests/scan/scan_flush_tb.sv``
      - every chain as long as listed, every bit intact, flash commands idle and ``fuse_valid`` low in every
        shift cycle
-     - layout netlist, ``scan_chains.txt``, ``scan_order.txt``, the kit's cell and SRAM models
+     - layout netlist, ``scan_chains_final.txt``, ``scan_order_final.txt``, the kit's cell and SRAM models
    * - reset with unknown start
      - ``scripts/xcheck.py`` with ``tests/xcheck/xcheck_tb.sv``
      - no control output unknown from the end of reset for 600 ``clk`` cycles
@@ -65,6 +65,16 @@ Checks of our own
      - as above, at 1.25 times the 130 MHz workload, typical and fast corners
      - the 130 MHz sign-off's ``ir`` folder (typical); a power and drop run at the fast corner
        (``make power_read POWER_GRADE=130 POWER_CORNER=fast_1p32V_m40C``)
+   * - spare cells
+     - ``scripts/spare_report.tcl`` (``make spare_report``)
+     - ties of at most 8 loads, every free spare input on a tie of its cluster, spare flops on an ungated
+       clock and in a chain, ``clk`` chains within one flop, reach at most 300 um, spares at most 11,000
+       um2 and other cells at most 731,000 um2, together equal to the utilization check's cell area
+     - final database, the cluster list of ``flow/spares.tcl``, the utilization check's report
+   * - paper mapping of known changes
+     - ``scripts/spare_mapping.py`` (``make spare_mapping``)
+     - every cell of each list in ``eco/changes`` on a free spare of its type within 300 um
+     - the spare report's listing
 
 ``make signoff`` runs both configurations and then these checks. Of the figures that depend on the
 period, the drop is sign-off's at each grade and EM is ours at each grade; the trunk width, insertion
