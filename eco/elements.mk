@@ -74,7 +74,7 @@ eco_bench: eco_sources
 # against the block's +1.0 ns setup goal.
 eco_signoff: eco_gds eco_synth eco_equivalence
 	rm -rf $(ECO_SIGNOFF_OUT)
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory eco_slack_115
 
 eco_slack_115: eco_gds
