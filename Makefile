@@ -149,9 +149,9 @@ $(LAYOUT_DIR)/6_route_timing.stamp: $(LAYOUT_DIR)/6_route.stamp FORCE
 # last violations repaired on the routed database with sign-off's parasitics
 eco: $(LAYOUT_DIR)/6_eco.stamp
 $(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_route_timing.stamp FORCE
-	$(call run_stage,eco,$(LAYOUT_DIR)/6_route.odb $(ROUTE_SPEF) $(BACK_INPUTS) flow/eco.tcl,,\
+	$(call run_stage,eco,$(LAYOUT_DIR)/6_route.odb $(ROUTE_SPEF) $(BACK_INPUTS) flow/eco.tcl $(ROUTE_HOOK),,\
 	LAYOUT_IN=$(LAYOUT_DIR)/6_route.odb LAYOUT_OUT=$(LAYOUT_DIR)/6_eco.odb ECO_SPEF_DIR=$(ROUTE_SIGNOFF)/parasitics \
-	$(RUN_LAYOUT) flow/eco.tcl)
+	ROUTE_HOOK=$(ROUTE_HOOK) $(RUN_LAYOUT) flow/eco.tcl)
 
 # final database, netlist and parasitics; the timing views are written by make handoff
 finish: $(LAYOUT_DIR)/7_final.stamp

@@ -209,21 +209,33 @@ dict for {clock_pin advance} $advances {
       }
     }
   } elseif {$advance < $advance_low} {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set sram_loads [lmap pin $loads { expr {[get_property [get_property $pin instance] ref_name] in $macros ? $pin : [continue]} }]
-    if {![string match sram_clock* [get_full_name $driver]] || [llength $sram_loads] != [llength $loads]} {
-      append line "  behind; no trim buffer drives it alone, left"
-    } else {
+    # Buffers that drive SRAM clock pins alone come out one at a time, a trim buffer first and then,
+    # where the pin is still behind, a leaf buffer of the tree: one buffer of 45 ps left release 1.4's
+    # u_image_hi A_CLK at 0.288 ns.
+    set steps 0
+    while {$advance < $advance_low && $steps < 3} {
+      set net [get_nets -of_objects [get_pins $clock_pin]]
+      set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set sram_loads [lmap pin $loads { expr {[get_property [get_property $pin instance] ref_name] in $macros ? $pin : [continue]} }]
+      if {![string match sg13g2_buf_* [get_property $driver ref_name]] || [llength $sram_loads] != [llength $loads]} {
+        append line "  behind; no buffer drives it alone, left"
+        break
+      }
       set delay [cell_delay $driver func_fast]
       set furthest [tcl::mathfunc::max {*}[lmap pin $loads {
         expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] : $advance}
       }]]
       if {$furthest + $delay > $advance_high} {
         append line "  behind; taking out [get_full_name $driver] ([format %.3f $delay] ns) would end a pin of its net ahead, left"
-      } else {
-        take_out_buffer [get_full_name $driver]
-        append line [format "  behind; trim buffer taken out (%.3f ns), about %.3f" $delay [expr {$advance + $delay}]]
+        break
       }
+      set name [get_full_name $driver]
+      take_out_buffer $name
+      set advance [expr {$advance + $delay}]
+      foreach pin $loads { dict set advances [get_full_name $pin] [expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] + $delay : $advance}] }
+      append line [format "  behind; %s taken out (%.3f ns), about %.3f" $name $delay $advance]
+      incr steps
     }
   }
   puts $sram_steps $line
@@ -312,6 +324,16 @@ dict for {name pins} $after {
   incr changed
 }
 puts "ECO: $changed nets to route again"
+
+# A net that the trim turned into a trunk net keeps to Metal3 to Metal5 like the others, by the
+# route stage's hook. Without it, a 20 um trunk net between two trim buffers ran on Metal1.
+if {[info exists ::env(ROUTE_HOOK)]} {
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets [$net getName] }
+  }
+  source $::env(ROUTE_HOOK)
+}
 global_route -end_incremental
 detailed_route -output_drc $reports/${stage}_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
