@@ -503,8 +503,11 @@ found.
      - The plan declared the spares to sign-off, which has no entry for them; an allow entry that matches
        no finding fails the structure check.
      - minor
-     - Nothing is declared; the equivalence checks list the spare flops as unmatched registers.
-     - the release run's unproved-points list (``runs/23_release_1_4.rst``)
+     - Nothing is declared. The spare flops feed only scan inputs, which ``scan_en`` = 0 holds off, and the
+       equivalence checks prove the netlist with them in it without listing them: equiv's unproved points
+       are none and rtl's are the 56 syndrome registers of release 1.3.
+     - the unproved-points lists of the release run and the trial (``runs/22_metal_eco_trial.rst``,
+       ``runs/23_release_1_4.rst``)
    * - 66
      - A spare flop on the asynchronous core reset cannot stand in for a port-group register, which resets
        synchronously, and a spare flop on an ungated leaf used for a register of a gated bank needs an

@@ -409,3 +409,33 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 720,772
      - ``20_release_1_3.rst``
+   * - placements with and without spares, spares after the first global placement (scratch builds)
+     - c4c47f1 (working tree)
+     - clock tree and repair
+     - +0.539 to +0.713 (estimates)
+     - 0
+     - 
+     - 
+     - 
+     - 729,552 other cells (tree of 1,978 buffers)
+     - ``21_spare_cells.rst``
+   * - release 1.4 candidate, spares behind the tree
+     - c4c47f1
+     - sign-off slack and electrical at both grades, spare report
+     - +0.427 (130 MHz), +1.430 (115 MHz)
+     - 0
+     - +0.0059
+     - 0
+     - 
+     - 729,284, of which spares 10,075
+     - ``21_spare_cells.rst``
+   * - metal-only ECO trial, ELEMENTS fix in six spare gates
+     - ae0590a
+     - whole sign-off of ``fbist-elements``; all passed but the record check, which had no row
+     - +0.432 (130 MHz), +1.435 (115 MHz)
+     - 0
+     - +0.0060
+     - 
+     - 0 (deck)
+     - 729,284
+     - ``22_metal_eco_trial.rst``
