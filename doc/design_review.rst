@@ -9,7 +9,7 @@ for the stop-on-fail option of release 1.1, made as an ECO on release 1.0's layo
 them from faults that the ECO's own work found. Rows 36 to 41 come from a read of the plan for release
 1.2's hold recovery, and rows 42 to 44 from faults that its work found. Rows 45 to 48 come from a read of
 the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its work found. Rows 61 to
-66 come from a read of the plan for release 1.4's spare cells, and rows 67 to 71 from faults that its work
+66 come from a read of the plan for release 1.4's spare cells, and rows 67 to 73 from faults that its work
 found.
 
 .. list-table::
@@ -552,3 +552,18 @@ found.
      - minor
      - Listed. The hop is timed in both modes by sign-off.
      - the clock stage's log (``spare flop ... chain``)
+   * - 72
+     - The ECO round's SRAM trim can turn a leaf net into a trunk net, which it gives the wide rule, but it
+       routed the changed nets without the route stage's Metal3 to Metal5 range: on release 1.4's first
+       layout a 20.6 um trunk net between two trim buffers ran on Metal1.
+     - moderate
+     - The round gives every net with the wide rule the route stage's layer range, through the same hook,
+       before it routes.
+     - ``make check_clock`` (trunk width), which failed the first candidate (``runs/23_release_1_4.rst``)
+   * - 73
+     - A store pin behind its window lost one trim buffer (45 ps) and stayed behind: ``u_image_hi``
+       ``A_CLK`` ended 0.289 ns ahead at the fast corner, under 0.30 ns.
+     - moderate
+     - The round takes out buffers that drive store pins alone, a trim buffer first and then a leaf
+       buffer of the tree, until the pin is in its window or the next step would pass it (0.354 ns).
+     - ``make check_skew``, which failed the first candidate

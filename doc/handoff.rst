@@ -193,7 +193,9 @@ Results
 ``make handoff`` on a clean checkout of release 1.0 (commit 4545674), after ``make signoff`` and the
 read element's power runs at the slow and fast corners there, passed all 20 checks
 (``runs/11_release.rst``). The table gives that run's readings. Release 1.2's hand-off from a clean checkout of 7bc9398 passed the
-same 20 checks (``runs/16_release_1_2.rst``).
+same 20 checks (``runs/16_release_1_2.rst``). Release 1.4's hand-off, with the views of both grades, from a
+clean checkout of 79b4d45 passed 24 checks and wrote 30 files (``runs/23_release_1_4.rst``); its release
+notes say what changed for the chip (``doc/release_notes.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -234,6 +234,25 @@ Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk
 ``test_mode`` must be 1 during scan: it bypasses the reset synchronizers, keeps every SRAM disabled and
 holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function, floorplan, outline, pins, grid and grades, in a new layout that
+carries 22 clusters of spare cells (``doc/floorplan.rst``, section Spare cells), so that a later fix can be
+made in the metal and via layers alone (``runs/21_spare_cells.rst``, ``runs/22_metal_eco_trial.rst``,
+``runs/23_release_1_4.rst``). ``make handoff`` gathers the views of both grades as before. For the chip:
+
+- Function, registers and ports: unchanged. The spare flops sit in the scan chains, so each ``clk`` chain
+  holds 475 or 476 flops and the ``aclk`` chain 99, and scan patterns must be generated again.
+- Masks: every mask from NWell to Metal5 and Via4 changes (14 drawn layers); TopVia1 and TopMetal1 do not.
+- Timing views: written again for both grades, every arc kept, values moved by up to 0.41 ns; the chip
+  must time its paths to and from the block again.
+- Pins and abstract: release 1.3's ports, pin shapes, outline, keep-out and taps; new antenna figures.
+- Supply: the workload draws 0.4 mW more than release 1.3's (72.23 mW at 130 MHz, typical), so the tap
+  table above stands.
+- A later metal-only fix keeps every base layer of release 1.4; the trial of such a fix changed Metal1 to
+  Metal5 and Via1 to Via4 alone.
+
 Release 1.3
 -----------
 

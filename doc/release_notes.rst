@@ -1,3 +1,25 @@
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function, register map, ports, floorplan, outline, grid and both speed
+grades, in a new layout that carries 22 clusters of spare cells (765 cells, 10,075 um2), so that a later
+fix can be made in the metal and via layers alone. For the chip:
+
+- Function and registers: unchanged. The spare flops sit in the scan chains: each ``clk`` chain holds 475
+  or 476 flops (472 or 473 in release 1.3) and the ``aclk`` chain 99 (97). Scan patterns must be generated
+  again.
+- Masks: a full-layer revision of release 1.3. 14 drawn layers change, from NWell to Metal5 and Via4;
+  TopVia1 and TopMetal1, the grid's, are unchanged (``make masks``).
+- Timing views: written again from the new layout for both grades. Every arc of release 1.3's views is
+  kept and none is new; values moved by up to 0.41 ns (the setup constraint of ``flash0_rdata[125]`` at
+  the slow corner), so the chip must time its paths to and from the block again (``make views_compare``).
+- Pins and abstract: the ports, pin shapes, outline, keep-out and taps are release 1.3's. The LEF
+  abstract differs in the pins' antenna figures and in the cut-outs of its routing obstruction.
+- Power: 63.90 mW (typical) at 115 MHz and 72.23 mW at 130 MHz for the workload, 0.4 mW more than
+  release 1.3; the spare cells draw 0.26 and 0.29 mW of it. The tap feeds of release 1.3 stand.
+- A later metal-only fix keeps every base layer of release 1.4. The trial of such a fix changed Metal1 to
+  Metal5 and Via1 to Via4 alone.
+
 Release 1.3
 -----------
 

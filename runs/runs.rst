@@ -439,3 +439,33 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 729,284
      - ``22_metal_eco_trial.rst``
+   * - release 1.4 first candidate, clean checkout, both grades
+     - 0ba12a8
+     - sign-off, SIGNOFF PASS of fbist and fbist-130; our trunk and skew checks failed
+     - +0.427 (130 MHz), +1.430 (115 MHz)
+     - 0
+     - +0.0059
+     - 
+     - 0 (deck)
+     - 729,284
+     - ``23_release_1_4.rst``
+   * - release 1.4, clean checkout, both grades, hand-off
+     - 79b4d45 (release commit)
+     - sign-off, SIGNOFF PASS of fbist and fbist-130 with ``--record``; every check of ours passed
+     - +0.425 (130 MHz), +1.428 (115 MHz)
+     - 0
+     - +0.0104
+     - 
+     - 0 (deck)
+     - 729,342, of which spares 10,075 and hold cells 2,818
+     - ``23_release_1_4.rst``
+   * - metal-only ECO trial on the release layout, with ``--record``
+     - 79b4d45
+     - whole sign-off of ``fbist-elements``, SIGNOFF PASS
+     - +0.429 (130 MHz), +1.432 (115 MHz)
+     - 0
+     - +0.0103
+     - 
+     - 0 (deck)
+     - 729,342
+     - ``22_metal_eco_trial.rst``

@@ -9,20 +9,20 @@ fbist,bench_shift_end_ns,293277
 fbist,bench_shift_start_ns,173297
 fbist,bench_workload_end_ns,77059.4
 fbist,bench_workload_start_ns,5795.22
-fbist,cell_area_um2,720772
+fbist,cell_area_um2,729342
 fbist,compare_gbps,58.8844
 fbist,core_area_um2,3.5546e+06
 fbist,die_area_um2,3.63927e+06
 fbist,excepted_endpoints,12
 fbist,exceptions,8
-fbist,hold_slack_ns,0.01055
+fbist,hold_slack_ns,0.010389
 fbist,max_delays_ns,26.085
 fbist,period_ns,8.695
-fbist,power_mw,63.4912
-fbist,setup_slack_ns,1.63871
+fbist,power_mw,63.8961
+fbist,setup_slack_ns,1.42816
 fbist,synth_cells,25896
-fbist,timed_endpoints,36815
-fbist,wire_length_um,3.36085e+06
+fbist,timed_endpoints,36959
+fbist,wire_length_um,3.39613e+06
 fbist-130,bench_compare_bits_per_cycle,512
 fbist-130,bench_cycles,8192
 fbist-130,bench_mbist_end_ns,276366
@@ -33,17 +33,41 @@ fbist-130,bench_shift_end_ns,293277
 fbist-130,bench_shift_start_ns,173297
 fbist-130,bench_workload_end_ns,77059.4
 fbist-130,bench_workload_start_ns,5795.22
-fbist-130,cell_area_um2,720772
+fbist-130,cell_area_um2,729342
 fbist-130,compare_gbps,66.5627
 fbist-130,core_area_um2,3.5546e+06
 fbist-130,die_area_um2,3.63927e+06
 fbist-130,excepted_endpoints,12
 fbist-130,exceptions,8
-fbist-130,hold_slack_ns,0.01055
+fbist-130,hold_slack_ns,0.010389
 fbist-130,max_delays_ns,23.076
 fbist-130,period_ns,7.692
-fbist-130,power_mw,71.7687
-fbist-130,setup_slack_ns,0.635713
+fbist-130,power_mw,72.2264
+fbist-130,setup_slack_ns,0.425159
 fbist-130,synth_cells,25896
-fbist-130,timed_endpoints,36815
-fbist-130,wire_length_um,3.36085e+06
+fbist-130,timed_endpoints,36959
+fbist-130,wire_length_um,3.39613e+06
+fbist-elements,bench_compare_bits_per_cycle,512
+fbist-elements,bench_cycles,8192
+fbist-elements,bench_mbist_end_ns,276366
+fbist-elements,bench_mbist_start_ns,232896
+fbist-elements,bench_program_end_ns,46800.8
+fbist-elements,bench_program_start_ns,46244.4
+fbist-elements,bench_shift_end_ns,293277
+fbist-elements,bench_shift_start_ns,173297
+fbist-elements,bench_workload_end_ns,77059.4
+fbist-elements,bench_workload_start_ns,5795.22
+fbist-elements,cell_area_um2,729342
+fbist-elements,compare_gbps,66.5627
+fbist-elements,core_area_um2,3.5546e+06
+fbist-elements,die_area_um2,3.63927e+06
+fbist-elements,excepted_endpoints,12
+fbist-elements,exceptions,8
+fbist-elements,hold_slack_ns,0.01031
+fbist-elements,max_delays_ns,23.076
+fbist-elements,period_ns,7.692
+fbist-elements,power_mw,72.2265
+fbist-elements,setup_slack_ns,0.429075
+fbist-elements,synth_cells,25425
+fbist-elements,timed_endpoints,36959
+fbist-elements,wire_length_um,3.39769e+06
