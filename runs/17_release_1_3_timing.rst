@@ -46,7 +46,7 @@ The register read
 The selects decode distinct word addresses, so at most one is set, and an AND-OR of the sources gives
 the same word in every cycle (commit 6fad6cb). Synthesis at 7.692 ns estimated the worst path at -1.066
 ns before and -0.105 ns after (ideal clocks, fan-out wires). ``make rtl_equivalence`` proves the placed
-netlist of the new RTL equal to release 1.2's RTL (gatesyn reference of 7bc9398's ``rtl/``, eqcheck in
+netlist of the new RTL equal to release 1.2's RTL (synthesis's reference of 7bc9398's ``rtl/``, the equivalence checker in
 mode replace, ``scan_en`` 0: EQUIVALENT, exit 0), and ``make equivalence`` proves the same netlist equal
 to the new RTL; on the release layout both were run again and were EQUIVALENT. No cycle moved, so the
 bench and the host window's three-cycle read are unchanged. With the new RTL, placed (attempt-1 grid):
