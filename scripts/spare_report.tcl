@@ -7,6 +7,11 @@ set other_area_limit 731000.0
 set spare_area_limit 11000.0
 set area_tolerance 1.0
 
+# The ECO mode reports on the spares that an ECO used and left free. Reach and complete clusters
+# judge the base layout, so that mode only lists them.
+set mode [expr {[info exists ::env(SPARE_MODE)] ? $::env(SPARE_MODE) : "base"}]
+set eco [expr {$mode eq "eco"}]
+
 # control units and the registers of each
 set units {
   regs      {^u_regs\.}
@@ -43,6 +48,8 @@ proc center {inst} {
 
 proc plain {name} { return [string map {\\ ""} $name] }
 
+proc pin_name {iterm} { return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" }
+
 proc loads {net} {
   if {$net eq "NULL"} { return 0 }
   set count [llength [$net getBTerms]]
@@ -59,9 +66,11 @@ proc output_net {inst} {
   return "NULL"
 }
 
-# SCD pins and scan outputs reached from a net through buffers, inverters and delay cells
-proc scan_targets {net} {
+# SCD pins and scan outputs reached from a net through buffers, inverters and delay cells, then the
+# other loads so reached
+proc fanout {net} {
   set targets {}
+  set loads {}
   set queue [list $net]
   set seen {}
   while {[llength $queue]} {
@@ -69,7 +78,11 @@ proc scan_targets {net} {
     if {$net eq "NULL" || [dict exists $seen $net]} continue
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend targets $bterm }
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend targets $bterm
+      } elseif {[$bterm getIoType] ne "INPUT"} {
+        lappend loads "port [$bterm getName]"
+      }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -80,11 +93,15 @@ proc scan_targets {net} {
       set inst [$iterm getInst]
       if {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]} {
         lappend queue [output_net $inst]
+      } else {
+        lappend loads [pin_name $iterm]
       }
     }
   }
-  return $targets
+  return [list $targets $loads]
 }
+
+proc scan_targets {net} { return [lindex [fanout $net] 0] }
 
 # The clock of a spare flop must come from its port through buffers and inverters alone.
 proc clock_source {net} {
@@ -106,6 +123,7 @@ proc clock_source {net} {
 }
 
 set status [catch {
+  if {$mode ni {base eco}} { error "SPARE_MODE is $mode, not base or eco" }
   read_db $::env(ODB)
   set block [ord::get_db_block]
   set report_path [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$::env(REPORTS)/spare_report.txt"}]
@@ -318,7 +336,7 @@ set status [catch {
   set worst_reach 0.0
   set worst_where ""
   set unit_place {}
-  if {![llength $complete]} { fail "no complete cluster, so no register has a spare within reach" }
+  if {![llength $complete] && !$eco} { fail "no complete cluster, so no register has a spare within reach" }
   foreach {unit pattern} $units {
     set insts [dict get $registers $unit]
     if {![llength $insts]} {
@@ -355,7 +373,7 @@ set status [catch {
       set worst_reach $unit_worst
       set worst_where "$unit_register ($unit) to $unit_cluster"
     }
-    if {![llength $complete]} continue
+    if {![llength $complete] || $eco} continue
     if {$unit_worst > $reach_limit} {
       fail [format "unit %s: %s is %.1f um from the nearest complete cluster %s, over %.0f um" \
         $unit $unit_register $unit_worst $unit_cluster $reach_limit]
@@ -410,6 +428,111 @@ set status [catch {
     if {$longest - $shortest > 1} { fail "clk chains differ by [expr {$longest - $shortest}] flops, more than one" }
   }
 
+  # ECO: used spares
+  # A used spare must leave every tie net, and a free one must stay on its ties. A spare flop's Q
+  # always drives its scan path, so only its other loads count as use.
+  set used_spares 0
+  if {$eco} {
+    say ""
+    say "Used spares and what they drive"
+    say [format "%-26s %-8s %-18s %s" spare cluster master "inputs, then loads"]
+    set free_at {}
+    dict for {inst row} $spares {
+      lassign $row cluster master x y free
+      if {[regexp {^sg13g2_tie(lo|hi)$} $master]} continue
+      set flop [regexp {df} $master]
+      if {$flop} {
+        set loads [lindex [fanout [[$inst findITerm Q] getNet]] 1]
+        if {$free && [llength $loads]} { set free 0 }
+      }
+      if {$free} {
+        dict incr free_at [list $master $cluster]
+        continue
+      }
+      incr used_spares
+      set name [$inst getName]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$flop && $pin ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend inputs "$pin open"
+          fail "used spare $name has input $pin open"
+        } elseif {[dict exists $tie_cluster $net]} {
+          lappend inputs "$pin tie"
+          fail "used spare $name has input $pin still on tie net [plain [$net getName]]"
+        } else {
+          lappend inputs "$pin [plain [$net getName]]"
+        }
+      }
+      if {$flop} {
+        if {![llength $loads]} { fail "used spare flop $name drives only its scan path" }
+      } else {
+        set loads {}
+        set net [output_net $inst]
+        if {$net ne "NULL"} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [pin_name $iterm] }
+          }
+          foreach bterm [$net getBTerms] { lappend loads "port [$bterm getName]" }
+        }
+      }
+      say [format "%-26s %-8s %-18s %s -> %s" $name $cluster $master [join $inputs ", "] [join $loads ", "]]
+    }
+    if {!$used_spares} { say "none" }
+
+    # ECO: free spares by type and cluster
+    set gate_masters {}
+    foreach master [lsort -unique [concat [dict keys $free_count] [dict keys $used_count]]] {
+      if {![regexp {^sg13g2_tie(lo|hi)$} $master]} { lappend gate_masters $master }
+    }
+    say ""
+    say "Free spares by type and cluster"
+    say [format "%-22s %5s  %s" master free clusters]
+    set holders {}
+    foreach master $gate_masters {
+      set total 0
+      set where {}
+      dict set holders $master {}
+      foreach {cluster x y kind} $clusters {
+        if {![dict exists $free_at [list $master $cluster]]} continue
+        set count [dict get $free_at [list $master $cluster]]
+        incr total $count
+        lappend where "$cluster $count"
+        dict lappend holders $master $cluster
+      }
+      say [format "%-22s %5d  %s" $master $total [join $where ", "]]
+    }
+
+    # ECO: reach by type
+    say ""
+    say "Reach in um from the registers of each unit (worst) to the nearest cluster with a free spare of the type"
+    say [format "%-22s %s" master [join [lmap {unit pattern} $units { format %10s $unit }] ""]]
+    foreach master $gate_masters {
+      set row {}
+      foreach {unit pattern} $units {
+        set unit_worst -1.0
+        foreach inst [dict get $registers $unit] {
+          lassign [center $inst] x y
+          set distance Inf
+          foreach cluster [dict get $holders $master] {
+            lassign [dict get $cluster_place $cluster] cx cy
+            set distance [expr {min($distance, abs($cx - $x) + abs($cy - $y))}]
+          }
+          set unit_worst [expr {max($unit_worst, $distance)}]
+        }
+        if {$unit_worst < 0 || $unit_worst == Inf} {
+          lappend row [format %10s -]
+        } else {
+          lappend row [format %10.1f $unit_worst]
+        }
+      }
+      say [format "%-22s %s" $master [join $row ""]]
+    }
+  }
+
   # listing for the mapping of a change
   file mkdir [file dirname $tsv_path]
   set handle [open $tsv_path w]
@@ -432,7 +555,9 @@ if {$status} {
 }
 say ""
 foreach failure $failures { say "FAIL $failure" }
-if {![llength $failures]} {
+if {![llength $failures] && $eco} {
+  say [format "PASS spare_report (ECO): %d spare cells, %d used, none on a tie net" $spare_count $used_spares]
+} elseif {![llength $failures]} {
   say [format "PASS spare_report: %d spare cells, worst reach %.1f um, spare area %.0f um2" $spare_count $worst_reach $spare_area]
 }
 file mkdir [file dirname $report_path]
