@@ -264,10 +264,22 @@ The test ends when the scheduler has taken an END template and every read has be
 test the same way, after the reads in flight. A program of more than 128 elements, or a code word that
 matches no length, ends the test with ``STATUS.error`` after the elements before it.
 
-``ELEMENTS`` counts the templates that the scheduler has taken. It takes a template in the cycle in which
-it generates the last command of the element before, four cycles before that command reaches the ports.
-After an abort or a stop, an element whose first command would have reached the ports no more than four
-cycles after the last command that left is therefore counted, although none of its commands left.
+From release 1.5, ``ELEMENTS`` counts the elements of the test whose first command has been on the flash
+ports, and it includes an element from the cycle in which that command is on the ports. An element that
+the scheduler has taken, but that an abort or a stop ends before its first command leaves, is not
+counted. After an abort or a stop ``ELEMENTS`` is therefore the number of elements that put at least one
+command on the ports. The count is final when ``STATUS.busy`` falls. A test that ends with
+``STATUS.error`` counts every element before the error. With ``BANK_ENABLE`` at 0 no element puts a
+command on the ports, so ``ELEMENTS`` stays 0. ``test_mode`` idles only the outputs, so it does not
+change the count.
+
+Up to release 1.4, ``ELEMENTS`` counts the templates that the scheduler has taken. It takes a template in
+the cycle in which it generates the last command of the element before, four cycles before that command
+reaches the ports, and the count includes the element from the next cycle. After an abort or a stop, an
+element whose first command would have reached the ports no more than four cycles after the last command
+that left is therefore counted, although none of its commands left, and with ``BANK_ENABLE`` at 0 every
+template up to END is counted. A test that runs to its END with at least one bank enabled ends with
+the same count in both releases.
 
 Stop on first fail
 ------------------
@@ -395,7 +407,8 @@ image window, and ignored in the program, code and counter windows, which always
      - ELEMENTS
      - R
      - 0
-     - [7:0] templates run in the last test
+     - [7:0] elements of the last test that put a command on the flash ports (from release 1.5; up to
+       release 1.4, templates taken)
    * - 0028
      - STOP_ON_FAIL
      - RW
@@ -454,6 +467,10 @@ their contents through every reset.
 Release 1.0 answers DECERR at 0028, and its ``STATUS`` bit 7 reads 0. From release 1.1 on, 0028 is
 ``STOP_ON_FAIL`` and answers as the other configuration registers do. With ``STOP_ON_FAIL`` at 0 this is
 the only difference between the two releases that can be seen at the ports.
+
+Release 1.5 changes only what ``ELEMENTS`` counts (see Test start and end). The two counts differ after an
+abort or a stop that ends the test between the scheduler taking an element and that element's first
+command, and in a test with ``BANK_ENABLE`` at 0.
 
 The MBIST fail bits are, from bit 0: program even, program odd, code table, image low, image high, log 0
 to 3, column counts 0 to 3.

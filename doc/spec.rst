@@ -356,9 +356,18 @@ Host window bus (``host_*``)
   the program, code, image and counter windows are used by the host only while no test and no MBIST runs.
 
 Templates (``template_*``)
-  Valid/ready from the decoder's queue to the scheduler. ``element_count`` counts the non-END templates that
-  the scheduler has taken since the start. ``decoder_error`` is a level from the error until the next
-  start; the decoder then offers an END template so the scheduler ends the test normally.
+  Valid/ready from the decoder's queue to the scheduler. ``decoder_error`` is a level from the error until
+  the next start; the decoder then offers an END template so the scheduler ends the test normally.
+
+Element count (``element_started``, ``element_count``)
+  From release 1.5, the scheduler raises ``element_started`` in cycle -1 when the command that it loads
+  into the port registers goes to at least one bank, is not cut by an abort, and belongs to an element
+  that has not been counted yet. Elements reach the ports in order, so an element is new exactly when bit
+  0 of its index equals bit 0 of ``element_count``. The decoder increments ``element_count`` at the end of
+  that cycle, and clears it at the start. Release 1.5 makes this change as a metal-only ECO in the spare
+  cells of release 1.4's layout, and it needs no new flop. Up to release 1.4 the decoder increments
+  ``element_count`` for each non-END template that the scheduler takes from its queue, four cycles before
+  the last command of the element before reaches the ports.
 
 Generate stream (``gen_*``)
   The scheduler drives ``gen_valid``, ``gen_addr``, ``gen_op``, ``gen_pattern``, ``gen_invert`` and

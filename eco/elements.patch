@@ -1,57 +1,3 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index d89c033..0f189b8 100644
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -264,10 +264,13 @@ The test ends when the scheduler has taken an END template and every read has be
- test the same way, after the reads in flight. A program of more than 128 elements, or a code word that
- matches no length, ends the test with ``STATUS.error`` after the elements before it.
- 
--``ELEMENTS`` counts the templates that the scheduler has taken. It takes a template in the cycle in which
--it generates the last command of the element before, four cycles before that command reaches the ports.
--After an abort or a stop, an element whose first command would have reached the ports no more than four
--cycles after the last command that left is therefore counted, although none of its commands left.
-+``ELEMENTS`` counts the elements of the test whose first command has been on the flash ports, and it
-+includes an element from the cycle in which that command is on the ports. An element that the scheduler
-+has taken, but that an abort or a stop ends before its first command leaves, is not counted. After an
-+abort or a stop ``ELEMENTS`` is therefore the number of elements that put at least one command on the
-+ports. The count is final when ``STATUS.busy`` falls. A test that ends with ``STATUS.error`` counts every
-+element before the error. With ``BANK_ENABLE`` at 0 no element puts a command on the ports, so
-+``ELEMENTS`` stays 0. ``test_mode`` idles only the outputs, so it does not change the count.
- 
- Stop on first fail
- ------------------
-@@ -395,7 +398,7 @@ image window, and ignored in the program, code and counter windows, which always
-      - ELEMENTS
-      - R
-      - 0
--     - [7:0] templates run in the last test
-+     - [7:0] elements of the last test that put a command on the flash ports
-    * - 0028
-      - STOP_ON_FAIL
-      - RW
-diff --git a/doc/spec.rst b/doc/spec.rst
-index 127ed32..2865ace 100644
---- a/doc/spec.rst
-+++ b/doc/spec.rst
-@@ -356,9 +356,15 @@ Host window bus (``host_*``)
-   the program, code, image and counter windows are used by the host only while no test and no MBIST runs.
- 
- Templates (``template_*``)
--  Valid/ready from the decoder's queue to the scheduler. ``element_count`` counts the non-END templates that
--  the scheduler has taken since the start. ``decoder_error`` is a level from the error until the next
--  start; the decoder then offers an END template so the scheduler ends the test normally.
-+  Valid/ready from the decoder's queue to the scheduler. ``decoder_error`` is a level from the error until
-+  the next start; the decoder then offers an END template so the scheduler ends the test normally.
-+
-+Element count (``element_started``, ``element_count``)
-+  The scheduler raises ``element_started`` in cycle -1 when the command that it loads into the port
-+  registers goes to at least one bank, is not cut by an abort, and belongs to an element that has not been
-+  counted yet. Elements reach the ports in order, so an element is new exactly when bit 0 of its index
-+  equals bit 0 of ``element_count``. The decoder increments ``element_count`` at the end of that cycle,
-+  and clears it at the start.
- 
- Generate stream (``gen_*``)
-   The scheduler drives ``gen_valid``, ``gen_addr``, ``gen_op``, ``gen_pattern``, ``gen_invert`` and
 diff --git a/rtl/fbist.sv b/rtl/fbist.sv
 index 6d5edaf..1a4e7f8 100644
 --- a/rtl/fbist.sv
@@ -204,34 +150,68 @@ index cd53eda..0505fc9 100644
          end
        end
 diff --git a/tb/fbist_tb.sv b/tb/fbist_tb.sv
-index 9b6238e..e205928 100644
+index 9b6238e..6d10d4d 100644
 --- a/tb/fbist_tb.sv
 +++ b/tb/fbist_tb.sv
-@@ -332,6 +332,7 @@ module fbist_tb;
+@@ -43,6 +43,11 @@ module fbist_tb;
+   // a response that is not to wait on a running test comes within this many aclk cycles
+   localparam int PROMPT_CYCLES = 32;
+ 
++  // tests per aclk phase that move the reads of ELEMENTS and STATUS one cycle at a time, and how
++  // many command cycles ahead of its event the first read is aimed
++  localparam int STATUS_SWEEP = 12;
++  localparam int STATUS_LEAD = 12;
++
+   // The design is built with four lanes unless the bench is compiled with FBIST_LANES.
+ `ifdef FBIST_LANES
+   localparam int LANES = `FBIST_LANES;
+@@ -332,6 +337,8 @@ module fbist_tb;
    int stream_element;
    longint stream_step;
    longint issued;
 +  int elements_seen;
++  realtime element_seen_time [int];
    bit stream_started;
    bit previous_active;
    longint first_command_cycle;
-@@ -369,6 +370,7 @@ module fbist_tb;
+@@ -369,6 +376,8 @@ module fbist_tb;
      stream_element = 0;
      stream_step = 0;
      issued = 0;
 +    elements_seen = 0;
++    element_seen_time.delete();
      stream_started = 0;
      previous_active = 0;
      first_command_cycle = -1;
-@@ -505,6 +507,7 @@ module fbist_tb;
+@@ -505,6 +514,9 @@ module fbist_tb;
            if (!stream_started)
              first_command_cycle = cycle;
            stream_started = 1;
++          if (stream_element >= elements_seen)
++            element_seen_time[stream_element] = $realtime;
 +          elements_seen = stream_element + 1;
            last_command_cycle = cycle;
            last_command_time = $realtime;
            if (issued == stop_index) begin
-@@ -1057,7 +1060,15 @@ module fbist_tb;
+@@ -727,6 +739,17 @@ module fbist_tb;
+     end
+   end
+ 
++  // Time of the last read address handshake
++
++  realtime read_address_time;
++
++  initial
++    read_address_time = -1.0;
++
++  always @(posedge aclk)
++    if (s_axi_arvalid && s_axi_arready === 1'b1)
++      read_address_time = $realtime;
++
+   // ---------------------------------------------------------------------------
+   // Control outputs are never unknown once both resets have acted
+ 
+@@ -1057,7 +1080,15 @@ module fbist_tb;
          check(first_command_cycle - start_issue_cycle >= 256,
                $sformatf("first command %0d cycles after the start, before the counter clear",
                          first_command_cycle - start_issue_cycle));
@@ -248,7 +228,7 @@ index 9b6238e..e205928 100644
      endtask
  
      task run_test(input int limit_cycles = 60000);
-@@ -1838,6 +1849,7 @@ module fbist_tb;
+@@ -1838,6 +1869,7 @@ module fbist_tb;
        check(status[ST_ERROR] === 1'b0, "windows: error after abort");
        check(issued < model.total_cycles, "windows: abort came after the end");
        model.cut_test(issued);
@@ -256,7 +236,7 @@ index 9b6238e..e205928 100644
        check_results(0, 4);
        for (int b = 0; b < 4; b++) begin
          expect_read(A_COUNT + 16'(1024 * b + 4 * (b + 1)), {16'b0, model.column_count[b][b + 1]}, "count after the test");
-@@ -2752,9 +2764,11 @@ module fbist_tb;
+@@ -2752,9 +2784,11 @@ module fbist_tb;
        faults.clear();
        faults.add_stuck(bank, addr, 33, 0);
        run_stop_test("seven cycles before the next element");
@@ -271,7 +251,15 @@ index 9b6238e..e205928 100644
      endtask
  
      // Back to back: the next start clears STATUS.stopped, a fail that the mask hides or that sits
-@@ -2933,7 +2947,7 @@ module fbist_tb;
+@@ -2886,6 +2920,7 @@ module fbist_tb;
+         cut[k] = int'(issued);
+         model.cut_test(issued);
+         check(status[ST_STOPPED] === 1'b0 && status[ST_ERROR] === 1'b0, $sformatf("stop_on_fail: STATUS %08h after an abort", status));
++        check_elements("after an abort with the option clear");
+         check_results(0, 1);
+       end
+       check(latency[0] == latency[1], $sformatf("stop_on_fail: abort latency %0d then %0d cycles", latency[0], latency[1]));
+@@ -2933,7 +2968,7 @@ module fbist_tb;
          check(status[ST_DONE] === 1'b1 && status[ST_STOPPED] === model.stopped && status[ST_ERROR] === 1'b0,
                $sformatf("stop_on_fail: STATUS %08h with the fail in cycle %0d, expected stopped %0d", status, f, model.stopped));
          check(stop_seen == model.stopped, "stop_on_fail: failing read and model disagree after the abort");
@@ -280,7 +268,7 @@ index 9b6238e..e205928 100644
          check_results(0, 1);
        end
        $display("stop_on_fail: abort before the failing read %0d times, stop first %0d, abort first with the read in flight %0d",
-@@ -2945,6 +2959,66 @@ module fbist_tb;
+@@ -2945,6 +2980,184 @@ module fbist_tb;
        u_axi.random_timing = 1;
      endtask
  
@@ -344,14 +332,134 @@ index 9b6238e..e205928 100644
 +      u_axi.random_timing = 1;
 +    endtask
 +
++    // With no bank enabled the scheduler runs every element, but no command reaches the ports.
++    task elements_without_banks();
++      fbist_program prog;
++      logic [31:0] status;
++
++      prog = new_program();
++      prog.add(read_raw_ones(0));
++      prog.add(make_template(OP_ERASE, 1));
++      prog.add(T_END);
++      prog.build();
++      load_program(prog);
++      set_stop_on_fail(0);
++      faults.clear();
++      set_registers(4'h0, 16'h0B40, 16'h0B4F, 0);
++      start_test();
++      wait_test_end(2000, status);
++      armed = 0;
++      check(status[ST_DONE] === 1'b1 && status[ST_ERROR] === 1'b0 && status[ST_STOPPED] === 1'b0,
++            $sformatf("no bank enabled: STATUS %08h at the end", status));
++      check(issued == 0 && elements_seen == 0, $sformatf("no bank enabled: %0d command cycles seen", issued));
++      check_elements("with no bank enabled");
++      check_results(0, 1);
++    endtask
++
++    // The cycle in which STATUS.stopped rises. The interface gives no read latency, so the cycle
++    // in which a read samples its register is taken from ELEMENTS, which counts an element from
++    // the cycle of its first command: both are plain register reads, sampled the same number of
++    // cycles after the address handshake. Each test erases n words and then reads them with a
++    // fail at the 25th address of bank 0. One read of ELEMENTS is aimed at the read element's
++    // first command and one read of STATUS at the seventh cycle after the failing read, both
++    // moved one cycle per test. n = 32 and 33 put the events on both aclk phases, so that each
++    // threshold is found to the cycle.
++    task stop_status_cycle();
++      fbist_program prog;
++      logic [31:0] status;
++      logic [31:0] sampled;
++      logic [31:0] count;
++      longint deadline;
++      longint element_index;
++      longint stop_index_aim;
++      realtime count_time;
++      realtime status_time;
++      int count_offsets [$];
++      bit count_values [$];
++      int status_offsets [$];
++      bit status_values [$];
++      int count_rise;
++      int status_rise;
++
++      prog = new_program();
++      prog.add(make_template(OP_ERASE, 0));
++      prog.add(read_raw_ones(0));
++      prog.add(T_END);
++      prog.build();
++      load_program(prog);
++      set_stop_on_fail(1);
++      u_axi.random_timing = 0;
++
++      for (int words = 32; words <= 33; words++) begin
++        faults.clear();
++        faults.add_stuck(0, 16'(16'h0B80 + 24), 5, 0);
++        set_registers(4'hF, 16'h0B80, 16'(16'h0B80 + words - 1), 0);
++        for (int j = 0; j < STATUS_SWEEP; j++) begin
++          start_test();
++          element_index = model.element_cycles(0);
++          stop_index_aim = model.first_fail + STOP_CYCLES;
++          deadline = cycle + 4000;
++          while (issued < element_index - STATUS_LEAD + j && cycle < deadline)
++            @(posedge clk);
++          axi_read(A_ELEMENTS, count, RESP_OKAY);
++          count_time = read_address_time;
++          while (issued < stop_index_aim - STATUS_LEAD + j && issued < model.cycles_run && cycle < deadline)
++            @(posedge clk);
++          read_status(sampled);
++          status_time = read_address_time;
++          wait_test_end(2000, status);
++          finish_test(status);
++          check_stop($sformatf("status cycle, %0d words, aim %0d", words, j));
++          check(count == 1 || count == 2, $sformatf("stopped cycle: ELEMENTS %0d during the read element", count));
++          check(element_seen_time.exists(1) && stop_seen, "stopped cycle: no read element or no failing read on the ports");
++          if (element_seen_time.exists(1) && stop_seen) begin
++            count_offsets.push_back(whole_cycles(count_time - element_seen_time[1]));
++            count_values.push_back(count == 2);
++            status_offsets.push_back(whole_cycles(status_time - stop_time));
++            status_values.push_back(sampled[ST_STOPPED]);
++          end
++        end
++      end
++
++      count_rise = first_rise(count_offsets, count_values, "ELEMENTS counting the read element");
++      status_rise = first_rise(status_offsets, status_values, "STATUS.stopped");
++      $display("stop_on_fail: a read shows the read element in ELEMENTS from %0d cycles after its first command, and STATUS.stopped from %0d cycles after the failing read",
++               count_rise, status_rise);
++      check(status_rise - count_rise == STOP_CYCLES,
++            $sformatf("stop_on_fail: STATUS.stopped rises %0d cycles after the failing read's command, counted from the cycle in which ELEMENTS counts an element's first command, expected %0d",
++                      status_rise - count_rise, STOP_CYCLES));
++      u_axi.random_timing = 1;
++    endtask
++
++    // The first handshake offset from an event at which a read shows the new value. The reads
++    // must change once, and the offset before that one must have been read.
++    function int first_rise(int offsets [$], bit values [$], string what);
++      int old_last;
++      int new_first;
++      old_last = -1000;
++      new_first = 1000;
++      foreach (offsets[i])
++        if (values[i] && offsets[i] < new_first)
++          new_first = offsets[i];
++        else if (!values[i] && offsets[i] > old_last)
++          old_last = offsets[i];
++      check(new_first < 1000 && old_last > -1000, $sformatf("stop_on_fail: the reads of %s never change", what));
++      check(old_last < new_first, $sformatf("stop_on_fail: %s read old at offset %0d and new at %0d", what, old_last, new_first));
++      check(old_last == new_first - 1, $sformatf("stop_on_fail: %s changes between offsets %0d and %0d, which no read hit",
++                                                 what, old_last, new_first));
++      return new_first;
++    endfunction
++
      // A full repair queue. Records left queued by a test with fuse_ready low hold the next test
      // before its first command; single ready cycles let it go, its first read fails, and the fails
      // of the reads in flight reach the queue while it holds the scheduler again. The test must
-@@ -3097,6 +3171,7 @@ module fbist_tb;
+@@ -3097,6 +3310,9 @@ module fbist_tb;
        stop_back_to_back();
        stop_written_in_test();
        stop_with_abort();
 +      abort_at_element_end();
++      elements_without_banks();
++      stop_status_cycle();
        stop_full_queue();
        stop_with_resets();
        stop_and_mbist();
