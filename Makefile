@@ -229,9 +229,9 @@ check_floorplan: $(PLACED_PREREQ)
 
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it. The benches need no layout and always run.
-CI_BENCHES := bench bench_lanes2 eco_bench
+CI_BENCHES := bench bench_lanes2 eco_bench eco_bench_compare
 CI_STEPS := check_configs bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2 \
-  eco_bench
+  eco_bench eco_bench_compare
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \
@@ -318,6 +318,19 @@ spare_picture: $(FINAL_PREREQ)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def PICTURE=$(BUILD)/$(DESIGN)_spares.png \
 	  $(RUN_OPENROAD) scripts/spare_picture.tcl
 	convert $(BUILD)/$(DESIGN)_spares.png -colors 64 PNG8:doc/spare_clusters.png
+
+# Release 1.4 as taped out: the rebuilt final DEF against the released MD5 and every layer of the
+# rebuilt GDS against the committed digest of release 1.4's GDS (scripts/gds_layer_digest.py wrote
+# eco/base_1_4_layers.txt). Release 1.5's ECO is only valid on this base. base_check_bad changes one
+# layer and one byte of the DEF, and the check must fail on exactly those.
+.PHONY: base_check base_check_bad
+base_check: $(LAYOUT_DIR)/7_final_gds.stamp
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/base_check.py --def $(FINAL).def --gds $(FINAL).gds --digest eco/base_1_4_layers.txt \
+	  --threads $(THREADS) --out $(REPORTS)/base_layers.txt
+base_check_bad: $(LAYOUT_DIR)/7_final_gds.stamp
+	$(PYTHON_EXE) tests/cases/base_bad.py --def $(FINAL).def --gds $(FINAL).gds --digest eco/base_1_4_layers.txt \
+	  --threads $(THREADS) --out $(BUILD)/base_bad
 
 # electromigration, tap currents and drop from sign-off's ir folder of its last whole run
 GRID_INPUTS = --def $(FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -525,6 +538,8 @@ SIGNOFF_130_OUT := build/signoff/$(DESIGN)-130
 check_configs:
 	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG) --drop name vars goal --mode-vars --power-sources
 	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG) --mode-vars --power-sources
+	python3 scripts/config_compare.py $(ECO_CONFIG) $(ECO_130_CONFIG) --drop name vars goal --mode-vars --power-sources
+	python3 scripts/config_compare.py $(ECO_CONFIG) $(ECO_ACTIVITY_CONFIG) --mode-vars --power-sources
 
 # Electromigration at 1.25 times the 130 MHz workload's power: at the typical corner from the
 # 130 MHz sign-off's own folder, and at the fast corner from a power run of its own.
@@ -533,9 +548,11 @@ check_em_130:
 check_em_130_fast:
 	$(MAKE) --no-print-directory power_read POWER_GRADE=130 POWER_CORNER=fast_1p32V_m40C
 
-# The whole sign-off from a clean checkout: the layout, sign-off's own run at each grade, then our
-# checks. Every check runs even after a failure, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both configurations.
+# The whole sign-off from a clean checkout: release 1.4's layout, sign-off's own run at each grade
+# and our checks; the base check against the taped-out release 1.4; then release 1.5's ECO on it,
+# signed off at both grades, with its masks and our checks. Every check runs even after a failure,
+# and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv for all four
+# configurations.
 .PHONY: signoff_checks
 signoff: gds picture
 	@$(MAKE) --no-print-directory signoff_checks
@@ -545,12 +562,13 @@ signoff_checks:
 	$(MAKE) --no-print-directory check_configs || failed="$$failed check_configs"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	signoff run $(SIGNOFF_130_CONFIG) --out $(SIGNOFF_130_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_130"; \
-	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast; do \
+	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast base_check eco_signoff eco_masks eco_checks; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG): failed:$$failed"; exit 1; fi; \
-	echo "signoff $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG): every check passed"
+	configs="$(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG) $(ECO_CONFIG) $(ECO_130_CONFIG)"; \
+	if [ -n "$$failed" ]; then echo "signoff $$configs: failed:$$failed"; exit 1; fi; \
+	echo "signoff $$configs: every check passed"
 
 # hand-off to chip integration
 # The views come from the final database and sign-off's last whole run on it, and nothing here
@@ -648,5 +666,5 @@ clean:
 
 FORCE:
 
-# the metal-only ECO trial on the spare cells (not released)
+# release 1.5, the metal-only ECO on release 1.4's spare cells
 include eco/elements.mk

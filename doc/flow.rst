@@ -391,28 +391,58 @@ repair.
 Metal-only ECO
 --------------
 
-With the spares in the base layers, a change can be made in the metal and via layers alone.
-``flow/eco_metal.tcl`` reads the released final database and a change script written by hand in spare
-types against named nets of the released netlist, as release 1.1's script was. The change script names
-the existing signals by register pin or by net, the driver pins that leave their nets, and the cells in
-order, each as a type with its pins and signals. For each cell the stage takes the free spare of that
-type nearest the drivers of its signals, lifts its ``dont_touch``, moves its inputs off the ties and
-connects it. It then checks that every signal has exactly one driver and a load, and routes again only
-the nets whose pins changed (``global_route -start_incremental``, the wires of those nets destroyed,
-``global_route -end_incremental``, ``detailed_route``). No cell is added, moved or resized and the fill stays
-as it is, and the stage stops if any cell changed. The router's antenna repair adds diodes, so it is not
-run: a violation stops the stage, and the change script must move the wire to another layer. A hold fix
-takes a spare buffer or delay cell.
+With the spares in the base layers, a change can be made in the metal and via layers alone, and the
+price of such a change is the number of masks it makes new. The stage works in three steps, each a
+layout session, and holds every wire of the released layout but the few that the change must move.
 
-The stage writes ``7_final_changes.txt`` with the cells changed (all zero), the nets routed again with
-their lengths, the spares used and the free spares left by type, and the worst paths through the used
-spares on its own extraction. An ECO's sign-off configuration freezes ``base_layers``, ``pins``,
-``pin_order`` and ``outline`` against the released DEF, and its equivalence and RTL checks read the
-patched copy of the sources, which make writes from a patch in ``eco/`` with its own design file.
+Edit (``flow/eco_metal.tcl``). The stage reads the released final database and a change script written
+by hand in spare types against named nets of the released netlist. The script names the existing signals
+by register pin or by net, the driver pins that leave their nets, and the cells in order, each as a type
+with its pins and signals. For each cell the stage takes the free spare of that type nearest the drivers
+of its signals, lifts its ``dont_touch``, moves its inputs off the ties and connects it, then checks that
+every signal has exactly one driver and a load. A pin that leaves a net takes with it the wire that lands
+on it: the shapes on the pin go first, and then, outwards from them, every shape that the net's other
+pins no longer need to stay connected, on the changeable layers only (a shape on a held layer stays and
+is listed). A spare tie's net that lies wholly on the changeable layers loses its wire instead and is
+routed again whole, since what stays of a tie's wire can run straight over the spare input that left it,
+over the pin's only access (the first attempt, review row 78). Every other shape of every net, the
+changed nets' own included, stays as it was.
 
-The stage was tried once on release 1.4's layout with the ELEMENTS fix (``eco/elements.patch``,
-``eco/elements.tcl``, ``eco/elements.mk``, ``signoff/fbist_elements.toml``). The trial is not released,
-and its change is not in ``rtl/``, ``tb/`` or ``doc/``. ``runs/22_metal_eco_trial.rst`` is its record.
+Held route (``flow/eco_held_route.tcl``). A scratch session read from the edit's DEF. Each pin that joins
+a net with wiring gets a net of its own, from the pin to a target box on the nearest Metal2 or Metal3
+segment of that net: the box is as wide as the wire and 0.4 um long, and the segment is cut open 0.35 um
+beyond each end of it, for this session alone, so that the route ends on the box without touching the
+held wire. Every other net becomes a special net whose shapes are special wires, so the router neither
+moves nor reuses them. The connections and the new nets are then routed on Metal1 to Metal3 alone
+(global and detailed route with those layers as the bounds). The held wires, taken as special wires,
+carry findings of their own (off-grid centre lines, patches judged alone), which a route cannot cause;
+only a finding on a routed net fails the step. The step fails too if a route draws on another layer or
+does not reach its target.
+
+Join (``flow/eco_join.tcl``). The routes' shapes are added to the wires of the nets they join, and the
+nets routed whole get theirs. The step then fails on a cell added, removed, resized or moved, on a
+changed net whose shapes on the held layers differ from the start, or on an antenna violation: the
+router's antenna repair adds diodes and is not run, so a violation needs another layer or a route of its
+own in the change script, and a hold fix a spare buffer or delay cell. It writes ``7_final_changes.txt``
+(cells changed, all zero; the changeable and held layers; each connection's net, pin and target; new and
+removed wire per net; the spares used with what they drive and the free spares left by type) and the
+worst paths through the used spares on its own extraction.
+
+The changeable layers are Metal1 to Metal3 with Via1 and Via2; ``ECO_LAYERS`` widens them by a layer pair
+where a change cannot be routed within them. ``make eco_masks`` compares the merged GDS layer by layer
+with release 1.4's and fails if a layer other than the drawn Metal1 to Metal3, Via1 and Via2 differs. The
+ECO's sign-off configurations freeze ``base_layers``, ``pins``, ``pin_order`` and ``outline`` against the
+released DEF, and list the held masks (Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1) under ``layers``.
+Their equivalence and RTL checks read the patched copy of the sources, which make writes from a patch in
+``eco/`` with its own design file. ``make base_check`` first checks that the rebuilt base is the taped-out
+release 1.4: its final DEF's MD5 and each GDS layer's digest against ``eco/base_1_4_layers.txt``.
+
+Release 1.5 is this stage with the ELEMENTS fix (``eco/elements.patch``, ``eco/elements.tcl``,
+``eco/elements.mk``, ``signoff/fbist_elements.toml`` at 115 MHz and ``signoff/fbist_elements_130.toml`` at
+130 MHz). The change is not in ``rtl/`` or ``tb/``, which stay release 1.4's so that make rebuilds its
+database; the specification and the interface describe both counts. ``runs/22_metal_eco_trial.rst`` is the
+record of the first trial, which routed the changed nets whole and changed nine masks, and
+``runs/24_release_1_5.rst`` that of the release.
 
 Functional ECO
 --------------

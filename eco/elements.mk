@@ -1,8 +1,10 @@
-# A metal-only ECO on the release's routed database: ELEMENTS counted at the flash ports
+# Release 1.5: ELEMENTS counted at the flash ports, a metal-only ECO on release 1.4's routed database
 #
-# The change is tried on the spare cells and is not released. Its patch is applied to a copy of the
-# sources under the ECO's build folder, the copy is synthesized for the equivalence proofs, and the
-# layout change is flow/eco_metal.tcl with the change's own script on the release's final database.
+# The patch is applied to a copy of the sources under the ECO's build folder, and the copy is
+# synthesized for the equivalence proofs. The layout change is the change's own script in spare
+# cells on release 1.4's final database, in three steps: the edit (flow/eco_metal.tcl), the new
+# connections routed with every other wire held (flow/eco_held_route.tcl) and their join
+# (flow/eco_join.tcl). Both grades are signed off, as the base's are.
 
 ECO := elements
 ECO_NAME := $(DESIGN)-$(ECO)
@@ -15,7 +17,10 @@ ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_FINAL := $(ECO_LAYOUT)/7_final
 ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_130_CONFIG := signoff/$(DESIGN)_$(ECO)_130.toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_NAME)
+ECO_130_SIGNOFF_OUT := build/signoff/$(ECO_NAME)-130
+ECO_WORK := $(ECO_LAYOUT)/work
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 RELEASE_LAYOUT := $(BUILD)/layout
 RELEASE_FINAL := $(RELEASE_LAYOUT)/7_final
@@ -26,7 +31,7 @@ ECO_STAMPS := $(ECO_SRC)/stamp $(ECO_SYNTH)/stamp $(ECO_LAYOUT)/eco.stamp $(ECO_
 $(ECO_STAMPS): private STAGE_LOGS := $(ECO_BUILD)/logs
 $(ECO_STAMPS): private REPORTS := $(ECO_REPORTS)
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence eco_bench eco_signoff eco_slack_115
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence eco_bench eco_signoff
 
 # Patched copy of the sources. Sign-off resolves the paths of a design file from the project's
 # root, so the ECO's design file names the copy's files by their paths from the root.
@@ -45,12 +50,19 @@ $(ECO_SYNTH)/stamp: $(ECO_SRC)/stamp FORCE
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH) $(SYNTHESIZE))
 
 # the change in spare cells, on the release's final database
-ECO_LAYOUT_INPUTS := $(RELEASE_FINAL).odb eco/$(ECO).tcl flow/eco_metal.tcl $(BACK_INPUTS)
+ECO_LAYOUT_SCRIPTS := flow/eco_metal.tcl flow/eco_held_route.tcl flow/eco_join.tcl flow/eco_wires.tcl
+ECO_LAYOUT_INPUTS := $(RELEASE_FINAL).odb eco/$(ECO).tcl $(ECO_LAYOUT_SCRIPTS) $(BACK_INPUTS) \
+  $(RELEASE_LAYOUT)/scan_chains_final.txt $(RELEASE_LAYOUT)/scan_order_final.txt
+ECO_LAYOUT_ENV := LAYOUT_IN=$(RELEASE_FINAL).odb LAYOUT_OUT=$(ECO_FINAL).odb REPORTS=$(ECO_REPORTS) \
+  ECO_CHANGE=eco/$(ECO).tcl ECO_WORK=$(ECO_WORK)
 eco_layout: $(ECO_LAYOUT)/eco.stamp
 $(ECO_LAYOUT)/eco.stamp: $(RELEASE_LAYOUT)/7_final.stamp FORCE
 	$(call run_stage,eco_layout,$(ECO_LAYOUT_INPUTS),,\
-	LAYOUT_IN=$(RELEASE_FINAL).odb LAYOUT_OUT=$(ECO_FINAL).odb REPORTS=$(ECO_REPORTS) \
-	ECO_CHANGE=eco/$(ECO).tcl $(RUN_LAYOUT) flow/eco_metal.tcl)
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) && \
+	$(ECO_LAYOUT_ENV) $(RUN_LAYOUT) flow/eco_metal.tcl && \
+	$(ECO_LAYOUT_ENV) $(RUN_LAYOUT) flow/eco_held_route.tcl && \
+	$(ECO_LAYOUT_ENV) $(RUN_LAYOUT) flow/eco_join.tcl && \
+	cp $(RELEASE_LAYOUT)/scan_chains_final.txt $(RELEASE_LAYOUT)/scan_order_final.txt $(ECO_LAYOUT)/)
 
 eco_gds: $(ECO_LAYOUT)/eco_gds.stamp
 $(ECO_LAYOUT)/eco_gds.stamp: $(ECO_LAYOUT)/eco.stamp FORCE
@@ -70,22 +82,111 @@ $(ECO_BUILD)/equivalence/stamp: $(ECO_LAYOUT)/eco.stamp $(ECO_SYNTH)/stamp FORCE
 eco_bench: eco_sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
 
-# The whole sign-off of the trial at 130 MHz, in a folder of its own, and its timing at 115 MHz
-# against the block's +1.0 ns setup goal.
+# The whole sign-off of release 1.5 at both grades, each in a folder of its own
 eco_signoff: eco_gds eco_synth eco_equivalence
-	rm -rf $(ECO_SIGNOFF_OUT)
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory eco_slack_115
+	@failed=; \
+	rm -rf $(ECO_SIGNOFF_OUT) $(ECO_130_SIGNOFF_OUT); \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed $(ECO_NAME)"; \
+	signoff run $(ECO_130_CONFIG) -j $(THREADS) --out $(ECO_130_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed $(ECO_NAME)-130"; \
+	if [ -n "$$failed" ]; then echo "eco_signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco_signoff: $(ECO_NAME) and $(ECO_NAME)-130 passed"
 
-eco_slack_115: eco_gds
-	rm -rf $(ECO_SIGNOFF_OUT)_115
-	signoff run $(ECO_CONFIG) -D period=8.695 --only slack -j $(THREADS) --out $(ECO_SIGNOFF_OUT)_115
-	python3 -c "import json, sys; r = json.load(open('$(ECO_SIGNOFF_OUT)_115/report.json')); \
-	  slack = r['figures']['setup_slack_func_slow_1p08V_125C_ns']; print(f'eco_slack_115: setup {slack:+.3f} ns at 115 MHz, slow'); \
-	  sys.exit(0 if slack >= 1.0 else 1)"
-
-# GDS layers whose merged shapes differ between the release and the trial: metal and via alone
+# GDS layers whose merged shapes differ between release 1.4 and the ECO: only the drawn layers of
+# Metal1 to Metal3, Via1 and Via2 may.
+ECO_MASKS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing
 .PHONY: eco_masks
 eco_masks: $(RELEASE_LAYOUT)/7_final_gds.stamp $(ECO_LAYOUT)/eco_gds.stamp
 	$(PYTHON_EXE) scripts/gds_mask_diff.py --before $(RELEASE_FINAL).gds --after $(ECO_FINAL).gds \
-	  --threads $(THREADS) --out $(ECO_BUILD)/masks.txt
+	  --threads $(THREADS) --out $(ECO_BUILD)/masks.txt --may-differ $(ECO_MASKS)
+
+# Our own checks, power and the hand-off on the ECO layout: the base's targets, pointed at the
+# ECO's folders and configurations. The floorplan's utilization is the base's.
+ECO_ACTIVITY_CONFIG := signoff/$(DESIGN)_$(ECO)_activity.toml
+ECO_VARS := FINAL=$(ECO_FINAL) LAYOUT_DIR=$(ECO_LAYOUT) REPORTS=$(ECO_REPORTS) CHECKS=$(ECO_BUILD)/checks \
+  FINAL_PREREQ=$(ECO_LAYOUT)/eco.stamp FLOORPLAN_ODB=$(RELEASE_LAYOUT)/3_pdn.odb DESIGN_FILE=$(ECO_DESIGN) \
+  SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_130_CONFIG=$(ECO_130_CONFIG) ACTIVITY_CONFIG=$(ECO_ACTIVITY_CONFIG) \
+  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_130_OUT=$(ECO_130_SIGNOFF_OUT) POWER_ROOT=$(ECO_BUILD) \
+  KIT_OUT=$(ECO_BUILD)/kit SPARE_MODE=eco HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work \
+  HANDOFF_STAMPS="eco eco_gds"
+ECO_CHECKS := check_utilization check_clock scan_flush xcheck bench_kit check_hold_cells check_skew spare_report \
+  check_em check_em_130 check_em_130_fast
+
+.PHONY: eco_checks eco_power eco_handoff
+eco_checks:
+	@failed=; \
+	for check in $(ECO_CHECKS); do \
+	  echo "eco_checks: $$check"; \
+	  $(MAKE) --no-print-directory $(ECO_VARS) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco_checks: failed:$$failed"; exit 1; fi; \
+	echo "eco_checks: every check passed on the ECO layout"
+
+# the read element at slow and fast and every activity at typical, at both grades, and the split
+eco_power:
+	@failed=; \
+	for grade in 115 130; do \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    $(MAKE) --no-print-directory $(ECO_VARS) power_read POWER_GRADE=$$grade POWER_CORNER=$$corner || failed="$$failed read_$${grade}_$$corner"; \
+	  done; \
+	  $(MAKE) --no-print-directory $(ECO_VARS) power_modes POWER_GRADE=$$grade || failed="$$failed modes_$$grade"; \
+	  $(MAKE) --no-print-directory $(ECO_VARS) power_split POWER_GRADE=$$grade || failed="$$failed split_$$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco_power: failed:$$failed"; exit 1; fi
+
+eco_handoff:
+	$(MAKE) --no-print-directory $(ECO_VARS) handoff
+
+# close-up of the change on the ECO layout, for doc/
+.PHONY: eco_picture
+eco_picture: $(ECO_LAYOUT)/eco.stamp
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def PICTURE=$(ECO_BUILD)/eco_closeup.png \
+	  SPARES="$$(sed -n 's/^  \(spare_[^ ]*\) sg13g2_.* drives .*/\1/p' $(ECO_REPORTS)/7_final_changes.txt)" \
+	  $(RUN_OPENROAD) scripts/eco_picture.tcl
+	convert $(ECO_BUILD)/eco_closeup.png -resize 1000x -colors 128 PNG8:doc/eco_elements.png
+
+# The patched bench, every run of the design file at four and two lanes, on the patched RTL (every
+# run passes), on release 1.4's RTL (only test=stop_on_fail fails, on ELEMENTS) and on the patched
+# RTL with STATUS.stopped set a cycle late (tests/cases/late_stop.patch: test=stop_on_fail fails).
+ECO_BENCH_DIR := $(ECO_BUILD)/bench_compare
+.PHONY: eco_bench_compare
+eco_bench_compare: eco_sources
+	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR); \
+	cp -r $(ECO_SRC) $(ECO_BENCH_DIR)/patched; \
+	cp -r $(ECO_SRC) $(ECO_BENCH_DIR)/release_1_4 && rm -rf $(ECO_BENCH_DIR)/release_1_4/rtl && cp -r rtl $(ECO_BENCH_DIR)/release_1_4/; \
+	cp -r $(ECO_SRC) $(ECO_BENCH_DIR)/late_stop && patch -s -d $(ECO_BENCH_DIR)/late_stop -p1 < tests/cases/late_stop.patch; \
+	failed=; \
+	for source in patched release_1_4 late_stop; do \
+	  folder=$$(realpath $(ECO_BENCH_DIR)/$$source); \
+	  sed -e "s#^rtl/#$$folder/rtl/#; s#^tb/#$$folder/tb/#" $$folder/tb/fbist_tb.f > $$folder/fbist_tb.f; \
+	  python3 -c "import json, sys; [print(p) for p in json.load(open(sys.argv[1]))['bench']['plusargs']]" $(ECO_DESIGN) | \
+	  while read -r args; do \
+	    test=$$(echo "$$args" | sed 's/^+test=//; s/ .*//'); \
+	    [ $$source = late_stop ] && [ $$test != stop_on_fail ] && continue; \
+	    for lanes in 4 2; do \
+	      log=$$folder/$$test.lanes$$lanes.log; \
+	      ( timeout 600 $(SIMULATE_RTL) -f $$folder/fbist_tb.f -DFBIST_LANES=$$lanes --top fbist_tb $$args ) > $$log 2>&1; \
+	      if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=fail; fi; \
+	      expected=pass; \
+	      [ $$source != patched ] && [ $$test = stop_on_fail ] && expected=fail; \
+	      echo "eco_bench_compare: $$source lanes $$lanes $$test: $$result (expected $$expected)"; \
+	      grep -h "MISMATCH" $$log | sed 's/^/    /'; \
+	      [ $$result = $$expected ] || echo "UNEXPECTED $$source $$lanes $$test" >> $(ECO_BENCH_DIR)/unexpected.txt; \
+	    done; \
+	  done; \
+	done; \
+	grep -q "STATUS.stopped rises 8 cycles" $(ECO_BENCH_DIR)/late_stop/stop_on_fail.lanes4.log || \
+	  echo "UNEXPECTED late_stop: no STATUS.stopped mismatch" >> $(ECO_BENCH_DIR)/unexpected.txt; \
+	if [ -s $(ECO_BENCH_DIR)/unexpected.txt ]; then cat $(ECO_BENCH_DIR)/unexpected.txt; exit 1; fi; \
+	echo "eco_bench_compare: every run as expected"
+
+# The ECO spare report seen to fail: one used spare's input put back on a tie
+SPARE_BAD := $(ECO_BUILD)/spare_eco_bad
+.PHONY: spare_eco_bad
+spare_eco_bad: $(ECO_LAYOUT)/eco.stamp
+	mkdir -p $(SPARE_BAD) && rm -f $(SPARE_BAD)/spare_report.txt
+	ODB=$(ECO_FINAL).odb BAD_ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) tests/cases/spare_eco_bad.tcl
+	STAGE=final ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/check_utilization.tcl > $(SPARE_BAD)/spare_utilization.txt
+	! SPARE_MODE=eco UTILIZATION=$(SPARE_BAD)/spare_utilization.txt REPORT=$(SPARE_BAD)/spare_report.txt \
+	  SPARES_TSV=$(SPARE_BAD)/spares.tsv ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/spare_report.tcl
+	test "$$(grep -c '^FAIL' $(SPARE_BAD)/spare_report.txt)" = 1
+	grep -q '^FAIL used spare spare_sched0_xor2_1_20 has input A still on tie net' $(SPARE_BAD)/spare_report.txt

@@ -1,20 +1,30 @@
-# Metal-only ECO: a change written in spare cells, connected and routed on the released database
+# Metal-only ECO, first step: the change written in spare cells, connected on the released database
 #
 # Every cell keeps its master, place and orientation, and the fill stays as it is. Used spares
-# leave their ties, and only the nets whose pins change are routed again.
+# leave their ties, and a pin that leaves a net takes with it the wire that lands on it, back to
+# where the net's other pins still need it. Every other wire stays. The new connections are routed
+# by flow/eco_held_route.tcl and joined to their nets by flow/eco_join.tcl.
 
 read_db $::env(LAYOUT_IN)
-source flow/setup.tcl
-source flow/modes.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
-set base [file rootname $::env(LAYOUT_OUT)]
-set stage [file tail $base]
 file mkdir $reports
 
 source $::env(ECO_CHANGE)
+source flow/eco_wires.tcl
+set work $::env(ECO_WORK)
+file mkdir $work
+
+# layers that the change may draw on, and the masks that stay
+set changeable {Metal1 Via1 Metal2 Via2 Metal3}
+if {[info exists ::env(ECO_LAYERS)]} { set changeable $::env(ECO_LAYERS) }
+set held_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} continue
+  if {[$layer getName] ni $changeable && [$layer getName] ne "Cont"} { lappend held_layers [$layer getName] }
+}
 
 # start state
 set start_cells {}
@@ -90,6 +100,8 @@ foreach {signal where} $existing {
 }
 
 # cuts
+set leaving {}
+set joins {}
 foreach {inst_name pin net_name} $cuts {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} { error "no cell $inst_name to cut" }
@@ -98,6 +110,7 @@ foreach {inst_name pin net_name} $cuts {
     error "$inst_name/$pin does not drive $net_name"
   }
   touch [$iterm getNet]
+  dict lappend leaving $net_name {*}[pin_boxes $iterm]
   $iterm disconnect
   puts "cut: $inst_name/$pin from $net_name"
 }
@@ -154,12 +167,14 @@ foreach {type pins} $cells {
     set old_net [$iterm getNet]
     if {$old_net ne "NULL"} {
       touch $old_net
+      if {[$old_net getWire] ne "NULL"} { dict lappend leaving [$old_net getName] {*}[pin_boxes $iterm] }
       set held [$old_net isDoNotTouch]
       $old_net setDoNotTouch 0
       $iterm disconnect
       $old_net setDoNotTouch $held
     }
     set target [signal_net $signal]
+    if {[$target getWire] ne "NULL"} { lappend joins [list [$target getName] [$inst getName] $pin] }
     $iterm connect $target
     touch $target
     if {[$iterm isOutputSignal]} { dict set spare_of $signal $inst }
@@ -181,59 +196,52 @@ dict for {signal signal_net} $net {
   if {!$loads && ![llength [$signal_net getBTerms]]} { error "signal $signal ([$signal_net getName]) has no load" }
 }
 
-# route
-# The lengths before the route give what each net gains.
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-set start_length {}
-foreach signal_net [dict values $touched] {
-  dict set start_length [$signal_net getName] [wire_length $signal_net]
-}
-
-# Only the nets whose pins changed lose their wires. The router may move a neighbour's wire
-# where it must, which changes metal and via masks only.
-global_route -start_incremental
-foreach signal_net [dict values $touched] {
-  set wire [$signal_net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $reports/${stage}_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-global_connect
-
-# Antenna repair would add diodes, so a violation here stops the stage, for a layer change in
-# the change's own script.
-set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
-if {$antennas} { error "$antennas antenna violations after the ECO route, see $reports/${stage}_antenna.rpt" }
-
-# what changed
-set added 0
-set moved 0
-set resized 0
-set present {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $start_cells $name]} {
-    incr added
+# the wire that lands on a leaving pin
+# A spare tie's net that lies wholly on the changeable layers loses its wire and is routed again
+# whole, since what stays of it can cross the pin that left it and hold the pin's only access.
+set removed {}
+set whole {}
+foreach {net_name boxes} $leaving {
+  set signal_net [$block findNet $net_name]
+  set shapes [wire_shapes $signal_net]
+  set on_changeable 1
+  foreach shape $shapes {
+    foreach layer [shape_layers $shape] { if {$layer ni $changeable && $layer ne "Cont"} { set on_changeable 0 } }
+  }
+  if {$on_changeable && [tie_net $signal_net]} {
+    odb::dbWire_destroy [$signal_net getWire]
+    dict set removed $net_name $shapes
+    lappend whole $net_name
+    puts "$net_name: wire removed, routed again whole"
     continue
   }
-  lassign [dict get $start_cells $name] start_master x y orient
-  if {$start_master ne [[$inst getMaster] getName]} { incr resized }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
+  lassign [prune_net $signal_net $boxes $changeable] pieces held
+  dict set removed $net_name $pieces
+  set length 0
+  foreach piece $pieces { incr length [shape_length $piece] }
+  puts [format "removed from %s: %d pieces, %.1f um" $net_name [llength $pieces] [expr {$length / double($dbu)}]]
+  if {[llength $held]} { puts "$net_name: [llength $held] pieces left on held layers beside the removed wire: $held" }
 }
-set removed [expr {[dict size $start_cells] - ([dict size $present] - $added)}]
 
-set longest ""
+# what the next steps need
+set new_nets $whole
+set joins [lmap join $joins {expr {[lindex $join 0] in $whole ? [continue] : $join}}]
 foreach signal_net [dict values $touched] {
-  set gain [expr {[wire_length $signal_net] - [dict get $start_length [$signal_net getName]]}]
-  if {$longest eq "" || $gain > [lindex $longest 1]} { set longest [list [$signal_net getName] $gain] }
+  if {[$signal_net getWire] eq "NULL" && [string match eco_* [$signal_net getName]]} { lappend new_nets [$signal_net getName] }
 }
-
+set held_start {}
+foreach signal_net [dict values $touched] {
+  dict set held_start [$signal_net getName] [held_shapes $signal_net $held_layers]
+}
+set file [open $work/job.tcl w]
+puts $file "set eco_changeable [list $changeable]"
+puts $file "set eco_held_layers [list $held_layers]"
+puts $file "set eco_joins [list $joins]"
+puts $file "set eco_new_nets [list $new_nets]"
+puts $file "set eco_touched [list [dict keys $touched]]"
+puts $file "set eco_removed [list $removed]"
+puts $file "set eco_held_start [list $held_start]"
+puts $file "set eco_used [list [lmap inst [dict keys $used] {$inst getName}]]"
 set left {}
 dict for {master insts} $free {
   dict set left $master 0
@@ -241,46 +249,11 @@ dict for {master insts} $free {
     if {![dict exists $used $inst]} { dict incr left $master }
   }
 }
-set file [open $reports/${stage}_changes.txt w]
-puts $file "cells added $added"
-puts $file "cells removed $removed"
-puts $file "cells resized $resized"
-puts $file "cells moved $moved"
-puts $file "nets routed again [dict size $touched]"
-puts $file [format "longest new wire %s, %.1f um more than before" {*}$longest]
-puts $file "spares used [dict size $used]"
-foreach inst [dict keys $used] { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
-puts $file "free spares left"
-dict for {master count} $left { puts $file "  $master $count" }
-puts $file "nets routed again, length before and after (um)"
-foreach signal_net [dict values $touched] {
-  puts $file [format "  %s %.1f %.1f" [$signal_net getName] [dict get $start_length [$signal_net getName]] [wire_length $signal_net]]
-}
+puts $file "set eco_free_left [list $left]"
 close $file
-if {$added || $removed || $resized || $moved} {
-  error "the ECO changed cells: $added added, $removed removed, $resized resized, $moved moved"
-}
+set file [open $work/start_cells.txt w]
+dict for {name cell} $start_cells { puts $file [list $name {*}$cell] }
+close $file
 
-write_db $::env(LAYOUT_OUT)
-write_def $base.def
-write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $base.v
-
-# result on the extracted wires
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $base.spef
-read_spef $base.spef
-report_worst_slack -max -digits 3 > $reports/${stage}_slack.txt
-report_worst_slack -min -digits 3 >> $reports/${stage}_slack.txt
-report_tns -max -digits 3 >> $reports/${stage}_slack.txt
-report_scene_slack $reports/${stage}_slack.txt
-set patch_pins {}
-foreach inst [dict keys $used] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { lappend patch_pins [$inst getName]/[[$iterm getMTerm] getName] }
-  }
-}
-foreach kind {max min} {
-  report_checks -path_delay $kind -through [get_pins $patch_pins] -group_path_count 5 -digits 3 \
-    -fields {slew cap} > $reports/${stage}_patch_$kind.txt
-}
+write_db $work/edit.odb
+write_def $work/edit.def

@@ -33,6 +33,8 @@ def parse_arguments():
                         default=pdk_root and f"{pdk_root}/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp",
                         help="the kit's KLayout layer properties, for layers the map leaves out")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--may-differ", nargs="*",
+                        help="layer names (as in the table) that may differ; any other that differs fails")
     parser.add_argument("--full", action="store_true",
                         help="XOR every layer over the whole layout instead of around the changed elements")
     return parser.parse_args()
@@ -355,6 +357,12 @@ def main():
     print(text, end="")
     print(f"gds_mask_diff: {len(rows)} layers compared, {windowed} of them around the changes only, "
           f"in {time.time() - started:.1f} s")
+    if args.may_differ is not None:
+        outside = [f"{row[0]} {row[1]}" for row in rows if row[5] != "same" and row[1] not in args.may_differ]
+        if outside:
+            print("gds_mask_diff: layers outside " + ", ".join(args.may_differ) + " differ: " + ", ".join(outside))
+            return 1
+        print("gds_mask_diff: every layer that differs is among " + ", ".join(args.may_differ))
     return 0
 
 

@@ -1,14 +1,6 @@
 # PNG of a placed or routed layout with its spare clusters ringed and named
 
-# The setup's timing part fails while no design is linked, which is let pass once the LEFs are in.
-if {[catch {source [file join [file dirname [info script]] .. flow setup.tcl]} message]
-    && [[ord::get_db] getTech] eq "NULL"} {
-  error $message
-}
-
-read_def $::env(DEF)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] picture_def.tcl]
 
 # clusters by name, with the mean place of their cells
 set places {}

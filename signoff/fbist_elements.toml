@@ -1,30 +1,33 @@
 include = "signoff/fbist.limits.toml"
 name = "fbist-elements"
 design = "build/fbist_elements/design.json"
-# A trial of the metal-only ECO stage on release 1.4's layout, not a release: ELEMENTS counted at the
-# flash ports (eco/elements.patch), made in spare cells by eco/elements.tcl. The design file names
-# the patched copy of the sources that make eco_sources writes, so the bench, coverage, mutants and
-# the rtl check read the patched RTL and testbench, and equiv the patched RTL synthesized.
+# Release 1.5: release 1.4's layout with ELEMENTS counted at the flash ports (eco/elements.patch),
+# made in its spare cells by eco/elements.tcl in the metal layers alone. The design file names the
+# patched copy of the sources that make eco_sources writes, so the bench, coverage, mutants and the
+# rtl check read the patched RTL and testbench, and equiv the patched RTL synthesized.
 patience = 3
 
-# The 130 MHz grade; make eco_slack_115 times the same layout at 115 MHz with -D period=8.695.
 [vars]
-period = "7.692"
+layout = "7_final"
 
 [files]
 synth = "build/fbist_elements/synth/fbist.v"
-def = "build/fbist_elements/layout/7_final.def"
-gds = "build/fbist_elements/layout/7_final.gds"
+def = "build/fbist_elements/layout/$layout.def"
+gds = "build/fbist_elements/layout/$layout.gds"
 
-# Every cell, place and fill cell of the release stays: only metal and via layers change.
+# Release 1.4's base layers, pins and outline stay, and so do its masks above Metal3: the change
+# draws on Metal1 to Metal3, Via1 and Via2 alone.
 [frozen]
 start = "build/fbist/layout/7_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
+# The 115 MHz grade, as signoff/fbist.toml; signoff/fbist_elements_130.toml signs off the same
+# layout at 130 MHz, and make check_configs holds the two to the same differences as the base pair.
 [[mode]]
 name = "func"
 sdc = ["constraints/fbist_func.sdc"]
-vars = { CLK_PERIOD_NS = "$period" }
+vars = { CLK_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -95,23 +98,24 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# 512 compared bits a cycle at 7.692 ns are 66.56 Gb/s (compare_gbps is the locked limits' formula,
-# bench_compare_bits_per_cycle / period_ns). The cell area has the same bound as at 115 MHz.
-[[goal]]
-figure = "compare_gbps"
-min = 66.5
-
+# The standard cells keep release 1.2's bound of 731,000 um2 plus the 11,000 um2 allowed for the
+# spare cells of release 1.4 (make spare_report holds the other cells to 731,000 um2). Setup at
+# the slow corner keeps 1 ns of slack, which the earlier SRAM clocks take from the paths into the
+# macros.
 [[goal]]
 figure = "cell_area_um2"
 max = 742000
 
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.0
+
 # The workload run prints the first and last compare of its read element, which bound the
-# activity window. It runs at this grade's period, so that its activity is the SDC's. The sources
-# are the five TopMetal1 taps of each rail that the chip's
+# activity window. The sources are the five TopMetal1 taps of each rail that the chip's
 # TopMetal2 straps land on (doc/floorplan.rst).
 [power]
 mode = "func"
-workload = "test=workload +period_ns=$period"
+workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal1", 382.24, 1498.22], ["TopMetal1", 1186.72, 1498.22], ["TopMetal1", 1990.72, 1498.22], ["TopMetal1", 462.40, 10.00], ["TopMetal1", 1427.68, 10.00]]
