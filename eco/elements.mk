@@ -111,7 +111,7 @@ ECO_VARS := FINAL=$(ECO_FINAL) LAYOUT_DIR=$(ECO_LAYOUT) REPORTS=$(ECO_REPORTS) C
 ECO_CHECKS := check_utilization check_clock scan_flush xcheck bench_kit check_hold_cells check_skew spare_report \
   check_em check_em_130 check_em_130_fast
 
-.PHONY: eco_checks eco_power eco_handoff
+.PHONY: eco_checks eco_power eco_power_split eco_handoff
 eco_checks:
 	@failed=; \
 	for check in $(ECO_CHECKS); do \
@@ -121,7 +121,8 @@ eco_checks:
 	if [ -n "$$failed" ]; then echo "eco_checks: failed:$$failed"; exit 1; fi; \
 	echo "eco_checks: every check passed on the ECO layout"
 
-# the read element at slow and fast and every activity at typical, at both grades, and the split
+# the read element at slow and fast and every activity at typical, at both grades; then the split,
+# which takes the typical corner from the ECO's sign-off folders
 eco_power:
 	@failed=; \
 	for grade in 115 130; do \
@@ -129,9 +130,15 @@ eco_power:
 	    $(MAKE) --no-print-directory $(ECO_VARS) power_read POWER_GRADE=$$grade POWER_CORNER=$$corner || failed="$$failed read_$${grade}_$$corner"; \
 	  done; \
 	  $(MAKE) --no-print-directory $(ECO_VARS) power_modes POWER_GRADE=$$grade || failed="$$failed modes_$$grade"; \
-	  $(MAKE) --no-print-directory $(ECO_VARS) power_split POWER_GRADE=$$grade || failed="$$failed split_$$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco_power: failed:$$failed"; exit 1; fi
+
+eco_power_split:
+	@failed=; \
+	for grade in 115 130; do \
+	  $(MAKE) --no-print-directory $(ECO_VARS) power_split POWER_GRADE=$$grade || failed="$$failed split_$$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco_power_split: failed:$$failed"; exit 1; fi
 
 eco_handoff:
 	$(MAKE) --no-print-directory $(ECO_VARS) handoff

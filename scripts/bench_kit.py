@@ -65,7 +65,8 @@ def model_files(args, design):
 
 def write_file_list(args, design, out):
     models, extra = model_files(args, design)
-    root = Path(args.design).parent
+    # the design file's paths are from the project's root, as sign-off takes them
+    root = Path(".")
     if args.netlist:
         packages = [root / name for name in design["files"] if name.endswith("_pkg.sv")]
         sources = packages + [Path(args.netlist)]

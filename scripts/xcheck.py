@@ -20,7 +20,7 @@ class CheckError(Exception):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json",
-                        help="design.json; its RTL files are taken relative to its folder")
+                        help="design file; its RTL files are taken from the project's root, as sign-off takes them")
     parser.add_argument("--netlist", help="simulate this netlist instead of the RTL")
     parser.add_argument("--simulator", help="simulator command; default $SIMULATE_RTL, "
                         "or $SIMULATE_NETLIST with --netlist")
@@ -50,7 +50,7 @@ def main():
         if args.netlist:
             sources = [Path(args.netlist)]
         else:
-            sources = [design_path.parent / name for name in design["files"]]
+            sources = [Path(name) for name in design["files"]]
         sources.append(Path(args.bench))
         for path in models + sources:
             if not path.is_file():
