@@ -567,3 +567,63 @@ found.
      - The round takes out buffers that drive store pins alone, a trim buffer first and then a leaf
        buffer of the tree, until the pin is in its window or the next step would pass it (0.354 ns).
      - ``make check_skew``, which failed the first candidate
+   * - 74
+     - Holding every wire of the base shorts the pins that the change moves: 13 spare inputs leave four tie
+       nets and the old driver's output leaves the count's enable net, and their Metal1, Via1 and Metal2
+       pieces still land on those 14 pins, so four tie cells would short to new signals and the old driver
+       would fight the spare ``nand2``.
+     - serious
+     - Before the route, the edit removes the shapes on each leaving pin and, outwards from them, every
+       shape that the net's other pins no longer need, on the changeable layers only; every other shape of
+       every net stays (``flow/eco_metal.tcl``, ``flow/eco_wires.tcl``).
+     - sign-off's LVS and routing checks on the ECO layout; the ECO spare report's check that no used
+       spare input is on a tie
+   * - 75
+     - Holding masks the way the first trial did routes the changed nets whole: eight register outputs and
+       the enable net, some from the scheduler to the port registers on the south edge, lose their upper
+       wires, and Metal4, Metal5, Via3 and Via4 change.
+     - serious
+     - Each new connection is a net of its own in a scratch session, routed on Metal1 to Metal3 from its
+       pin to a target box on its net's nearest Metal2 or Metal3 wire, with every other wire held as
+       special wires; its shapes are then added to the net's wire (``flow/eco_held_route.tcl``,
+       ``flow/eco_join.tcl``).
+     - sign-off's frozen check with ``layers`` Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 in both ECO
+       configurations; ``make eco_masks``, which fails on any other layer
+   * - 76
+     - The new ELEMENTS rule would live only in the patch, and a patch that also edits the documents stops
+       applying once the main-line text is corrected, failing the ECO bench and make signoff.
+     - serious
+     - The specification and the interface describe the count of release 1.5 and, beside it, that of
+       release 1.4; the patch holds RTL, model, bench and design file only.
+     - the ECO bench in CI (``make eco_bench``, ``make eco_bench_compare``), which applies the patch to a
+       copy of the main line
+   * - 77
+     - The base check guarded the DEF, not the base masks: the GDS also depends on the kit's cell and SRAM
+       layouts, the layer map and the merge, which no stage input covers, and release 1.4's record kept no
+       digest of its GDS.
+     - serious
+     - ``eco/base_1_4_layers.txt`` holds a digest of every layer of release 1.4's merged GDS (written by
+       ``scripts/gds_layer_digest.py``), and ``make base_check`` compares the rebuilt release 1.4 with it and
+       with the released DEF's MD5, in make signoff.
+     - ``make base_check``, and ``tests/cases/base_bad.py``, with which it fails on one changed layer
+   * - 78
+     - A spare tie's wire can run straight over a spare input that leaves it: on ``spare_sched0_nor2_1_6``
+       the tie's Metal2 stayed over pin ``B``, since the tie's other loads still needed it, and the router
+       could reach the pin only through it (a short left in the first held route).
+     - serious
+     - A tie net of spares that lies wholly on the changeable layers loses its wire and is routed again
+       whole with the new connections; a tie net with a shape on a held layer keeps its wire but for the
+       leaving pins' pieces.
+     - the held route's check of findings on routed nets, which failed the first attempt
+       (``runs/24_release_1_5.rst``)
+   * - 79
+     - The interface gives no AXI read latency, so the bench cannot see the cycle in which
+       ``STATUS.stopped`` rises from a read alone.
+     - moderate
+     - The bench finds each read's sample cycle from ``ELEMENTS``, which release 1.5 counts from the cycle of
+       an element's first command, moves its reads one cycle per test over both ``aclk`` phases, and takes
+       every register read to be sampled the same number of cycles after its address handshake (listed in
+       the README). On release 1.4's RTL the same check reads 11 cycles for 7, since ``ELEMENTS`` counts
+       there four cycles earlier.
+     - ``make eco_bench_compare``, with ``tests/cases/late_stop.patch`` (``STATUS.stopped`` a cycle late),
+       on which ``test=stop_on_fail`` fails

@@ -197,3 +197,13 @@ spare_eco_bad: $(ECO_LAYOUT)/eco.stamp
 	  SPARES_TSV=$(SPARE_BAD)/spares.tsv ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/spare_report.tcl
 	test "$$(grep -c '^FAIL' $(SPARE_BAD)/spare_report.txt)" = 1
 	grep -q '^FAIL used spare spare_sched0_xor2_1_20 has input A still on tie net' $(SPARE_BAD)/spare_report.txt
+
+# The join seen to fail: a held route with one Metal4 shape on a joined net
+ECO_JOIN_BAD := $(ECO_BUILD)/eco_join_bad
+.PHONY: eco_join_bad
+eco_join_bad: $(ECO_LAYOUT)/eco.stamp
+	rm -rf $(ECO_JOIN_BAD) && mkdir -p $(ECO_JOIN_BAD) && cp -r $(ECO_WORK) $(ECO_JOIN_BAD)/work
+	ECO_WORK=$(ECO_JOIN_BAD)/work $(RUN_LAYOUT) tests/cases/eco_join_bad.tcl
+	! ECO_WORK=$(ECO_JOIN_BAD)/work REPORTS=$(ECO_JOIN_BAD) LAYOUT_OUT=$(ECO_JOIN_BAD)/7_final.odb \
+	  $(RUN_LAYOUT) flow/eco_join.tcl > $(ECO_JOIN_BAD)/join.log 2>&1
+	grep "its shapes on the held layers changed" $(ECO_JOIN_BAD)/join.log
