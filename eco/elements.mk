@@ -112,7 +112,7 @@ ECO_CHECKS := check_utilization check_clock scan_flush xcheck bench_kit check_ho
   check_em check_em_130 check_em_130_fast
 
 .PHONY: eco_checks eco_power eco_power_split eco_handoff
-eco_checks:
+eco_checks: eco_sources
 	@failed=; \
 	for check in $(ECO_CHECKS); do \
 	  echo "eco_checks: $$check"; \
@@ -123,7 +123,7 @@ eco_checks:
 
 # the read element at slow and fast and every activity at typical, at both grades; then the split,
 # which takes the typical corner from the ECO's sign-off folders
-eco_power:
+eco_power: eco_sources
 	@failed=; \
 	for grade in 115 130; do \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
@@ -140,7 +140,7 @@ eco_power_split:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco_power_split: failed:$$failed"; exit 1; fi
 
-eco_handoff:
+eco_handoff: eco_sources
 	$(MAKE) --no-print-directory $(ECO_VARS) handoff
 
 # close-up of the change on the ECO layout, for doc/
