@@ -234,6 +234,25 @@ Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk
 ``test_mode`` must be 1 during scan: it bypasses the reset synchronizers, keeps every SRAM disabled and
 holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with the ELEMENTS fix made in six of its spare gates, in the metal
+and via layers alone (``runs/24_release_1_5.rst``). ``make eco_handoff`` gathers its views of both grades
+in ``build/fbist_elements/handoff``, as ``make handoff`` does for release 1.4. For the chip:
+
+- New masks: Metal1, Via1, Metal2, Via2 and Metal3. Every base-layer mask of release 1.4 and its Via3,
+  Metal4, Via4, Metal5, TopVia1 and TopMetal1 masks are reused; ``make base_check`` holds the rebuilt
+  base to release 1.4's GDS layer by layer, and ``make eco_masks`` lists the layers that differ.
+- Software: ``ELEMENTS`` counts only the elements whose first command reached the flash ports. After an
+  abort or a stop on first fail it can read one less than release 1.4, and 0 with ``BANK_ENABLE`` at 0;
+  a test that runs to its END with a bank enabled reads the same. Nothing else changes at the ports or
+  in the register map.
+- Timing views: every arc of release 1.4's kept, values within 2.7 ps; paths to and from the block need
+  no new budget. Pins, outline, keep-out, taps and the abstract are release 1.4's.
+- Scan: release 1.4's chains and flops; no spare flop is used.
+- Supply: the workload's power and the tap table of release 1.4 stand.
+
 Release 1.4
 -----------
 

@@ -1,3 +1,23 @@
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with one fix made in its spare cells, in the metal and via layers
+alone: ``ELEMENTS`` counts only the elements of a test whose first command reached the flash ports. Its
+floorplan, pins, grid, clocks, constraints and both speed grades are release 1.4's. For the chip:
+
+- Software: after an abort or a stop on first fail, ``ELEMENTS`` no longer counts an element that the
+  scheduler had taken but that put no command on the ports, so it can read one less than release 1.4
+  did; with ``BANK_ENABLE`` at 0 it reads 0. A test that runs to its END with a bank enabled reads the
+  same in both releases (``doc/interface.rst``, Test start and end).
+- Masks: five new masks, Metal1, Via1, Metal2, Via2 and Metal3. Every base layer of release 1.4 and its
+  Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 masks are reused unchanged (``make eco_masks``).
+- Timing views: written again from the ECO layout. Every arc of release 1.4's views is kept and none is
+  new; values moved by at most 2.7 ps (``make views_compare``). The abstract (LEF) is release 1.4's byte
+  for byte.
+- Scan: release 1.4's chains; the used spares are gates only, so the patterns need no change for them.
+- Power: 63.90 mW (typical) at 115 MHz and 72.23 mW at 130 MHz for the workload, as release 1.4; the
+  tap feeds of release 1.3 stand.
+
 Release 1.4
 -----------
 

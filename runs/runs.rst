@@ -469,3 +469,33 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 729,342
      - ``22_metal_eco_trial.rst``
+   * - release 1.5's held route, first attempt (spare ties held but for the leaving pins' pieces)
+     - 74bf71d (before it)
+     - held route stopped: one short between a connection and a spare tie's Metal2
+     - 
+     - 
+     - 
+     - 
+     - 1 on a routed net
+     - 729,342
+     - ``24_release_1_5.rst``
+   * - release 1.5's ECO, trial of both configurations in the working build
+     - 74bf71d
+     - whole sign-off of ``fbist-elements`` and ``fbist-elements-130``: every check but the record passed
+     - +1.431 (115 MHz), +0.428 (130 MHz)
+     - 0
+     - +0.0103
+     - 
+     - 0 (deck)
+     - 729,342
+     - ``24_release_1_5.rst``
+   * - release 1.5, clean checkout, with ``--record``
+     - 063f156
+     - whole sign-off of ``fbist``, ``fbist-130``, ``fbist-elements`` and ``fbist-elements-130``, SIGNOFF PASS
+     - +1.431 (115 MHz), +0.428 (130 MHz)
+     - 0
+     - +0.0103
+     - 
+     - 0 (deck)
+     - 729,342, unchanged
+     - ``24_release_1_5.rst``

@@ -58,16 +58,40 @@ fbist-elements,bench_shift_start_ns,173297
 fbist-elements,bench_workload_end_ns,77059.4
 fbist-elements,bench_workload_start_ns,5795.22
 fbist-elements,cell_area_um2,729342
-fbist-elements,compare_gbps,66.5627
+fbist-elements,compare_gbps,58.8844
 fbist-elements,core_area_um2,3.5546e+06
 fbist-elements,die_area_um2,3.63927e+06
 fbist-elements,excepted_endpoints,12
 fbist-elements,exceptions,8
-fbist-elements,hold_slack_ns,0.01031
-fbist-elements,max_delays_ns,23.076
-fbist-elements,period_ns,7.692
-fbist-elements,power_mw,72.2265
-fbist-elements,setup_slack_ns,0.429075
+fbist-elements,hold_slack_ns,0.010335
+fbist-elements,max_delays_ns,26.085
+fbist-elements,period_ns,8.695
+fbist-elements,power_mw,63.8973
+fbist-elements,setup_slack_ns,1.43089
 fbist-elements,synth_cells,25425
 fbist-elements,timed_endpoints,36959
-fbist-elements,wire_length_um,3.39769e+06
+fbist-elements,wire_length_um,3.3977e+06
+fbist-elements-130,bench_compare_bits_per_cycle,512
+fbist-elements-130,bench_cycles,8192
+fbist-elements-130,bench_mbist_end_ns,276366
+fbist-elements-130,bench_mbist_start_ns,232896
+fbist-elements-130,bench_program_end_ns,46800.8
+fbist-elements-130,bench_program_start_ns,46244.4
+fbist-elements-130,bench_shift_end_ns,293277
+fbist-elements-130,bench_shift_start_ns,173297
+fbist-elements-130,bench_workload_end_ns,77059.4
+fbist-elements-130,bench_workload_start_ns,5795.22
+fbist-elements-130,cell_area_um2,729342
+fbist-elements-130,compare_gbps,66.5627
+fbist-elements-130,core_area_um2,3.5546e+06
+fbist-elements-130,die_area_um2,3.63927e+06
+fbist-elements-130,excepted_endpoints,12
+fbist-elements-130,exceptions,8
+fbist-elements-130,hold_slack_ns,0.010335
+fbist-elements-130,max_delays_ns,23.076
+fbist-elements-130,period_ns,7.692
+fbist-elements-130,power_mw,72.2278
+fbist-elements-130,setup_slack_ns,0.42789
+fbist-elements-130,synth_cells,25425
+fbist-elements-130,timed_endpoints,36959
+fbist-elements-130,wire_length_um,3.3977e+06
