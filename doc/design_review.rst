@@ -627,3 +627,16 @@ found.
        there four cycles earlier.
      - ``make eco_bench_compare``, with ``tests/cases/late_stop.patch`` (``STATUS.stopped`` a cycle late),
        on which ``test=stop_on_fail`` fails
+   * - 80
+     - The four-state reset check and the kit-model bench took a design file's RTL paths from its own
+       folder, which is the root for ``design.json`` but not for the ECO's design file of the patched
+       copy, whose paths are from the root as sign-off reads them: both failed on the ECO layout.
+     - moderate
+     - Both scripts take the paths from the project's root, as sign-off does.
+     - ``make eco_checks`` (``xcheck``, ``bench_kit``), which failed first in the working build
+   * - 81
+     - ``make eco_power`` in a clean checkout ran before any target had written the patched copy's design
+       file, and every power run stopped on it.
+     - minor
+     - ``eco_power``, ``eco_checks`` and ``eco_handoff`` name ``eco_sources`` as a prerequisite (063f156).
+     - the release run (``runs/24_release_1_5.rst``)
