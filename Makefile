@@ -179,14 +179,17 @@ $(BUILD)/equivalence/stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
 	$(call run_stage,equivalence,$(LAYOUT_DIR)/4_4_detail_place.v $(RTL_FILES) tools/tools.mk,LANES=$(LANES),\
 	$(call check_equivalence,$(BUILD)/equivalence/run,$(LAYOUT_DIR)/4_4_detail_place.v,$(SYNTH)/stages))
 
-# The placed netlist against an earlier release's RTL (REFERENCE_COMMIT), for an RTL change that
-# keeps every cycle. With make equivalence, which proves the same netlist against this RTL, it
-# shows the two RTL versions equal; the checker takes only a gate netlist as the candidate.
-REFERENCE_COMMIT ?= 7bc9398
+# The placed netlist against an earlier release's RTL (REFERENCE_COMMIT, with REFERENCE_PATCH from
+# that commit applied when named), for an RTL change that keeps every cycle. With make equivalence,
+# which proves the same netlist against this RTL, it shows the two RTL versions equal; the checker
+# takes only a gate netlist as the candidate. The default is release 1.5's patched RTL.
+REFERENCE_COMMIT ?= 063f156
+REFERENCE_PATCH ?= eco/elements.patch
 .PHONY: rtl_equivalence
 rtl_equivalence: $(LAYOUT_DIR)/4_place.stamp
 	rm -rf $(BUILD)/rtl_reference && mkdir -p $(BUILD)/rtl_reference
-	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(BUILD)/rtl_reference
+	git archive $(REFERENCE_COMMIT) rtl tb $(REFERENCE_PATCH) | tar -x -C $(BUILD)/rtl_reference
+	$(if $(REFERENCE_PATCH),patch -d $(BUILD)/rtl_reference -p1 --no-backup-if-mismatch < $(BUILD)/rtl_reference/$(REFERENCE_PATCH))
 	$(call check_equivalence,$(BUILD)/rtl_equivalence,$(LAYOUT_DIR)/4_4_detail_place.v,$(SYNTH)/stages,$(addprefix $(BUILD)/rtl_reference/,$(RTL_FILES)))
 
 # sign-off's constraint checks on the placed layout
@@ -220,6 +223,28 @@ bench_lanes2:
 	grep -qx "FIGURE compare_bits_per_cycle 256.00" $(LANES2_DIR)/workload.log || failed="$$failed compare_bits_per_cycle"; \
 	if [ -n "$$failed" ]; then echo "bench_lanes2: failed:$$failed"; exit 1; fi
 
+# The bench must see STATUS.stopped set a cycle late (tests/cases/late_stop.patch on a copy of the
+# RTL): test=stop_on_fail fails there on the stopped cycle, and passes on the RTL as it is.
+LATE_STOP_DIR := $(BUILD)/bench_late_stop
+.PHONY: bench_late_stop
+bench_late_stop:
+	@rm -rf $(LATE_STOP_DIR) && mkdir -p $(LATE_STOP_DIR)/late && cp -r rtl tb $(LATE_STOP_DIR)/late/; \
+	patch -s -d $(LATE_STOP_DIR)/late -p1 < tests/cases/late_stop.patch || exit 1; \
+	failed=; \
+	for source in . $(LATE_STOP_DIR)/late; do \
+	  folder=$$(realpath $$source); \
+	  label=$$([ $$source = . ] && echo rtl || echo late_stop); \
+	  sed -e "s#^rtl/#$$folder/rtl/#; s#^tb/#$$folder/tb/#" tb/fbist_tb.f > $(LATE_STOP_DIR)/$$label.f; \
+	  log=$$(realpath $(LATE_STOP_DIR))/$$label.log; \
+	  ( timeout 600 $(SIMULATE_RTL) -f $(LATE_STOP_DIR)/$$label.f --top fbist_tb +test=stop_on_fail ) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=fail; fi; \
+	  echo "bench_late_stop: $$label: $$result"; \
+	  expected=$$([ $$label = rtl ] && echo pass || echo fail); \
+	  [ $$result = $$expected ] || failed="$$failed $$label"; \
+	done; \
+	grep -q "STATUS.stopped rises 8 cycles" $(LATE_STOP_DIR)/late_stop.log || failed="$$failed no_stopped_mismatch"; \
+	if [ -n "$$failed" ]; then echo "bench_late_stop: unexpected:$$failed"; exit 1; fi
+
 # floorplan and scan targets on the placed design
 PLACED_ODB ?= $(LAYOUT_DIR)/4_4_detail_place.odb
 PLACED_PREREQ ?= $(LAYOUT_DIR)/4_place.stamp
@@ -229,9 +254,9 @@ check_floorplan: $(PLACED_PREREQ)
 
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it. The benches need no layout and always run.
-CI_BENCHES := bench bench_lanes2 eco_bench eco_bench_compare
+CI_BENCHES := bench bench_lanes2 bench_late_stop
 CI_STEPS := check_configs bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2 \
-  eco_bench eco_bench_compare
+  bench_late_stop
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \
@@ -318,19 +343,6 @@ spare_picture: $(FINAL_PREREQ)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def PICTURE=$(BUILD)/$(DESIGN)_spares.png \
 	  $(RUN_OPENROAD) scripts/spare_picture.tcl
 	convert $(BUILD)/$(DESIGN)_spares.png -colors 64 PNG8:doc/spare_clusters.png
-
-# Release 1.4 as taped out: the rebuilt final DEF against the released MD5 and every layer of the
-# rebuilt GDS against the committed digest of release 1.4's GDS (scripts/gds_layer_digest.py wrote
-# eco/base_1_4_layers.txt). Release 1.5's ECO is only valid on this base. base_check_bad changes one
-# layer and one byte of the DEF, and the check must fail on exactly those.
-.PHONY: base_check base_check_bad
-base_check: $(LAYOUT_DIR)/7_final_gds.stamp
-	mkdir -p $(REPORTS)
-	$(PYTHON_EXE) scripts/base_check.py --def $(FINAL).def --gds $(FINAL).gds --digest eco/base_1_4_layers.txt \
-	  --threads $(THREADS) --out $(REPORTS)/base_layers.txt
-base_check_bad: $(LAYOUT_DIR)/7_final_gds.stamp
-	$(PYTHON_EXE) tests/cases/base_bad.py --def $(FINAL).def --gds $(FINAL).gds --digest eco/base_1_4_layers.txt \
-	  --threads $(THREADS) --out $(BUILD)/base_bad
 
 # electromigration, tap currents and drop from sign-off's ir folder of its last whole run
 GRID_INPUTS = --def $(FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -538,8 +550,6 @@ SIGNOFF_130_OUT := build/signoff/$(DESIGN)-130
 check_configs:
 	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG) --drop name vars goal --mode-vars --power-sources
 	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG) --mode-vars --power-sources
-	python3 scripts/config_compare.py $(ECO_CONFIG) $(ECO_130_CONFIG) --drop name vars goal --mode-vars --power-sources
-	python3 scripts/config_compare.py $(ECO_CONFIG) $(ECO_ACTIVITY_CONFIG) --mode-vars --power-sources
 
 # Electromigration at 1.25 times the 130 MHz workload's power: at the typical corner from the
 # 130 MHz sign-off's own folder, and at the fast corner from a power run of its own.
@@ -548,11 +558,9 @@ check_em_130:
 check_em_130_fast:
 	$(MAKE) --no-print-directory power_read POWER_GRADE=130 POWER_CORNER=fast_1p32V_m40C
 
-# The whole sign-off from a clean checkout: release 1.4's layout, sign-off's own run at each grade
-# and our checks; the base check against the taped-out release 1.4; then release 1.5's ECO on it,
-# signed off at both grades, with its masks and our checks. Every check runs even after a failure,
-# and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv for all four
-# configurations.
+# The whole sign-off from a clean checkout: the layout, sign-off's own run at each grade and our
+# checks. Every check runs even after a failure, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both configurations.
 .PHONY: signoff_checks
 signoff: gds picture
 	@$(MAKE) --no-print-directory signoff_checks
@@ -562,11 +570,11 @@ signoff_checks:
 	$(MAKE) --no-print-directory check_configs || failed="$$failed check_configs"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	signoff run $(SIGNOFF_130_CONFIG) --out $(SIGNOFF_130_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_130"; \
-	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast base_check eco_signoff eco_masks eco_checks; do \
+	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	configs="$(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG) $(ECO_CONFIG) $(ECO_130_CONFIG)"; \
+	configs="$(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG)"; \
 	if [ -n "$$failed" ]; then echo "signoff $$configs: failed:$$failed"; exit 1; fi; \
 	echo "signoff $$configs: every check passed"
 
@@ -666,5 +674,5 @@ clean:
 
 FORCE:
 
-# release 1.5, the metal-only ECO on release 1.4's spare cells
-include eco/elements.mk
+# metal-only ECOs on the final database
+include eco/eco.mk

@@ -595,8 +595,8 @@ found.
      - serious
      - The specification and the interface describe the count of release 1.5 and, beside it, that of
        release 1.4; the patch holds RTL, model, bench and design file only.
-     - the ECO bench in CI (``make eco_bench``, ``make eco_bench_compare``), which applies the patch to a
-       copy of the main line
+     - the ECO bench in CI of release 1.5 (``make eco_bench``, ``make eco_bench_compare`` at 063f156), which
+       applied the patch to a copy of the main line; the main line has carried the patch since release 1.6
    * - 77
      - The base check guarded the DEF, not the base masks: the GDS also depends on the kit's cell and SRAM
        layouts, the layer map and the merge, which no stage input covers, and release 1.4's record kept no
@@ -605,7 +605,8 @@ found.
      - ``eco/base_1_4_layers.txt`` holds a digest of every layer of release 1.4's merged GDS (written by
        ``scripts/gds_layer_digest.py``), and ``make base_check`` compares the rebuilt release 1.4 with it and
        with the released DEF's MD5, in make signoff.
-     - ``make base_check``, and ``tests/cases/base_bad.py``, with which it fails on one changed layer
+     - ``make base_check``, and ``tests/cases/base_bad.py``, with which it fails on one changed layer (both
+       at 063f156; they left the main line with release 1.4's base)
    * - 78
      - A spare tie's wire can run straight over a spare input that leaves it: on ``spare_sched0_nor2_1_6``
        the tie's Metal2 stayed over pin ``B``, since the tie's other loads still needed it, and the router
@@ -622,11 +623,11 @@ found.
      - moderate
      - The bench finds each read's sample cycle from ``ELEMENTS``, which release 1.5 counts from the cycle of
        an element's first command, moves its reads one cycle per test over both ``aclk`` phases, and takes
-       every register read to be sampled the same number of cycles after its address handshake (listed in
-       the README). On release 1.4's RTL the same check reads 11 cycles for 7, since ``ELEMENTS`` counts
-       there four cycles earlier.
-     - ``make eco_bench_compare``, with ``tests/cases/late_stop.patch`` (``STATUS.stopped`` a cycle late),
-       on which ``test=stop_on_fail`` fails
+       every register read to be sampled the same number of cycles after its address handshake. On release
+       1.4's RTL the same check reads 11 cycles for 7, since ``ELEMENTS`` counts there four cycles earlier.
+       From release 1.6 the interface gives the read timing (Register map).
+     - ``make bench_late_stop`` in CI, with ``tests/cases/late_stop.patch`` (``STATUS.stopped`` a cycle
+       late), on which ``test=stop_on_fail`` fails (``make eco_bench_compare`` in release 1.5)
    * - 80
      - The four-state reset check and the kit-model bench took a design file's RTL paths from its own
        folder, which is the root for ``design.json`` but not for the ECO's design file of the patched

@@ -433,16 +433,14 @@ where a change cannot be routed within them. ``make eco_masks`` compares the mer
 with release 1.4's and fails if a layer other than the drawn Metal1 to Metal3, Via1 and Via2 differs. The
 ECO's sign-off configurations freeze ``base_layers``, ``pins``, ``pin_order`` and ``outline`` against the
 released DEF, and list the held masks (Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1) under ``layers``.
-Their equivalence and RTL checks read the patched copy of the sources, which make writes from a patch in
-``eco/`` with its own design file. ``make base_check`` first checks that the rebuilt base is the taped-out
-release 1.4: its final DEF's MD5 and each GDS layer's digest against ``eco/base_1_4_layers.txt``.
+Their equivalence and RTL checks read the patched copy of the sources, which make writes from
+``eco/NAME.patch`` with its own design file. ``eco/eco.mk`` runs the stage for a change named by ``ECO``.
 
-Release 1.5 is this stage with the ELEMENTS fix (``eco/elements.patch``, ``eco/elements.tcl``,
-``eco/elements.mk``, ``signoff/fbist_elements.toml`` at 115 MHz and ``signoff/fbist_elements_130.toml`` at
-130 MHz). The change is not in ``rtl/`` or ``tb/``, which stay release 1.4's so that make rebuilds its
-database; the specification and the interface describe both counts. ``runs/22_metal_eco_trial.rst`` is the
-record of the first trial, which routed the changed nets whole and changed nine masks, and
-``runs/24_release_1_5.rst`` that of the release.
+Release 1.5 was this stage with the ELEMENTS fix on release 1.4's database, with a base check that held
+the rebuilt release 1.4 to its released DEF and GDS (all at 063f156). The main line has carried the fix in
+``rtl/`` and ``tb/`` since release 1.6, so the change's own files left it; ``runs/22_metal_eco_trial.rst``
+is the record of the first trial, which routed the changed nets whole and changed nine masks, and
+``runs/24_release_1_5.rst`` that of the release. The stage last ran there.
 
 Functional ECO
 --------------

@@ -8,9 +8,9 @@ reading check below finds the views at odds with each other. Nothing in the fold
 repository. Its ``README.rst`` lists each file, the step that made it, the commit, and whether the tree
 was clean.
 
-Release 1.5 is handed off the same way from its ECO layout: ``make eco_handoff`` runs the same target with
-the ECO's final database, its two sign-off folders and its power runs (``make eco_power``), into
-``build/fbist_elements/handoff/``, and quotes the ECO stage's and its merge's stamps.
+A metal-only ECO is handed off the same way from its own layout: ``make eco_handoff`` runs the same
+target with the ECO's final database, its two sign-off folders and its power runs (``make eco_power``),
+and quotes the ECO stage's and its merge's stamps. Release 1.5 was handed off so, at 063f156.
 
 Contents
 --------

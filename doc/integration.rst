@@ -238,12 +238,12 @@ Release 1.5
 -----------
 
 Release 1.5 is release 1.4's layout with the ELEMENTS fix made in six of its spare gates, in the metal
-and via layers alone (``runs/24_release_1_5.rst``). ``make eco_handoff`` gathers its views of both grades
-in ``build/fbist_elements/handoff``, as ``make handoff`` does for release 1.4. For the chip:
+and via layers alone (``runs/24_release_1_5.rst``). ``make eco_handoff`` at 063f156 gathered its views of both
+grades, as ``make handoff`` does for a full layout. For the chip:
 
 - New masks: Metal1, Via1, Metal2, Via2 and Metal3. Every base-layer mask of release 1.4 and its Via3,
-  Metal4, Via4, Metal5, TopVia1 and TopMetal1 masks are reused; ``make base_check`` holds the rebuilt
-  base to release 1.4's GDS layer by layer, and ``make eco_masks`` lists the layers that differ.
+  Metal4, Via4, Metal5, TopVia1 and TopMetal1 masks are reused; release 1.5's base check held the rebuilt
+  base to release 1.4's GDS layer by layer, and ``make eco_masks`` listed the layers that differ.
 - Software: ``ELEMENTS`` counts only the elements whose first command reached the flash ports. After an
   abort or a stop on first fail it can read one less than release 1.4, and 0 with ``BANK_ENABLE`` at 0;
   a test that runs to its END with a bank enabled reads the same. Nothing else changes at the ports or

@@ -354,6 +354,16 @@ Byte addresses. Every access is a whole 32-bit word, and a mapped address whose 
 answers SLVERR and changes nothing. ``wstrb`` is honoured in the registers and in the
 image window, and ignored in the program, code and counter windows, which always write whole words.
 
+Every transfer takes a fixed number of cycles. A ready rises one ``aclk`` cycle after the slave sees its
+valid, so the address handshake of a read is the second ``aclk`` edge with ``s_axi_arvalid`` high. Count
+that edge as ``clk`` edge 0. A register read returns the value that the register holds in the ``clk``
+cycle after edge 0, which includes a change made at edge 0, and ``s_axi_rvalid`` rises with the data at
+``clk`` edge 2, the next ``aclk`` edge. A read of the program, code, image, log or counter window that is
+served gets its word from the memory and raises ``s_axi_rvalid`` at ``clk`` edge 6. A window access that
+is refused with SLVERR answers at edge 2, as a register does. Writes answer on ``s_axi_bvalid`` at the
+same edges as reads of the same address. The bench relies on these figures when it finds the cycle in
+which ``STATUS.stopped`` rises.
+
 .. list-table::
    :header-rows: 1
 

@@ -59,9 +59,8 @@ Checks of our own
      - ``scripts/config_compare.py`` (``make check_configs``, also in CI)
      - ``signoff/fbist_130.toml`` and ``signoff/fbist_activity.toml`` repeat ``signoff/fbist.toml`` but
        for their names, variables, the functional mode's period, the power workload and (130 MHz) the
-       goals; ``signoff/fbist_elements_130.toml`` and ``signoff/fbist_elements_activity.toml`` repeat
-       ``signoff/fbist_elements.toml`` the same way
-     - the six configurations
+       goals
+     - the three configurations
    * - electromigration at 130 MHz
      - ``scripts/check_em.py`` (``make check_em_130``, ``make check_em_130_fast``)
      - as above, at 1.25 times the 130 MHz workload, typical and fast corners
@@ -77,11 +76,6 @@ Checks of our own
      - ``scripts/spare_mapping.py`` (``make spare_mapping``)
      - every cell of each list in ``eco/changes`` on a free spare of its type within 300 um
      - the spare report's listing
-   * - base of release 1.5
-     - ``scripts/base_check.py`` (``make base_check``), digest by ``scripts/gds_layer_digest.py``
-     - the rebuilt release 1.4's final DEF of MD5 ``bc69d597...`` and every GDS layer equal to
-       ``eco/base_1_4_layers.txt`` (shape and polygon counts, texts, hash of the merged shapes)
-     - final DEF and merged GDS of the base
    * - spares on an ECO layout
      - ``scripts/spare_report.tcl`` with ``SPARE_MODE=eco`` (in ``make eco_checks``)
      - every used spare's inputs off the ties, every free spare's on them, ties of at most 8 loads, spare
@@ -97,12 +91,11 @@ Checks of our own
        each joined wire's shapes equal to the old ones and the route's; no antenna violation
      - the edit's database and the held route's shapes
 
-``make signoff`` runs both configurations of release 1.4 and then these checks, then the base check,
-release 1.5's ECO with both of its configurations, its masks, and on its layout the checks above
-(``make eco_checks``). Each check of release 1.5 has its bad input: ``make base_check_bad``
-(``tests/cases/base_bad.py``), ``make spare_eco_bad`` (``tests/cases/spare_eco_bad.tcl``), ``make
-eco_join_bad`` (``tests/cases/eco_join_bad.tcl``), ``make eco_masks ECO_MASKS=...`` with a shorter list,
-and for the patched bench ``make eco_bench_compare`` (``tests/cases/late_stop.patch``). Of the figures that depend on the
+``make signoff`` runs both configurations and then these checks. The last three rows belong to a
+metal-only ECO (``eco/eco.mk``), which ``make eco_signoff`` and ``make eco_checks`` run on its own layout;
+they last ran on release 1.5 at 063f156, where each had its bad input (``make spare_eco_bad``, ``make
+eco_join_bad``, ``make eco_masks ECO_MASKS=...`` with a shorter list). The bench's check of the cycle in
+which ``STATUS.stopped`` rises fails on ``tests/cases/late_stop.patch`` (``make bench_late_stop``, in CI). Of the figures that depend on the
 period, the drop is sign-off's at each grade and EM is ours at each grade; the trunk width, insertion
 delay, hold cells and skew are figures of the one layout and its parasitics, which do not change with the
 period, so they are measured once. The configuration check failed when the 130 MHz file's goals were

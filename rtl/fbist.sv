@@ -339,6 +339,7 @@ module fbist
   logic [31:0] template_data;
   logic        template_valid;
   logic        template_ready;
+  logic        element_started;
 
   fbist_huff_decoder u_decoder (
     .clk              (clk),
@@ -373,6 +374,7 @@ module fbist
     .template_data    (template_data),
     .template_valid   (template_valid),
     .template_ready   (template_ready),
+    .element_started  (element_started),
     .element_count    (element_count),
     .decoder_error    (decoder_error)
   );
@@ -435,7 +437,9 @@ module fbist
     .issue_read     (issue_read),
     .issue_banks    (issue_banks),
     .issue_addr     (issue_addr),
-    .issue_element  (issue_element)
+    .issue_element  (issue_element),
+    .element_count_odd (element_count[0]),
+    .element_started   (element_started)
   );
 
   // image stores

@@ -50,6 +50,7 @@ module fbist_huff_decoder
   output logic [31:0]  template_data,
   output logic         template_valid,
   input  logic         template_ready,
+  input  logic         element_started,
   output logic [7:0]   element_count,
   output logic         decoder_error
 );
@@ -365,7 +366,7 @@ module fbist_huff_decoder
       element_count <= '0;
       decoder_error <= 1'b0;
     end else begin
-      if (pop && (head[2:0] != OP_END)) begin
+      if (element_started) begin
         element_count <= element_count + 8'd1;
       end
       if ((error_pending || push_error) && (count_next == 4'd1) && !abort) begin

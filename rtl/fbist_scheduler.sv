@@ -63,7 +63,11 @@ module fbist_scheduler
   output logic         issue_read,
   output logic [3:0]   issue_banks,
   output logic [15:0]  issue_addr,
-  output logic [6:0]   issue_element
+  output logic [6:0]   issue_element,
+
+  // element count
+  input  logic         element_count_odd,
+  output logic         element_started
 );
 
   localparam int GROUPS = (BANKS + LANES - 1) / LANES;
@@ -344,6 +348,11 @@ module fbist_scheduler
   assign late_margin = stage_margin[5:4];
   assign late_element = stage_element[20:14];
   assign late_read = late_cmd == CMD_READ;
+
+  // first command of an element
+  // The decoder counts an element when its first command is loaded into the port registers. Elements reach
+  // the ports in order, and until then the count equals the element's index, so bit 0 is enough to compare.
+  assign element_started = late_valid && (|late_banks) && (late_element[0] == element_count_odd);
 
   // issue tags, cycle 0
   always_ff @(posedge pipe_clk or negedge rst_n) begin

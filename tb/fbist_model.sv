@@ -267,6 +267,7 @@ package fbist_model_pkg;
     longint total_cycles;
     longint cycles_run;
     int elements_run;
+    int elements_taken;
 
     // command cycle of the first failing read (-1: none), and STATUS.stopped
     longint first_fail;
@@ -440,24 +441,28 @@ package fbist_model_pkg;
       word_t word;
       int steps;
       longint element_start;
+      bit commanded;
+      bit counted;
       flash.copy_from(flash_before);
       clear_results();
       cycles_run = 0;
       elements_run = 0;
+      elements_taken = 0;
       first_fail = -1;
       element_start = 0;
       foreach (elements[index]) begin
         march = elements[index];
         steps = address_cycles(march);
-        // The scheduler takes a template four cycles ahead of the ports, so an element whose
-        // start falls within three cycles after the last command that left is counted too.
+        // The scheduler takes a template four cycles ahead of the ports, so after a cut it has
+        // also taken an element that starts within three cycles after the last command that left.
         if (max_cycles >= 0 && element_start >= max_cycles) begin
           if (element_start < max_cycles + 4)
-            elements_run++;
+            elements_taken++;
           break;
         end
-        elements_run++;
+        elements_taken++;
         element_start += element_cycles(index);
+        counted = 0;
         for (int offset = 0; offset < address_count(); offset++) begin
           addr = march[TPL_DESCEND] ? 16'(addr_last - offset) : 16'(addr_first + offset);
           word = expected_word(march, addr);
@@ -465,9 +470,11 @@ package fbist_model_pkg;
             if (max_cycles >= 0 && cycles_run >= max_cycles)
               break;
             cycles_run++;
+            commanded = 0;
             for (int b = 0; b < 4; b++) begin
               if (!bank_enable[b])
                 continue;
+              commanded |= march[2:0] != OP_READ || bank_reads(b, step);
               case (march[2:0])
                 OP_READ:
                   if (bank_reads(b, step) && record_read(b, index, addr, word) && first_fail < 0)
@@ -475,6 +482,12 @@ package fbist_model_pkg;
                 OP_PROGRAM: flash.program_word(b, addr, word);
                 default:    flash.erase(b, addr);
               endcase
+            end
+
+            // ELEMENTS counts an element once one of its commands is on the ports
+            if (commanded && !counted) begin
+              elements_run++;
+              counted = 1;
             end
           end
         end

@@ -1,14 +1,15 @@
-# Release 1.5: ELEMENTS counted at the flash ports, a metal-only ECO on release 1.4's routed database
+# Metal-only ECO on the main line's routed database, in spare cells
 #
-# The patch is applied to a copy of the sources under the ECO's build folder, and the copy is
-# synthesized for the equivalence proofs. The layout change is the change's own script in spare
-# cells on release 1.4's final database, in three steps: the edit (flow/eco_metal.tcl), the new
-# connections routed with every other wire held (flow/eco_held_route.tcl) and their join
-# (flow/eco_join.tcl). Both grades are signed off, as the base's are.
+# A change is named by ECO and lives in eco/NAME.tcl (the edit on the final database), with any RTL
+# or bench change as eco/NAME.patch, applied to a copy of the sources under the ECO's build folder,
+# and its own sign-off configurations signoff/fbist_NAME.toml, signoff/fbist_NAME_130.toml and
+# signoff/fbist_NAME_activity.toml. The layout change runs in three steps: the edit
+# (flow/eco_metal.tcl), the new connections routed with every other wire held
+# (flow/eco_held_route.tcl) and their join (flow/eco_join.tcl). Both grades are signed off.
 
-ECO := elements
+ECO ?=
 ECO_NAME := $(DESIGN)-$(ECO)
-ECO_PATCH := eco/$(ECO).patch
+ECO_PATCH := $(wildcard eco/$(ECO).patch)
 ECO_BUILD := build/$(DESIGN)_$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
@@ -26,21 +27,26 @@ RELEASE_LAYOUT := $(BUILD)/layout
 RELEASE_FINAL := $(RELEASE_LAYOUT)/7_final
 ECO_SOURCES := $(RTL_FILES) $(shell find tb tests/cases doc -type f | sort) design.json $(ECO_PATCH)
 
+.PHONY: eco_named
+eco_named:
+	@[ -n "$(ECO)" ] && [ -f eco/$(ECO).tcl ] && [ -f $(ECO_CONFIG) ] || \
+	  { echo "eco: name a change with eco/NAME.tcl and $(DESIGN)_NAME sign-off configurations (make ECO=NAME ...)"; exit 1; }
+
 ECO_STAMPS := $(ECO_SRC)/stamp $(ECO_SYNTH)/stamp $(ECO_LAYOUT)/eco.stamp $(ECO_LAYOUT)/eco_gds.stamp \
   $(ECO_BUILD)/equivalence/stamp
 $(ECO_STAMPS): private STAGE_LOGS := $(ECO_BUILD)/logs
 $(ECO_STAMPS): private REPORTS := $(ECO_REPORTS)
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence eco_bench eco_signoff
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence eco_signoff
 
 # Patched copy of the sources. Sign-off resolves the paths of a design file from the project's
 # root, so the ECO's design file names the copy's files by their paths from the root.
 eco_sources: $(ECO_SRC)/stamp
-$(ECO_SRC)/stamp: FORCE
+$(ECO_SRC)/stamp: eco_named FORCE
 	$(call run_stage,eco_sources,$(ECO_SOURCES),$(ECO_SRC),\
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && \
 	cp -r rtl tb doc design.json $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH) && \
+	$(if $(ECO_PATCH),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH) &&) \
 	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DESIGN))
 
 # the patched RTL synthesized, for the equivalence proofs only
@@ -56,7 +62,7 @@ ECO_LAYOUT_INPUTS := $(RELEASE_FINAL).odb eco/$(ECO).tcl $(ECO_LAYOUT_SCRIPTS) $
 ECO_LAYOUT_ENV := LAYOUT_IN=$(RELEASE_FINAL).odb LAYOUT_OUT=$(ECO_FINAL).odb REPORTS=$(ECO_REPORTS) \
   ECO_CHANGE=eco/$(ECO).tcl ECO_WORK=$(ECO_WORK)
 eco_layout: $(ECO_LAYOUT)/eco.stamp
-$(ECO_LAYOUT)/eco.stamp: $(RELEASE_LAYOUT)/7_final.stamp FORCE
+$(ECO_LAYOUT)/eco.stamp: eco_named $(RELEASE_LAYOUT)/7_final.stamp FORCE
 	$(call run_stage,eco_layout,$(ECO_LAYOUT_INPUTS),,\
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) && \
 	$(ECO_LAYOUT_ENV) $(RUN_LAYOUT) flow/eco_metal.tcl && \
@@ -78,11 +84,7 @@ $(ECO_BUILD)/equivalence/stamp: $(ECO_LAYOUT)/eco.stamp $(ECO_SYNTH)/stamp FORCE
 	$(call run_stage,eco_equivalence,$(ECO_FINAL).v $(ECO_RTL_FILES) tools/tools.mk,LANES=$(LANES),\
 	$(call check_equivalence,$(ECO_BUILD)/equivalence/run,$(ECO_FINAL).v,$(ECO_SYNTH)/stages,$(ECO_RTL_FILES)))
 
-# the patched testbench on the patched RTL, in CI
-eco_bench: eco_sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
-
-# The whole sign-off of release 1.5 at both grades, each in a folder of its own
+# The whole sign-off of the ECO at both grades, each in a folder of its own
 eco_signoff: eco_gds eco_synth eco_equivalence
 	@failed=; \
 	rm -rf $(ECO_SIGNOFF_OUT) $(ECO_130_SIGNOFF_OUT); \
@@ -91,9 +93,9 @@ eco_signoff: eco_gds eco_synth eco_equivalence
 	if [ -n "$$failed" ]; then echo "eco_signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco_signoff: $(ECO_NAME) and $(ECO_NAME)-130 passed"
 
-# GDS layers whose merged shapes differ between release 1.4 and the ECO: only the drawn layers of
-# Metal1 to Metal3, Via1 and Via2 may.
-ECO_MASKS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing
+# GDS layers whose merged shapes differ between the release and the ECO: by default only the drawn
+# layers of Metal1 to Metal3, Via1 and Via2 may.
+ECO_MASKS ?= Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing
 .PHONY: eco_masks
 eco_masks: $(RELEASE_LAYOUT)/7_final_gds.stamp $(ECO_LAYOUT)/eco_gds.stamp
 	$(PYTHON_EXE) scripts/gds_mask_diff.py --before $(RELEASE_FINAL).gds --after $(ECO_FINAL).gds \
@@ -149,54 +151,21 @@ eco_picture: $(ECO_LAYOUT)/eco.stamp
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def PICTURE=$(ECO_BUILD)/eco_closeup.png \
 	  SPARES="$$(sed -n 's/^  \(spare_[^ ]*\) sg13g2_.* drives .*/\1/p' $(ECO_REPORTS)/7_final_changes.txt)" \
 	  $(RUN_OPENROAD) scripts/eco_picture.tcl
-	convert $(ECO_BUILD)/eco_closeup.png -resize 1000x -colors 128 PNG8:doc/eco_elements.png
+	convert $(ECO_BUILD)/eco_closeup.png -resize 1000x -colors 128 PNG8:doc/eco_$(ECO).png
 
-# The patched bench, every run of the design file at four and two lanes, on the patched RTL (every
-# run passes), on release 1.4's RTL (only test=stop_on_fail fails, on ELEMENTS) and on the patched
-# RTL with STATUS.stopped set a cycle late (tests/cases/late_stop.patch: test=stop_on_fail fails).
-ECO_BENCH_DIR := $(ECO_BUILD)/bench_compare
-.PHONY: eco_bench_compare
-eco_bench_compare: eco_sources
-	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR); \
-	cp -r $(ECO_SRC) $(ECO_BENCH_DIR)/patched; \
-	cp -r $(ECO_SRC) $(ECO_BENCH_DIR)/release_1_4 && rm -rf $(ECO_BENCH_DIR)/release_1_4/rtl && cp -r rtl $(ECO_BENCH_DIR)/release_1_4/; \
-	cp -r $(ECO_SRC) $(ECO_BENCH_DIR)/late_stop && patch -s -d $(ECO_BENCH_DIR)/late_stop -p1 < tests/cases/late_stop.patch; \
-	failed=; \
-	for source in patched release_1_4 late_stop; do \
-	  folder=$$(realpath $(ECO_BENCH_DIR)/$$source); \
-	  sed -e "s#^rtl/#$$folder/rtl/#; s#^tb/#$$folder/tb/#" $$folder/tb/fbist_tb.f > $$folder/fbist_tb.f; \
-	  python3 -c "import json, sys; [print(p) for p in json.load(open(sys.argv[1]))['bench']['plusargs']]" $(ECO_DESIGN) | \
-	  while read -r args; do \
-	    test=$$(echo "$$args" | sed 's/^+test=//; s/ .*//'); \
-	    [ $$source = late_stop ] && [ $$test != stop_on_fail ] && continue; \
-	    for lanes in 4 2; do \
-	      log=$$folder/$$test.lanes$$lanes.log; \
-	      ( timeout 600 $(SIMULATE_RTL) -f $$folder/fbist_tb.f -DFBIST_LANES=$$lanes --top fbist_tb $$args ) > $$log 2>&1; \
-	      if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=fail; fi; \
-	      expected=pass; \
-	      [ $$source != patched ] && [ $$test = stop_on_fail ] && expected=fail; \
-	      echo "eco_bench_compare: $$source lanes $$lanes $$test: $$result (expected $$expected)"; \
-	      grep -h "MISMATCH" $$log | sed 's/^/    /'; \
-	      [ $$result = $$expected ] || echo "UNEXPECTED $$source $$lanes $$test" >> $(ECO_BENCH_DIR)/unexpected.txt; \
-	    done; \
-	  done; \
-	done; \
-	grep -q "STATUS.stopped rises 8 cycles" $(ECO_BENCH_DIR)/late_stop/stop_on_fail.lanes4.log || \
-	  echo "UNEXPECTED late_stop: no STATUS.stopped mismatch" >> $(ECO_BENCH_DIR)/unexpected.txt; \
-	if [ -s $(ECO_BENCH_DIR)/unexpected.txt ]; then cat $(ECO_BENCH_DIR)/unexpected.txt; exit 1; fi; \
-	echo "eco_bench_compare: every run as expected"
-
-# The ECO spare report seen to fail: one used spare's input put back on a tie
+# The ECO spare report seen to fail: one used spare's input put back on a tie (SPARE_BAD_CELL names a
+# spare that the change uses, and its input A)
 SPARE_BAD := $(ECO_BUILD)/spare_eco_bad
+SPARE_BAD_CELL ?= spare_sched0_xor2_1_20
 .PHONY: spare_eco_bad
 spare_eco_bad: $(ECO_LAYOUT)/eco.stamp
 	mkdir -p $(SPARE_BAD) && rm -f $(SPARE_BAD)/spare_report.txt
-	ODB=$(ECO_FINAL).odb BAD_ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) tests/cases/spare_eco_bad.tcl
+	SPARE=$(SPARE_BAD_CELL) ODB=$(ECO_FINAL).odb BAD_ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) tests/cases/spare_eco_bad.tcl
 	STAGE=final ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/check_utilization.tcl > $(SPARE_BAD)/spare_utilization.txt
 	! SPARE_MODE=eco UTILIZATION=$(SPARE_BAD)/spare_utilization.txt REPORT=$(SPARE_BAD)/spare_report.txt \
 	  SPARES_TSV=$(SPARE_BAD)/spares.tsv ODB=$(SPARE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/spare_report.tcl
 	test "$$(grep -c '^FAIL' $(SPARE_BAD)/spare_report.txt)" = 1
-	grep -q '^FAIL used spare spare_sched0_xor2_1_20 has input A still on tie net' $(SPARE_BAD)/spare_report.txt
+	grep -q '^FAIL used spare $(SPARE_BAD_CELL) has input A still on tie net' $(SPARE_BAD)/spare_report.txt
 
 # The join seen to fail: a held route with one Metal4 shape on a joined net
 ECO_JOIN_BAD := $(ECO_BUILD)/eco_join_bad
