@@ -245,6 +245,25 @@ bench_late_stop:
 	grep -q "STATUS.stopped rises 8 cycles" $(LATE_STOP_DIR)/late_stop.log || failed="$$failed no_stopped_mismatch"; \
 	if [ -n "$$failed" ]; then echo "bench_late_stop: unexpected:$$failed"; exit 1; fi
 
+# Side-by-side simulation of the previous RTL (a commit, HEAD unless given) and the working tree's, on
+# the locked bench over the whole run list: from an unknown, an all-ones and an all-zeros power-up, and
+# with an extra core reset in each MBIST state. Every register of the two copies is compared after each
+# rising clk edge. side_by_side_bad must find the difference of a clock gate with a wrong enable.
+SIDE_BY_SIDE_REFERENCE ?= HEAD
+SIDE_BY_SIDE_DIR ?= $(BUILD)/side_by_side
+SIDE_BY_SIDE_LANES ?=
+SIDE_BY_SIDE_JOBS ?= 2
+SIDE_BY_SIDE_ARGS = --reference $(SIDE_BY_SIDE_REFERENCE) --design $(DESIGN_FILE) --simulator "$(SIMULATE_RTL)" \
+  --jobs $(SIDE_BY_SIDE_JOBS) $(if $(SIDE_BY_SIDE_LANES),--lanes $(SIDE_BY_SIDE_LANES))
+
+.PHONY: side_by_side side_by_side_bad
+side_by_side:
+	python3 scripts/side_by_side.py $(SIDE_BY_SIDE_ARGS) --out $(SIDE_BY_SIDE_DIR)/compare
+
+side_by_side_bad:
+	python3 scripts/side_by_side.py $(SIDE_BY_SIDE_ARGS) --patch tests/cases/wrong_enable.patch \
+	  --expect-difference --out $(SIDE_BY_SIDE_DIR)/wrong_enable
+
 # floorplan and scan targets on the placed design
 PLACED_ODB ?= $(LAYOUT_DIR)/4_4_detail_place.odb
 PLACED_PREREQ ?= $(LAYOUT_DIR)/4_place.stamp
@@ -407,6 +426,14 @@ clock_skew:
 	  MAX_MEAN_SKEW_PS=$(MAX_MEAN_SKEW_PS) SRAM_ADVANCE_PS=$(SRAM_ADVANCE_PS) \
 	  timeout 900 $(RUN_LAYOUT) scripts/clock_skew.tcl
 
+# The same check after the clock tree stage, on the placement estimate, to judge a tree before
+# routing; port classes count from the session's own reference there.
+.PHONY: clock_skew_placed
+clock_skew_placed: $(LAYOUT_DIR)/5_2_cts_repair.stamp
+	@mkdir -p $(REPORTS)
+	ODB=$(LAYOUT_DIR)/5_2_cts_repair.odb ESTIMATE=placement REPORT=$(REPORTS)/clock_skew_placed.txt \
+	  MAX_MEAN_SKEW_PS=30 SRAM_ADVANCE_PS=300,400 timeout 900 $(RUN_LAYOUT) scripts/clock_skew.tcl
+
 # Hold slack of the repair stages' parasitic estimates against sign-off's extraction, all on the
 # final netlist, fast and slow. HOLD_GAP_ESTIMATES picks from placement, global_route and extraction.
 HOLD_GAP_ESTIMATES ?= placement global_route extraction
@@ -482,6 +509,69 @@ power_trace:
 	  $(RUN_LAYOUT) scripts/power_trace.tcl > $(TRACE_DIR)/router.log 2>&1 || { tail $(TRACE_DIR)/router.log; exit 1; }
 	python3 scripts/power_hand.py --liberty $(TRACE_LIBERTY) --cell $(TRACE_CELL) --table $(TRACE_DIR)/signoff.tsv --rule sum
 	python3 scripts/power_hand.py --liberty $(TRACE_LIBERTY) --cell $(TRACE_CELL) --table $(TRACE_DIR)/router.tsv --rule default_for_rest
+
+# Clock census of a layout: the tree by level, the clock gates and the registers that hold through
+# the workload ungated, at the workload at typical in sign-off's reading and the router's. Without
+# a sign-off folder (CENSUS_SIGNOFF=) only the tree and the gates are counted, on wires estimated
+# from the placement, as after the clock tree stage.
+CENSUS_ODB ?= $(FINAL).odb
+CENSUS_SIGNOFF ?= $(SIGNOFF_OUT)
+CENSUS_DIR ?= $(BUILD)/census
+CENSUS_REPORT ?= $(CENSUS_DIR)/census.txt
+# the synchronizer stage whose output is the port reset, port_rst_n in the RTL
+CENSUS_PORT_RESET ?= u_core_reset.stage3_n$$_DFF_P_
+CENSUS_CORNER := typ_1p20V_25C
+CENSUS_KIT_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CENSUS_CORNER).lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(CENSUS_CORNER).lib)
+CENSUS_ENV = THREADS=$(THREADS) CENSUS_PORT_RESET='$(CENSUS_PORT_RESET)'
+# Sign-off's reading reads the SRAM models that sign-off's power run read, as power_split does.
+CENSUS_POWER_ENV = CENSUS_SPEF=$(CENSUS_SIGNOFF)/parasitics/$(CENSUS_CORNER).spef \
+  CENSUS_SDC=$(CENSUS_SIGNOFF)/power/ports.sdc CENSUS_ACTIVITY=$(CENSUS_SIGNOFF)/activity/activity.tcl
+
+.PHONY: clock_census clock_census_bad
+clock_census:
+	@rm -rf $(CENSUS_DIR)/router $(CENSUS_DIR)/signoff && mkdir -p $(CENSUS_DIR) $(dir $(CENSUS_REPORT))
+	@start=$$(date +%s); \
+	if [ -n "$(CENSUS_SIGNOFF)" ]; then \
+	  $(CENSUS_ENV) $(CENSUS_POWER_ENV) CENSUS_READING=router CENSUS_DB=$(CENSUS_ODB) CENSUS_LIBS="$(CENSUS_KIT_LIBS)" \
+	    CENSUS_OUT=$(CENSUS_DIR)/router timeout 1200 $(RUN_LAYOUT) scripts/clock_census.tcl \
+	    > $(CENSUS_DIR)/router.log 2>&1 || { tail -n 5 $(CENSUS_DIR)/router.log; exit 1; }; \
+	  $(CENSUS_ENV) $(CENSUS_POWER_ENV) CENSUS_READING=signoff CENSUS_DB=$(CENSUS_SIGNOFF)/layout/final.odb \
+	    CENSUS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CENSUS_CORNER).lib $$(ls $(CENSUS_SIGNOFF)/power/macro*.lib)" \
+	    CENSUS_MODE_SDC=$(CENSUS_SIGNOFF)/power/mode.sdc CENSUS_WIRES=0 CENSUS_OUT=$(CENSUS_DIR)/signoff \
+	    timeout 1200 $(RUN_OPENROAD) scripts/clock_census.tcl \
+	    > $(CENSUS_DIR)/signoff.log 2>&1 || { tail -n 5 $(CENSUS_DIR)/signoff.log; exit 1; }; \
+	  python3 scripts/clock_census.py --router $(CENSUS_DIR)/router --signoff $(CENSUS_DIR)/signoff \
+	    --signoff-dir $(CENSUS_SIGNOFF) --out $(CENSUS_REPORT) || exit 1; \
+	else \
+	  $(CENSUS_ENV) CENSUS_READING=router CENSUS_DB=$(CENSUS_ODB) CENSUS_LIBS="$(CENSUS_KIT_LIBS)" \
+	    CENSUS_RC=$(PLATFORM_DIR)/setRC.tcl CENSUS_OUT=$(CENSUS_DIR)/router timeout 1200 $(RUN_LAYOUT) scripts/clock_census.tcl \
+	    > $(CENSUS_DIR)/router.log 2>&1 || { tail -n 5 $(CENSUS_DIR)/router.log; exit 1; }; \
+	  python3 scripts/clock_census.py --router $(CENSUS_DIR)/router --out $(CENSUS_REPORT) || exit 1; \
+	fi; \
+	echo "clock_census: $$(( $$(date +%s) - start )) s"
+
+# The census must fail on an activity without the clock gates' enables, and on a database
+# without a clock tree (the placed one).
+CENSUS_BAD_DIR := $(BUILD)/census_bad
+clock_census_bad:
+	@rm -rf $(CENSUS_BAD_DIR) && mkdir -p $(CENSUS_BAD_DIR)
+	@python3 tests/cases/clock_census_bad.py --activity $(CENSUS_SIGNOFF)/activity/activity.tcl \
+	  --out $(CENSUS_BAD_DIR)/activity.tcl
+	@failed=; \
+	$(CENSUS_ENV) $(CENSUS_POWER_ENV) CENSUS_ACTIVITY=$(CENSUS_BAD_DIR)/activity.tcl CENSUS_READING=router \
+	  CENSUS_DB=$(CENSUS_ODB) CENSUS_LIBS="$(CENSUS_KIT_LIBS)" CENSUS_OUT=$(CENSUS_BAD_DIR)/enables \
+	  timeout 1200 $(RUN_LAYOUT) scripts/clock_census.tcl > $(CENSUS_BAD_DIR)/enables.log 2>&1 \
+	  && failed="$$failed enables"; \
+	grep -q "GATE has no activity of its own" $(CENSUS_BAD_DIR)/enables.log || failed="$$failed enables_reason"; \
+	$(CENSUS_ENV) CENSUS_READING=router CENSUS_DB=$(LAYOUT_DIR)/4_4_detail_place.odb CENSUS_LIBS="$(CENSUS_KIT_LIBS)" \
+	  CENSUS_RC=$(PLATFORM_DIR)/setRC.tcl CENSUS_OUT=$(CENSUS_BAD_DIR)/placed \
+	  timeout 1200 $(RUN_LAYOUT) scripts/clock_census.tcl > $(CENSUS_BAD_DIR)/placed.log 2>&1 \
+	  && failed="$$failed placed"; \
+	grep -q "no database after the clock tree stage" $(CENSUS_BAD_DIR)/placed.log || failed="$$failed placed_reason"; \
+	grep -h "clock_census:" $(CENSUS_BAD_DIR)/enables.log $(CENSUS_BAD_DIR)/placed.log | tail -n 2; \
+	if [ -n "$$failed" ]; then echo "clock_census_bad: FAIL, the census did not fail as it must:$$failed"; exit 1; fi; \
+	echo "clock_census_bad: PASS, the census failed on both bad inputs"
 
 # Sign-off's workload power at each corner, split into hold cells, clock network, SRAMs and the
 # rest. Typical comes from the whole sign-off run, slow and fast from make power_read. Each corner

@@ -117,7 +117,11 @@ set status [catch {
   read_db $::env(ODB)
   source flow/setup.tcl
 
-  # sign-off's parasitics
+  # sign-off's parasitics, or with ESTIMATE=placement the placement estimate of a database before
+  # routing, whose port classes then count from the session's own reference
+  set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : ""}]
+  if {$estimate ni {"" placement}} { error "ESTIMATE is $estimate, not placement" }
+  if {$estimate eq ""} {
   set scene_spef {}
   dict for {corner suffix} $corner_suffix {
     set spef $::env(SPEF_DIR)/[lindex $suffix 0].spef
@@ -129,7 +133,9 @@ set status [catch {
     }
     dict set scene_spef $corner signoff_$corner
   }
+  }
   source flow/modes.tcl
+  if {$estimate eq "placement"} { estimate_parasitics -placement }
 
   # clock pins
   # Flops, clock gates and SRAM clock pins all come from the timer's register list. The SRAMs'
@@ -269,7 +275,7 @@ set status [catch {
   # parasitics). The session's own reference, which its port launch times follow, is the register
   # whose early arrival lies closest below the earliest port, since the timer adds the driving
   # cell's delay into each port's load.
-  set signoff_timing [file join [file dirname $::env(SPEF_DIR)] timing]
+  if {$estimate eq ""} { set signoff_timing [file join [file dirname $::env(SPEF_DIR)] timing] }
   set session_references {}
   set port_references {}
   dict for {key times} $port_launch {
@@ -289,6 +295,11 @@ set status [catch {
     # register below may lie up to 5 ps under the earliest port.
     if {$best_gap eq "" || $best_gap > 5e-12} { error "no $clock register arrives with the input ports in $scene (nearest below by [expr {$best_gap eq "" ? "none" : [format %.1f [expr {1e12 * $best_gap}]]}] ps)" }
     dict set session_references $key $best
+    if {$estimate eq "placement"} {
+      pin_arrival $best $scene mid
+      dict set port_references $key $best
+      continue
+    }
 
     lassign [split $scene _] mode corner
     set sdc [file join $signoff_timing $mode [lindex [dict get $corner_suffix $corner] 0] effective.sdc]
@@ -338,7 +349,7 @@ set status [catch {
 
   set out [open $::env(REPORT) w]
   puts $out "Clock skew of [file normalize $::env(ODB)]"
-  puts $out "Parasitics of [file normalize $::env(SPEF_DIR)]"
+  puts $out [expr {$estimate eq "placement" ? "Parasitics estimated from the placement; port classes from the session's reference" : "Parasitics of [file normalize $::env(SPEF_DIR)]"}]
   puts $out ""
   puts $out "Skew at the flop endpoints (D and SCD), by the worst hold path into each (ps)"
   puts $out "skew: capture clock arrival at the endpoint's clock pin (late) less launch clock arrival at the"
