@@ -280,6 +280,8 @@ module fbist
 
   fbist_sram_1p_512x32 u_prog_even (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (prog_even_req),
@@ -299,6 +301,8 @@ module fbist
 
   fbist_sram_1p_512x32 u_prog_odd (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (prog_odd_req),
@@ -318,6 +322,8 @@ module fbist
 
   fbist_sram_1p_256x32 u_code (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (code_req),
@@ -458,6 +464,8 @@ module fbist
 
   fbist_sram_1p_512x64 u_image_lo (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (image_lo_req),
@@ -478,6 +486,8 @@ module fbist
 
   fbist_sram_1p_512x64 u_image_hi (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .port_rst_n (core_early_n),
     .req        (image_hi_req),
@@ -643,6 +653,8 @@ module fbist
 
     fbist_sram_2p_256x32 u_log (
       .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .test_mode  (test_mode),
       .port_rst_n (core_early_n),
       .write_req  (log_write_req),
@@ -663,6 +675,8 @@ module fbist
 
     fbist_sram_2p_256x16 u_colcnt (
       .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .test_mode  (test_mode),
       .port_rst_n (core_early_n),
       .write_req  (count_write_req),

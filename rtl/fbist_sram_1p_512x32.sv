@@ -1,6 +1,8 @@
 // 512 x 32 single-port store: register stage, macro and MBIST collar
 module fbist_sram_1p_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        port_rst_n,
   input  logic        req,
@@ -41,6 +43,8 @@ module fbist_sram_1p_512x32 (
     .DATA_BITS (32)
   ) u_port (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .port_rst_n   (port_rst_n),
     .bist_hold    (bist_hold),
     .req          (req),

@@ -1,6 +1,8 @@
 // 256 x 16 two-port store: written through port A, read through port B
 module fbist_sram_2p_256x16 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        port_rst_n,
   input  logic        write_req,
@@ -54,6 +56,8 @@ module fbist_sram_2p_256x16 (
     .READS     (1'b0)
   ) u_write_port (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .port_rst_n   (port_rst_n),
     .bist_hold    (bist_hold),
     .req          (write_req),
@@ -80,6 +84,8 @@ module fbist_sram_2p_256x16 (
     .READS     (1'b1)
   ) u_read_port (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .port_rst_n   (port_rst_n),
     .bist_hold    (bist_hold),
     .req          (read_req),

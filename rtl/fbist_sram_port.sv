@@ -14,6 +14,10 @@ module fbist_sram_port #(
   // Write-only and read-only ports leave some of these unused.
   /* verilator lint_off UNUSEDSIGNAL */
 
+  // clock gate test enable
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
   // unit side
   input  logic                   req,
   input  logic                   write,
@@ -145,7 +149,23 @@ module fbist_sram_port #(
 
     assign capture = read_pending_q | bist_capture;
 
-    always_ff @(posedge clk) begin
+    // The word holds between reads, so its clock stops then. The gate also opens in the port
+    // reset, which clears the word on a clock edge.
+    logic rdata_enable;
+    logic gates_open;
+    logic rdata_clk;
+
+    assign rdata_enable = capture | ~port_rst_n;
+    assign gates_open = scan_en | ~rst_n;
+
+    fbist_clock_gate u_rdata_gate (
+      .clk         (clk),
+      .enable      (rdata_enable),
+      .test_enable (gates_open),
+      .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
       if (!port_rst_n) begin
         rdata_q <= '0;
       end else if (capture) begin
