@@ -114,7 +114,7 @@ $(LAYOUT_DIR)/4_place.stamp: $(LAYOUT_DIR)/3_pdn.stamp FORCE
 # clock tree
 cts: $(LAYOUT_DIR)/5_1_cts.stamp
 $(LAYOUT_DIR)/5_1_cts.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
-	$(call run_stage,cts,$(LAYOUT_DIR)/4_4_detail_place.odb $(LAYOUT_DIR)/scan_chains.txt $(BACK_INPUTS) flow/cts.tcl flow/spares.tcl,SPARES=$(SPARES),\
+	$(call run_stage,cts,$(LAYOUT_DIR)/4_4_detail_place.odb $(LAYOUT_DIR)/scan_chains.txt $(BACK_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl,SPARES=$(SPARES),\
 	LAYOUT_IN=$(LAYOUT_DIR)/4_4_detail_place.odb LAYOUT_OUT=$(LAYOUT_DIR)/5_1_cts.odb SPARES=$(SPARES) \
 	$(RUN_LAYOUT) flow/cts.tcl)
 
@@ -355,6 +355,25 @@ spare_mapping: $(FINAL_PREREQ)
 	  python3 scripts/spare_mapping.py --spares $(SPARES_TSV) --changes $$changes || status=1; \
 	done; \
 	exit $$status
+
+# The spare report seen to fail on six faults written into a copy of the final database
+# (tests/cases/spare_bad.tcl), one failure each.
+SPARE_BASE_BAD := $(BUILD)/spare_bad
+.PHONY: spare_report_bad
+spare_report_bad: $(FINAL_PREREQ)
+	rm -rf $(SPARE_BASE_BAD) && mkdir -p $(SPARE_BASE_BAD)
+	ODB=$(FINAL).odb BAD_ODB=$(SPARE_BASE_BAD)/7_final.odb $(RUN_LAYOUT) tests/cases/spare_bad.tcl
+	STAGE=final ODB=$(SPARE_BASE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/check_utilization.tcl \
+	  > $(SPARE_BASE_BAD)/spare_utilization.txt
+	! UTILIZATION=$(SPARE_BASE_BAD)/spare_utilization.txt REPORT=$(SPARE_BASE_BAD)/spare_report.txt \
+	  SPARES_TSV=$(SPARE_BASE_BAD)/spares.tsv ODB=$(SPARE_BASE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/spare_report.tcl
+	@failed=; \
+	for pattern in 'tie .* drives 9' 'spare_regs1_nand2_1_2' 'spare_sched0_flop0 takes its clock' \
+	    'spare_sched1_flop0 is .* from its leaf driver' 'spare_dec0_flop1 is in no scan chain' 'reach'; do \
+	  grep -q "^FAIL.*$$pattern" $(SPARE_BASE_BAD)/spare_report.txt || failed="$$failed '$$pattern'"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare_report_bad: no failure for$$failed"; exit 1; fi; \
+	echo "spare_report_bad: the report failed on every fault"
 
 # the routed layout with its spare clusters ringed and named, for doc/
 .PHONY: spare_picture

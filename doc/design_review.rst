@@ -10,7 +10,8 @@ them from faults that the ECO's own work found. Rows 36 to 41 come from a read o
 1.2's hold recovery, and rows 42 to 44 from faults that its work found. Rows 45 to 48 come from a read of
 the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its work found. Rows 61 to
 66 come from a read of the plan for release 1.4's spare cells, and rows 67 to 73 from faults that its work
-found.
+found. Rows 74 to 81 come from release 1.5's metal-only ECO. Rows 82 to 86 come from a read of the plan
+for release 1.6's clock power recovery, and the rows after them from faults that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -641,3 +642,71 @@ found.
      - minor
      - ``eco_power``, ``eco_checks`` and ``eco_handoff`` name ``eco_sources`` as a prerequisite (063f156).
      - the release run (``runs/24_release_1_5.rst``)
+   * - 82
+     - New clock gates would lose synchronous resets: the collars' BIST pin registers and the controller's
+       broadcast registers clear on two edges of the port reset, so a gate enabled by MBIST busy leaves
+       BIST_EN high on all 13 macros from an all-ones power-up, and MBIST start loads its clear and hold
+       registers on the edge that leaves idle. The SRAM ports' read registers reset the same way.
+     - serious
+     - A new gate opens on scan_en or the core reset, as the existing ones do, and its enable includes the
+       port reset wherever a register behind it takes that reset: the read word of each SRAM port has
+       ``capture | ~port_rst_n``. The BIST pin and MBIST registers stay ungated.
+     - ``make rtl_equivalence`` against the previous RTL (EQUIVALENT), ``make side_by_side`` (all-ones and
+       all-zeros power-up, a core reset in each MBIST state), and ``make side_by_side_bad``, which finds an
+       MBIST gate shut in the port reset (``tests/cases/wrong_enable.patch``)
+   * - 83
+     - A bounded power goal in the sign-off configurations would fail sign-off of a layout whose function
+       and timing pass, on an aim that is not a mission target.
+     - serious
+     - Sign-off records ``power_mw`` as a goal with no bound; ``make power_split`` judges the release's
+       aims and prints MISS for each one not met.
+     - ``make check_configs`` and the sign-off runs
+   * - 84
+     - Sign-off's power reading counts a held flop's clock-pin energy twice (23.13 against 12.79 mW on the
+       scan flops), so gating savings would be ranked double.
+     - moderate
+     - The census ranks gating candidates by the router's reading and reports both.
+     - ``make clock_census`` (held registers by enable net, both readings)
+   * - 85
+     - The fanout floor of the tree left out the clock gates that must drive buffers, so the surplus was
+       about half the plan's.
+     - moderate
+     - The census counts the floor level by level with every gate of more than 8 loads driving buffers: on
+       release 1.5's layout 1,154 drivers against 1,551, a surplus of 397 (200 at the leaves).
+     - ``make clock_census`` (floor rows), ``runs/26_clock_census.rst``
+   * - 86
+     - Spare flops would find no room on packed leaves, or land on a far leaf after the skew is set.
+     - moderate
+     - The spare flops join the registers below the trunk end before the lower levels are planned, so each
+       lands on a leaf with its neighbours. The spare report fails on a spare flop that shares its leaf
+       with anything but registers or sits more than 60 um from its leaf driver.
+     - ``make spare_report``, and ``make spare_report_bad``, which moves a spare flop to a far leaf
+   * - 87
+     - The spare flops took their reset and scan enable from the root nets: on release 1.4 the core reset
+       gained 44 loads and 1.2 pF of wire after the tree, and the repair started 0.7 ns worse and rebuilt
+       the reset tree.
+     - moderate
+     - Each spare flop takes ``RESET_B`` and ``SCE`` from the nearest buffered net below the same root with
+       the same polarity and room under the fanout limit.
+     - the spare stage's log (nets shared), ``runs/25_trace_1_4.rst``
+   * - 88
+     - The spare stage took any net with a non-buffer load as a leaf, so 25 of release 1.4's 50 spare
+       flops hung on nets into clock gates or SRAM clock branches, 0.13 to 0.37 ns early, which cost 24
+       hold cells on scan hops and, with three flops on an SRAM's branch, 50 on its inputs.
+     - moderate
+     - As row 86: the planned leaves hold registers alone.
+     - ``make spare_report``, ``runs/25_trace_1_4.rst``
+   * - 89
+     - A 570 um data net from a size-1 cell lost 0.6 ns of setup when the router laid neighbours beside it
+       (release 1.4's worst path, 0.21 ns below release 1.3).
+     - moderate
+     - The repair after placement buffers every data net longer than 400 um.
+     - ``runs/25_trace_1_4.rst``; the path classes of release 1.6
+   * - 90
+     - The sign-off configurations name ``build/fbist``, so a layout built in another folder was timed by
+       the route-timing stage on ``build/fbist``'s database: the ECO round stopped with -7.97 ns against
+       sign-off's +0.43 ns.
+     - minor
+     - Layout trials run in ``build/fbist``; the ECO round's own comparison with sign-off's slack stopped
+       the mismatch, as it is meant to.
+     - the ECO round's slack comparison

@@ -69,13 +69,31 @@ Checks of our own
    * - spare cells
      - ``scripts/spare_report.tcl`` (``make spare_report``)
      - ties of at most 8 loads, every free spare input on a tie of its cluster, spare flops on an ungated
-       clock and in a chain, ``clk`` chains within one flop, reach at most 300 um, spares at most 11,000
-       um2 and other cells at most 731,000 um2, together equal to the utilization check's cell area
+       clock, on a leaf of registers alone within 60 um of its driver, and in a chain, ``clk`` chains
+       within one flop, reach at most 300 um, spares at most 11,000 um2 and other cells at most 731,000
+       um2, together equal to the utilization check's cell area
      - final database, the cluster list of ``flow/spares.tcl``, the utilization check's report
    * - paper mapping of known changes
      - ``scripts/spare_mapping.py`` (``make spare_mapping``)
      - every cell of each list in ``eco/changes`` on a free spare of its type within 300 um
      - the spare report's listing
+   * - clock census
+     - ``scripts/clock_census.tcl`` and ``scripts/clock_census.py`` (``make clock_census``)
+     - no limit: the tree by level with its floor, each gate with its enable's share of the workload, and
+       the registers that hold ungated; it fails when the two readings hold different trees or sign-off's
+       clock power does not add up (bad inputs: ``make clock_census_bad``)
+     - final database and sign-off's folder; after the tree stage the database alone, on placement
+       estimates
+   * - previous and new RTL side by side
+     - ``scripts/side_by_side.py`` (``make side_by_side``)
+     - every register of both copies equal after every ``clk`` edge over the whole run list, from an
+       unknown, an all-ones and an all-zeros power-up and with a core reset in each MBIST state (bad input:
+       ``tests/cases/wrong_enable.patch``, ``make side_by_side_bad``)
+     - the RTL of a commit and of the working tree, the locked bench
+   * - skew after the tree stage
+     - ``scripts/clock_skew.tcl`` with ``ESTIMATE=placement`` (``make clock_skew_placed``)
+     - as the skew row above, on the placement estimate, with port classes from the session's own reference
+     - the repaired database after the tree
    * - spares on an ECO layout
      - ``scripts/spare_report.tcl`` with ``SPARE_MODE=eco`` (in ``make eco_checks``)
      - every used spare's inputs off the ties, every free spare's on them, ties of at most 8 loads, spare

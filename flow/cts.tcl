@@ -1,5 +1,5 @@
-# Clock tree: a trunk from each clock port, the tree builder below it, the wide rule on the trunk nets,
-# then the spare cells
+# Clock tree: a trunk from each clock port, the spare cells, the planned tree below the trunk, the
+# wide rule on the trunk nets, then the SRAM advance and the balance of the two clocks
 
 read_db $::env(LAYOUT_IN)
 source flow/setup.tcl
@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set reports $::env(REPORTS)
+source flow/clock_tree.tcl
 
 # clock network
 # Buffers, inverters and clock gates carry the clock on. Every other clock load is a sink.
@@ -88,7 +89,7 @@ proc build_trunk {port end_x end_y} {
   set drop [expr {abs($port_y - $end_y)}]
   set length [expr {$drop + abs($port_x - $end_x)}]
   set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
-  set net [$bterm getNet]
+  set net $::port_root($port)
   set buffers {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$length * $stage / $stages}]
@@ -112,6 +113,26 @@ proc build_trunk {port end_x end_y} {
   return $net
 }
 
+# port buffers
+# A buffer under each clock pin, two rows in, so that the port net is a short drop: the router
+# keeps default width near a port pin, and a port net run along the edge stayed narrow for up to
+# 90 um.
+set core_top [[$block getCoreArea] yMax]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port {clk aclk} {
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {($core_top - 2.5 * $row_height) / double($dbu)}]
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set net [tree_cell $trunk_cell ${port}_port $pin_x $pin_y $port_net]
+  foreach iterm $loads { move_load $iterm $net }
+  set port_root($port) $net
+}
+
 # clk trunk
 # clk enters near the middle of the north edge and runs south to the die centre.
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
@@ -130,66 +151,47 @@ foreach iterm $sinks {
 }
 set count [llength $sinks]
 set aclk_root [build_trunk aclk [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+set_dont_touch {clk_port aclk_port}
+detailed_placement
+global_connect
+
+# spare cells
+# The spare flops join the registers below the trunk ends before the tree is planned, so that
+# each lands on a leaf with its neighbours. The chain listings of the finished layout are written
+# here, with the spare flops in them.
+set tree_root(clk) $clk_root
+set tree_root(aclk) $aclk_root
+if {$::env(SPARES)} {
+  source flow/spares.tcl
+} else {
+  file copy -force $::env(RESULTS)/scan_chains.txt $::env(RESULTS)/scan_chains_final.txt
+  file copy -force $::env(RESULTS)/scan_order.txt $::env(RESULTS)/scan_order_final.txt
+}
 detailed_placement
 global_connect
 
 # tree
-# Built from the clock ports, so that the branches behind the clock gates are balanced with
-# the rest. The trunk is kept as it stands. IHP's Liberty limits every net to a fanout of 8,
-# clock nets too, so leaf clusters hold 8 sinks at most. Without a skew limit the tree builder
-# spends skew on setup, and the lane stages behind their gates came out over 100 ps late.
-#
-# The SRAM clock pins are built ahead of the registers on purpose, as a latency on each pin that
-# the tree builder turns into skew. That lowers the macros' hold need, and the read paths gain
-# the same time. repair_post_cts.tcl trims each pin into its window.
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set register_skew 0.05
-# The tree builder sizes its leaves for a slew at the registers that it takes from the libraries'
-# pace (83.6 ps here). On the 130 MHz placement that built 1,830 buffers of 46,000 um2, against
-# 1,386 on release 1.2's, and put the cell area 7,600 um2 over its goal. A load ratio of 0.8 aims
-# a third slower (about 111 ps), well within the flops' clock slew limits.
-set tree_load_ratio 0.8
-set sram_lead 0.85
-foreach pin [sram_clock_pins] {
-  set_clock_latency -$sram_lead $pin
-}
-
-# flash read capture
-# The flash inputs' budgets count from the clock's mean arrival, while the lane registers that
-# capture them sit behind the lane clock gates, which a balanced tree still ends about 0.1 ns after
-# the mean at the slow corner. These registers are built earlier by about half of that: the tree
-# builder gives them more lead than the latency asks, and 0.09 ns moved them by about 0.19 ns.
-set capture_lead 0.045
-set capture_clocks {}
-foreach pin [get_fanout -from [get_ports flash*_rdata*] -endpoints_only] {
-  set inst [get_property $pin instance]
-  foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
-    if {[get_property $clock_pin is_clock]} { dict set capture_clocks [get_full_name $clock_pin] 1 }
-  }
-}
-foreach name [dict keys $capture_clocks] {
-  set_clock_latency -$capture_lead [get_pins $name]
-}
-puts "flash read capture: [dict size $capture_clocks] registers built $capture_lead ns early"
-clock_tree_synthesis -root_buf $trunk_cell -buf_list $tree_cells -sink_clustering_size 8 -apply_ndr none \
-  -max_skew $register_skew -latency_as_skew -load_ratio $tree_load_ratio
-
-# port buffers
-# The tree builder puts a buffer on each clock port wherever it likes. We move it under its pin,
-# two rows in, so that the port net is a short drop: the router keeps default width near a port
-# pin, and a port net run along the edge stayed narrow for up to 90 um.
-set core_top [[$block getCoreArea] yMax]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# The registers' trees and the SRAM branches are planned in clock_tree.tcl. The SRAM pins sit on
+# branches of their own off the trunk end, ahead of the registers on purpose: that lowers the
+# macros' hold need, and the read paths gain the same time. repair_post_cts.tcl trims each pin
+# into its window.
+set tree_report [open $reports/5_cts_levels.txt w]
 foreach port {clk aclk} {
-  set box [[$block findBTerm $port] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set inst [$iterm getInst]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {$pin_x - $width / 2}] [expr {$core_top - 2 * $row_height - $height}]
-  }
+  lassign [build_tree $port $tree_root($port)] counts top
+  set macros_built [macro_branches $port $tree_root($port) $tree_macro_pins($port)]
+  set register_root($port) [register_chain $port $tree_root($port) $top 1]
+  puts $tree_report "$port: $counts macro_branches $macros_built"
+  puts "clock tree $port: $counts macro_branches $macros_built"
 }
+close $tree_report
+detailed_placement
+global_connect
+
+# The tree builder makes the levels above the stage-2 drivers, from each register root. It sees
+# the planned levels below as they stand and balances the branches to the registers.
+clock_tree_synthesis -clk_nets [list [$register_root(clk) getName] [$register_root(aclk) getName]] \
+  -root_buf $trunk_cell -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8 \
+  -apply_ndr none -max_skew 0.03
 detailed_placement
 global_connect
 check_placement
@@ -258,6 +260,41 @@ proc delay_root {root count} {
   return $root
 }
 
+# SRAM advance
+# The registers' tree starts behind a chain of trunk cells, lengthened until every SRAM clock pin
+# runs at least advance_low ahead of its launchers at the fast corner. Pins further ahead than the
+# window are trimmed in repair_post_cts.tcl.
+set advance_low 0.30
+proc lowest_advance {} {
+  set lowest ""
+  dict for {pin scenes} [sram_advance] {
+    if {![dict exists $scenes func_fast]} continue
+    set value [dict get $scenes func_fast]
+    if {$lowest eq "" || $value < $lowest} { set lowest $value }
+  }
+  if {$lowest eq ""} { error "no SRAM clock pin has launchers on clk" }
+  return $lowest
+}
+set chain_report [open $reports/5_cts_chain.txt w]
+puts $chain_report "chain cells added  lowest SRAM advance at fast (ns)"
+set chain_added 0
+set lowest [lowest_advance]
+puts $chain_report [format "%17d  %.3f" $chain_added $lowest]
+while {$lowest < $advance_low && $chain_added < 16} {
+  if {$chain_added == 0} {
+    set count 1
+    set first_lowest $lowest
+  } else {
+    set step [expr {max(0.005, ($lowest - $first_lowest) / $chain_added)}]
+    set count [expr {max(1, int(ceil(($advance_low - $lowest) / $step)))}]
+  }
+  set register_root(clk) [delay_root $register_root(clk) $count]
+  incr chain_added $count
+  set lowest [lowest_advance]
+  puts $chain_report [format "%17d  %.3f" $chain_added $lowest]
+}
+close $chain_report
+
 set balance [open $reports/5_cts_insertion.txt w]
 puts $balance "buffers added  corner  clk (ns)  aclk (ns)  aclk - clk (ns)"
 set added 0
@@ -288,18 +325,6 @@ while 1 {
   incr added $count
 }
 close $balance
-
-# spare cells
-# The chain listings of the finished layout are written here, with the spare flops in them.
-if {$::env(SPARES)} {
-  source flow/spares.tcl
-  detailed_placement
-  global_connect
-  check_placement
-} else {
-  file copy -force $::env(RESULTS)/scan_chains.txt $::env(RESULTS)/scan_chains_final.txt
-  file copy -force $::env(RESULTS)/scan_order.txt $::env(RESULTS)/scan_order_final.txt
-}
 
 write_db $::env(LAYOUT_OUT)
 write_def [file rootname $::env(LAYOUT_OUT)].def

@@ -65,7 +65,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2
 # scan_en is held by case analysis, so it is buffered only where ports under it are included.
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+# Nets over 400 um get buffers too: a 570 um net from a size-1 cell read 0.6 ns worse once the
+# router put neighbours beside it.
+repair_design -case_ports -slew_margin 10 -cap_margin 10 -max_wire_length 400
 global_connect
 write_db $results/4_3_repair.odb
 write_def $results/4_3_repair.def

@@ -8,58 +8,6 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-# Arrival of the rising clock edge at a pin, midway between early and late: {clock time}
-proc rise_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-  foreach line [split $text \n] {
-    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-      return [list $clock [expr {($early + $late) / 2.0}]]
-    }
-  }
-  return {}
-}
-
-# {pin {scene advance}}: how far each SRAM clock pin runs ahead of the mean clock arrival of the
-# registers that launch into the pins of its port (A_ or B_)
-proc sram_advance {} {
-  global macros
-  set advance {}
-  foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] ni $macros} continue
-    foreach port {A B} {
-      set clock_pins {}
-      set data_pins {}
-      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        set name [get_property $pin lib_pin_name]
-        if {![string match ${port}_* $name] || [string match *_DLY $name]} continue
-        if {[get_property $pin is_clock]} { lappend clock_pins $pin } else { lappend data_pins $pin }
-      }
-      if {![llength $clock_pins]} continue
-      set launchers {}
-      foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
-        if {[get_property $start direction] ne "input"} continue
-        if {![get_property $start is_clock]} continue
-        lappend launchers $start
-      }
-      foreach scene {func_slow func_fast} {
-        set times {}
-        foreach start $launchers {
-          lassign [rise_arrival $start $scene] clock time
-          if {$clock eq "clk"} { lappend times $time }
-        }
-        if {![llength $times]} continue
-        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-        foreach pin $clock_pins {
-          lassign [rise_arrival $pin $scene] clock time
-          if {$clock eq ""} continue
-          dict set advance [get_full_name $pin] $scene [expr {$mean - $time}]
-        }
-      }
-    }
-  }
-  return $advance
-}
-
 # SRAM clocks
 # The tree is built with the macro clock pins ahead of the registers (cts.tcl), which lowers the
 # SRAMs' hold need and lengthens their read paths. Hold binds at the fast corner, where the advance
@@ -67,7 +15,9 @@ proc sram_advance {} {
 # gets a buffer in front of it, placed at the pin, and another in each later round while it stays
 # ahead. A net that now drives a buffer has become part of the trunk and takes the wide rule, as the
 # trunk check counts it, even where it also reaches registers (on the 130 MHz layout a leaf net that
-# fed registers and an SRAM's new buffer kept the default rule and ran 38 um below Metal3).
+# fed registers and an SRAM's new buffer kept the default rule and ran 38 um below Metal3). The buffer
+# is a buf_4, since a macro branch can hand it the four clock pins of a two-port SRAM: a buf_2 there
+# gave 0.69 ns of slew at the slow corner against the pins' 0.595 ns limit.
 set advance_low 0.30
 set advance_high 0.40
 proc drives_a_buffer {net} {
@@ -90,7 +40,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![dict size $groups]} break
   dict for {net loads} $groups {
     lassign [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name sram_clock \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_clock \
       -net_name sram_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set_dont_touch [get_full_name $buffer]
     if {[drives_a_buffer $net]} {

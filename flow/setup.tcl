@@ -71,3 +71,55 @@ proc repair_hold {margin sram_margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
   unset_clock_uncertainty -hold $pins
 }
+
+# Arrival of the rising clock edge at a pin, midway between early and late: {clock time}
+proc rise_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  foreach line [split $text \n] {
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [list $clock [expr {($early + $late) / 2.0}]]
+    }
+  }
+  return {}
+}
+
+# {pin {scene advance}}: how far each SRAM clock pin runs ahead of the mean clock arrival of the
+# registers that launch into the pins of its port (A_ or B_)
+proc sram_advance {} {
+  global macros
+  set advance {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni $macros} continue
+    foreach port {A B} {
+      set clock_pins {}
+      set data_pins {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set name [get_property $pin lib_pin_name]
+        if {![string match ${port}_* $name] || [string match *_DLY $name]} continue
+        if {[get_property $pin is_clock]} { lappend clock_pins $pin } else { lappend data_pins $pin }
+      }
+      if {![llength $clock_pins]} continue
+      set launchers {}
+      foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+        if {[get_property $start direction] ne "input"} continue
+        if {![get_property $start is_clock]} continue
+        lappend launchers $start
+      }
+      foreach scene {func_slow func_fast} {
+        set times {}
+        foreach start $launchers {
+          lassign [rise_arrival $start $scene] clock time
+          if {$clock eq "clk"} { lappend times $time }
+        }
+        if {![llength $times]} continue
+        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        foreach pin $clock_pins {
+          lassign [rise_arrival $pin $scene] clock time
+          if {$clock eq ""} continue
+          dict set advance [get_full_name $pin] $scene [expr {$mean - $time}]
+        }
+      }
+    }
+  }
+  return $advance
+}

@@ -48,79 +48,100 @@ set flops_per_cluster 2
 set tie_loads 8
 
 # nets the spare flops share with the design
-proc root_net {net} {
-  # back through buffers to the net that the first other cell drives
+# A spare flop takes its reset and scan enable from the buffered net of a register nearby. On the
+# root nets, 50 spare flops gave the core reset 44 loads and 1.2 pF of wire, and the repair after
+# the tree started 0.7 ns worse and rebuilt the reset tree. The repairs buffer these nets with
+# inverter pairs as well, so the walks count inversions.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc repeater {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc root_of {net} {
   while 1 {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![repeater $driver]} { return $net }
     set net [[$driver findITerm A] getNet]
   }
 }
 
-proc reset_of {pattern} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      return [root_net [[$inst findITerm RESET_B] getNet]]
-    }
-  }
-  error "spares: no register $pattern to take a reset from"
-}
-
-set reset_net(clk) [reset_of u_regs.test_abort_q*]
-set reset_net(aclk) [reset_of u_axi.state_q*]
-set scan_enable [$block findNet scan_en]
-foreach {what net} [list "core reset" $reset_net(clk) "AXI reset" $reset_net(aclk) scan_en $scan_enable] {
-  if {$net eq "NULL"} { error "spares: no net for $what" }
-}
-utl::report "Spares: resets from [$reset_net(clk) getName] and [$reset_net(aclk) getName]"
-
-# leaf nets reached from a clock port through buffers alone, with their fanout
-proc ungated_leaves {port} {
+# nets below a root with as many inversions as the reference pin's, each with its loads on pin
+proc shared_leaves {reference pin} {
+  set target [[$reference findITerm $pin] getNet]
+  set root [root_of $target]
   set leaves {}
-  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set queue [list $root 0]
+  set target_parity ""
   while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set sinks 0
+    set queue [lassign $queue net parity]
+    if {$net eq $target} { set target_parity $parity }
+    set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-        }
-      } else {
-        incr sinks
+      if {[repeater $inst]} {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} { set output [$inst findITerm X] }
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend queue [$output getNet] [expr {$parity ^ $flip}]
+      } elseif {[[$iterm getMTerm] getName] eq $pin} {
+        incr loads
       }
     }
-    if {$sinks} { dict set leaves $net $sinks }
+    if {$loads} { dict set leaves $net [list $loads $parity] }
   }
-  return $leaves
+  if {$target_parity eq ""} { error "spares: [$target getName] is not below its root" }
+  set same {}
+  dict for {net entry} $leaves {
+    lassign $entry loads parity
+    if {$parity == $target_parity} { dict set same $net $loads }
+  }
+  return $same
 }
 
-# A spare flop hangs on the nearest ungated leaf net that has room under the fanout limit of 8.
-# On the root nets, before the tree was built, the flops of 22 clusters made the tree builder
-# deepen the tree by four levels and add 600 buffers.
-foreach port {clk aclk} { set open_leaves($port) [ungated_leaves $port] }
-proc nearest_leaf {port x y} {
-  global open_leaves
+proc register {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { return $inst }
+  }
+  error "spares: no register $pattern"
+}
+
+proc driver_distance {net x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return 1e9 }
+  lassign [$driver getLocation] driver_x driver_y
+  expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}
+}
+
+proc nearest_shared {kind x y} {
+  global shared
   set best ""
   set best_distance 0
-  dict for {net sinks} $open_leaves($port) {
-    if {$sinks >= 8} continue
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+  dict for {net loads} $shared($kind) {
+    if {$loads >= 8} continue
+    set distance [driver_distance $net $x $y]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "spares: no ungated leaf of $port with room" }
-  dict incr open_leaves($port) $best
+  if {$best eq ""} { error "spares: no $kind net with room" }
+  dict incr shared($kind) $best
   return $best
+}
+
+set shared(reset_clk) [shared_leaves [register u_regs.test_abort_q*] RESET_B]
+set shared(reset_aclk) [shared_leaves [register u_axi.state_q*] RESET_B]
+set shared(scan_en) [shared_leaves [register u_regs.test_abort_q*] SCE]
+foreach kind {reset_clk reset_aclk scan_en} {
+  utl::report "Spares: [dict size $shared($kind)] $kind nets to share"
 }
 
 proc master {name} {
@@ -174,21 +195,21 @@ foreach {cluster x y kind} $clusters {
   set high_pins {}
   set clock [expr {$kind eq "axi" ? "aclk" : "clk"}]
 
-  # flops on an ungated leaf of the tree, in a chain, D low
+  # flops below the trunk end, which the tree puts on a leaf with their neighbours, in a chain, D low
   set flop_names {}
   for {set number 0} {$number < $flops_per_cluster} {incr number} { lappend flop_names spare_${cluster}_flop$number }
   if {$kind eq "port"} { lappend flop_names spare_${cluster}_port_flop }
   foreach name $flop_names {
     set inst [odb::dbInst_create $block $flop_master $name]
-    [$inst findITerm CLK] connect [nearest_leaf $clock $x $y]
-    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm CLK] connect $tree_root($clock)
+    [$inst findITerm SCE] connect [nearest_shared scan_en $x $y]
     [$inst findITerm Q] connect [odb::dbNet_create $block ${name}_q]
     lappend low_pins [$inst findITerm D]
     # A port-group register resets synchronously, so its spare keeps the reset pin high.
     if {[string match *port_flop $name]} {
       lappend high_pins [$inst findITerm RESET_B]
     } else {
-      [$inst findITerm RESET_B] connect $reset_net($clock)
+      [$inst findITerm RESET_B] connect [nearest_shared reset_$clock $x $y]
     }
     put $inst $x $y $index
     incr index 4

@@ -101,6 +101,16 @@ proc fanout {net} {
   return [list $targets $loads]
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+# A spare flop sits on a leaf of registers alone, near its driver, so that it arrives with them.
+set leaf_reach 60.0
+
 proc scan_targets {net} { return [lindex [fanout $net] 0] }
 
 # The clock of a spare flop must come from its port through buffers and inverters alone.
@@ -236,6 +246,24 @@ set status [catch {
         set free [dict exists $tie_cluster [[$inst findITerm D] getNet]]
         set source [clock_source [[$inst findITerm CLK] getNet]]
         if {$source ne "port $clock_port"} { fail "spare flop $name takes its clock from $source, not from port $clock_port" }
+        set leaf [[$inst findITerm CLK] getNet]
+        foreach iterm [$leaf getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+          set load [[[$iterm getInst] getMaster] getName]
+          if {![regexp {^sg13g2_s?df} $load]} {
+            fail "spare flop $name shares leaf [plain [$leaf getName]] with $load [plain [[$iterm getInst] getName]]"
+          }
+        }
+        set driver [driver_of $leaf]
+        if {$driver ne "NULL"} {
+          lassign [center $inst] flop_x flop_y
+          lassign [center $driver] driver_x driver_y
+          set reach [expr {abs($flop_x - $driver_x) + abs($flop_y - $driver_y)}]
+          if {$reach > $leaf_reach} {
+            fail [format "spare flop %s is %.0f um from its leaf driver %s, over %.0f um" $name $reach \
+              [plain [$driver getName]] $leaf_reach]
+          }
+        }
         if {![dict exists $in_chain $inst]} { fail "spare flop $name is in no scan chain" }
       } else {
         set open [expr {[loads [output_net $inst]] == 0}]

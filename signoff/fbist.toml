@@ -101,6 +101,11 @@ max = 742000
 figure = "setup_slack_ns"
 min = 1.0
 
+# Workload power is recorded with no bound. The release's power aims are judged by make power_split,
+# so that a missed aim does not fail the sign-off of a layout whose function and timing pass.
+[[goal]]
+figure = "power_mw"
+
 # The workload run prints the first and last compare of its read element, which bound the
 # activity window. The sources are the five TopMetal1 taps of each rail that the chip's
 # TopMetal2 straps land on (doc/floorplan.rst).

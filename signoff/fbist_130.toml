@@ -102,6 +102,11 @@ min = 66.5
 figure = "cell_area_um2"
 max = 742000
 
+# Workload power is recorded with no bound. The release's power aims are judged by make power_split,
+# so that a missed aim does not fail the sign-off of a layout whose function and timing pass.
+[[goal]]
+figure = "power_mw"
+
 # The workload run prints the first and last compare of its read element, which bound the
 # activity window. It runs at this grade's period, so that its activity is the SDC's. The sources
 # are the five TopMetal1 taps of each rail that the chip's

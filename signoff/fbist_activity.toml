@@ -98,6 +98,11 @@ max = 742000
 figure = "setup_slack_ns"
 min = 1.0
 
+# Workload power is recorded with no bound. The release's power aims are judged by make power_split,
+# so that a missed aim does not fail the sign-off of a layout whose function and timing pass.
+[[goal]]
+figure = "power_mw"
+
 [vars]
 activity = "read"
 period = "8.695"

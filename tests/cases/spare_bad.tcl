@@ -3,7 +3,7 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set faults [expr {[info exists ::env(FAULTS)] ? $::env(FAULTS) : "tie input clock chain cluster"}]
+set faults [expr {[info exists ::env(FAULTS)] ? $::env(FAULTS) : "tie input clock leaf chain cluster"}]
 
 proc find {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -83,6 +83,25 @@ foreach fault $faults {
       $pin disconnect
       $pin connect $gated
       puts "clock: spare_sched0_flop0/CLK on [$gated getName]"
+    }
+    leaf {
+      # spare_sched1_flop0 moves to the leaf of a register 300 um or more away
+      set flop [find spare_sched1_flop0]
+      lassign [$flop getLocation] x y
+      set far "NULL"
+      foreach inst [$block getInsts] {
+        if {![string match u_decoder.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        lassign [$inst getLocation] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) > 300 * $dbu} {
+          set far [[$inst findITerm CLK] getNet]
+          break
+        }
+      }
+      if {$far eq "NULL"} { error "spare_bad: no decoder register 300 um from spare_sched1_flop0" }
+      set pin [$flop findITerm CLK]
+      $pin disconnect
+      $pin connect $far
+      puts "leaf: spare_sched1_flop0/CLK on [$far getName]"
     }
     chain {
       # The next flop of the chain takes this flop's scan input, so the chain skips it.

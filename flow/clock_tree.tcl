@@ -1,0 +1,261 @@
+# Planned lower levels of the clock tree, sourced by cts.tcl
+#
+# Every register sits two stages below the levels that the tree builder makes: a leaf buffer with up
+# to eight registers, and a stage-2 driver, which is a clock gate or a buffer over up to eight free
+# leaves. A gate whose registers spread wide is copied, each copy driving a compact share of its
+# leaves, so no gate drives a long net. The SRAM clock pins hang on branches of their own off the
+# trunk end, and a short chain of trunk cells sets the registers' tree behind them.
+
+set tree_fanout 8
+set gate_direct 4
+set gate_leaves 8
+set gate_span 250.0
+set leaf_cell sg13g2_buf_4
+set stage2_cell sg13g2_buf_8
+set macro_cell sg13g2_buf_8
+set macro_group 4
+
+proc tree_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "clock tree: no cell $name" }
+  return $master
+}
+
+proc iterm_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Splits items {x y payload} into ceil(n / cap) groups of near-equal size by cutting the longer
+# side at the count's share, so groups stay compact and fill to the cap.
+proc split_groups {items cap} {
+  set count [llength $items]
+  set groups [expr {($count + $cap - 1) / $cap}]
+  if {$groups <= 1} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set first_groups [expr {$groups / 2}]
+  set first [expr {int(round($count * double($first_groups) / $groups))}]
+  set first [expr {min($first, $cap * $first_groups)}]
+  set first [expr {max($first, $count - $cap * ($groups - $first_groups))}]
+  concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $cap] \
+         [split_groups [lrange $sorted $first end] $cap]
+}
+
+# split_groups, then groups wider than span (half perimeter, um) cut again
+proc split_compact {items cap span} {
+  set result {}
+  foreach group [split_groups $items $cap] {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent > $span && [llength $group] > 1} {
+      set result [concat $result [split_compact $group [expr {([llength $group] + 1) / 2}] $span]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# A cell at x y (um) whose input joins net input (or stays open) and whose new output net is
+# returned; the cell stays PLACED for the detailed placement.
+proc tree_cell {master_name name x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [tree_master $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  if {$input ne ""} { [$inst findITerm A] connect $input }
+  set left [expr {int($x * $dbu - [$master getWidth] / 2)}]
+  set bottom [expr {int($y * $dbu - [$master getHeight] / 2)}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A leaf buffer at the centre of a group of sinks {x y iterm}, fed from input (or left open)
+proc leaf {name group input} {
+  global leaf_cell
+  lassign [centroid $group] x y
+  set net [tree_cell $leaf_cell $name $x $y $input]
+  foreach item $group { move_load [lindex $item 2] $net }
+  list $x $y [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+# The levels of one clock below the net root, named by prefix. Returns {stage counts}.
+proc build_tree {prefix root} {
+  global tree_fanout gate_direct gate_leaves gate_span leaf_cell stage2_cell tree_macro_pins
+  set block [ord::get_db_block]
+  set flops {}
+  set gates {}
+  set macro_pins {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macro_pins $iterm
+    } elseif {[string match *slgcp* [$master getName]]} {
+      lappend gates $inst
+    } else {
+      lappend flops [concat [iterm_xy $iterm] [list $iterm]]
+    }
+  }
+  set counts {}
+
+  # leaves of the free registers
+  set leaf_items {}
+  set index 0
+  foreach group [split_groups $flops $tree_fanout] {
+    lappend leaf_items [leaf ${prefix}_leaf_$index $group ""]
+    incr index
+  }
+  dict set counts leaf $index
+
+  # gates: a small group is driven straight, a larger one through leaves, and a gate with more
+  # than eight leaves is copied, each copy driving a compact share of them
+  set stage2_items {}
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        error "clock tree: [$gate getName] drives another clock gate"
+      }
+      lappend sinks [concat [iterm_xy $iterm] [list $iterm]]
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {[llength $sinks] <= $gate_direct} {
+      lappend leaf_items [concat [iterm_xy $clock_pin] [list $clock_pin]]
+      continue
+    }
+    set leaves {}
+    foreach group [split_groups $sinks $tree_fanout] {
+      lappend leaves [concat [centroid $group] [list $group]]
+    }
+    set copy 0
+    foreach share [split_compact $leaves $gate_leaves $gate_span] {
+      if {$copy == 0} {
+        set cell $gate
+        set gated $output
+      } else {
+        set cell [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
+        foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set gated [odb::dbNet_create $block [$gate getName]_copy${copy}_net]
+        $gated setSigType CLOCK
+        [$cell findITerm GCLK] connect $gated
+        incr copies
+      }
+      lassign [centroid $share] x y
+      set dbu [$block getDbUnitsPerMicron]
+      $cell setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $cell setPlacementStatus PLACED
+      foreach item $share {
+        leaf ${prefix}_leaf_$index [lindex $item 2] $gated
+        incr index
+      }
+      if {$copy > 0} { [$cell findITerm CLK] connect $root }
+      lappend stage2_items [list $x $y [$cell findITerm CLK]]
+      incr copy
+    }
+  }
+  dict set counts leaf $index
+  dict set counts gate_copies $copies
+
+  # stage 2 buffers over the free leaves and the small gates
+  set number 0
+  foreach group [split_groups $leaf_items $tree_fanout] {
+    lassign [centroid $group] x y
+    set net [tree_cell $stage2_cell ${prefix}_stage2_$number $x $y ""]
+    foreach item $group { move_load [lindex $item 2] $net }
+    lappend stage2_items [list $x $y [[$block findInst ${prefix}_stage2_$number] findITerm A]]
+    incr number
+  }
+  dict set counts stage2 [expr {[llength $stage2_items]}]
+
+  set tree_macro_pins($prefix) $macro_pins
+  set top {}
+  foreach item $stage2_items { lappend top [lindex $item 2] }
+  dict set counts top [llength $top]
+  list $counts $top
+}
+
+# SRAM clock pins on branches of their own off the trunk end: a cell near each group of pins, and
+# a level above those where the trunk end would drive more than seven of them
+proc macro_branches {prefix root pins} {
+  global macro_cell macro_group tree_fanout
+  if {![llength $pins]} { return 0 }
+  set block [ord::get_db_block]
+  set items {}
+  foreach iterm $pins { lappend items [concat [iterm_xy $iterm] [list $iterm]] }
+  set number 0
+  set inputs {}
+  foreach group [split_groups $items $macro_group] {
+    lassign [centroid $group] x y
+    set name ${prefix}_macro_$number
+    set net [tree_cell $macro_cell $name $x $y ""]
+    foreach item $group { move_load [lindex $item 2] $net }
+    lappend inputs [list $x $y [[$block findInst $name] findITerm A]]
+    incr number
+  }
+  if {[llength $inputs] > $tree_fanout - 1} {
+    set upper 0
+    set next {}
+    foreach group [split_groups $inputs $tree_fanout] {
+      lassign [centroid $group] x y
+      set name ${prefix}_macro_branch_$upper
+      set net [tree_cell sg13g2_buf_16 $name $x $y ""]
+      foreach item $group { move_load [lindex $item 2] $net }
+      lappend next [list $x $y [[$block findInst $name] findITerm A]]
+      incr upper
+      incr number
+    }
+    set inputs $next
+  }
+  foreach item $inputs { [lindex $item 2] connect $root }
+  return $number
+}
+
+# Trunk cells between the trunk end and the registers' tree, placed at the trunk end
+proc register_chain {prefix root top count} {
+  global trunk_cell
+  set driver [[$root getFirstOutput] getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+  set net $root
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [tree_cell $trunk_cell ${prefix}_chain_$stage [expr {$x / double($dbu) + 6 * ($stage + 1)}] \
+      [expr {$y / double($dbu)}] $net]
+  }
+  foreach iterm $top { move_load $iterm $net }
+  return $net
+}
