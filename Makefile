@@ -677,8 +677,8 @@ signoff: gds picture
 signoff_checks:
 	@failed=; \
 	$(MAKE) --no-print-directory check_configs || failed="$$failed check_configs"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	signoff run $(SIGNOFF_130_CONFIG) --out $(SIGNOFF_130_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_130"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_130_CONFIG) -j $(THREADS) --out $(SIGNOFF_130_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_130"; \
 	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -9,6 +9,11 @@ and fast corners. From the clock tree on, ``flow/modes.tcl`` reads the constrain
 setup at the slow corner and hold at the fast corner in both modes. The tool that runs each stage is named
 in ``tools/README.rst``.
 
+The placement stage (``flow/place.tcl``) places with timing, stitches the scan chains by location and
+repairs slew, capacitance and fanout. Since release 1.6 that repair also buffers every data net longer
+than 400 um: on release 1.4 a 570 um net from a ``nand3b_1`` lost 0.6 ns of setup once the router laid
+neighbours beside it, and became the worst path (``runs/25_trace_1_4.rst``).
+
 Speed grades
 ------------
 
@@ -32,18 +37,37 @@ last buffer of the chain is the root of the tree. ``aclk`` gets the same kind of
 the north span to the middle of its registers in the AXI slave. The trunk buffers are ``dont_touch``, so
 that neither the tree builder nor the repairs move or resize them.
 
-The tree builder then works below the trunks, from the clock ports. It keeps the trunk as it stands and
-adds one buffer at each port, which the stage then moves under its pin, two rows in. IHP's Liberty limits
-every net to a fanout of 8, clock nets included, so the leaf clusters hold 8 sinks at most. The macros'
-clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) are sinks of the same tree. Without a
-skew limit the tree builder spends skew on setup, and in releases 1.0 and 1.1 the lane stages behind their
-clock gates ended over 100 ps after the registers that launch into them, which the hold repairs then paid
-for. From release 1.2 the registers are balanced within 50 ps (``-max_skew``), and where we want skew we
-ask for it by name (section Skew by design). The builder sizes its leaves for a slew at the registers that
-it takes from the libraries' pace, 83.6 ps here. On the 130 MHz placement of release 1.3 that built 1,830
-buffers of 46,000 um2 (1,386 on release 1.2's placement) and put the cell area over its goal, so since
-release 1.3 the tree is built with ``-load_ratio 0.8``, which aims a third slower (111 ps at the slowest
-register): 1,335 buffers of 30,500 um2 on the same placement.
+Since release 1.6 we plan the two lowest levels ourselves (``flow/clock_tree.tcl``), and the tree builder
+makes only the levels between them and the trunk. The census of release 1.5 (``runs/26_clock_census.rst``)
+showed where the builder's own tree spent power: 1,551 drivers against a floor of 1,154 for the fanout
+limit of 8, with 88 ``buf_16`` and 222 ``buf_8`` among its leaves, and 13 levels on the new placement.
+
+- Leaves. The free registers below a trunk end are cut by count into groups of eight, each time across
+  the longer side of their spread, and a group wider than 400 um (half perimeter) is cut again. A
+  ``sg13g2_buf_4`` at the centre of each group drives it. Sign-off holds every register's clock pin to
+  150 ps of slew at the typical corner, so a leaf whose pins read over 110 ps on the placement estimate
+  is sized up to ``buf_8`` or ``buf_16``. The first layout, without the cut and the sizing, had 172 pins
+  over the limit, up to 320 ps, on lane registers whose groups spread along the die. The spare flops of
+  each cluster get a leaf of their own at the cluster.
+- Clock gates. A gate with four registers or fewer within 60 um drives them itself. Any other group
+  gets its own leaves, and the gate drives up to eight of them. The kit has one gate size, which cannot drive a long
+  net, so a gate whose leaves spread over more than 250 um is copied, each copy sitting at the centre
+  of a compact share of the leaves with the same enable and test enable.
+- Stage 2. The free leaves and the small gates hang in groups of eight under ``sg13g2_buf_8``, whose
+  delay into eight leaves matches a gate's into its own (0.17 against 0.19 ns at slow).
+- The tree builder then builds from each clock's register root (``-clk_nets``) down to the stage-2
+  drivers and gates, which it sees as sinks with their own delay below them, and balances the branches
+  to the registers within 30 ps.
+- The SRAM clock pins hang on branches of their own off the trunk end, a ``buf_8`` at each macro's pins
+  and a ``buf_16`` level above them where needed. A ``buf_8`` shared by two single-port macros ran its
+  net 800 um, with 0.5 ns of slew at one pin.
+  The registers' root lies behind a chain of trunk cells, lengthened until every SRAM pin runs at least
+  0.30 ns ahead of its launchers at the fast corner; the repair stage trims pins that run more than
+  0.40 ns ahead.
+
+On the new RTL's placement the planned tree has 1,498 drivers after the repair stage against 1,639 from
+the builder alone (``make clock_census`` on ``5_2_cts_repair.odb``). ``5_cts_levels.txt`` counts each
+planned level and ``5_cts_chain.txt`` the chain's steps.
 
 A net that drives an SRAM clock buffer of the advance trim (below) becomes a trunk net in the trunk check's
 sense, even where it still reaches registers, and takes the wide rule; until release 1.2 only a net that
@@ -66,13 +90,17 @@ made the port net a short drop.
 Spare cells
 ~~~~~~~~~~~
 
-Since release 1.4 the clock tree stage ends by adding the spare clusters (``flow/spares.tcl``, described
-in ``doc/floorplan.rst``, section Spare cells). They go in once the tree and the insertion balance are
-built, so that the tree is the one that the placement alone gives. Each spare flop joins the nearest
-ungated leaf net with room under the fanout limit, and the stitched chains take it ahead of a chain flop
-nearby. The stage writes the chain listings with the spares in them as ``scan_chains_final.txt`` and
-``scan_order_final.txt``, which the scan flush reads. The placement's own listings stay as they were, for
-the floorplan check. ``SPARES=0`` builds release 1.3's layout.
+The spare clusters (``flow/spares.tcl``, described in ``doc/floorplan.rst``, section Spare cells) go in
+below the trunk ends before the lower levels are planned, so that each cluster's flops get a leaf of their
+own at the cluster, which counts in the floor. Until release 1.5 they went in behind the finished tree,
+and a spare flop joined the nearest net with room and a load other than a buffer: on release 1.4, 25 of
+the 50 hung on nets into clock gates or SRAM branches, up to 0.37 ns early (``runs/25_trace_1_4.rst``).
+Each spare flop takes its reset and scan enable from the nearest buffered net below the same root with
+the same number of inversions, not from the root, which on release 1.4 gave the core reset 44 loads
+after the tree. The stitched chains take each spare flop ahead of a chain flop nearby. The stage writes
+the chain listings with the spares in them as ``scan_chains_final.txt`` and ``scan_order_final.txt``,
+which the scan flush reads. The placement's own listings stay as they were, for the floorplan check.
+``SPARES=0`` builds the layout without spares.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -8,12 +8,13 @@
 
 set tree_fanout 8
 set gate_direct 4
+set direct_span 60.0
 set gate_leaves 8
 set gate_span 250.0
+set leaf_span 400.0
 set leaf_cell sg13g2_buf_4
 set stage2_cell sg13g2_buf_8
 set macro_cell sg13g2_buf_8
-set macro_group 4
 
 proc tree_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -111,9 +112,10 @@ proc leaf {name group input} {
 
 # The levels of one clock below the net root, named by prefix. Returns {stage counts}.
 proc build_tree {prefix root} {
-  global tree_fanout gate_direct gate_leaves gate_span leaf_cell stage2_cell tree_macro_pins
+  global tree_fanout gate_direct direct_span gate_leaves gate_span leaf_span leaf_cell stage2_cell tree_macro_pins
   set block [ord::get_db_block]
   set flops {}
+  set spare_flops {}
   set gates {}
   set macro_pins {}
   foreach iterm [$root getITerms] {
@@ -124,6 +126,8 @@ proc build_tree {prefix root} {
       lappend macro_pins $iterm
     } elseif {[string match *slgcp* [$master getName]]} {
       lappend gates $inst
+    } elseif {[regexp {^spare_([a-z0-9]+)_} [$inst getName]  -> cluster]} {
+      dict lappend spare_flops $cluster [concat [iterm_xy $iterm] [list $iterm]]
     } else {
       lappend flops [concat [iterm_xy $iterm] [list $iterm]]
     }
@@ -133,10 +137,17 @@ proc build_tree {prefix root} {
   # leaves of the free registers
   set leaf_items {}
   set index 0
-  foreach group [split_groups $flops $tree_fanout] {
+  foreach group [split_compact $flops $tree_fanout $leaf_span] {
     lappend leaf_items [leaf ${prefix}_leaf_$index $group ""]
     incr index
   }
+
+  # Each spare cluster's flops get a leaf of their own at the cluster. Cut in with the registers,
+  # they shared leaves whose drivers lay up to 170 um away in the sparse south strip.
+  dict for {cluster group} $spare_flops {
+    lappend leaf_items [leaf ${prefix}_leaf_spare_$cluster $group ""]
+  }
+  dict set counts spare_leaves [dict size $spare_flops]
   dict set counts leaf $index
 
   # gates: a small group is driven straight, a larger one through leaves, and a gate with more
@@ -154,12 +165,16 @@ proc build_tree {prefix root} {
       lappend sinks [concat [iterm_xy $iterm] [list $iterm]]
     }
     set clock_pin [$gate findITerm CLK]
-    if {[llength $sinks] <= $gate_direct} {
+    set xs [lmap item $sinks {lindex $item 0}]
+    set ys [lmap item $sinks {lindex $item 1}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $gate_direct && $extent <= $direct_span} {
       lappend leaf_items [concat [iterm_xy $clock_pin] [list $clock_pin]]
       continue
     }
     set leaves {}
-    foreach group [split_groups $sinks $tree_fanout] {
+    foreach group [split_compact $sinks $tree_fanout $leaf_span] {
       lappend leaves [concat [centroid $group] [list $group]]
     }
     set copy 0
@@ -209,17 +224,20 @@ proc build_tree {prefix root} {
   list $counts $top
 }
 
-# SRAM clock pins on branches of their own off the trunk end: a cell near each group of pins, and
-# a level above those where the trunk end would drive more than seven of them
+# SRAM clock pins on branches of their own off the trunk end: a cell at each macro's pins, and a
+# level above those where the trunk end would drive more than seven of them. A cell shared by two
+# single-port macros ran its net 800 um, with 0.5 ns of slew at one pin.
 proc macro_branches {prefix root pins} {
-  global macro_cell macro_group tree_fanout
+  global macro_cell tree_fanout
   if {![llength $pins]} { return 0 }
   set block [ord::get_db_block]
   set items {}
   foreach iterm $pins { lappend items [concat [iterm_xy $iterm] [list $iterm]] }
   set number 0
   set inputs {}
-  foreach group [split_groups $items $macro_group] {
+  set by_macro {}
+  foreach item $items { dict lappend by_macro [[[lindex $item 2] getInst] getName] $item }
+  foreach group [dict values $by_macro] {
     lassign [centroid $group] x y
     set name ${prefix}_macro_$number
     set net [tree_cell $macro_cell $name $x $y ""]
@@ -258,4 +276,44 @@ proc register_chain {prefix root top count} {
   }
   foreach iterm $top { move_load $iterm $net }
   return $net
+}
+
+# Leaf sizing
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. A leaf whose
+# pins read over leaf_slew on the placement estimate is sized up a step at a time, since routed
+# wires come out a little longer than the estimate.
+set leaf_slew 0.110
+set leaf_steps {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc load_slew {net scene} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    with_output_to_variable text { report_slews -scenes $scene $pin }
+    foreach {match rise fall} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+      set worst [expr {max($worst, $rise, $fall)}]
+    }
+  }
+  return $worst
+}
+
+proc size_leaves {scene report} {
+  global leaf_slew leaf_steps
+  set resized 0
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^a?clk_leaf_} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    while 1 {
+      set slew [load_slew $net $scene]
+      set step [lsearch $leaf_steps [[$inst getMaster] getName]]
+      if {$slew <= $leaf_slew || $step < 0 || $step == [llength $leaf_steps] - 1} break
+      replace_cell [get_cells [$inst getName]] [lindex $leaf_steps [expr {$step + 1}]]
+      incr resized
+    }
+    if {$slew > $leaf_slew} {
+      incr over
+      puts $report [format "leaf %s: %.3f ns at its pins with %s" [$inst getName] $slew [[$inst getMaster] getName]]
+    }
+  }
+  puts $report "leaf sizing: $resized steps, $over leaves still over [format %.3f $leaf_slew] ns"
 }

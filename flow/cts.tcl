@@ -219,6 +219,12 @@ close $summary
 # timing against the tree
 source flow/modes.tcl
 estimate_parasitics -placement
+set leaf_report [open $reports/5_cts_leaves.txt w]
+size_leaves func_typical $leaf_report
+close $leaf_report
+detailed_placement
+global_connect
+estimate_parasitics -placement
 report_cts -out_file $reports/5_cts_tree.txt
 report_clock_skew > $reports/5_cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt

@@ -1,4 +1,5 @@
-# Spare cell clusters, inserted behind the clock tree and stitched into the scan chains
+# Spare cell clusters, inserted below the trunk ends before the tree is planned, and stitched into the
+# scan chains
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -6,14 +7,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Cluster places in um, and the kind of each (doc/floorplan.rst, Spare cells). The places cover
 # every control register within 270 um on release 1.3's placement and keep out of the bins where
-# the read buses fill Metal3 to Metal5 to half their tracks or more.
+# the read buses fill Metal3 to Metal5 to half their tracks or more. Release 1.6's placement puts the
+# background's configuration registers by the source strip, 350 um from the nearest cluster, so
+# regs3 serves them, and dec0 sits nearer the decoder's fetch registers under the program stores.
 set clusters {
   regs0   840  730 core
   regs1   640  710 core
   regs2   940  580 core
+  regs3   800  280 core
   sched0 1120  560 standard
   sched1 1070  410 standard
-  dec0   1000 1100 standard
+  dec0   1030 1140 standard
   dec1   1220  780 standard
   dec2    720 1140 standard
   log0a   490 1180 standard
