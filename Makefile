@@ -395,14 +395,21 @@ masks: $(LAYOUT_DIR)/7_final_gds.stamp
 	$(PYTHON_EXE) scripts/gds_mask_diff.py --before $(REFERENCE_GDS) --after $(FINAL).gds --threads $(THREADS) \
 	  --out $(REPORTS)/masks.txt
 
-# Timing views against an earlier release's hand-off folder, named by REFERENCE_HANDOFF
+# Timing views of every mode and grade and the abstract against an earlier release's hand-off folder,
+# named by REFERENCE_HANDOFF
 .PHONY: views_compare
 views_compare:
 	@[ -d "$(REFERENCE_HANDOFF)" ] || { echo "views_compare: name an earlier hand-off folder in REFERENCE_HANDOFF"; exit 1; }
-	@for mode in func shift; do for corner in slow typical fast; do \
+	@for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
 	  python3 scripts/lib_compare.py $(REFERENCE_HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib \
 	    $(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib || exit 1; \
 	done; done
+	@if cmp -s $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef; then \
+	  echo "views_compare: $(DESIGN).lef equals the earlier release's byte for byte"; \
+	else \
+	  diff $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef | head -n 20; \
+	  echo "views_compare: $(DESIGN).lef differs from the earlier release's"; exit 1; \
+	fi
 
 # Setup paths by class, launching unit to capturing unit, with depth, wire and load, at the period
 # of CLK_PERIOD_NS: on the repaired database after the tree with the placement estimate

@@ -332,10 +332,10 @@ earlier draw are no longer drawn, and they are listed by their change.
    * - 17
      - ``~test_mode`` stuck at 1 in the functional enable of ``u_image_lo``
      - caught by the same check
-   * - 21 (22 in the ECO's draw)
+   * - 21 (22 from release 1.5's draw on)
      - ``g_lane[1].u_lane.element_d4`` never reset
      - equivalent, shown below
-   * - 92
+   * - 92 (94 from release 1.6's draw, after the SRAM read-word gates)
      - ``u_mbist.done_q`` never reset
      - equivalent under the minimum reset length, shown below
    * - 106

@@ -184,8 +184,11 @@ are plain register-to-register paths: the AXI side holds a request stable and to
 the core answers with ``resp_toggle``. Each side samples the other's registers directly. We allow for up
 to 100 ps of skew between the two ports, either way, by adding it to the uncertainty between the clocks.
 
-Clock gates (sg13g2_slgcp_1) serve the lane capture and expected registers, the logger, the decoder and
-the register banks. They pass the clock while ``scan_en`` is high.
+Clock gates (sg13g2_slgcp_1) serve the lane capture and expected registers, the logger, the decoder, the
+register banks and, since release 1.6, the read word of every SRAM port, which holds between reads. They
+pass the clock while ``scan_en`` is high or the core is in reset. A gate in front of registers that clear
+on the port reset also opens while ``port_rst_n`` is low, so that the clear still finds a clock edge
+(the SRAM read words' gates are enabled by ``capture | ~port_rst_n``).
 
 The SRAM macros are not in the scan chains. While ``test_mode`` is high their enables, functional and
 BIST, are held low, because shift and capture put random values on their pins, and the datasheet
