@@ -187,11 +187,29 @@ close $tree_report
 detailed_placement
 global_connect
 
+# flash read capture
+# The flash inputs' budgets count from the clock's mean arrival, while the lane registers that
+# capture them sit behind the lane clock gates, which a balanced tree still ends after the mean: on
+# the first placement of the planned tree the class read +74 ps at slow and +52 ps at fast. These
+# registers are built earlier as a latency on their clock pins.
+set capture_lead 0.07
+set capture_clocks {}
+foreach pin [get_fanout -from [get_ports flash*_rdata*] -endpoints_only] {
+  set inst [get_property $pin instance]
+  foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $clock_pin is_clock]} { dict set capture_clocks [get_full_name $clock_pin] 1 }
+  }
+}
+foreach name [dict keys $capture_clocks] {
+  set_clock_latency -$capture_lead [get_pins $name]
+}
+puts "flash read capture: [dict size $capture_clocks] registers built $capture_lead ns early"
+
 # The tree builder makes the levels above the stage-2 drivers, from each register root. It sees
 # the planned levels below as they stand and balances the branches to the registers.
 clock_tree_synthesis -clk_nets [list [$register_root(clk) getName] [$register_root(aclk) getName]] \
   -root_buf $trunk_cell -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8 \
-  -apply_ndr none -max_skew 0.03
+  -apply_ndr none -max_skew 0.03 -latency_as_skew
 detailed_placement
 global_connect
 check_placement
@@ -268,9 +286,10 @@ proc delay_root {root count} {
 
 # SRAM advance
 # The registers' tree starts behind a chain of trunk cells, lengthened until every SRAM clock pin
-# runs at least advance_low ahead of its launchers at the fast corner. Pins further ahead than the
-# window are trimmed in repair_post_cts.tcl.
-set advance_low 0.30
+# runs at least advance_low ahead of its launchers at the fast corner, 20 ps inside the window, since
+# the repairs after the tree took up to 24 ps off it. Pins further ahead than the window are trimmed
+# in repair_post_cts.tcl.
+set advance_low 0.32
 proc lowest_advance {} {
   set lowest ""
   dict for {pin scenes} [sram_advance] {
