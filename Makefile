@@ -368,9 +368,9 @@ spare_report_bad: $(FINAL_PREREQ)
 	! UTILIZATION=$(SPARE_BASE_BAD)/spare_utilization.txt REPORT=$(SPARE_BASE_BAD)/spare_report.txt \
 	  SPARES_TSV=$(SPARE_BASE_BAD)/spares.tsv ODB=$(SPARE_BASE_BAD)/7_final.odb $(RUN_LAYOUT) scripts/spare_report.tcl
 	@failed=; \
-	for pattern in 'tie .* drives 9' 'spare_regs1_nand2_1_2' 'spare_sched0_flop0 takes its clock' \
-	    'spare_sched1_flop0 is .* from its leaf driver' 'spare_dec0_flop1 is in no scan chain' 'reach'; do \
-	  grep -q "^FAIL.*$$pattern" $(SPARE_BASE_BAD)/spare_report.txt || failed="$$failed '$$pattern'"; \
+	for pattern in 'tie .* 9 loads' 'spare_regs1_nand2_1_2' 'spare_sched0_flop0 takes its clock' \
+	    'spare_sched1_flop0 shares leaf' 'spare_dec0_flop1 is in no scan chain' 'from the nearest complete cluster'; do \
+	  grep -Eq "^FAIL.*$$pattern" $(SPARE_BASE_BAD)/spare_report.txt || failed="$$failed '$$pattern'"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spare_report_bad: no failure for$$failed"; exit 1; fi; \
 	echo "spare_report_bad: the report failed on every fault"
@@ -607,6 +607,10 @@ POWER_SPLIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # corners, and the 130 MHz sign-off's own folder at the typical one.
 split_suffix = $(if $(filter 115,$(POWER_GRADE)),,_$(POWER_GRADE))
 POWER_SPLIT ?= $(POWER_ROOT)/power_split$(split_suffix)
+# Release 1.6's power aims at the typical corner, figure, bound and aim in mW (doc/power.rst)
+POWER_AIMS_115 := clock_power_mw 15.8 15.0 power_mw 60.9 60.9
+POWER_AIMS_130 := clock_power_mw 17.9 17.9 power_mw 68.8 68.8
+POWER_AIMS ?= $(POWER_AIMS_$(POWER_GRADE))
 
 .PHONY: power_split
 power_split:
@@ -615,7 +619,8 @@ power_split:
 	for corner in $(POWER_SPLIT_CORNERS); do \
 	  folder=$(POWER_ROOT)/power_read$(split_suffix)_$$corner; \
 	  if [ $$corner = typ_1p20V_25C ]; then folder=$(if $(split_suffix),$(SIGNOFF_130_OUT),$(SIGNOFF_OUT)); fi; \
-	  SIGNOFF_DIR=$$folder CORNER=$$corner THREADS=$(THREADS) SPLIT_OUT=$(POWER_SPLIT)/$$corner.tsv \
+	  aims=; [ $$corner = typ_1p20V_25C ] && aims="$(POWER_AIMS)"; \
+	  AIMS="$$aims" SIGNOFF_DIR=$$folder CORNER=$$corner THREADS=$(THREADS) SPLIT_OUT=$(POWER_SPLIT)/$$corner.tsv \
 	  POWER_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $$(ls $$folder/power/macro*.lib 2>/dev/null)" \
 	    $(RUN_OPENROAD) scripts/power_split.tcl > $(POWER_SPLIT)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  grep -h '^power_split:\|^Error' $(POWER_SPLIT)/$$corner.log; \

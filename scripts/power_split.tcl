@@ -143,6 +143,21 @@ foreach key $figure_keys {
   puts $table $line
   puts "power_split: $line"
 }
+
+# The release's power aims, judged in sign-off's reading. A missed aim is printed as MISS and does
+# not fail the split, since the aims are not mission targets. AIMS holds triples of a figure, its
+# bound and its aim, in mW.
+if {[info exists ::env(AIMS)] && [string trim $::env(AIMS)] ne ""} {
+  if {[llength $::env(AIMS)] % 3} { error "power_split: AIMS holds [llength $::env(AIMS)] words, not triples" }
+  foreach {key bound aim} $::env(AIMS) {
+    if {![info exists here($key)]} { error "power_split: no figure $key to judge" }
+    set value $here($key)
+    set result [expr {$value <= $bound ? ($value <= $aim ? "met" : "bound met, aim MISS") : "MISS"}]
+    set line [format "aim %s %.3f mW, at most %.1f (aim %.1f): %s" $key $value $bound $aim $result]
+    puts $table "# $line"
+    puts "power_split: $line"
+  }
+}
 close $table
 
 if {[llength $failed]} {
