@@ -404,12 +404,16 @@ views_compare:
 	  python3 scripts/lib_compare.py $(REFERENCE_HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib \
 	    $(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib || exit 1; \
 	done; done
-	@if cmp -s $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef; then \
-	  echo "views_compare: $(DESIGN).lef equals the earlier release's byte for byte"; \
-	else \
-	  diff $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef | head -n 20; \
-	  echo "views_compare: $(DESIGN).lef differs from the earlier release's"; exit 1; \
-	fi
+	python3 scripts/lef_compare.py $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+
+# The abstract's comparison seen to fail: one pin shape of the hand-off's LEF moved by 20 nm
+.PHONY: lef_compare_bad
+lef_compare_bad:
+	@mkdir -p $(BUILD)/lef_bad
+	awk '/^  PIN / { pin++ } pin == 1 && /RECT/ && !done { $$2 = $$2 + 0.02; done = 1 } { print }' \
+	  $(HANDOFF)/$(DESIGN).lef > $(BUILD)/lef_bad/$(DESIGN).lef
+	@python3 scripts/lef_compare.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/lef_bad/$(DESIGN).lef; status=$$?; \
+	[ $$status -eq 1 ] || { echo "lef_compare_bad: exit $$status, not the 1 of a found difference"; exit 1; }
 
 # Setup paths by class, launching unit to capturing unit, with depth, wire and load, at the period
 # of CLK_PERIOD_NS: on the repaired database after the tree with the placement estimate

@@ -710,3 +710,37 @@ for release 1.6's clock power recovery, and the rows after them from faults that
      - Layout trials run in ``build/fbist``; the ECO round's own comparison with sign-off's slack stopped
        the mismatch, as it is meant to.
      - the ECO round's slack comparison
+   * - 91
+     - Leaves cut by count alone spread up to 400 um in the sparse south strip, and a gate drove four
+       registers 200 um apart: 172 register clock pins read over 150 ps of slew at typical, up to 320 ps.
+     - serious
+     - A leaf group wider than 400 um is cut again, a leaf over 110 ps on the placement estimate is sized
+       up, and a gate drives its registers itself only within 60 um.
+     - sign-off's clock check, which failed the first layout of the planned tree
+   * - 92
+     - The SRAM clock trim's ``buf_2`` met a two-port macro's four clock pins, and a branch cell shared by
+       two single-port macros ran 800 um: 0.69 ns of slew at slow against the pins' 0.595 ns, and the ECO
+       round stopped when it tried to size the ``dont_touch`` trim buffer.
+     - moderate
+     - The trim inserts ``buf_4``, and each SRAM has a branch cell of its own.
+     - sign-off's electrical check on the routed database (route-timing stage)
+   * - 93
+     - The planned tree lost release 1.5's lead on the registers that capture the flash read data, which sit
+       behind the lane gates: the flash input class read +74 / +52 ps at slow / fast.
+     - moderate
+     - The capture registers are built 70 ps early again, as a latency that the tree builder turns into
+       skew.
+     - ``make clock_skew_placed``, and ``make check_skew`` on the final layout (-22 / -15 ps)
+   * - 94
+     - On the planned tree the worst setup path is an image store's read, where the ECO round reads 16 ps
+       less than sign-off, over the 15 ps bound of its slack comparison, and the round stopped.
+     - minor
+     - The bound is 20 ps, with the cause in the script; a gross mismatch (row 90) still stops the round.
+     - the ECO round's slack comparison
+   * - 95
+     - MBIST draws 0.5 mW more than release 1.5: with most gates shut, the part of the tree that runs
+       anyway (332 gate clock pins and the builder's buffers over them) is larger than release 1.5's.
+     - minor
+     - Open. Fewer gate copies, judged on the placement estimate, cut the gates to 259 but added builder
+       buffers and moved the flash input class to -42 ps; a gate driving buffers near its leaves is next.
+     - ``make power_mbist`` at both grades (``runs/28_release_1_6.rst``)

@@ -541,7 +541,11 @@ The places cover every control register of release 1.3's placement within 270 um
 clusters. The control registers are spread more widely than the floorplan's regions suggest: the placer
 pulls the loggers' registers towards the middle of the die and the scheduler's port registers to the
 south edge. A greedy cover over a 10 um grid needed 22 clusters at 270 um and 25 at 250 um. Twenty-five
-clusters come to about 11,300 um2, over the cap below, so we kept the 270 um cover. Candidate places were
+clusters come to about 11,300 um2, over the cap below, so we kept the 270 um cover. Release 1.6's
+placement put the background's configuration registers in the register file beside the source strip,
+353 um from the nearest cluster, and some decoder fetch registers under the program stores 304 um from
+``dec0``, so a 23rd cluster ``regs3`` serves the first and ``dec0`` moved 30 um east and 40 um north:
+every control register is then within 298 um, and the spares come to 10,534 um2. Candidate places were
 taken only where release 1.3's routed layout uses less than half of the Metal3 to Metal5 tracks in every
 50 um bin under the cluster. That keeps the clusters off the read buses between the image macros and
 along the logger channels, so that a fix's wires find tracks.
@@ -553,16 +557,16 @@ along the logger channels, so that a fix's wires find tracks.
      - place (um)
      - kind
      - Metal3-5 use in release 1.3
-   * - ``regs0``, ``regs1``, ``regs2``
-     - (840, 730), (640, 710), (940, 580)
+   * - ``regs0``, ``regs1``, ``regs2``, ``regs3``
+     - (840, 730), (640, 710), (940, 580), (800, 280)
      - regs
-     - 40%, 32%, 43%
+     - 40%, 32%, 43%, not in release 1.3
    * - ``sched0``, ``sched1``
      - (1120, 560), (1070, 410)
      - standard
      - 19%, 42%
    * - ``dec0``, ``dec1``, ``dec2``
-     - (1000, 1100), (1220, 780), (720, 1140)
+     - (1030, 1140), (1220, 780), (720, 1140)
      - standard
      - 42%, 23%, 34%
    * - ``log0a``, ``log1a``, ``log0b``, ``log1b``

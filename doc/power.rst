@@ -1126,3 +1126,84 @@ the derated limit:
 Every power wire and via is within the 70% target at both corners. The block's own static drop at
 130 MHz is 0.42% (VDD) and 0.46% (VSS) of the supply at typical (0.52% and 0.58% at 1.25 times), and at
 the fast corner 0.42% and 0.46% of 1.32 V (0.52% and 0.58% at 1.25 times), within the 2%.
+
+Release 1.6
+-----------
+
+Release 1.6 recovers clock power at the two causes that the clock census of release 1.5 showed
+(``runs/26_clock_census.rst``): a tree 397 drivers over the fanout floor, with heavy cells among its
+leaves, and 2,265 registers that hold through the workload on an ungated clock. The lowest two levels of
+the tree are now planned (``doc/flow.rst``, Clock tree), and the read word of every SRAM port sits behind
+a clock gate that its capture or the port reset opens. The census ranks gating candidates by the router's
+reading, since sign-off's reading counts a held flop's clock-pin energy twice (section Sign-off's power
+and the router's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload, typical, mW (sign-off's reading)
+     - release 1.5
+     - release 1.6
+   * - clock network, 115 MHz
+     - 17.86
+     - 14.50
+   * - workload, 115 MHz
+     - 63.90
+     - 58.65
+   * - clock network, 130 MHz
+     - 20.18
+     - 16.39
+   * - workload, 130 MHz
+     - 72.23
+     - 66.30
+   * - MBIST, 115 / 130 MHz
+     - 61.16 / 69.14
+     - 61.66 / 69.69
+   * - program, 115 / 130 MHz
+     - 29.74 / 33.62
+     - 28.29 / 31.98
+   * - scan shift
+     - 25.44
+     - 24.86
+
+The clock census before and after (``make clock_census``, workload, 115 MHz, typical; the full tables
+are in ``runs/26_clock_census.rst`` and ``runs/28_release_1_6.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - drivers (buffers, gates)
+     - 1,551 (1,385, 166)
+     - 1,596 (1,264, 332)
+   * - floor, surplus
+     - 1,154, 397
+     - 1,272, 324
+   * - wide / default wire
+     - 139 / 108 mm
+     - 112 / 126 mm
+   * - drivers with their nets, both readings
+     - 17.86 mW
+     - 14.50 mW
+   * - clock pins, sign-off's / router's reading
+     - 25.75 / 14.87 mW
+     - 23.58 / 13.78 mW
+   * - held registers on no gate (their clock pins, router's reading)
+     - 2,265 (5.43 mW)
+     - 1,851 (4.41 mW)
+
+The tree holds more drivers than release 1.5's but lighter ones: 588 of the 653 drivers at its last
+level are ``buf_4``, where release 1.5 had 204 ``buf_8`` and 88 ``buf_16`` among its leaves, and its wide
+wire is 27 mm shorter.
+
+MBIST draws 0.5 mW more than in release 1.5. Split the same way (``scripts/power_split.tcl`` on the
+MBIST runs' folders), its clock network reads 9.66 against 8.20 mW and the rest 14.14 against 15.12 mW.
+Most gates are shut in MBIST, so what counts there is the part of the tree that runs whatever the gates
+do: the tree builder's 142 buffers over the stage-2 drivers (3.57 mW), the 42 stage-2 buffers
+(1.01 mW) and the clock pins of 332 gates, where release 1.5 had 166 gates high in its tree with whole
+subtrees behind them. The gate copies that keep a spread gate's nets short are the cost. A trial with
+copies only over 600 um (80 copies against 153) cut the gates to 259 but gave the builder more buffers to
+balance them (1,290 against 1,268) and the flash input class -42 ps, so it was not taken; a gate that
+drives buffers near its leaves instead of copies is the next step.

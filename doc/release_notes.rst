@@ -1,3 +1,21 @@
+Release 1.6
+-----------
+
+Release 1.6 is a new full-layer revision with release 1.5's function, floorplan, outline, pins, pin
+order, power grid and both speed grades. It recovers clock power: the lowest levels of the clock tree are
+planned from the placement, and the read word of every SRAM port sits behind a clock gate. For the chip:
+
+- Function: ``ELEMENTS`` counts as in release 1.5, now in the RTL. The register map and the ports are
+  unchanged. The AXI transfer timing that the interface now states was already the block's
+  (``doc/interface.rst``, Register map).
+- Masks: every mask changes.
+- Power: 58.65 mW at the peak workload (115 MHz, typical) against 63.90 mW, and 66.30 mW at 130 MHz
+  against 72.23 mW. MBIST draws 0.5 mW more than release 1.5 (61.66 against 61.16 mW at 115 MHz); program
+  and scan shift draw less.
+- Timing views: written again; every arc of release 1.5's views is kept at both grades and every corner and none is new, with values moved by up to 1.63 ns at slow (``scan_out`` clock-to-output, from a 2.3 ns ``clk`` insertion delay) and the ``aclk`` minimum period of the views at 5.02 ns against 3.55 ns (``runs/28_release_1_6.rst``).
+- Scan: 16 chains as before, with a spare cluster more (23), so each ``clk`` chain holds one or two flops
+  more. Scan patterns must be generated again.
+
 Release 1.5
 -----------
 

@@ -94,6 +94,11 @@ Checks of our own
      - ``scripts/clock_skew.tcl`` with ``ESTIMATE=placement`` (``make clock_skew_placed``)
      - as the skew row above, on the placement estimate, with port classes from the session's own reference
      - the repaired database after the tree
+   * - abstract against an earlier release
+     - ``scripts/lef_compare.py`` (in ``make views_compare``)
+     - size, every pin and its shapes equal; antenna figures and obstructions counted, not judged (bad
+       input: ``make lef_compare_bad``, one pin shape moved by 20 nm)
+     - both hand-off LEFs
    * - spares on an ECO layout
      - ``scripts/spare_report.tcl`` with ``SPARE_MODE=eco`` (in ``make eco_checks``)
      - every used spare's inputs off the ties, every free spare's on them, ties of at most 8 loads, spare

@@ -499,3 +499,43 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 729,342, unchanged
      - ``24_release_1_5.rst``
+   * - release 1.6, attempt A: every tree level our own, sized towards the mean arrival
+     - working tree after a101da9
+     - tree stage: register arrivals spread 0.68 to 0.86 ns at slow, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``27_release_1_6_tree.rst``
+   * - release 1.6, attempt C: two planned levels under the tree builder, read-word gates
+     - 4a12186
+     - whole sign-off of ``fbist`` stopped in DRC: clock slew over 150 ps on 172 pins; 58.02 mW
+     - slack passed (sign-off)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``27_release_1_6_tree.rst``
+   * - release 1.6, attempt E, placement estimate (130 MHz)
+     - 99f89eb
+     - repair after the tree: every clk class within 5 ps, 85 hold cells
+     - +0.615
+     - 0
+     - +0.026
+     - 
+     - 
+     - 
+     - ``27_release_1_6_tree.rst``
+   * - release 1.6, clean checkout, with ``--record``
+     - 99f89eb
+     - whole sign-off of ``fbist`` and ``fbist-130``, SIGNOFF PASS, every own check passed
+     - +1.717 (115 MHz), +0.714 (130 MHz)
+     - 0
+     - +0.0101
+     - 
+     - 0 (deck)
+     - 736,501
+     - ``28_release_1_6.rst``
