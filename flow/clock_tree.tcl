@@ -2,15 +2,17 @@
 #
 # Every register sits two stages below the levels that the tree builder makes: a leaf buffer with up
 # to eight registers, and a stage-2 driver, which is a clock gate or a buffer over up to eight free
-# leaves. A gate whose registers spread wide is copied, each copy driving a compact share of its
-# leaves, so no gate drives a long net. The SRAM clock pins hang on branches of their own off the
-# trunk end, and a short chain of trunk cells sets the registers' tree behind them.
+# leaves. A gate whose leaves spread over 600 um is copied, each copy driving a compact share of
+# them, so no gate drives a long net. Copies over 250 um gave 153 copies, whose clock pins and the
+# branches to them run while the gates are shut, and MBIST drew 0.5 mW more than release 1.5. The
+# SRAM clock pins hang on branches of their own off the trunk end, and a short chain of trunk cells
+# sets the registers' tree behind them.
 
 set tree_fanout 8
 set gate_direct 4
 set direct_span 60.0
 set gate_leaves 8
-set gate_span 250.0
+set gate_span 600.0
 set leaf_span 400.0
 set leaf_cell sg13g2_buf_4
 set stage2_cell sg13g2_buf_8
