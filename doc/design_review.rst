@@ -738,9 +738,11 @@ for release 1.6's clock power recovery, and the rows after them from faults that
      - The bound is 20 ps, with the cause in the script; a gross mismatch (row 90) still stops the round.
      - the ECO round's slack comparison
    * - 95
-     - MBIST draws 0.5 mW more than release 1.5: with most gates shut, the part of the tree that runs
-       anyway (332 gate clock pins and the builder's buffers over them) is larger than release 1.5's.
+     - The first candidate drew 0.5 mW more than release 1.5 in MBIST: with most gates shut, the part of
+       the tree that runs anyway (332 gate clock pins and the builder's buffers over them) was larger than
+       release 1.5's.
      - minor
-     - Open. Fewer gate copies, judged on the placement estimate, cut the gates to 259 but added builder
-       buffers and moved the flash input class to -42 ps; a gate driving buffers near its leaves is next.
-     - ``make power_mbist`` at both grades (``runs/28_release_1_6.rst``)
+     - A gate is copied only where its leaves spread over 600 um (80 copies, 259 gates), and the flash
+       capture lead is 45 ps: MBIST 60.93 mW at 115 MHz. A single gate with boosters met MBIST too but
+       put the workload's clock network over its bound.
+     - ``make power_mbist`` at both grades (``runs/27_release_1_6_tree.rst``, ``runs/28_release_1_6.rst``)

@@ -50,9 +50,12 @@ limit of 8, with 88 ``buf_16`` and 222 ``buf_8`` among its leaves, and 13 levels
   over the limit, up to 320 ps, on lane registers whose groups spread along the die. The spare flops of
   each cluster get a leaf of their own at the cluster.
 - Clock gates. A gate with four registers or fewer within 60 um drives them itself. Any other group
-  gets its own leaves, and the gate drives up to eight of them. The kit has one gate size, which cannot drive a long
-  net, so a gate whose leaves spread over more than 250 um is copied, each copy sitting at the centre
-  of a compact share of the leaves with the same enable and test enable.
+  gets its own leaves, and the gate drives up to eight of them. The kit has one gate size, which cannot
+  drive a long net, so a gate whose leaves spread over more than 600 um is copied, each copy sitting at
+  the centre of a compact share of the leaves with the same enable and test enable. A copy's clock pin,
+  and the builder's branch to it, run while the gate is shut: copies over 250 um (153 of them) put
+  MBIST 0.5 mW over release 1.5, and copies over 600 um (80) put it 0.2 mW under
+  (``runs/27_release_1_6_tree.rst``).
 - Stage 2. The free leaves and the small gates hang in groups of eight under ``sg13g2_buf_8``, whose
   delay into eight leaves matches a gate's into its own (0.17 against 0.19 ns at slow).
 - The tree builder then builds from each clock's register root (``-clk_nets``) down to the stage-2

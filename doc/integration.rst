@@ -239,9 +239,9 @@ Release 1.6
 
 Release 1.6 is a new full-layer revision with release 1.5's function and the same abstract: outline,
 keep-out, pins, pin order, taps and grid are release 1.5's (``runs/28_release_1_6.rst``). Every mask
-changes. The block draws less at the workload (58.65 against 63.90 mW at 115 MHz, typical), so the tap
+changes. The block draws less at the workload (58.07 against 63.90 mW at 115 MHz, typical), so the tap
 feeds of release 1.3 stand with margin. The timing views are written again from the new layout;
-every arc of release 1.5's views is kept at both grades and every corner and none is new, with values moved by up to 1.63 ns at slow (``scan_out`` clock-to-output, from a 2.3 ns ``clk`` insertion delay) and the ``aclk`` minimum period of the views at 5.02 ns against 3.55 ns (``runs/28_release_1_6.rst``).
+every arc of release 1.5's views is kept at both grades and every corner and none is new, with values moved by up to 1.70 ns at slow (``scan_out`` clock-to-output, from a larger ``clk`` insertion delay) and the ``aclk`` minimum period of the views at 5.15 ns against 3.55 ns (``runs/28_release_1_6.rst``).
 
 Release 1.5
 -----------

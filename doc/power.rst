@@ -1146,25 +1146,25 @@ and the router's).
      - release 1.6
    * - clock network, 115 MHz
      - 17.86
-     - 14.50
+     - 13.92
    * - workload, 115 MHz
      - 63.90
-     - 58.65
+     - 58.07
    * - clock network, 130 MHz
      - 20.18
-     - 16.39
+     - 15.73
    * - workload, 130 MHz
      - 72.23
-     - 66.30
+     - 65.64
    * - MBIST, 115 / 130 MHz
      - 61.16 / 69.14
-     - 61.66 / 69.69
+     - 60.93 / 68.87
    * - program, 115 / 130 MHz
      - 29.74 / 33.62
-     - 28.29 / 31.98
+     - 27.59 / 31.18
    * - scan shift
      - 25.44
-     - 24.86
+     - 24.70
 
 The clock census before and after (``make clock_census``, workload, 115 MHz, typical; the full tables
 are in ``runs/26_clock_census.rst`` and ``runs/28_release_1_6.rst``):
@@ -1177,33 +1177,31 @@ are in ``runs/26_clock_census.rst`` and ``runs/28_release_1_6.rst``):
      - release 1.6
    * - drivers (buffers, gates)
      - 1,551 (1,385, 166)
-     - 1,596 (1,264, 332)
+     - 1,513 (1,254, 259)
    * - floor, surplus
      - 1,154, 397
-     - 1,272, 324
+     - 1,223, 290
    * - wide / default wire
      - 139 / 108 mm
-     - 112 / 126 mm
+     - 120 / 125 mm
    * - drivers with their nets, both readings
      - 17.86 mW
-     - 14.50 mW
+     - 13.92 mW
    * - clock pins, sign-off's / router's reading
      - 25.75 / 14.87 mW
-     - 23.58 / 13.78 mW
+     - 23.56 / 13.77 mW
    * - held registers on no gate (their clock pins, router's reading)
      - 2,265 (5.43 mW)
      - 1,851 (4.41 mW)
 
-The tree holds more drivers than release 1.5's but lighter ones: 588 of the 653 drivers at its last
-level are ``buf_4``, where release 1.5 had 204 ``buf_8`` and 88 ``buf_16`` among its leaves, and its wide
-wire is 27 mm shorter.
+The tree's drivers are lighter than release 1.5's, most of its leaves ``buf_4`` where release 1.5 had
+204 ``buf_8`` and 88 ``buf_16`` among its leaves, and its wide wire is shorter.
 
-MBIST draws 0.5 mW more than in release 1.5. Split the same way (``scripts/power_split.tcl`` on the
-MBIST runs' folders), its clock network reads 9.66 against 8.20 mW and the rest 14.14 against 15.12 mW.
-Most gates are shut in MBIST, so what counts there is the part of the tree that runs whatever the gates
-do: the tree builder's 142 buffers over the stage-2 drivers (3.57 mW), the 42 stage-2 buffers
-(1.01 mW) and the clock pins of 332 gates, where release 1.5 had 166 gates high in its tree with whole
-subtrees behind them. The gate copies that keep a spread gate's nets short are the cost. A trial with
-copies only over 600 um (80 copies against 153) cut the gates to 259 but gave the builder more buffers to
-balance them (1,290 against 1,268) and the flash input class -42 ps, so it was not taken; a gate that
-drives buffers near its leaves instead of copies is the next step.
+Most gates are shut in MBIST, so there what counts is the part of the tree that runs whatever the gates
+do: the tree builder's buffers over the stage-2 drivers, the stage-2 buffers, and the clock pin of every
+gate and gate copy. The first candidate copied a gate wherever its leaves spread over 250 um (153 copies,
+332 gates), and MBIST drew 61.66 mW, 0.5 mW over release 1.5, with a clock network of 9.66 against
+8.20 mW. A single gate that drives boosters at its shares stops everything below it (MBIST 60.47 mW) but
+runs its drive nets across the die on the wide rule in every cycle of the workload (clock network 15.95
+mW, over the bound). The release copies a gate only over 600 um (80 copies, 259 gates): MBIST 60.93 mW,
+clock network 8.95 mW there, and 13.92 mW at the workload (``runs/27_release_1_6_tree.rst``).

@@ -9,10 +9,9 @@ planned from the placement, and the read word of every SRAM port sits behind a c
   unchanged. The AXI transfer timing that the interface now states was already the block's
   (``doc/interface.rst``, Register map).
 - Masks: every mask changes.
-- Power: 58.65 mW at the peak workload (115 MHz, typical) against 63.90 mW, and 66.30 mW at 130 MHz
-  against 72.23 mW. MBIST draws 0.5 mW more than release 1.5 (61.66 against 61.16 mW at 115 MHz); program
-  and scan shift draw less.
-- Timing views: written again; every arc of release 1.5's views is kept at both grades and every corner and none is new, with values moved by up to 1.63 ns at slow (``scan_out`` clock-to-output, from a 2.3 ns ``clk`` insertion delay) and the ``aclk`` minimum period of the views at 5.02 ns against 3.55 ns (``runs/28_release_1_6.rst``).
+- Power: 58.07 mW at the peak workload (115 MHz, typical) against 63.90 mW, and 65.64 mW at 130 MHz
+  against 72.23 mW. MBIST, program and scan shift draw less than in release 1.5.
+- Timing views: written again; every arc of release 1.5's views is kept at both grades and every corner and none is new, with values moved by up to 1.70 ns at slow (``scan_out`` clock-to-output, from a larger ``clk`` insertion delay) and the ``aclk`` minimum period of the views at 5.15 ns against 3.55 ns (``runs/28_release_1_6.rst``).
 - Scan: 16 chains as before, with a spare cluster more (23), so each ``clk`` chain holds one or two flops
   more. Scan patterns must be generated again.
 

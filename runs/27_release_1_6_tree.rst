@@ -56,6 +56,45 @@ Attempts
        +0.615 ns at 130 MHz
      - yes, the candidate
 
+After the release run: MBIST
+----------------------------
+
+The release layout (attempt E) draws 0.5 mW more than release 1.5 in MBIST (``runs/28_release_1_6.rst``).
+Two attempts at that were taken through the flow in the working build at ``THREADS=8`` and priced with
+``make power_mbist`` and ``make power_read POWER_CORNER=typ_1p20V_25C`` (workload, typical, 115 MHz),
+split by ``scripts/power_split.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - after the tree
+     - workload: total / clock (mW)
+     - MBIST: total / clock (mW)
+   * - E, the release: a spread gate copied over 250 um
+     - 1,600 drivers (332 gates), 112 mm wide wire
+     - 58.65 / 14.50
+     - 61.66 / 9.66
+   * - G: a spread gate stays one gate, a ``buf_16`` beside it drives a ``buf_8`` booster at each compact
+       share of its leaves
+     - 1,621 drivers (179 gates, 28 gate drivers, 181 boosters), 137 mm wide wire; flash input class
+       -67 ps at slow
+     - 60.13 / 15.95, over the 15.8 mW bound
+     - 60.47 / 8.44, under release 1.5's 61.16
+   * - F: copies only over 600 um, capture lead 45 ps
+     - 1,515 drivers (259 gates, 80 copies), 118 mm wide wire; flash input class -21 / -21 ps
+     - 58.07 / 13.92
+     - 60.93 / 8.95, under release 1.5's 61.16
+
+F meets both: it keeps E's short nets for the spread gates except the widest, and halves the copies
+that run in MBIST. An earlier look at F on the placement estimate (with the 70 ps capture lead, which
+then overshot the flash input class to -42 ps) had been set aside before its power was known. The
+spread gates are the lane stage gates, the background's, the decoder's buffer gate and the
+scheduler's pipe gate, which are open in the workload and shut in MBIST. G's one gate with boosters
+stops everything below it in MBIST, but its drive nets cross the die on the wide rule (25 mm more) and
+run in every cycle of the workload. E's copies keep those nets short, and each copy's clock pin and the
+builder's branch to it run in MBIST too.
+
 What each attempt taught
 ------------------------
 

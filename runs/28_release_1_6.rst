@@ -1,6 +1,138 @@
 Release 1.6: sign-off from a clean checkout
 ===========================================
 
+Release 1.6 is 6047c20. Its first candidate, 99f89eb, passed the same sign-off but drew 0.5 mW more
+than release 1.5 in MBIST; 6047c20 copies spread clock gates only over 600 um instead of 250 um and
+leads the flash capture registers by 45 ps instead of 70 (``runs/27_release_1_6_tree.rst``). Both runs
+are recorded here, the release's run first.
+
+Release run, 6047c20
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a clean clone of 6047c20 with an empty
+``build/`` (1 h 35 min) and ended with ``signoff signoff/fbist.toml signoff/fbist_130.toml: every check
+passed``. Its final DEF has MD5 ``26704b9eb1901978630fdac76616c6c4``, equal to the working build's at the
+same commit and thread count, in which the read element's power at the slow and fast corners and the
+other activities at both grades ran while sign-off ran (``make power_read``, ``power_mbist``,
+``power_program``, ``power_shift``). ``make power_split`` at both grades, ``make clock_census``, ``make
+handoff`` and ``make views_compare`` against release 1.5's hand-off then ran in the clean clone, on copies
+of those power folders. The sign-off rows of both configurations in ``runs/signoff.csv`` come from this
+run.
+
+.. code-block:: text
+
+   SIGNOFF PASS fbist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fbist-130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   hold_census: PASS 173 hold cells, limit 1000
+   clock_skew: PASS
+   PASS spare_report: 801 spare cells, worst reach 298.3 um, spare area 10536 um2
+   PASS insertion_slow     aclk - clk = -14 ps at the slow corner (limit 100)
+   PASS insertion_fast     aclk - clk = 31 ps at the fast corner (limit 100)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - workload, 115 MHz: slow / typical / fast (mW)
+     - 53.48 / 63.90 / 77.66
+     - 48.80 / 58.07 / 70.51
+   * - workload, 130 MHz: slow / typical / fast (mW)
+     - 60.45 / 72.23 / 87.78
+     - 55.16 / 65.64 / 79.70
+   * - clock network, typical, 115 / 130 MHz (mW)
+     - 17.86 / 20.18
+     - 13.92 / 15.73
+   * - MBIST, 115 / 130 MHz (mW)
+     - 61.16 / 69.14
+     - 60.93 / 68.87
+   * - program, 115 / 130 MHz (mW)
+     - 29.74 / 33.62
+     - 27.59 / 31.18
+   * - scan shift (mW)
+     - 25.44
+     - 24.70
+   * - setup, func, slow, 115 / 130 MHz (ns)
+     - +1.431 / +0.428
+     - +1.618 / +0.615
+   * - setup, func, fast, 115 MHz; shift slow / fast (ns)
+     - +4.028; +27.17 / +28.74
+     - +3.776; +27.12 / +28.79
+   * - hold, func / shift, fast / slow (ns), both grades
+     - +0.0103 / +0.0104, +0.026 / +0.130
+     - +0.0108 / +0.0120, +0.069 / +0.150
+   * - TNS, both modes, both corners, both grades
+     - 0
+     - 0
+   * - cell area (um2)
+     - 729,342
+     - 735,587
+   * - IR drop, typical, 115 / 130 MHz
+     - 0.41% / 0.46%
+     - 0.37% / 0.42% at 65.64 mW
+   * - EM at 1.25 times 130 MHz, fast: Metal1, Metal5, TopMetal1
+     - 60.3%, 55.3%, 11.0%
+     - 56.8%, 50.3%, 10.0%
+   * - hold cells
+     - 261
+     - 173
+   * - clock skew: scan hop, clk to clk, flash input (slow / fast, ps)
+     - +0 / +0, -0 / +5, +5 / +7
+     - +0 / +0, +13 / +10, -10 / -29
+   * - SRAM clock advance at fast (ns)
+     - 0.316 to 0.388
+     - 0.302 to 0.383
+   * - aclk - clk insertion, slow / fast (ps)
+     - +1 / +19
+     - -14 / +31
+   * - trunk nets double width, clk / aclk
+     - 454 / 25
+     - 464 / 23
+   * - EM at 1.25 times 130 MHz, typical: Metal1, Metal5, TopMetal1
+     - 55.0%, 50.2%, 9.9%
+     - 54.2%, 45.7%, 9.1%
+   * - utilization (ours), floorplan / final
+     - 52.1% / 54.8%
+     - 52.15% / 55.01%
+   * - spare clusters, cells, area, worst reach
+     - 22, 765, 10,075 um2, 275.8 um
+     - 23, 801, 10,536 um2, 298.3 um
+   * - DRC, LVS, antennas
+     - 0, clean, 0
+     - 0, clean, 0
+
+The census of the final layout (``make clock_census``, 115 MHz sign-off folder) counts 1,513 drivers
+(1,254 buffers, 259 gates) against release 1.5's 1,551, a floor of 1,223 and a surplus of 290 (113 at the
+leaves, 177 above them), 120 mm of wide and 125 mm of default wire (139 and 108 mm), 13.92 mW of drivers
+with their nets in both readings, and clock pins of 23.56 mW in sign-off's reading and 13.77 mW in the
+router's. 1,851 registers hold ungated (2,265), 279 of them with an enable. The power split meets every
+aim:
+
+.. code-block:: text
+
+   power_split: aim clock_power_mw 13.920 mW, at most 15.8 (aim 15.0): met
+   power_split: aim power_mw 58.070 mW, at most 60.9 (aim 60.9): met
+   power_split: aim clock_power_mw 15.735 mW, at most 17.9 (aim 17.9): met
+   power_split: aim power_mw 65.641 mW, at most 68.8 (aim 68.8): met
+
+``make handoff`` wrote 30 files and its reading check passed 24 of 24. ``make views_compare`` against
+release 1.5's hand-off: every arc of all nine views is kept and none is new; values moved by up to 1.70 ns
+at slow (``scan_out[12]``'s clock-to-output, with a ``clk`` insertion delay of about 2.1 ns), and the
+``aclk`` minimum period of the views rose from 3.55 to 5.15 ns at slow, far below the 15.38 ns of the
+fastest grade. The abstract's size and all 957 pins with their shapes equal release 1.5's; the antenna
+figures of 490 pins and the obstructions (88 against 103 rectangles) come from the new routing.
+
+Open: the tree holds 290 drivers over the fanout floor, most in the builder's lightly loaded balance
+levels above stage 2; about 250 held registers with an enable and 1,259 without one stay ungated; the
+hold-cell aim of 150 is missed (173); the spare reach aim of 250 um is missed (298.3 um); the trace's
+proposals of a skew check on pairs of gated branches and a narrower SRAM trim in the ECO round were not
+taken; the stricter antenna deck of the machine notes was not run on this GDS.
+
+
+First candidate, 99f89eb
+------------------------
+
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a clean clone of 99f89eb with an empty
 ``build/`` (1 h 32 min). It built the layout, signed it off at both grades and ran every check of our own:
 ``signoff signoff/fbist.toml signoff/fbist_130.toml: every check passed``. The final DEF's MD5 is
@@ -27,7 +159,7 @@ from this run.
    power_split: aim power_mw 66.301 mW, at most 68.8 (aim 68.8): met
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +238,7 @@ Figures
      - 23, 801, 298.3 um
 
 Census after
-------------
+~~~~~~~~~~~~
 
 On the final layout with the 115 MHz sign-off's folder (``make clock_census``), against release 1.5's
 (``runs/26_clock_census.rst``):
@@ -133,7 +265,7 @@ cells above stage 2. The leaves are cut by count and by span (groups over 400 um
 has a leaf of its own, so 139 leaves hold fewer than eight registers.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote 30 files and its reading check passed 24 of 24. ``make views_compare`` against
 release 1.5's hand-off: every arc of every view is kept (1,908 in each functional view, 1,878 in each
@@ -145,7 +277,7 @@ slow, and the minimum ``aclk`` period of the view rose from 3.55 to 5.02 ns at s
 rectangles) come from the new routing.
 
 What failed or is open
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - MBIST draws 0.5 mW more than release 1.5 at both grades, against the aim of none higher. The part of the
   tree that runs whatever the gates do is larger: 332 gate clock pins and the builder's 142 buffers over

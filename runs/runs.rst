@@ -539,3 +539,23 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 736,501
      - ``28_release_1_6.rst``
+   * - release 1.6, attempts G and F after the first candidate (working build, ``THREADS=8``)
+     - 6047c20 (F)
+     - final layout, power runs: G MBIST 60.47 mW but clock network 15.95 mW; F 60.93 and 13.92 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``27_release_1_6_tree.rst``
+   * - release 1.6, clean checkout, with ``--record``
+     - 6047c20
+     - whole sign-off of ``fbist`` and ``fbist-130``, SIGNOFF PASS, every own check passed
+     - +1.618 (115 MHz), +0.615 (130 MHz)
+     - 0
+     - +0.0108
+     - 
+     - 0 (deck)
+     - 735,587
+     - ``28_release_1_6.rst``

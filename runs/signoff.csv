@@ -9,20 +9,20 @@ fbist,bench_shift_end_ns,293277
 fbist,bench_shift_start_ns,173297
 fbist,bench_workload_end_ns,77059.4
 fbist,bench_workload_start_ns,5795.22
-fbist,cell_area_um2,736501
+fbist,cell_area_um2,735587
 fbist,compare_gbps,58.8844
 fbist,core_area_um2,3.5546e+06
 fbist,die_area_um2,3.63927e+06
 fbist,excepted_endpoints,12
 fbist,exceptions,8
-fbist,hold_slack_ns,0.010142
+fbist,hold_slack_ns,0.010838
 fbist,max_delays_ns,26.085
 fbist,period_ns,8.695
-fbist,power_mw,58.6545
-fbist,setup_slack_ns,1.71681
+fbist,power_mw,58.0703
+fbist,setup_slack_ns,1.61819
 fbist,synth_cells,25896
-fbist,timed_endpoints,37463
-fbist,wire_length_um,3.44757e+06
+fbist,timed_endpoints,37244
+fbist,wire_length_um,3.44127e+06
 fbist-130,bench_compare_bits_per_cycle,512
 fbist-130,bench_cycles,8192
 fbist-130,bench_mbist_end_ns,276366
@@ -33,20 +33,20 @@ fbist-130,bench_shift_end_ns,293277
 fbist-130,bench_shift_start_ns,173297
 fbist-130,bench_workload_end_ns,77059.4
 fbist-130,bench_workload_start_ns,5795.22
-fbist-130,cell_area_um2,736501
+fbist-130,cell_area_um2,735587
 fbist-130,compare_gbps,66.5627
 fbist-130,core_area_um2,3.5546e+06
 fbist-130,die_area_um2,3.63927e+06
 fbist-130,excepted_endpoints,12
 fbist-130,exceptions,8
-fbist-130,hold_slack_ns,0.010142
+fbist-130,hold_slack_ns,0.010838
 fbist-130,max_delays_ns,23.076
 fbist-130,period_ns,7.692
-fbist-130,power_mw,66.3014
-fbist-130,setup_slack_ns,0.713814
+fbist-130,power_mw,65.641
+fbist-130,setup_slack_ns,0.615191
 fbist-130,synth_cells,25896
-fbist-130,timed_endpoints,37463
-fbist-130,wire_length_um,3.44757e+06
+fbist-130,timed_endpoints,37244
+fbist-130,wire_length_um,3.44127e+06
 fbist-elements,bench_compare_bits_per_cycle,512
 fbist-elements,bench_cycles,8192
 fbist-elements,bench_mbist_end_ns,276366
