@@ -127,7 +127,11 @@ The read word of each SRAM port was the largest group of held registers with one
 synchronous clear keeps its edge (review row 82), and on ``scan_en`` or the core reset. The placed
 netlist is EQUIVALENT to the previous RTL (``make rtl_equivalence REFERENCE_COMMIT=HEAD
 REFERENCE_PATCH=``), ``make side_by_side`` against the previous RTL passed 48 of 48 runs in 467 s, and the
-locked bench, coverage and mutants pass. The other groups with an enable (the AXI slave's request and
+locked bench, coverage and mutants pass. The same check with ``tests/cases/wrong_enable.patch`` (the
+MBIST controller's hold and BIST-enable registers behind a gate that is shut in the port reset, as review
+row 82 describes) found the difference in 9 of its 48 runs (the core resets in MBIST's ENTER and MARCH states and the
+``reset_min`` test, each from all three power-ups), for example ``mbist-reset_MARCH-x: difference: cycle 2087 time 18146.465 ns u_mbist.enable_q new 1
+previous 0``; the other 39 runs passed, as they should, since nothing else differs. The other groups with an enable (the AXI slave's request and
 response registers on ``aclk``, the fuse port, the scheduler's port copies, the logger's queue counts,
 about 250 registers and 0.4 mW) were left for a later release, since the aims were met without them.
 
