@@ -12,7 +12,17 @@ THREADS ?= 4
 # the period from CLK_PERIOD_NS; synthesis takes its own, which defaults to the layout's.
 CLK_PERIOD_NS ?= 7.692
 SYNTH_PERIOD_NS ?= $(CLK_PERIOD_NS)
-BUILD ?= build/$(DESIGN)
+# OUTLINE picks the layout's outline: wide (release 1.6's 1.6:1 outline, the default) or square
+# (release 1.7's derivative). Die, keep-out, macro places, pins, grid, taps and spare sites come from
+# flow/outline/$(OUTLINE).tcl; the square layout builds in a folder of its own beside the main one,
+# from the main layout's synthesized netlist.
+OUTLINE ?= wide
+OUTLINE_TCL := flow/outline/$(OUTLINE).tcl
+ifeq ($(wildcard $(OUTLINE_TCL)),)
+$(error OUTLINE is wide or square, not $(OUTLINE))
+endif
+MAIN_BUILD := build/$(DESIGN)
+BUILD ?= $(MAIN_BUILD)$(if $(filter wide,$(OUTLINE)),,-$(OUTLINE))
 # spare cell clusters, added behind the clock tree (flow/spares.tcl); 0 builds release 1.3's layout
 SPARES ?= 1
 
@@ -28,14 +38,19 @@ MACROS := $(call design_list,macros)
 include tools/tools.mk
 
 FUNC_SDC := constraints/fbist_func.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Each outline has its own sign-off configurations and folders: signoff/fbist.toml and
+# build/signoff/fbist for the main layout, signoff/fbist_square.toml and build/signoff/fbist-square for
+# the derivative, each with its 130 MHz and activity companions.
+CONFIG_STEM := $(DESIGN)$(if $(filter wide,$(OUTLINE)),,_$(OUTLINE))
+SIGNOFF_STEM := $(DESIGN)$(if $(filter wide,$(OUTLINE)),,-$(OUTLINE))
+SIGNOFF_CONFIG := signoff/$(CONFIG_STEM).toml
 # sign-off at the grade that the layout is built at, which the hold round and the early checks use
-LAYOUT_CONFIG := signoff/$(DESIGN)_130.toml
+LAYOUT_CONFIG := signoff/$(CONFIG_STEM)_130.toml
 SHIFT_SDC := constraints/fbist_shift.sdc
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
 
-SYNTH := $(BUILD)/synth
+SYNTH := $(if $(filter wide,$(OUTLINE)),$(BUILD),$(MAIN_BUILD))/synth
 LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
 NETLIST := $(SYNTH)/$(DESIGN).v
@@ -43,7 +58,7 @@ FINAL := $(LAYOUT_DIR)/7_final
 BACK_INPUTS := flow/setup.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 PYTHON_EXE ?= python3
 
-export DESIGN LANES THREADS MACROS RTL_FILES NETLIST REPORTS CLK_PERIOD_NS
+export DESIGN LANES THREADS MACROS RTL_FILES NETLIST REPORTS CLK_PERIOD_NS OUTLINE_TCL
 # the period that a stage's hash holds: the SDC's text does not change with it
 STAGE_PERIOD = CLK_PERIOD_NS=$(CLK_PERIOD_NS)
 export SDC := $(FUNC_SDC)
@@ -88,7 +103,7 @@ $(SYNTH)/stamp: FORCE
 # floorplan, macros and pins
 floorplan: $(LAYOUT_DIR)/1_floorplan.stamp
 $(LAYOUT_DIR)/1_floorplan.stamp: $(SYNTH)/stamp FORCE
-	$(call run_stage,floorplan,$(NETLIST) flow/setup.tcl $(FLOORPLAN_TCL),,\
+	$(call run_stage,floorplan,$(NETLIST) flow/setup.tcl $(FLOORPLAN_TCL) $(OUTLINE_TCL),,\
 	OUT_DB=$(LAYOUT_DIR)/1_floorplan.odb $(RUN_LAYOUT) $(FLOORPLAN_TCL))
 
 # Scan flops go in after the floorplan and before the power grid is built.
@@ -101,7 +116,7 @@ $(LAYOUT_DIR)/2_scan_swap.stamp: $(LAYOUT_DIR)/1_floorplan.stamp FORCE
 # power grid
 pdn: $(LAYOUT_DIR)/3_pdn.stamp
 $(LAYOUT_DIR)/3_pdn.stamp: $(LAYOUT_DIR)/2_scan_swap.stamp FORCE
-	$(call run_stage,pdn,$(LAYOUT_DIR)/2_scan_swap.odb flow/setup.tcl $(PDN_TCL),,\
+	$(call run_stage,pdn,$(LAYOUT_DIR)/2_scan_swap.odb flow/setup.tcl $(PDN_TCL) $(OUTLINE_TCL),,\
 	IN_DB=$(LAYOUT_DIR)/2_scan_swap.odb OUT_DB=$(LAYOUT_DIR)/3_pdn.odb \
 	$(RUN_LAYOUT) $(PDN_TCL))
 
@@ -114,7 +129,7 @@ $(LAYOUT_DIR)/4_place.stamp: $(LAYOUT_DIR)/3_pdn.stamp FORCE
 # clock tree
 cts: $(LAYOUT_DIR)/5_1_cts.stamp
 $(LAYOUT_DIR)/5_1_cts.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
-	$(call run_stage,cts,$(LAYOUT_DIR)/4_4_detail_place.odb $(LAYOUT_DIR)/scan_chains.txt $(BACK_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl,SPARES=$(SPARES),\
+	$(call run_stage,cts,$(LAYOUT_DIR)/4_4_detail_place.odb $(LAYOUT_DIR)/scan_chains.txt $(BACK_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl $(OUTLINE_TCL),SPARES=$(SPARES),\
 	LAYOUT_IN=$(LAYOUT_DIR)/4_4_detail_place.odb LAYOUT_OUT=$(LAYOUT_DIR)/5_1_cts.odb SPARES=$(SPARES) \
 	$(RUN_LAYOUT) flow/cts.tcl)
 
@@ -135,7 +150,7 @@ $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_2_cts_repair.stamp FORCE
 # Sign-off's own timing of the routed database. The round after it repairs on these parasitics,
 # so the stage needs the three SPEF files and not a passing verdict: a hold miss here is what the
 # round is for.
-ROUTE_SIGNOFF := build/signoff/$(DESIGN)_route
+ROUTE_SIGNOFF := build/signoff/$(SIGNOFF_STEM)_route
 signoff_suffix = $(word $(1),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
 ROUTE_SPEF := $(foreach index,1 2 3,$(ROUTE_SIGNOFF)/parasitics/$(call signoff_suffix,$(index)).spef)
 .PHONY: route_timing
@@ -271,11 +286,51 @@ check_floorplan: $(PLACED_PREREQ)
 	ODB=$(PLACED_ODB) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
 	$(RUN_LAYOUT) scripts/check_floorplan.tcl
 
+# The floorplan check on three broken copies of the square layout, each of which must fail its own
+# rule: the main outline's TopMetal1 pattern (tm1_spacing), u_image_hi facing the keep-out
+# (macro_pins) and the main outline's south pin pitch (south_pins).
+FLOORPLAN_BAD := $(BUILD)/floorplan_bad
+FLOORPLAN_BAD_PREREQ ?= $(LAYOUT_DIR)/3_pdn.stamp
+FLOORPLAN_BAD_CASES := tm1_w60:tm1_spacing macro_faces_keepout:macro_pins square_site_pitch:south_pins
+.PHONY: check_floorplan_bad
+ifneq ($(filter check_floorplan_bad,$(MAKECMDGOALS)),)
+ifneq ($(OUTLINE),square)
+$(error check_floorplan_bad runs with OUTLINE=square)
+endif
+endif
+check_floorplan_bad: $(FLOORPLAN_BAD_PREREQ)
+	@rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	IN_DB=$(LAYOUT_DIR)/3_pdn.odb OUT_DB=$(FLOORPLAN_BAD)/tm1_w60.odb \
+	  $(RUN_LAYOUT) tests/cases/tm1_w60.tcl > $(FLOORPLAN_BAD)/tm1_w60.log 2>&1
+	IN_DB=$(LAYOUT_DIR)/3_pdn.odb OUT_DB=$(FLOORPLAN_BAD)/macro_faces_keepout.odb \
+	  $(RUN_LAYOUT) tests/cases/macro_faces_keepout.tcl > $(FLOORPLAN_BAD)/macro_faces_keepout.log 2>&1
+	OUTLINE_TCL=tests/cases/square_site_pitch.tcl OUT_DB=$(FLOORPLAN_BAD)/square_site_pitch.odb \
+	  $(RUN_LAYOUT) $(FLOORPLAN_TCL) > $(FLOORPLAN_BAD)/square_site_pitch.log 2>&1
+	@failed=; \
+	for case in $(FLOORPLAN_BAD_CASES); do \
+	  name=$${case%%:*}; expected=$${case##*:}; log=$(FLOORPLAN_BAD)/$$name.check.log; \
+	  ODB=$(FLOORPLAN_BAD)/$$name.odb $(RUN_LAYOUT) scripts/check_floorplan.tcl > $$log 2>&1; \
+	  grep "^FAIL" $$log | sed "s/^/$$name: /"; \
+	  if grep -q "^FAIL $$expected " $$log; then \
+	    echo "check_floorplan_bad: $$name fails $$expected"; \
+	  else \
+	    echo "check_floorplan_bad: $$name does not fail $$expected, log in $$log"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_floorplan_bad: missed:$$failed"; exit 1; fi
+
+# the derivative's steps in CI, from the main layout's synthesis
+.PHONY: square_floorplan square_place square_early square_check_floorplan square_floorplan_bad
+square_floorplan square_place square_early square_check_floorplan:
+	$(MAKE) --no-print-directory $(patsubst square_%,%,$@) OUTLINE=square
+square_floorplan_bad:
+	$(MAKE) --no-print-directory check_floorplan_bad OUTLINE=square
+
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it. The benches need no layout and always run.
 CI_BENCHES := bench bench_lanes2 bench_late_stop
-CI_STEPS := check_configs bench synth floorplan scan pdn place equivalence early check_floorplan bench_lanes2 \
-  bench_late_stop
+CI_STEPS := check_configs check_configs_bad bench synth floorplan scan pdn place equivalence early check_floorplan \
+  square_floorplan square_place square_early square_check_floorplan square_floorplan_bad bench_lanes2 bench_late_stop
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \
@@ -310,10 +365,10 @@ full_picture:
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(SRAM_DIR)/verilog
 CHECKS := $(BUILD)/checks
-ACTIVITY_CONFIG := signoff/$(DESIGN)_activity.toml
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+ACTIVITY_CONFIG := signoff/$(CONFIG_STEM)_activity.toml
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_STEM)
 DESIGN_FILE := design.json
-POWER_ROOT := build
+POWER_ROOT := $(if $(filter wide,$(OUTLINE)),build,$(BUILD))
 FLOORPLAN_ODB = $(LAYOUT_DIR)/3_pdn.odb
 
 # The checks below read the final layout.
@@ -374,6 +429,15 @@ spare_report_bad: $(FINAL_PREREQ)
 	done; \
 	if [ -n "$$failed" ]; then echo "spare_report_bad: no failure for$$failed"; exit 1; fi; \
 	echo "spare_report_bad: the report failed on every fault"
+
+# Spare cluster places for the outline's file (its spare_clusters list), from this layout's placement.
+# The clusters come before the clock tree, so the list is written once from a placement and copied in.
+.PHONY: spare_places
+spare_places: $(LAYOUT_DIR)/4_place.stamp
+	@mkdir -p $(REPORTS)
+	ODB=$(LAYOUT_DIR)/4_4_detail_place.odb OUT=$(REPORTS)/spare_places_dump.txt \
+	  $(RUN_LAYOUT) scripts/spare_places.tcl > $(REPORTS)/spare_places.log 2>&1 || { tail -n 5 $(REPORTS)/spare_places.log; exit 1; }
+	python3 scripts/spare_places.py $(REPORTS)/spare_places_dump.txt | tee $(REPORTS)/spare_places.txt
 
 # the routed layout with its spare clusters ringed and named, for doc/
 .PHONY: spare_picture
@@ -463,6 +527,39 @@ clock_skew_placed: $(LAYOUT_DIR)/5_2_cts_repair.stamp
 	@mkdir -p $(REPORTS)
 	ODB=$(LAYOUT_DIR)/5_2_cts_repair.odb ESTIMATE=placement REPORT=$(REPORTS)/clock_skew_placed.txt \
 	  MAX_MEAN_SKEW_PS=30 SRAM_ADVANCE_PS=300,400 timeout 900 $(RUN_LAYOUT) scripts/clock_skew.tcl
+
+# Insertion delay of clk and aclk at each corner, from the port to the flops' and the SRAMs' clock
+# pins, on the final layout with sign-off's parasitics of its last whole run. Each corner is timed in
+# a session of its own, since a session that holds several corners mixes their delays.
+INSERTION_CORNERS := slow typical fast
+INSERTION_WORK = $(REPORTS)/insertion
+.PHONY: insertion insertion_bad
+insertion:
+	@rm -rf $(INSERTION_WORK) $(REPORTS)/insertion.txt && mkdir -p $(INSERTION_WORK)
+	@for corner in $(INSERTION_CORNERS); do \
+	  CORNER=$$corner ODB=$(FINAL).odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLK_PERIOD_NS=8.695 \
+	    OUT=$(INSERTION_WORK)/$$corner.txt timeout 600 $(RUN_LAYOUT) scripts/insertion.tcl \
+	    > $(INSERTION_WORK)/$$corner.log 2>&1 || { tail -n 3 $(INSERTION_WORK)/$$corner.log; exit 1; }; \
+	done
+	@PARTS="$(foreach corner,$(INSERTION_CORNERS),$(INSERTION_WORK)/$(corner).txt)" REPORT=$(REPORTS)/insertion.txt \
+	  $(RUN_LAYOUT) scripts/insertion.tcl > $(INSERTION_WORK)/table.log 2>&1 || { tail -n 3 $(INSERTION_WORK)/table.log; exit 1; }
+	@echo "insertion: report in $(REPORTS)/insertion.txt"
+	@sed -n '/^clock /,$$p' $(REPORTS)/insertion.txt
+
+# The insertion report seen to fail on a sign-off folder whose parasitics lack the fast corner
+INSERTION_BAD := $(BUILD)/insertion_bad
+insertion_bad:
+	rm -rf $(INSERTION_BAD) && mkdir -p $(INSERTION_BAD)/parasitics
+	ln -s $(abspath $(foreach index,1 2,$(SIGNOFF_OUT)/parasitics/$(call signoff_suffix,$(index)).spef)) \
+	  $(INSERTION_BAD)/parasitics/
+	@if $(MAKE) --no-print-directory insertion SIGNOFF_OUT=$(INSERTION_BAD) REPORTS=$(INSERTION_BAD) \
+	    > $(INSERTION_BAD)/insertion.log 2>&1; then \
+	  echo "insertion_bad: the report passed without the fast corner's parasitics"; exit 1; \
+	fi
+	@grep -q 'FAIL, cannot read the parasitics of the fast corner' $(INSERTION_BAD)/insertion.log \
+	  && [ ! -e $(INSERTION_BAD)/insertion.txt ] \
+	  || { echo "insertion_bad: failed, but not on the missing fast corner"; tail -n 5 $(INSERTION_BAD)/insertion.log; exit 1; }
+	@echo "insertion_bad: the report failed on the missing fast corner"
 
 # Hold slack of the repair stages' parasitic estimates against sign-off's extraction, all on the
 # final netlist, fast and slow. HOLD_GAP_ESTIMATES picks from placement, global_route and extraction.
@@ -635,7 +732,7 @@ power_split:
 # simulator, and the RTL in Verilator too. The netlist stays out of Verilator, which fails on it with
 # the kit's cell models (runs/09_kit_models.rst). Every part runs after a failure, and the target fails
 # if any run did.
-KIT_OUT ?= build/kit
+KIT_OUT ?= $(if $(filter wide,$(OUTLINE)),build,$(BUILD))/kit
 KIT_ARGS = --design $(DESIGN_FILE) --cells $(CELL_MODELS) --srams $(SRAM_MODELS) --stuck tb/kit/fbist_kit_stuck.sv \
   --collisions tb/kit/fbist_kit_collisions.sv
 
@@ -666,15 +763,90 @@ OWN_CHECKS := check_floorplan check_utilization check_clock scan_flush xcheck be
   spare_report spare_mapping
 
 # the 130 MHz grade's sign-off of the same layout, in a folder of its own
-SIGNOFF_130_CONFIG := signoff/$(DESIGN)_130.toml
-SIGNOFF_130_OUT := build/signoff/$(DESIGN)-130
+SIGNOFF_130_CONFIG := signoff/$(CONFIG_STEM)_130.toml
+SIGNOFF_130_OUT := build/signoff/$(SIGNOFF_STEM)-130
 
 # The configurations that sign off one layout must differ only in the grade's period, the
-# workload's period and the goals (and the activity runs' configuration in its own keys).
-.PHONY: check_configs check_em_130 check_em_130_fast
+# workload's period and the goals (and the activity runs' configuration in its own keys). Each square
+# configuration repeats its main one but for the name, the layout's DEF and GDS and the power
+# sources, and every configuration's sources are the taps of its outline file. Both outlines are
+# checked whatever OUTLINE is, every comparison runs, and the target fails if any did.
+.PHONY: check_configs check_configs_bad check_em_130 check_em_130_fast
 check_configs:
-	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(SIGNOFF_130_CONFIG) --drop name vars goal --mode-vars --power-sources
-	python3 scripts/config_compare.py $(SIGNOFF_CONFIG) $(ACTIVITY_CONFIG) --mode-vars --power-sources
+	@failed=; \
+	for outline in wide square; do \
+	  stem=signoff/$(DESIGN); [ $$outline = wide ] || stem=$${stem}_$$outline; \
+	  python3 scripts/config_compare.py $$stem.toml $${stem}_130.toml --drop name vars goal --mode-vars --power-sources \
+	    || failed="$$failed $${stem}_130.toml"; \
+	  python3 scripts/config_compare.py $$stem.toml $${stem}_activity.toml --mode-vars --power-sources \
+	    || failed="$$failed $${stem}_activity.toml"; \
+	  for suffix in "" _130 _activity; do \
+	    python3 scripts/config_compare.py $$stem$$suffix.toml --outline flow/outline/$$outline.tcl \
+	      || failed="$$failed $$stem$$suffix.toml:sources"; \
+	  done; \
+	done; \
+	for suffix in "" _130 _activity; do \
+	  python3 scripts/config_compare.py signoff/$(DESIGN)$$suffix.toml signoff/$(DESIGN)_square$$suffix.toml \
+	    --drop name files.def files.gds --drop-sources || failed="$$failed signoff/$(DESIGN)_square$$suffix.toml"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_configs: FAIL:$$failed"; exit 1; fi; \
+	echo "check_configs: PASS"
+
+# check_configs seen to fail: a copy of the square configuration that lists the main outline's taps
+# must fail on its sources alone, against the square outline file and against its 130 MHz companion.
+# The copy is first seen to list exactly the taps of flow/outline/wide.tcl.
+CONFIGS_BAD := $(MAIN_BUILD)-square/configs_bad
+CONFIG_BAD := $(CONFIGS_BAD)/$(DESIGN)_square.toml
+check_configs_bad:
+	@rm -rf $(CONFIGS_BAD) && mkdir -p $(CONFIGS_BAD)
+	{ grep -v '^sources\.' signoff/$(DESIGN)_square.toml; grep '^sources\.' signoff/$(DESIGN).toml; } > $(CONFIG_BAD)
+	python3 scripts/config_compare.py $(CONFIG_BAD) --outline flow/outline/wide.tcl
+	@python3 scripts/config_compare.py $(CONFIG_BAD) --outline flow/outline/square.tcl > $(CONFIGS_BAD)/outline.txt; \
+	echo "exit $$?" >> $(CONFIGS_BAD)/outline.txt; \
+	python3 scripts/config_compare.py $(CONFIG_BAD) signoff/$(DESIGN)_square_130.toml \
+	  --drop name vars goal --mode-vars --power-sources > $(CONFIGS_BAD)/pair.txt; \
+	echo "exit $$?" >> $(CONFIGS_BAD)/pair.txt; \
+	failed=; \
+	for check in outline pair; do \
+	  cat $(CONFIGS_BAD)/$$check.txt; \
+	  grep -qx 'exit 1' $(CONFIGS_BAD)/$$check.txt && grep -q ' differs .*power\.sources' $(CONFIGS_BAD)/$$check.txt \
+	    && ! grep ' differs ' $(CONFIGS_BAD)/$$check.txt | grep -qv 'power\.sources' || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_configs_bad: FAIL, no failure on the sources alone:$$failed"; exit 1; fi; \
+	echo "check_configs_bad: PASS, the copy failed on its sources against the outline and the 130 MHz configuration"
+
+# The block's own drop at the 130 MHz workload against its share of the chip's drop, and a copy of
+# that report with the drop raised to 0.50% of the supply, which must fail.
+IR_BAD := $(BUILD)/ir_bad
+IR_BAD_EDIT = import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+  figures["ir_drop_mv"] *= 0.5 / figures["ir_drop_pct"]; figures["ir_drop_pct"] = 0.5; \
+  json.dump(report, open(sys.argv[2], "w"), indent=1)
+.PHONY: check_ir_share check_ir_share_bad
+check_ir_share:
+	python3 scripts/check_ir_share.py $(SIGNOFF_130_OUT)/report.json
+
+check_ir_share_bad:
+	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)
+	python3 -c '$(IR_BAD_EDIT)' $(SIGNOFF_130_OUT)/report.json $(IR_BAD)/report.json
+	@python3 scripts/check_ir_share.py $(IR_BAD)/report.json; status=$$?; \
+	[ $$status -eq 1 ] || { echo "check_ir_share_bad: FAIL, exit $$status, not the 1 of a drop over the share"; exit 1; }; \
+	echo "check_ir_share_bad: PASS, the drop of 0.50% failed"
+
+# Tap currents of the power runs in one table for the integration notes, and a copy of one run's
+# output with a tap row cut short, which must fail.
+TAP_RUNS ?= $(foreach run,read_130_fast_1p32V_m40C read_130_slow_1p08V_125C read_fast_1p32V_m40C \
+  read_slow_1p08V_125C mbist mbist_130 program program_130 shift shift_130,$(run)=$(POWER_ROOT)/power_$(run)/em.txt)
+TAP_BAD := $(BUILD)/tap_bad
+.PHONY: tap_table tap_table_bad
+tap_table:
+	@python3 scripts/tap_table.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(TAP_RUNS)
+
+tap_table_bad:
+	@rm -rf $(TAP_BAD) && mkdir -p $(TAP_BAD)
+	sed '/^north 1 /s/ *[0-9.]*$$//' $(POWER_ROOT)/power_read_130_fast_1p32V_m40C/em.txt > $(TAP_BAD)/em.txt
+	@python3 scripts/tap_table.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef bad=$(TAP_BAD)/em.txt > /dev/null; \
+	status=$$?; [ $$status -eq 2 ] || { echo "tap_table_bad: FAIL, exit $$status on a broken tap row"; exit 1; }; \
+	echo "tap_table_bad: PASS, the broken tap row failed"
 
 # Electromigration at 1.25 times the 130 MHz workload's power: at the typical corner from the
 # 130 MHz sign-off's own folder, and at the fast corner from a power run of its own.
@@ -695,7 +867,7 @@ signoff_checks:
 	$(MAKE) --no-print-directory check_configs || failed="$$failed check_configs"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	signoff run $(SIGNOFF_130_CONFIG) -j $(THREADS) --out $(SIGNOFF_130_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff_130"; \
-	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast; do \
+	for check in $(OWN_CHECKS) check_em check_em_130 check_em_130_fast check_ir_share; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -728,7 +900,7 @@ HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib)) \
   $(DESIGN)_workload.saif $(DESIGN)_power.txt \
   $(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv ir/$(rail).current.csv) em.txt \
-  em_130.txt em_130_fast.txt README.rst
+  em_130.txt em_130_fast.txt insertion.txt README.rst
 # In scan shift test_mode holds the flash commands idle and fuse_valid low, and fuse_ready is only
 # ever read together with fuse_valid, so these ports have no arcs there. The reading check fails if
 # one of them gains an arc.
@@ -754,6 +926,8 @@ handoff:
 	$(MAKE) --no-print-directory check_em > $(HANDOFF)/em.txt
 	$(MAKE) --no-print-directory check_em_130 > $(HANDOFF)/em_130.txt
 	cp $(POWER_ROOT)/power_read_130_fast_1p32V_m40C/em.txt $(HANDOFF)/em_130_fast.txt
+	$(MAKE) --no-print-directory insertion
+	cp $(REPORTS)/insertion.txt $(HANDOFF)/insertion.txt
 	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
 	$(HANDOFF_ENV) HANDOFF_STEP=sdc CLK_PERIOD_NS=8.695 HANDOFF_SDC_MODES="func shift" HANDOFF_SDC_SUFFIX= \
 	  $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/sdc.log 2>&1

@@ -16,6 +16,57 @@ keep the skew between the ``clk`` and ``aclk`` ports within 100 ps in either dir
 because paths between the two domains inside the block rely on it. The block's constraints add these
 100 ps to the setup and hold uncertainty between the clocks. In scan shift both ports run at 25 MHz.
 
+The port budgets count from the mean clock arrival at the block's registers, so the chip needs each
+clock's insertion delay to balance its own tree against the block. The table gives it from the port, at
+time 0, to the flop clock pins (7,145 on ``clk`` and 103 on ``aclk``): the mean, and the earliest and
+latest flop. Each corner was timed in a session of its own with the functional constraints, their
+driving cell at the port, and sign-off's extracted parasitics of that corner, midway between the early
+and late arrival. The figures of release 1.6's layout come from ``make insertion`` on that layout (final
+DEF MD5 ``26704b9eb1901978630fdac76616c6c4``) with the parasitics of its release sign-off run, and the
+hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on ``clk`` and run
+ahead of the flops, at 1.479 ns (slow), 0.967 ns (typical) and 0.683 ns (fast) on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - release 1.6, mean
+     - release 1.6, earliest to latest flop
+     - square derivative, mean
+   * - ``clk``
+     - slow, 1.08 V, 125 C
+     - 2.425 ns
+     - 2.119 to 2.625 ns
+     - not yet routed
+   * - ``clk``
+     - typical, 1.20 V, 25 C
+     - 1.529 ns
+     - 1.309 to 1.661 ns
+     - not yet routed
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 1.030 ns
+     - 0.850 to 1.155 ns
+     - not yet routed
+   * - ``aclk``
+     - slow, 1.08 V, 125 C
+     - 2.424 ns
+     - 2.369 to 2.457 ns
+     - not yet routed
+   * - ``aclk``
+     - typical, 1.20 V, 25 C
+     - 1.555 ns
+     - 1.510 to 1.576 ns
+     - not yet routed
+   * - ``aclk``
+     - fast, 1.32 V, -40 C
+     - 1.091 ns
+     - 1.048 to 1.105 ns
+     - not yet routed
+
+The last column is filled from the same target once the square derivative is routed and signed off.
+
 Resets
 ------
 

@@ -291,9 +291,46 @@ foreach net_name $missed_nets {
       if {$stronger eq "" || $other < [lindex $stronger 1]} { set stronger [list $name $other] }
     }
   }
-  if {$stronger eq ""} { error "no stronger cell than $master for net $net_name" }
-  replace_cell $inst [lindex $stronger 0]
-  puts "ECO: $net_name, sign-off's electrical miss: [get_full_name $inst] $master -> [lindex $stronger 0]"
+  if {$stronger ne ""} {
+    replace_cell $inst [lindex $stronger 0]
+    puts "ECO: $net_name, sign-off's electrical miss: [get_full_name $inst] $master -> [lindex $stronger 0]"
+    continue
+  }
+  # The kit has one size of clock gate. A gate over its load is copied instead, and the copy, fed
+  # and enabled as the gate, takes the loads on the far side of the longer axis.
+  if {![string match *slgcp* $master]} { error "no stronger cell than $master for net $net_name" }
+  set gate [$block findInst [get_full_name $inst]]
+  set gated [$gate findITerm GCLK]
+  set loads {}
+  foreach iterm [[$gated getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] < 2} { error "clock gate [$gate getName] on net $net_name has [llength $loads] loads" }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set far [lrange [lsort -real -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+  foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  set copy_net [odb::dbNet_create $block [$gate getName]_split_net]
+  $copy_net setSigType CLOCK
+  if {[[$gated getNet] getNonDefaultRule] ne "NULL"} { $copy_net setNonDefaultRule [[$gated getNet] getNonDefaultRule] }
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $copy setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  puts "ECO: $net_name, sign-off's electrical miss: [$gate getName] has no stronger size, [llength $far] of [llength $loads] loads moved to [$copy getName]"
 }
 
 # The cells that kept their master are locked while legalizing, so that only the new and

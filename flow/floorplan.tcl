@@ -29,12 +29,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The outline is frozen at 2412.96 x 1508.22 um, since the chip lands its TopMetal2 straps on
-# the taps along the north and south edges. doc/floorplan.rst derives it from the plan's 52%.
-set die_width 2412.96
-set die_height 1508.22
-set keepout_width 0.2
-set keepout_height 0.25
+# Die, keep-out, macro places and pins come from the outline's own file (flow/outline/).
+source $::env(OUTLINE_TCL)
 
 set site NULL
 foreach lib [$db getLibs] {
@@ -73,13 +69,12 @@ make_tracks TopMetal2
 set_routing_layers -signal Metal2-Metal5
 
 # fuse keep-out
-set keepout_left [expr {floor((1.0 - $keepout_width) * $die_width / $site_width) * $site_width}]
-set keepout_top [expr {ceil($keepout_height * $die_height / $row_height) * $row_height}]
+outline_keepout
 set keepout [list $keepout_left 0 $die_width $keepout_top]
 
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box yMin]] >= $keepout_top || [um [$box xMax]] <= $keepout_left} { continue }
+  if {[um [$box yMin]] >= $keepout_top + $keepout_rows_above * $row_height || [um [$box xMax]] <= $keepout_left} { continue }
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
@@ -122,13 +117,6 @@ set prog_even [find_macro u_prog_even]
 set prog_odd [find_macro u_prog_odd]
 set code [find_macro u_code]
 
-set halo 15.0
-set channel 100.0
-set back_gap 20.0
-set column_gap 40.0
-set lane_band 200.0
-set source_strip 100.0
-
 proc snap_down {value pitch} { return [expr {floor($value / $pitch + 1e-6) * $pitch}] }
 proc snap_up {value pitch} { return [expr {ceil($value / $pitch - 1e-6) * $pitch}] }
 proc put {inst x y orient} {
@@ -136,62 +124,35 @@ proc put {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Logger columns hang from the north edge. Each bank is u_log at R0 over u_colcnt at MX,
+# Logger columns hang from the north edge, at top. Each bank is u_log at R0 over u_colcnt at MX,
 # pins facing the channel between them. The outer lanes (0, 3) get the upper pairs.
-set top $core_top
-foreach {upper lower} {0 1 3 2} {
-  set y [snap_down [expr {$top - [height $log_macro($upper)]}] $row_height]
-  set column_y($upper,log) $y
-  set y [snap_down [expr {$y - $channel - [height $count_macro($upper)]}] $row_height]
-  set column_y($upper,count) $y
-  set y [snap_down [expr {$y - $back_gap - [height $log_macro($lower)]}] $row_height]
-  set column_y($lower,log) $y
-  set y [snap_down [expr {$y - $channel - [height $count_macro($lower)]}] $row_height]
-  set column_y($lower,count) $y
+proc logger_columns {} {
+  uplevel #0 {
+    foreach {upper lower} {0 1 3 2} {
+      set y [snap_down [expr {$top - [height $log_macro($upper)]}] $row_height]
+      set column_y($upper,log) $y
+      set y [snap_down [expr {$y - $channel - [height $count_macro($upper)]}] $row_height]
+      set column_y($upper,count) $y
+      set y [snap_down [expr {$y - $back_gap - [height $log_macro($lower)]}] $row_height]
+      set column_y($lower,log) $y
+      set y [snap_down [expr {$y - $channel - [height $count_macro($lower)]}] $row_height]
+      set column_y($lower,count) $y
+    }
+    foreach bank {0 1} {
+      put $log_macro($bank) $core_left $column_y($bank,log) R0
+      put $count_macro($bank) $core_left $column_y($bank,count) MX
+    }
+    foreach bank {2 3} {
+      put $log_macro($bank) [snap_down [expr {$core_right - [width $log_macro($bank)]}] $site_width] $column_y($bank,log) R0
+      put $count_macro($bank) [snap_down [expr {$core_right - [width $count_macro($bank)]}] $site_width] $column_y($bank,count) MX
+    }
+    set west_column_right [expr {$core_left + max([width $log_macro(0)], [width $log_macro(1)])}]
+    set east_column_left [expr {$core_right - max([width $log_macro(2)], [width $log_macro(3)])}]
+    set column_bottom [expr {min($column_y(1,count), $column_y(2,count))}]
+  }
 }
-foreach bank {0 1} {
-  put $log_macro($bank) $core_left $column_y($bank,log) R0
-  put $count_macro($bank) $core_left $column_y($bank,count) MX
-}
-foreach bank {2 3} {
-  put $log_macro($bank) [snap_down [expr {$core_right - [width $log_macro($bank)]}] $site_width] $column_y($bank,log) R0
-  put $count_macro($bank) [snap_down [expr {$core_right - [width $count_macro($bank)]}] $site_width] $column_y($bank,count) MX
-}
-set west_column_right [expr {$core_left + max([width $log_macro(0)], [width $log_macro(1)])}]
-set east_column_left [expr {$core_right - max([width $log_macro(2)], [width $log_macro(3)])}]
-set column_bottom [expr {min($column_y(1,count), $column_y(2,count))}]
 
-# Program stores face each other across the decoder refill, against the east column.
-set prog_x [snap_down [expr {$east_column_left - $column_gap - [width $prog_even]}] $site_width]
-set y [snap_down [expr {$top - [height $prog_even]}] $row_height]
-put $prog_even $prog_x $y R0
-set y [snap_down [expr {$y - $channel - [height $prog_odd]}] $row_height]
-put $prog_odd $prog_x $y MX
-set y [snap_down [expr {$y - $back_gap - [height $code]}] $row_height]
-put $code $prog_x $y R0
-set code_bottom $y
-
-# Image stores over the source strip, on the lane span west of the keep-out.
-# Nearly every wire between the centre and the lanes crosses the image row in the middle gap,
-# while the outer gaps carry little, so the middle gap takes all but a side channel at each end.
-set image_y [snap_up [expr {$core_bottom + $lane_band + $source_strip}] $row_height]
-set lane_span [expr {$keepout_left - $core_left}]
-set side_gap [expr {2.0 * $halo + 30.0}]
-set image_gap [expr {$lane_span - [width $image_lo] - [width $image_hi] - 2.0 * $side_gap}]
-put $image_lo [snap_down [expr {$core_left + $side_gap}] $site_width] $image_y R0
-put $image_hi [snap_down [expr {$keepout_left - $side_gap - [width $image_hi]}] $site_width] $image_y R0
-set image_top [expr {$image_y + max([height $image_lo], [height $image_hi])}]
-
-# fit
-set fit_rules [list \
-  "middle image gap wider than the side gaps" [expr {$image_gap >= $side_gap}] \
-  "logic rows between image row and logger columns" [expr {$column_bottom - $image_top >= 2.0 * $halo + $channel}] \
-  "decoder room between image row and code table" [expr {$code_bottom - $image_top >= 2.0 * $halo + 2.0 * $channel}] \
-  "north span for clock and test pins" [expr {$prog_x - $west_column_right >= 2.0 * $column_gap + 200.0}] \
-  "east column above the keep-out" [expr {$column_bottom - $keepout_top >= 2.0 * $halo + $channel}]]
-foreach {rule ok} $fit_rules {
-  if {!$ok} { error "floorplan: macros do not fit: $rule" }
-}
+outline_macros
 
 # halos
 foreach inst $macros {
@@ -210,6 +171,18 @@ proc bits {pattern} {
   if {$names eq {}} { error "floorplan: no port matches $pattern" }
   return [lsort -dictionary $names]
 }
+# Flash ports in bank order, program data between banks 1 and 2
+proc south_pins {} {
+  set south {}
+  foreach bank {0 1 2 3} {
+    if {$bank == 2} { set south [concat $south [bits flash_wdata*]] }
+    foreach field {rdata addr cmd margin} {
+      set south [concat $south [bits flash${bank}_${field}*]]
+    }
+  }
+  return $south
+}
+
 proc pin_row {names layer edge first pitch} {
   set position $first
   foreach name $names {
@@ -224,41 +197,20 @@ proc pin_row {names layer edge first pitch} {
   }
 }
 
-# Flash ports south in bank order, program data between banks 1 and 2, spread evenly
-# over the edge west of the keep-out.
-set south {}
-foreach bank {0 1 2 3} {
-  if {$bank == 2} { set south [concat $south [bits flash_wdata*]] }
-  foreach field {rdata addr cmd margin} {
-    set south [concat $south [bits flash${bank}_${field}*]]
+# The flash pins at the span's average pitch rounded down to whole sites, centred in the span
+# west of the keep-out (the main outline's pins)
+proc south_pins_on_sites {} {
+  uplevel #0 {
+    set south [south_pins]
+    set span_left [expr {$core_left + $halo}]
+    set span_right [expr {$keepout_left - $halo}]
+    set pitch [snap_down [expr {($span_right - $span_left) / ([llength $south] - 1)}] $site_width]
+    set first [expr {($span_left + $span_right - $pitch * ([llength $south] - 1)) / 2.0}]
+    pin_row $south Metal2 south $first $pitch
   }
 }
-set span_left [expr {$core_left + $halo}]
-set span_right [expr {$keepout_left - $halo}]
-set pitch [snap_down [expr {($span_right - $span_left) / ([llength $south] - 1)}] $site_width]
-set first [expr {($span_left + $span_right - $pitch * ([llength $south] - 1)) / 2.0}]
-pin_row $south Metal2 south $first $pitch
 
-set fuse [concat [bits fuse_valid] [bits fuse_data*] [bits fuse_ready]]
-pin_row $fuse Metal3 east [expr {$keepout_top + $halo}] 4.2
-
-set axi {}
-foreach channel_name {aw w b ar r} {
-  set axi [concat $axi [bits s_axi_${channel_name}*]]
-}
-set axi_low [expr {$core_bottom + $lane_band}]
-set axi_high [expr {$column_bottom - $halo}]
-set pitch [expr {min(4.2, [snap_down [expr {($axi_high - $axi_low) / [llength $axi]}] 0.42])}]
-pin_row $axi Metal3 west [expr {($axi_low + $axi_high - $pitch * ([llength $axi] - 1)) / 2.0}] $pitch
-
-# North pins sit in the span between the west column and the program stores.
-set north_left [expr {$west_column_right + $column_gap}]
-set north_right [expr {$prog_x - $column_gap}]
-pin_row [list aclk axi_rst_n] Metal2 north $north_left 9.6
-set test [concat [bits test_mode] [bits scan_en] [bits scan_in*] [bits scan_out*]]
-pin_row $test Metal2 north [expr {$north_left + 40.0}] 4.8
-set clock_x [expr {min($die_width / 2.0, $north_right - 20.0)}]
-pin_row [list clk rst_n] Metal2 north $clock_x 9.6
+outline_pins
 
 # report
 set usable [expr {($core_right - $core_left) * ($core_top - $core_bottom) \

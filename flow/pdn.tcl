@@ -44,54 +44,16 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# The TopMetal1 pairs stand at multiples of a sixtieth of the width, so the five tap columns
-# (1/6, 1/2, 5/6 north and 1/5, 3/5 south) fall on the same pitch as the narrow straps.
-set strap_count 60
-set strap_pitch [expr {$die_width / $strap_count}]
-set narrow_width 4.0
-set tap_width 20.0
-set taps {10 north 30 north 50 north 12 south 36 south}
 set metal5_width 2.6
 set metal5_pitch [expr {10 * $row_height}]
-set tap_length 20.0
 
-# The straps carry the current north and south to the taps, and the drop along them makes the
-# Metal1 rails shunt current from strap to strap through the via stacks: at 130 MHz that shunt set the
-# rails' worst electromigration figure. Straps of 8 um halve the drop along them; those beside a tap
-# strap keep 4 um, since the tap's 20 um pair leaves no room for more. TopMetal1 carries no signals.
-set wide_width 8.0
-for {set k 1} {$k < $strap_count} {incr k} {
-  if {[dict exists $taps $k]} {
-    set width $tap_width
-  } elseif {[dict exists $taps [expr {$k - 1}]] || [dict exists $taps [expr {$k + 1}]]} {
-    set width $narrow_width
-  } else {
-    set width $wide_width
-  }
-  set centre [expr {round($k * $strap_pitch / $site_width) * $site_width}]
-  set strap_centre($k) $centre
-  set strap_width($k) $width
+# TopMetal1 pattern and taps of the outline (flow/outline/)
+set drawn_die [list $die_width $die_height]
+source $::env(OUTLINE_TCL)
+if {abs([lindex $drawn_die 0] - $die_width) > 0.005 || abs([lindex $drawn_die 1] - $die_height) > 0.005} {
+  error "pdn: the die is [join $drawn_die { x }] um, the outline $outline_name's $die_width x $die_height um"
 }
-
-# Lane band straps. The lanes and the source strip draw over half the block's power in its lowest
-# fifth, and at 130 MHz the Metal1 rails there would carry more than the electromigration target
-# allows between two via stacks. A narrow pair midway between every two pairs of the main grid, from
-# the south edge to the top of the lane band, halves the rail length that feeds each stack there.
-# Beside a tap strap, whose 20 um pair leaves no room midway, the rail ran 56 um from the tap
-# stack to the next stack of its net; there a pair stands in the 20 um gap between the tap's VDD
-# and VSS straps, VSS west and VDD east, which cuts that run to 32 um.
-set band_top [expr {$core_bottom_um + 200.0}]
-set band_width 3.0
-set band_straps {}
-for {set k 1} {$k < $strap_count - 1} {incr k} {
-  set next [expr {$k + 1}]
-  if {[dict exists $taps $k]} {
-    lappend band_straps $strap_centre($k) GROUND
-  }
-  if {[dict exists $taps $k] || [dict exists $taps $next]} { continue }
-  set centre [expr {round(($strap_centre($k) + $strap_centre($next)) / 2.0 / $site_width) * $site_width}]
-  lappend band_straps $centre POWER
-}
+outline_grid_pattern
 
 # A row piece that holds no whole strap of each net would have floating rails, so it goes.
 set slivers 0
@@ -99,13 +61,9 @@ foreach row [$block getRows] {
   set left [um [[$row getBBox] xMin]]
   set right [um [[$row getBBox] xMax]]
   set reached {}
-  foreach k [array names strap_centre] {
-    foreach net_name {VDD VSS} side {-1 1} {
-      set x [expr {$strap_centre($k) + $side * $strap_width($k)}]
-      if {$x - $strap_width($k) / 2.0 >= $left && $x + $strap_width($k) / 2.0 <= $right} {
-        lappend reached $net_name
-      }
-    }
+  foreach span $tm1_spans {
+    lassign $span net_name span_left span_right
+    if {$span_left >= $left && $span_right <= $right} { lappend reached $net_name }
   }
   if {"VDD" ni $reached || "VSS" ni $reached} {
     odb::dbRow_destroy $row
@@ -116,16 +74,7 @@ puts "pdn: removed $slivers row pieces that no strap pair crosses"
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-foreach k [lsort -integer [array names strap_centre]] {
-  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width($k) -spacing $strap_width($k) \
-    -offset [expr {$strap_centre($k) - $strap_width($k) - $core_left}] -pitch $die_width \
-    -number_of_straps 2 -starts_with POWER -extend_to_boundary
-}
-foreach {centre first} $band_straps {
-  add_pdn_stripe -grid core -layer TopMetal1 -width $band_width -spacing $band_width \
-    -offset [expr {$centre - $band_width - $core_left}] -pitch $die_width \
-    -number_of_straps 2 -starts_with $first -extend_to_boundary
-}
+outline_tm1_stripes
 
 # Metal5 straps sit between two rails, since a strap over a rail stops the via stacks there.
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
@@ -155,17 +104,7 @@ foreach obstruction [$block getObstructions] {
   break
 }
 if {$fence eq {}} { error "pdn: no keep-out obstruction at the south-east corner" }
-# The band straps are drawn full height and cut back to the band by a TopMetal1 fence above it, 1 um
-# wider than the pair on each side (a fence that hugs the pair removes the whole strap). pdngen leaves
-# out a via stack whose TopMetal1 lies within the layer's spacing (1.64 um) of an obstruction, so the
-# band pairs are 3 um wide: the fence then stands 2.6 um from the 8 um pairs on either side.
-set band_half [expr {1.5 * $band_width + 1.0}]
-foreach {centre first} $band_straps {
-  lappend fence [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
-    [dbu [expr {$centre - $band_half}]] [dbu $band_top] \
-    [dbu [expr {$centre + $band_half}]] [$die yMax]]
-}
-puts [format "pdn: %d lane band strap pairs up to y = %.2f um" [expr {[llength $band_straps] / 2}] $band_top]
+outline_grid_fence
 
 pdngen
 
@@ -181,8 +120,9 @@ foreach net_name {VDD VSS} side {-1 1} {
   foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  foreach {k edge} $taps {
-    set x [expr {$strap_centre($k) + $side * $tap_width}]
+  foreach point $tap_points {
+    lassign $point edge centre
+    set x [expr {$centre + $side * $tap_width}]
     if {$edge eq "north"} {
       set y_low [expr {$die_height - $tap_length}]
       set y_high $die_height
@@ -195,6 +135,22 @@ foreach net_name {VDD VSS} side {-1 1} {
     odb::dbBox_create $pin $layer [dbu [expr {$x - $tap_width / 2.0}]] [dbu $y_low] \
       [dbu [expr {$x + $tap_width / 2.0}]] [dbu $y_high]
     puts [format "pdn: tap %s %s TopMetal1 %.2f %.2f" $net_name $edge $x [expr {($y_low + $y_high) / 2.0}]]
+    lappend drawn($net_name) [list $x [expr {($y_low + $y_high) / 2.0}]]
+  }
+}
+
+# The outline's file lists sign-off's power sources; they must be the taps drawn here.
+foreach net_name {VDD VSS} {
+  set listed [dict get $power_sources $net_name]
+  if {[llength $listed] != [llength $drawn($net_name)]} {
+    error "pdn: $net_name has [llength $drawn($net_name)] taps, the outline lists [llength $listed] power sources"
+  }
+  foreach point $drawn($net_name) source $listed {
+    lassign $point x y
+    lassign $source source_x source_y
+    if {abs($x - $source_x) > 0.005 || abs($y - $source_y) > 0.005} {
+      error [format "pdn: %s tap at (%.2f, %.2f), the outline's power source at (%.2f, %.2f)" $net_name $x $y $source_x $source_y]
+    }
   }
 }
 

@@ -18,8 +18,11 @@ if {[llength $unmatched]} {
 
 # global placement
 # Timing-driven placement sizes and buffers the netlist while it spreads it, with the scan
-# inputs still open. The chains are stitched once the flops have their places.
+# inputs still open. The chains are stitched once the flops have their places. The outline's file
+# may then hold some cells in place and place the rest again (flow/outline/).
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+source $::env(OUTLINE_TCL)
+outline_after_global_placement
 write_db $results/4_1_global_place.odb
 write_def $results/4_1_global_place.def
 

@@ -5,36 +5,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cluster places in um, and the kind of each (doc/floorplan.rst, Spare cells). The places cover
-# every control register within 270 um on release 1.3's placement and keep out of the bins where
-# the read buses fill Metal3 to Metal5 to half their tracks or more. Release 1.6's placement puts the
-# background's configuration registers by the source strip, 350 um from the nearest cluster, so
-# regs3 serves them, and dec0 sits nearer the decoder's fetch registers under the program stores.
-set clusters {
-  regs0   840  730 core
-  regs1   640  710 core
-  regs2   940  580 core
-  regs3   800  280 core
-  sched0 1120  560 standard
-  sched1 1070  410 standard
-  dec0   1030 1140 standard
-  dec1   1220  780 standard
-  dec2    720 1140 standard
-  log0a   490 1180 standard
-  log1a   480  810 standard
-  log0b  1590  670 standard
-  log1b  1880  850 standard
-  log3a  1710 1150 standard
-  log3b  1870 1330 standard
-  log2a  1920  540 standard
-  fuse   2280  610 port
-  axi     330  600 axi
-  lane0   470  210 port
-  lane1   560   40 port
-  source  920   50 port
-  lane2  1430  180 port
-  lane3  1700   20 port
-}
+# cluster places and kinds of the outline (flow/outline/)
+source $::env(OUTLINE_TCL)
+set clusters $spare_clusters
 
 # The mix of every cluster, with what each kind adds
 set mix {

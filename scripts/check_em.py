@@ -464,6 +464,9 @@ def print_report(args, layers, order, layout, result, drops, power_mw):
         expected = power_mw / supply
         print(f"power {power_mw:.2f} mW at {supply:.2f} V draws {expected:.2f} mA")
         for net in nets:
+            gap = (sums[net] - expected) / expected
+            print(f"{net} taps {sums[net]:.2f} mA, {100 * gap:+.2f}% from it (at most {TAP_SUM_TOLERANCE:.0%})")
+        for net in nets:
             if abs(sums[net] - expected) > TAP_SUM_TOLERANCE * expected:
                 raise CheckError(f"the {net} taps carry {sums[net]:.2f} mA, not the {expected:.2f} mA "
                                  f"of {power_mw:.2f} mW at {supply:.2f} V")

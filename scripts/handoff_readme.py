@@ -52,6 +52,10 @@ def describe(name, design):
     if name == "em_130_fast.txt":
         return ("electromigration against the derated limit and the tap table, 130 MHz, fast corner",
                 "make check_em_130_fast (scripts/check_em.py on a power and drop run at that corner)")
+    if name == "insertion.txt":
+        return ("clock insertion delay of clk and aclk at each corner, from the port to the flop and SRAM "
+                "clock pins",
+                "make insertion (scripts/insertion.tcl) on sign-off's parasitics, one session a corner")
     if name == "README.rst":
         return "this file", "scripts/handoff_readme.py"
     sys.exit(f"handoff_readme: no description for {name}")

@@ -139,15 +139,18 @@ set status [catch {
   set report_path [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$::env(REPORTS)/spare_report.txt"}]
   set tsv_path [expr {[info exists ::env(SPARES_TSV)] ? $::env(SPARES_TSV) : "$::env(REPORTS)/spares.tsv"}]
 
-  # clusters and mix as the insertion script defines them
+  # clusters of the outline's file and mix as the insertion script defines them
   set spares_script [file join [file dirname [info script]] .. flow spares.tcl]
   set handle [open $spares_script]
   set text [read $handle]
   close $handle
-  if {![regexp {\nset clusters \{([^\}]*)\}} $text -> clusters]
+  set handle [open $::env(OUTLINE_TCL)]
+  set outline_text [read $handle]
+  close $handle
+  if {![regexp {\nset spare_clusters \{([^\}]*)\}} $outline_text -> clusters]
       || ![regexp {\nset mix \{([^\}]*)\}} $text -> mix]
       || ![regexp {\nset flops_per_cluster (\d+)} $text -> flops_per_cluster]} {
-    error "no clusters, mix or flop count found in $spares_script"
+    error "no clusters in $::env(OUTLINE_TCL), or no mix or flop count in $spares_script"
   }
   set cluster_kind {}
   foreach {cluster x y kind} $clusters { dict set cluster_kind $cluster $kind }
