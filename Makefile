@@ -123,7 +123,7 @@ $(LAYOUT_DIR)/3_pdn.stamp: $(LAYOUT_DIR)/2_scan_swap.stamp FORCE
 # global placement, scan stitching, repair and detailed placement
 place: $(LAYOUT_DIR)/4_place.stamp
 $(LAYOUT_DIR)/4_place.stamp: $(LAYOUT_DIR)/3_pdn.stamp FORCE
-	$(call run_stage,place,$(LAYOUT_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC),,\
+	$(call run_stage,place,$(LAYOUT_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(OUTLINE_TCL),,\
 	IN_DB=$(LAYOUT_DIR)/3_pdn.odb $(RUN_LAYOUT) flow/place.tcl)
 
 # clock tree
@@ -286,12 +286,14 @@ check_floorplan: $(PLACED_PREREQ)
 	ODB=$(PLACED_ODB) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
 	$(RUN_LAYOUT) scripts/check_floorplan.tcl
 
-# The floorplan check on three broken copies of the square layout, each of which must fail its own
+# The floorplan check on four broken copies of the square layout, each of which must fail its own
 # rule: the main outline's TopMetal1 pattern (tm1_spacing), u_image_hi facing the keep-out
-# (macro_pins) and the main outline's south pin pitch (south_pins).
+# (macro_pins), the main outline's south pin pitch (south_pins) and lane 0's capture registers moved
+# past bank 0's pins (lane_behind_bank).
 FLOORPLAN_BAD := $(BUILD)/floorplan_bad
-FLOORPLAN_BAD_PREREQ ?= $(LAYOUT_DIR)/3_pdn.stamp
-FLOORPLAN_BAD_CASES := tm1_w60:tm1_spacing macro_faces_keepout:macro_pins square_site_pitch:south_pins
+FLOORPLAN_BAD_PREREQ ?= $(LAYOUT_DIR)/4_place.stamp
+FLOORPLAN_BAD_CASES := tm1_w60:tm1_spacing macro_faces_keepout:macro_pins square_site_pitch:south_pins \
+  lane_off_bank:lane_behind_bank
 .PHONY: check_floorplan_bad
 ifneq ($(filter check_floorplan_bad,$(MAKECMDGOALS)),)
 ifneq ($(OUTLINE),square)
@@ -306,6 +308,8 @@ check_floorplan_bad: $(FLOORPLAN_BAD_PREREQ)
 	  $(RUN_LAYOUT) tests/cases/macro_faces_keepout.tcl > $(FLOORPLAN_BAD)/macro_faces_keepout.log 2>&1
 	OUTLINE_TCL=tests/cases/square_site_pitch.tcl OUT_DB=$(FLOORPLAN_BAD)/square_site_pitch.odb \
 	  $(RUN_LAYOUT) $(FLOORPLAN_TCL) > $(FLOORPLAN_BAD)/square_site_pitch.log 2>&1
+	IN_DB=$(LAYOUT_DIR)/4_4_detail_place.odb OUT_DB=$(FLOORPLAN_BAD)/lane_off_bank.odb \
+	  $(RUN_LAYOUT) tests/cases/lane_off_bank.tcl > $(FLOORPLAN_BAD)/lane_off_bank.log 2>&1
 	@failed=; \
 	for case in $(FLOORPLAN_BAD_CASES); do \
 	  name=$${case%%:*}; expected=$${case##*:}; log=$(FLOORPLAN_BAD)/$$name.check.log; \
@@ -468,9 +472,11 @@ views_compare:
 	  python3 scripts/lib_compare.py $(REFERENCE_HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib \
 	    $(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib || exit 1; \
 	done; done
-	python3 scripts/lef_compare.py $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+	python3 scripts/lef_compare.py $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef \
+	  $(if $(filter wide,$(OUTLINE)),,--names-only)
 
-# The abstract's comparison seen to fail: one pin shape of the hand-off's LEF moved by 20 nm
+# The abstract's comparison seen to fail: one pin shape of the hand-off's LEF moved by 20 nm, and in
+# the names-only comparison of another outline's abstract, one pin moved to Metal4
 .PHONY: lef_compare_bad
 lef_compare_bad:
 	@mkdir -p $(BUILD)/lef_bad
@@ -478,6 +484,10 @@ lef_compare_bad:
 	  $(HANDOFF)/$(DESIGN).lef > $(BUILD)/lef_bad/$(DESIGN).lef
 	@python3 scripts/lef_compare.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/lef_bad/$(DESIGN).lef; status=$$?; \
 	[ $$status -eq 1 ] || { echo "lef_compare_bad: exit $$status, not the 1 of a found difference"; exit 1; }
+	awk '/^  PIN / { pin++ } pin == 1 && /^ *LAYER Metal/ && !done { sub(/Metal[0-9]/, "Metal4"); done = 1 } { print }' \
+	  $(HANDOFF)/$(DESIGN).lef > $(BUILD)/lef_bad/$(DESIGN)_layer.lef
+	@python3 scripts/lef_compare.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/lef_bad/$(DESIGN)_layer.lef --names-only; status=$$?; \
+	[ $$status -eq 1 ] || { echo "lef_compare_bad: names only, exit $$status on a pin moved to another layer"; exit 1; }
 
 # Setup paths by class, launching unit to capturing unit, with depth, wire and load, at the period
 # of CLK_PERIOD_NS: on the repaired database after the tree with the placement estimate

@@ -80,6 +80,7 @@ proc clear_spot {x y} {
 # neither the tree builder nor the repairs move or resize them. Returns the root net.
 set trunk_cell sg13g2_buf_16
 set trunk_step 400.0
+source $::env(OUTLINE_TCL)
 proc build_trunk {port end_x end_y} {
   global block dbu trunk_cell trunk_step
   set bterm [$block findBTerm $port]
@@ -134,9 +135,9 @@ foreach port {clk aclk} {
 }
 
 # clk trunk
-# clk enters near the middle of the north edge and runs south to the die centre.
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+# clk enters near the middle of the north edge and runs south to the outline's trunk end, the die
+# centre unless the outline's file says otherwise.
+lassign [outline_clock_trunk_end] centre_x centre_y
 set clk_root [build_trunk clk $centre_x $centre_y]
 
 # aclk trunk

@@ -189,23 +189,43 @@ dict for {clock_pin advance} $advances {
       expr {[get_full_name [get_property $pin instance]] eq [get_full_name $macro] ? $pin : [continue]}
     }]
     lassign [[sta::sta_to_db_pin [get_pins $clock_pin]] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name sram_clock_eco \
-      -net_name sram_clock_eco -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      -net_name sram_clock_eco -location $location]
     set delay [cell_delay $buffer func_fast]
     set least [tcl::mathfunc::min {*}[lmap pin $group {
       expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] : $advance}
     }]]
+    # A store further ahead than one buffer can mend gets a chain, as many buffers as bring the middle
+    # of its pins' advances nearest the window's middle: on the square outline the stores in the
+    # columns ran up to 0.50 ns ahead.
+    set most [tcl::mathfunc::max {*}[lmap pin $group {
+      expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] : $advance}
+    }]]
+    set count [expr {max(1, round((($least + $most) / 2.0 - ($advance_low + $advance_high) / 2.0) / $delay))}]
+    while {$count > 1 && $least - $count * $delay < $advance_low} { incr count -1 }
+    set buffers [list $buffer]
+    for {set step 1} {$step < $count} {incr step} {
+      lappend buffers [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name sram_clock_eco \
+        -net_name sram_clock_eco -location $location]
+    }
+    set delay [tcl::mathop::+ {*}[lmap cell $buffers { cell_delay $cell func_fast }]]
     if {$least - $delay < $advance_low} {
-      take_out_buffer [get_full_name $buffer]
+      foreach cell [lreverse $buffers] { take_out_buffer [get_full_name $cell] }
       append line "  ahead; a buffer's [format %.3f $delay] ns would end a pin of the store behind, left"
     } else {
-      set_dont_touch [get_full_name $buffer]
+      set names [lmap cell $buffers { get_full_name $cell }]
+      set_dont_touch $names
       set driver_net [sta::sta_to_db_net $net]
       if {[$driver_net getNonDefaultRule] eq "NULL"} { $driver_net setNonDefaultRule [$block findNonDefaultRule clock_trunk] }
-      append line [format "  ahead; %s in front (%.3f ns), about %.3f" [get_full_name $buffer] $delay [expr {$advance - $delay}]]
+      foreach name [lrange $names 0 end-1] {
+        set chain_net [[[$block findInst $name] findITerm X] getNet]
+        $chain_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+      }
+      append line [format "  ahead; %s in front (%.3f ns), about %.3f" [join $names {, }] $delay [expr {$advance - $delay}]]
       foreach pin $group {
         if {[get_full_name $pin] ne $clock_pin} {
-          dict set handled [get_full_name $pin] [format "behind %s with %s (%.3f ns)" [get_full_name $buffer] $clock_pin $delay]
+          dict set handled [get_full_name $pin] [format "behind %s with %s (%.3f ns)" [join $names {, }] $clock_pin $delay]
         }
       }
     }
@@ -332,6 +352,8 @@ foreach net_name $missed_nets {
   $copy setPlacementStatus PLACED
   puts "ECO: $net_name, sign-off's electrical miss: [$gate getName] has no stronger size, [llength $far] of [llength $loads] loads moved to [$copy getName]"
 }
+
+keep_port_buffers
 
 # The cells that kept their master are locked while legalizing, so that only the new and
 # resized cells move.

@@ -120,6 +120,7 @@ if {[llength $chains] && [worst_slack -max] < 0} {
   repair_hold $hold_margin $sram_hold_margin
 }
 
+keep_port_buffers
 detailed_placement
 global_connect
 check_placement

@@ -123,3 +123,30 @@ proc sram_advance {} {
   }
   return $advance
 }
+
+# A setup repair can move a load onto an input port's net beside the port's buffer, as it did on the
+# square outline's 1,100 um path from axi_rst_n to its synchronizer. Sign-off wants a buffer between
+# every port and its logic, so such loads go back behind the buffer.
+proc keep_port_buffers {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set buffers {}
+    set others {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[llength $buffers] != 1 || ![llength $others]} continue
+    set output [[lindex $buffers 0] findITerm X]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect [$output getNet]
+    }
+    puts "[$bterm getName]: [llength $others] loads moved behind [[lindex $buffers 0] getName]"
+  }
+}

@@ -119,11 +119,13 @@ proc outline_pins {} {
     pin_row $axi Metal3 west [expr {($axi_low + $axi_high - $pitch * ([llength $axi] - 1)) / 2.0}] $pitch
 
     # North pins sit in the span between the columns: aclk, axi_rst_n and the test pins in its west
-    # half, clk and rst_n at the middle of the edge.
-    set north_left [expr {$west_column_right + 20.0}]
+    # half, clk and rst_n at the middle of the edge. The aclk port buffer, centred under its pin, must
+    # clear the west column's halo: at 20 um from the column it was pushed 1 um east, and the port
+    # net's narrow stretch at the pin grew past 5 um.
+    set north_left [expr {$west_column_right + 40.0}]
     pin_row [list aclk axi_rst_n] Metal2 north $north_left 9.6
     set test [concat [bits test_mode] [bits scan_en] [bits scan_in*] [bits scan_out*]]
-    pin_row $test Metal2 north [expr {$north_left + 20.0}] 4.8
+    pin_row $test Metal2 north [expr {$north_left + 30.0}] 4.8
     set clock_x [snap_down [expr {$die_width / 2.0}] $site_width]
     pin_row [list clk rst_n] Metal2 north $clock_x 9.6
   }
@@ -145,13 +147,26 @@ proc outline_store_arrangement {prog_even prog_odd code image_row} {
   return $problems
 }
 
+# clock tree
+# The clk trunk ends at the die centre, as in the main layout. The lanes' registers lie 1,800 um from
+# the clock pin here against 1,400 um there, and the tree stage estimated clk insertion at 2.673 ns at
+# slow against 2.325 ns. Ends further south at 660, 780 and 860 um and at the registers' centroid
+# (857, 783) gave 2.797, 2.582, 2.676 and 2.858 ns. The best, 780 um, left the flash capture
+# registers 36 ps (slow) and 42 ps (fast) ahead of the clk mean, over the 30 ps limit, and the cell
+# area 920 um2 under its goal, so the centre stays.
+proc outline_clock_trunk_end {} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+}
+
 # placement
 # Left to itself, the placer pulls lane 0's read compare about 90 um east of its bank's pins, towards
 # the logic that the lanes share. Each lane's compare (the cells from its flash read data pins up to
 # and with the first registers) is moved behind its own bank's pins after the global placement and
 # held there while the rest is placed again around it. Placement regions for the same cells held
 # them too, but the placer then placed each region on its own, and the first global route came to
-# 5.0 mm of wire against 4.4 mm, with six times the overflow and 0.6 ns less setup slack.
+# 5.0 m of wire against 4.4 m, four times the overflow and 1.0 ns less setup slack.
 proc outline_after_global_placement {} {
   uplevel #0 {
     set region_block [ord::get_db_block]

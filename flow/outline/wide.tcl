@@ -114,6 +114,13 @@ proc outline_store_arrangement {prog_even prog_odd code image_row} {
   return $problems
 }
 
+# clock tree: the clk trunk ends at the die centre
+proc outline_clock_trunk_end {} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+}
+
 # placement: nothing held after the global placement
 proc outline_after_global_placement {} {}
 
