@@ -153,12 +153,13 @@ def read_def(path, nets, sizes):
         x, y = int(match.group(2)) / dbu, int(match.group(3)) / dbu
         macros.append((x, y, x + width, y + height))
 
-    # rail lines of the cell rows: every row edge
+    # rail lines of the cell rows: both edges of every row, since a row under a band that macros block
+    # all across has no row above it (the square outline's row under the logger columns' top banks)
     rows = [(int(match.group(1)) / dbu, int(match.group(2)) / dbu, int(match.group(3)), int(match.group(4)) / dbu)
             for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     heights = sorted({row[1] for row in rows})
     pitch = min((b - a for a, b in zip(heights, heights[1:]) if b > a), default=0.0)
-    rails = set(heights) | {heights[-1] + pitch} if heights else set()
+    rails = set(heights) | {height + pitch for height in heights}
     span = (min(row[0] for row in rows), max(row[0] + row[2] * row[3] for row in rows)) if rows else (0.0, 0.0)
     return {"rects": rects, "placed": placed, "vias": vias, "macros": macros, "taps": taps, "die": die,
             "rails": (sorted(rails), span)}

@@ -55,6 +55,7 @@ def main():
     parser.add_argument('dump')
     parser.add_argument('--clusters', type=int, default=23)
     parser.add_argument('--core-clusters', type=int, default=4)
+    parser.add_argument('--core-anchored', type=int, default=3, help='register file clusters at its centroid')
     parser.add_argument('--grid', type=float, default=10.0)
     parser.add_argument('--margin', type=float, default=15.0, help='distance kept from macros and blockages')
     args = parser.parse_args()
@@ -94,11 +95,21 @@ def main():
         y = statistics.median(p[1] for p in points)
         places.append([name, kind, nearest(x, y)])
 
+    # The register file's own clusters stand at its registers' centroid and 130 um either side, so
+    # that a change there finds its spares within the spare mapping's 300 um of that centroid.
+    points = [(x, y) for n, x, y in registers if re.match(r'^u_regs\.', n)]
+    centre_x = statistics.mean(p[0] for p in points)
+    centre_y = statistics.mean(p[1] for p in points)
+    held = range(len(places), len(places) + args.core_anchored)
+    for index, offset in enumerate((0.0, -130.0, 130.0)[:args.core_anchored]):
+        places.append([f'regs{index}', 'core', nearest(centre_x + offset, centre_y)])
+    anchored = len(places)
+
     def reach_of(point, places_only):
         return min(abs(point[1] - c[0]) + abs(point[2] - c[1]) for c in places_only)
 
     # the rest: greedy cover at the smallest reach that the count allows
-    free_count = args.clusters - len(ANCHORED)
+    free_count = args.clusters - anchored
     fixed = [p[2] for p in places]
 
     def cover(reach):
@@ -132,8 +143,8 @@ def main():
     # the clusters nearest the register file's registers are its own kind
     regs = [c for c in controls if c[0] == 'regs']
     share = sorted(chosen, key=lambda c: -sum(1 for r in regs if abs(r[1] - c[0]) + abs(r[2] - c[1]) <= high))
-    core_places = share[:args.core_clusters]
-    counters = {}
+    core_places = share[:max(0, args.core_clusters - args.core_anchored)]
+    counters = {'regs': args.core_anchored}
     for place in sorted(chosen, key=lambda c: (-c[1], c[0])):
         if place in core_places:
             kind, stem = 'core', 'regs'
@@ -149,8 +160,9 @@ def main():
         index = counters[stem] - 1
         places.append([f'{stem}{index}' if kind == 'core' else f'{stem}{"abcdefgh"[index]}', kind, place])
 
-    # Refinement: each cluster moves to the free place nearest the Manhattan centre of the registers
-    # that it is the nearest cluster to, while the worst reach falls.
+    # Refinement: each cluster but the register file's own moves to the free place nearest the
+    # Manhattan centre of the registers that it is the nearest cluster to, for up to 30 rounds, and the
+    # round with the smallest worst reach is kept.
     def worst_reach(points):
         return max(reach_of(c, points) for c in controls)
 
@@ -163,24 +175,27 @@ def main():
 
     every = [p[2] for p in places]
     best = worst_reach(every)
+    current = every
     for _ in range(30):
         members = {index: [] for index in range(len(every))}
         for c in controls:
-            index = min(range(len(every)), key=lambda i: abs(c[1] - every[i][0]) + abs(c[2] - every[i][1]))
+            index = min(range(len(current)), key=lambda i: abs(c[1] - current[i][0]) + abs(c[2] - current[i][1]))
             members[index].append(c)
-        trial = list(every)
+        trial = list(current)
         for index, group in members.items():
-            if not group:
+            if not group or index in held:
                 continue
             us = [c[1] + c[2] for c in group]
             vs = [c[1] - c[2] for c in group]
             u = (min(us) + max(us)) / 2.0
             v = (min(vs) + max(vs)) / 2.0
             trial[index] = nearest((u + v) / 2.0, (u - v) / 2.0)
-        reach = worst_reach(trial)
-        if reach >= best - 0.5:
+        if trial == current:
             break
-        every, best = trial, reach
+        current = trial
+        reach = worst_reach(trial)
+        if reach < best:
+            every, best = trial, reach
     for place, point in zip(places, every):
         place[2] = point
     worst = max(controls, key=lambda c: reach_of(c, every))

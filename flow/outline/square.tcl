@@ -329,31 +329,33 @@ set power_sources {
 # spare cells
 # Places written by scripts/spare_places.py from this outline's placement (make spare_places): the
 # fuse port, AXI slave, source strip and each lane's stop and compare registers keep a cluster at
-# their middle, the rest cover the control registers at the smallest reach that the count allows,
-# and every cluster then moves towards the middle of the registers it is nearest to.
-# 23 clusters, cover reach 307 um, worst register 275.7 um (logger3)
+# their middle, three of the register file's clusters stand at its registers' centroid and 130 um
+# either side, the rest cover the control registers at the smallest reach that the count allows, and
+# every cluster but the register file's three then moves towards the middle of the registers it is
+# nearest to.
+# 23 clusters, cover reach 338 um, worst register 268.7 um (decoder)
 set spare_clusters {
-  fuse      1260   741 port
+  fuse      1830   721 port
   axi         40   691 axi
-  source     730   421 port
-  lane0      320   221 port
-  lane1      480   341 port
-  lane2     1010   351 port
-  lane3     1210   261 port
-  log3a     1380  1641 standard
-  log0a      550  1661 standard
-  log1a      960  1521 standard
-  log3b     1460  1291 standard
-  log1b      530  1281 standard
-  log3c     1100  1201 standard
-  log1c      760  1141 standard
-  log2a     1180  1121 standard
-  regs0      950   891 core
-  regs1      920   791 core
-  regs2      530   731 core
-  fusea     1860   691 standard
-  regs3      910   651 core
+  source     610   401 port
+  lane0      330   201 port
+  lane1      480   321 port
+  lane2     1010   361 port
+  lane3     1200   241 port
+  regs0      750   691 core
+  regs1      620   691 core
+  regs2      890   631 core
+  log3a     1430  1641 standard
+  log0a     1060  1551 standard
+  log0b      540  1671 standard
+  log0c      800  1491 standard
+  log1a     1010  1251 standard
+  log3b     1440  1271 standard
+  log1b      540  1291 standard
+  log1c      850  1011 standard
+  regs3      460   761 core
+  log2a     1140  1061 standard
+  log2b     1190   791 standard
   scheda     430    31 standard
-  schedb    1240    31 standard
-  log1d      780  1471 standard
+  schedb    1230    31 standard
 }
