@@ -354,7 +354,7 @@ ci:
 
 # the small picture in doc/, from the routed layout's picture, for the README
 readme_picture: $(BUILD)/picture.stamp
-	convert $(BUILD)/$(DESIGN).png -resize 600x -colors 64 PNG8:doc/layout.png
+	convert $(BUILD)/$(DESIGN).png -resize 600x -colors 64 PNG8:doc/layout$(if $(filter wide,$(OUTLINE)),,_$(OUTLINE)).png
 
 # The routed layout at full size for doc/, drawn again without the signal and clock wires, which
 # would cover the macros, rows and power grid. The rows show at this width, and not at 2,400 pixels.

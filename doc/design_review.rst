@@ -11,7 +11,9 @@ them from faults that the ECO's own work found. Rows 36 to 41 come from a read o
 the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its work found. Rows 61 to
 66 come from a read of the plan for release 1.4's spare cells, and rows 67 to 73 from faults that its work
 found. Rows 74 to 81 come from release 1.5's metal-only ECO. Rows 82 to 86 come from a read of the plan
-for release 1.6's clock power recovery, and the rows after them from faults that its work found.
+for release 1.6's clock power recovery, and rows 87 to 95 from faults that its work found. Rows 96 to 100
+come from a read of the plan for release 1.7's square derivative, and the rows after them from faults that
+its work found.
 
 .. list-table::
    :header-rows: 1
@@ -746,3 +748,116 @@ for release 1.6's clock power recovery, and the rows after them from faults that
        capture lead is 45 ps: MBIST 60.93 mW at 115 MHz. A single gate with boosters met MBIST too but
        put the workload's clock network over its bound.
      - ``make power_mbist`` at both grades (``runs/27_release_1_6_tree.rst``, ``runs/28_release_1_6.rst``)
+   * - 96
+     - In the square, the main outline's TopMetal1 pattern puts its pairs at W/60 = 31.8 um. Each tap's
+       20 um straps, 40 um apart, then cover the 4 um straps of the pairs beside it, a VDD to VSS short at
+       every tap column. Its lane band straps end at 211 um, 60 um under the top of the square's taller
+       lane band.
+     - serious
+     - The square's pattern is drawn again from the spacing rules: 8 um pairs at W/60, a 3 um pair in each
+       tap pair's gap, 5.4 um pairs beside the tap pairs, and no band straps, since no Metal1 rail runs
+       more than 37.6 um between via stacks of its net (Floorplan and power grid, Square outline).
+     - the floorplan check's tm1_spacing, seen to fail on ``tm1_w60`` (20 overlapping pairs), sign-off's
+       DRC and LVS on the square, and our EM check at 130 MHz at the fast corner
+   * - 97
+     - An image row over the whole width puts ``u_image_hi`` over the keep-out, and 188 of its 348 signal
+       pins face south onto it, with no row in front of them for the registers that take its read data.
+     - serious
+     - The source strip runs on under the whole image row and keeps at least 80 um of rows above the
+       keep-out, so the image row stands at 461.16 um.
+     - the floorplan check's macro_pins, seen to fail on ``macro_faces_keepout`` (``u_image_hi`` at
+       y = 383.0 um, 188 pins), the first global route, and sign-off's timing of ``u_image_hi``'s read
+       data at 130 MHz
+   * - 98
+     - A square sign-off configuration that repeats the main one takes its power sources from the main
+       layout's taps, so the square's drop and currents would be solved from points where it has no tap.
+       The activity configuration repeats them too.
+     - serious
+     - Each outline has its own sign-off and activity configurations, and each lists the taps of its own
+       outline file as sources.
+     - ``make check_configs`` and ``make check_configs_bad`` (the square configuration with the main
+       layout's taps, which fails on the sources), sign-off's IR on ``fbist-square``, and our EM check,
+       whose tap currents must add up to the power over the supply voltage within 1%
+   * - 99
+     - The plan held the block to the specification's 2% per rail, but the chip's own grid takes 1.4% of
+       the supply up to the taps, and the two drops add.
+     - serious
+     - The block keeps 0.6% at 1.25 times the 130 MHz workload, 0.48% at its own power at the typical
+       corner. The straps stay as the pattern gives them.
+     - ``make check_ir_share`` in make signoff and ``make check_ir_share_bad`` (the drop set to 0.50%,
+       which fails), and the tap table in the integration notes
+   * - 100
+     - The main layout's pin code rounds the pitch down to whole sites, so it packs the square's 769 south
+       pins at 1.44 um into 1,106 um of the 1,384 um span, and the compares of lanes 0 and 3 reach about
+       150 um past the ends of the pin row.
+     - serious
+     - Each pin stands on the Metal2 track nearest an even spread over the whole span (gaps of 1.44 and
+       1.92 um), and each lane's compare is held behind its bank's pins while the placer goes on.
+     - the floorplan check's south_pins, seen to fail on ``square_site_pitch``, its lane_behind_bank, and
+       the first global route
+   * - 101
+     - The program stores and the code table stacked in the 482 um corridor between the logger columns
+       left two gaps of 32.5 um beside them: at the first global route 543 nets had to cross y = 1368 um
+       over 219 tracks, congestion reached 202%, and the overflow summed over the gcell edges came to 7,453.
+     - moderate
+     - The program stores hang under the columns' inner corners with their pins south, and the code table
+       alone stands at the head of the corridor.
+     - the square's first global route (no overflow, tightest area 98%) and the floorplan check's
+       macro_arrangement for the square outline
+   * - 102
+     - Placement regions held each lane's compare cone behind its bank, but the placer placed each region
+       as a problem of its own: 5,031,614 um of wire against 4,306,620 um, a total overflow of 7,636
+       against 1,895, and setup +0.102 against +0.513 ns, with hold at -0.840 ns after the repair.
+     - moderate
+     - After the global placement the cones are moved behind their banks and held while the placer goes
+       on from the present places, then released: 4,379,685 um, 1,686 edges, +1.115 ns.
+     - lane_behind_bank on the placed square and the first global route
+   * - 103
+     - The grid stops 2 um short of the keep-out, and the Metal1 rail along its top edge with it, so the
+       row above the keep-out had no supply rail east of the keep-out's west edge: a trial placement put
+       4 cells there, cut off from VDD.
+     - moderate
+     - The first row above the keep-out is cut east of x = 1425.12 um as well.
+     - the placement stage's supply check (``check_power_grid``), which stopped the trial
+   * - 104
+     - The grid generator drops a TopMetal1 strap without a message when it comes within about 3.5 um of
+       one drawn before it (dropped at 2.0 to 3.0 um, kept at 3.6 um), so a pattern that meets the rule's
+       1.64 um can lose straps.
+     - moderate
+     - The pattern keeps 3.6 um between straps, and stops with an error on any space under that.
+     - tm1_spacing, the pattern's own stop on a space under 3.6 um, and the 126 TopMetal1 straps counted
+       in the DEF
+   * - 105
+     - Sign-off's capacitance check listed a copy of ``u_image_lo``'s read-word gate driving 303 fF against
+       300 fF in one trial, and the ECO round stopped, since the kit has one clock gate size
+       (``sg13g2_slgcp_1``) and the round could only size a driver up.
+     - minor
+     - The round copies such a gate, with the same clock, enable and test enable, and moves the far half of
+       its loads along the longer axis of their spread to the copy, whose net keeps the wide rule.
+     - the ECO round on the square
+   * - 106
+     - On the square, the setup repair after the tree hung the first stage of ``u_axi_reset`` on the
+       ``axi_rst_n`` port's net beside the port buffer, to cut the 1,100 um from the north pin, and sign-off's
+       electrical check failed ``port_buffers``.
+     - moderate
+     - After the repair after the tree and after the ECO round's repairs, any load on an input port's net
+       beside its one buffer moves behind the buffer (``keep_port_buffers`` in ``flow/setup.tcl``). The main
+       layout has no such load and is unchanged.
+     - sign-off's ``port_buffers`` item on the square, both grades
+   * - 107
+     - The square's stores in the columns and the image and program stores ran up to 0.50 ns ahead of their
+       launchers at the fast corner on sign-off's extraction, and the ECO round's one ``buf_2`` (47 to 59 ps)
+       left ten clock pins over the 0.40 ns top of the window.
+     - moderate
+     - The round puts a chain in front of a store, as many buffers as bring the middle of the store's pins'
+       advances nearest the window's middle, never taking a pin below 0.30 ns. Each net between two chain
+       buffers takes the wide rule.
+     - ``make check_skew`` on the square (SRAM clock pins 0.30 to 0.40 ns ahead at fast)
+   * - 108
+     - With the north pins 20 um east of the west column, the ``aclk`` port buffer, centred under its pin, was
+       pushed 1 um east by the column's halo, and the port net's narrow stretch at the pin came to 5.4 um,
+       over the 5 um that the trunk check takes as pin access.
+     - minor
+     - The square's ``aclk`` and ``axi_rst_n`` pins stand 40 um east of the column, as in the main layout, and
+       the test pins 30 um east of those.
+     - ``make check_clock`` (trunk width) on the square

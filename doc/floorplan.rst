@@ -7,7 +7,9 @@ takes the south-east corner, and the block keeps that corner empty. The macros f
 to north: lanes, then the expected-word source, then the image stores, and above them the program
 stores and two columns of fail-logger stores. ``flow/floorplan.tcl`` places all of this inside the
 frozen outline from the LEF sizes of the macros, and ``flow/pdn.tcl`` builds the grid on it. The
-figures below are those of the netlist of ceadf39.
+outline's own figures and places stand in ``flow/outline/wide.tcl``. Release 1.7 adds a square
+derivative of the same block, which reads ``flow/outline/square.tcl`` instead (section Square
+outline). The figures below are those of the netlist of ceadf39.
 
 Outline
 -------
@@ -27,9 +29,9 @@ the site and row grid. With the die width W = 1.6 H, the usable area is
 which is a quadratic in H. Solved for the netlist at RTL freeze and rounded to whole sites (0.48 um) and
 rows (3.78 um), it gave the die below. That outline is now frozen: the chip lands its TopMetal2 straps on
 the ten taps along the north and south edges, so the die's width and height are fixed figures in
-``flow/floorplan.tcl`` and no longer follow the netlist. The floorplan still prints the utilization that
-the netlist gives in this outline. ``scripts/check_utilization.tcl`` fails outside 52% +/- 3 points, and
-``scripts/check_floorplan.tcl`` fails outside 51% to 53% and on any other die size.
+``flow/outline/wide.tcl`` and no longer follow the netlist. The floorplan still prints the utilization
+that the netlist gives in this outline. ``scripts/check_utilization.tcl`` fails outside 52% +/- 3
+points, and ``scripts/check_floorplan.tcl`` fails outside 51% to 53% and on any other die size.
 
 .. list-table::
    :header-rows: 1
@@ -638,14 +640,367 @@ free spares, nearest first from the centre of the register file, and fails when 
 spare of its type within 300 um. A type that has run out may be made from others (an ``or4`` as a
 ``nand2`` of two ``nor2`` outputs, an ``or2`` as a ``nor2`` and an inverter, a buffer as two inverters).
 
+Square outline
+--------------
+
+Release 1.7 is a derivative of the block in a square outline, for a chip that keeps the same four flash
+banks and fuse bank but has a square slot for the block. It has the main layout's RTL, netlist,
+constraints, testbench and flow, and is signed off at 115 and 130 MHz as the main layout is. The main
+layout does not change: built after the outlines were split, its final DEF has release 1.6's MD5 (at
+``THREADS=8``).
+
+Everything that belongs to one outline stands in one file, ``flow/outline/wide.tcl`` for the main layout
+and ``flow/outline/square.tcl`` for the derivative. The make variable ``OUTLINE`` (``wide``, the default,
+or ``square``) picks the file, and the floorplan, power grid, placement and spare stages, the floorplan
+check and the spare report read it. A file gives the die and its aspect, the keep-out, the macro places,
+the pins, the arrangement of the program stores that the floorplan check expects, what the placement does
+after the global placement, the TopMetal1 pattern, the taps that sign-off takes as power sources and the
+spare cluster places. The logger columns and the order of the south pins are common to both and stay in
+``flow/floorplan.tcl``. The data flow, and with it the order of the regions from south to north, is the
+main layout's. The sections below give what the square changes.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The square keeps the main outline's area. A square as large as 2412.96 x 1508.22 um has a side of
+1907.7 um, and rounded up to whole sites and rows that is 3,975 sites by 505 rows, a die of
+1908.00 x 1908.90 um. The
+core sits 21 sites and 3 rows inside it, as before. The fuse bank has not changed, so the keep-out keeps
+its size rather than its fractions of the die: 482.88 x 378.00 um (1006 sites by 100 rows) at the
+south-east corner. As in the main layout it holds no rows, has a placement blockage and an obstruction on
+every routing layer, and the grid stays out of it.
+
+The first row above the keep-out is cut east of the keep-out's west edge as well. The grid stops 2 um
+short of the keep-out, and the Metal1 rail along its top edge stops with it, so a cell placed there has no
+VDD. A trial placement put 4 cells on that piece of row, and the placement stage's supply check stopped
+the stage (review row 103).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - square
+     - main layout
+   * - die
+     - 1908.00 x 1908.90 um
+     - 2412.96 x 1508.22 um
+   * - core
+     - 1887.84 x 1886.22 um
+     - 2392.80 x 1485.54 um
+   * - keep-out
+     - x >= 1425.12 um, y <= 378.00 um
+     - x >= 1930.08 um, y <= 378.00 um
+   * - core west of the keep-out
+     - 1,415.04 um
+     - 1,920.00 um
+   * - utilization at the floorplan, same netlist
+     - 52.06% of the core less the keep-out
+     - 52.15%
+
+Both figures of utilization count the cells at 639,200 um2, flops as scan flops, and the macros at
+1,124,282 um2.
+
+Macros
+~~~~~~
+
+The logger columns are the main layout's, hanging from the north edge on the west and east edges. In the
+square they leave a corridor of 482 um between them (712.91 to 1194.72 um), and every wire from the
+columns' channels and the north pins to the rest of the block runs down it. The first arrangement stacked
+the program stores and the code table in that corridor, as the main layout stacks them beside the east
+column. The stores are 416.64 um wide, so two gaps of 32.5 um were left beside them. The first placement
+read -0.581 ns of setup at 130 MHz slow (placement estimate with ideal clocks, where the main layout's
+placement reads -1.348 ns), but the first global route failed. 543 nets had to cross y = 1368 um, where
+the router counted 219 tracks in the two gaps, congestion reached 202% near (677, 1454) um, and the overflow
+summed over the gcell edges came to 7,453 (review row 101).
+
+The program stores now hang under the columns' inner corners, their backs to the columns and their pins
+facing south into the decoder's band. The code table alone stands at the head of the corridor, below a
+40 um band under the north pins for the clock port buffers and the test pins' logic. The global route then
+ends with no overflow, and its tightest area (98%) lies in the image row's middle gap at (965, 619) um.
+
+The span west of the keep-out is about a quarter shorter than in the main layout, so the lane band is
+taller, 260 um against 200 um, for about the same area (368,000 against 384,000 um2). The image row runs
+over the whole width with the main layout's side gaps of 60 um, which leaves a middle gap of 198.56 um,
+and ``u_image_hi`` then stands partly over the keep-out. Its pins face south, so the source strip runs on
+under the whole image row and keeps at least 80 um of rows above the keep-out (review row 97). That puts
+the image row at 461.16 um, 83.16 um above the keep-out. West of the keep-out the lane band and the
+source strip then have 450 um of rows, 90 um more than their 360 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - orientation
+     - lower-left corners (um)
+   * - ``g_bank[0].u_log``, ``g_bank[0].u_colcnt``
+     - R0, MX
+     - (10.08, 1757.70), (10.08, 1519.56)
+   * - ``g_bank[1].u_log``, ``g_bank[1].u_colcnt``
+     - R0, MX
+     - (10.08, 1360.80), (10.08, 1122.66)
+   * - ``g_bank[3].u_log``, ``g_bank[3].u_colcnt``
+     - R0, MX
+     - (1194.72, 1757.70), (1477.92, 1519.56)
+   * - ``g_bank[2].u_log``, ``g_bank[2].u_colcnt``
+     - R0, MX
+     - (1194.72, 1360.80), (1477.92, 1122.66)
+   * - ``u_prog_even``, ``u_prog_odd``
+     - R0, R0
+     - (296.16, 899.64), (1195.20, 899.64)
+   * - ``u_code``
+     - R0
+     - (745.44, 1735.02)
+   * - ``u_image_lo``, ``u_image_hi``
+     - R0, R0
+     - (70.08, 461.16), (1053.12, 461.16)
+
+The halo (15 um), the logger channel (100 um) and the gap between the two banks of a column (20 um) are
+the main layout's.
+
+Pins
+~~~~
+
+The 769 flash pins go south on Metal2 in bank order, with ``flash_wdata`` between banks 1 and 2, over the
+span from 15 um inside the core to 15 um short of the keep-out. That is 25.44 to 1409.76 um, with the
+pins 1.80 um apart on average. The main layout's pin code rounds the pitch down to whole sites (0.48 um).
+There that costs little (2.46 to 2.40 um), but here it would cost a fifth. At 1.44 um the pins fill only
+1,106 um, from 164.64 to 1270.56 um, and lanes 0 and 3 would reach about 150 um past the ends of the pin
+row (review row 100). So each pin stands on the Metal2 track nearest an even spread over the whole span,
+and gaps of three and four tracks (1.44 and 1.92 um) mix to the average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - placement
+   * - ``flash0_*``, ``flash1_*``
+     - south
+     - 25.4 to 308.6 um, 310.1 to 593.3 um
+   * - ``flash_wdata``
+     - south
+     - between banks 1 and 2
+   * - ``flash2_*``, ``flash3_*``
+     - south
+     - 841.9 to 1125.1 um, 1126.6 to 1409.8 um
+   * - ``fuse_valid``, ``fuse_data``, ``fuse_ready``
+     - east
+     - from 393 um, 15 um above the keep-out, 4.2 um pitch
+   * - ``s_axi_*``
+     - west
+     - centred between the lane band's top (271.34 um) and the program stores' halo (884.64 um)
+   * - ``aclk``, ``axi_rst_n``
+     - north
+     - from 752.9 um, 40 um east of the west column, 9.6 um pitch
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - from 782.9 um, 4.8 um pitch
+   * - ``clk``, ``rst_n``
+     - north
+     - from the middle of the edge (953.76 um), 9.6 um pitch
+
+Lanes
+~~~~~
+
+Left to itself, the placer put lane 0's read compare (137 capture registers, median x 398 um) 89 um east
+of bank 0's pins, towards the logic that the lanes share. Lanes 1 to 3 lay within their banks' spans. The
+main layout has the same pull (lane 0 at 505 um against bank 0's 48 to 425 um), and there the floorplan
+check only notes it. Three ways of holding the lanes were tried, each judged at the first global route
+at 130 MHz slow, after the repair on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - wire (um)
+     - overflow, summed over the gcell edges
+     - setup (ns)
+   * - placer alone (before)
+     - 4,306,620
+     - 1,895
+     - +0.513, lane 0 outside its bank
+   * - a placement region, the lane band's height, for each lane's compare cone
+     - 5,031,614
+     - 7,636
+     - +0.102, and hold -0.840 ns
+   * - a placement region for each lane's 137 capture registers
+     - 5,144,368
+     - 11,748
+     - -0.135
+   * - cones moved behind their banks after the global placement (kept)
+     - 4,379,685
+     - 1,686
+     - +1.115, and hold +0.023 ns
+
+The regions held the lanes, but the placer places each region as a problem of its own, and the rest of
+the block paid for it in wire and overflow (review row 102). The kept method is the square's
+``outline_after_global_placement``, which the placement stage runs after the global placement. It follows
+each bank's read data from its pins through the logic up to and with the first registers (411 cells a
+lane), moves every cell of that cone that lies outside the bank's pin span to the span's nearer edge
+(170, 98, 89 and 136 cells for lanes 0 to 3), and holds the cones in place while the placer goes on from
+the present places. The cones are released afterwards, for detailed placement and the repairs. The
+medians of the capture registers then lie at 285, 443, 1084 and 1221 um, each inside its bank's span.
+
+Power grid
+~~~~~~~~~~
+
+The square keeps the main layout's kind of grid: Metal1 rails, TopMetal1 pairs north to south, 2.6 um
+Metal5 straps every 10 rows, and the SRAM grids. The taps stand at the same fractions of the width (W/6,
+W/2 and 5W/6 north, W/5 and 3W/5 south), and all of them fall on multiples of W/60. At W/60 = 31.8 um the
+main layout's pattern does not fit. A tap pair's 20 um straps reach 30 um either side of the tap column,
+over the 4 um straps of the pairs at the next multiples (25.8 to 29.8 um from the column), which is a VDD
+to VSS short at every tap column. The main layout's lane band straps also end at 211 um, 60 um under the
+top of the square's band (review row 96). The TopMetal1 pattern was therefore drawn again from the
+spacing rules:
+
+- Pairs of 8 um straps, VDD west and VSS east, 8 um apart, centred on the multiples of W/60.
+- At a tap column, the 20 um tap pair (VDD 20 um west of the column, VSS 20 um east) and a 3 um pair in
+  the 20 um gap between them, VSS west and VDD east, 6.8 um apart.
+- The pairs on either side of a tap give way. Each of the two spaces that they leave, 21.6 um from the
+  tap pair to the next pair out, holds a pair of 5.4 um straps 3.6 um apart, in the nets' order.
+- Between the taps at 318.0 and 381.6 um, two multiples apart, nothing fits.
+
+That makes 126 straps in 63 pairs. No two neighbours carry the same net, and the least space is 3.6 um.
+The rule (TM1.b) asks 1.64 um, but the grid generator drops a strap without a message when it comes within
+about 3.5 um of one drawn before it: straps were dropped at 2.0 to 3.0 um and kept at 3.6 um. The pattern
+therefore stops with an error on any space under 3.6 um (review row 104). TopMetal1 covers about 54% of
+the width. Around the north tap at 954.0 um the straps run as follows, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap
+     - net
+     - width (um)
+     - centre (um)
+     - space to the next (um)
+   * - pair at 890.4 um
+     - VDD, VSS
+     - 8
+     - 882.4, 898.4
+     - 8.0, 3.6
+   * - filler pair
+     - VDD, VSS
+     - 5.4
+     - 908.7, 917.7
+     - 3.6, 3.6
+   * - tap strap
+     - VDD
+     - 20
+     - 934.0
+     - 3.6
+   * - pair in the tap's gap
+     - VSS, VDD
+     - 3
+     - 949.1, 958.9
+     - 6.8, 3.6
+   * - tap strap
+     - VSS
+     - 20
+     - 974.0
+     - 3.6
+   * - filler pair
+     - VDD, VSS
+     - 5.4
+     - 990.3, 999.3
+     - 3.6, 3.6
+   * - pair at 1017.6 um
+     - VDD, VSS
+     - 8
+     - 1009.6, 1025.6
+     - 8.0, 7.8
+
+A Metal1 rail then runs from one via stack of its net to the next over no more than the main layout's
+rails beside a tap in its lane band, except between the two taps that stand two multiples apart. So the
+taller lane band gets no straps of its own, and the grid no fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal1 run between via stacks of a net
+     - square
+     - main layout
+   * - between two pairs
+     - 31.8 um
+     - 25 um in the lane band, with its band straps
+   * - beside a tap
+     - up to 32.5 um
+     - 33 um in the lane band, 56 um above it
+   * - between the taps at 318.0 and 381.6 um
+     - 37.6 um
+     -
+
+The specification allows a static drop of 2% per rail, but the chip's own grid takes 1.4% of the supply
+up to the taps, and the two drops add. The block keeps the other 0.6% at 1.25 times the 130 MHz
+workload's power, which is 0.48% at the workload's own power, since the drop scales with the current
+(review row 99). The straps stay as the pattern gives them. ``make check_ir_share`` holds sign-off's
+130 MHz drop at the typical corner to 0.48% for either outline (the main layout reads 0.42%). On the
+square, sign-off reads 0.36% at 65.61 mW (0.45% at 1.25 times it),
+and our EM check reads
+Metal1 60.7% / 66.4%, Metal5 49.7% / 54.8% and TopMetal1 9.1% / 10.1% of the derated limit at 1.25 times the 130 MHz workload, typical / fast (Supply sign-off, section Release 1.7).
+
+Taps
+~~~~
+
+The taps are 20 x 20 um TopMetal1 pins, as in the main layout, VDD 20 um west of the tap column and VSS
+20 um east. The square's sign-off configurations list them as power sources, and ``make check_configs``
+compares every configuration's sources with the taps of its outline file (review row 98).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD (layer, x, y)
+     - VSS (layer, x, y)
+   * - north, W/6
+     - TopMetal1, 298.00, 1898.90
+     - TopMetal1, 338.00, 1898.90
+   * - north, W/2
+     - TopMetal1, 934.00, 1898.90
+     - TopMetal1, 974.00, 1898.90
+   * - north, 5W/6
+     - TopMetal1, 1570.00, 1898.90
+     - TopMetal1, 1610.00, 1898.90
+   * - south, W/5
+     - TopMetal1, 361.60, 10.00
+     - TopMetal1, 401.60, 10.00
+   * - south, 3W/5
+     - TopMetal1, 1124.80, 10.00
+     - TopMetal1, 1164.80, 10.00
+
+Spare places
+~~~~~~~~~~~~
+
+The square carries 23 clusters of release 1.4's mix, of the main layout's kinds: six port clusters, the
+``aclk`` cluster, four ``regs`` clusters and twelve standard ones. The main layout's places do not fit
+the square, so ``make spare_places`` (``scripts/spare_places.py``) writes them from the square's
+placement, and they are copied into the outline file's list. The clusters go in at the clock tree stage,
+so the list is written once from a placement and not at every build. The generator works in four steps:
+
+- The fuse port, the AXI slave, the source strip and each lane's stop and compare registers anchor a
+  cluster at the median of their registers.
+- The other clusters cover the control registers with a greedy cover at the smallest reach that the count
+  of clusters allows, found by a binary search.
+- A cover that needs fewer clusters than the count puts the rest at the worst registers.
+- Each cluster then moves to the free place of a 10 um grid nearest the Manhattan centre of the registers
+  that it serves, for as long as the worst reach falls.
+
+On the placement the worst register lies 275.7 um from its cluster (logger 3), and on the final layout
+267.5 um on the final layout (the fuse port's ``data_q[10]`` to ``log2b``). The main layout took places only
+where its routed layout used less than half of the Metal3 to Metal5 tracks in every 50 um bin. No routed
+square existed when the places were chosen, so that rule was not applied to them.
+
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.tcl`` holds a floorplanned or placed layout to the targets above and to the scan
-plan. It runs in OpenROAD on a DEF (``DEF``) or in the layout tool on its database (``ODB``), reads the
-chain listing of the scan stitch (``SCAN_CHAINS``), prints one line for each rule and exits with 1 when a
-rule fails, or with 2 when it cannot run. The chain listing has one line for each chain, ``chain clock
-length``, and lines that start with ``#`` are comments. Any other line fails the check.
+``scripts/check_floorplan.tcl`` holds a floorplanned or placed layout to the targets above and to the
+scan plan. It runs in OpenROAD on a DEF (``DEF``) or in the layout tool on its database (``ODB``), reads
+the chain listing of the scan stitch (``SCAN_CHAINS``), prints one line for each rule and exits with 1
+when a rule fails, or with 2 when it cannot run. The chain listing has one line for each chain,
+``chain clock length``, and lines that start with ``#`` are comments. Any other line fails the check. The
+check takes the die, the aspect, the keep-out, the arrangement of the program stores and whether the
+south pins fill their span from the outline file that ``OUTLINE`` picks (``OUTLINE_TCL``), and fails if
+it cannot read one.
 
 .. list-table::
    :header-rows: 1
@@ -655,19 +1010,31 @@ length``, and lines that start with ``#`` are comments. Any other line fails the
    * - utilization
      - 51% to 53% at the floorplan, 51% to 56% once placed (placement adds buffers and sizes cells up)
    * - aspect
-     - die width over height within 0.01 of 1.6
+     - die width over height within 0.01 of the outline's (1.6 wide, 1.0 square)
    * - outline
-     - die 2412.96 x 1508.22 um, the frozen outline, within 0.005 um
+     - the outline's frozen die within 0.005 um (2412.96 x 1508.22 um wide, 1908.00 x 1908.90 um square)
    * - keepout_cells, keepout_placement, keepout_obstructions, keepout_wires
-     - the south-east fifth by quarter holds no instance, row, signal wire, grid shape or pin, and has a
-       placement blockage and an obstruction on every routing layer
+     - the outline's keep-out holds no instance, row, signal wire, grid shape or pin, and has a placement
+       blockage and an obstruction on every routing layer
    * - pin_sides, flash_order, fuse_pins, axi_pins, clock_pins
      - every signal port is on its edge as in the pin table, the south groups are in bank order west of
        the keep-out, the fuse port lies within a quarter of the height above the keep-out, the AXI port
        below the west logger column, and ``clk`` within a tenth of the width from the middle
+   * - south_pins
+     - every flash pin on a Metal2 track and no two closer than a track, and where the outline fills the
+       span (square) the first and last pin within 1 um of its ends
+   * - lane_behind_bank
+     - once placed, the median x of each lane's capture registers (the first flops that its bank's read
+       data reaches) inside its bank's pin span, and only a note in the wide outline, where lane 0 lies
+       outside
    * - macro_orientation, macro_overlap, macro_halo, macro_arrangement
      - 13 macros at R0 or MX inside the die, none overlapping, each with a blockage and no cell within
-       10 um, and the columns, rows and pairs as in the region table
+       10 um, and the columns, rows and pairs as in the region table, with the program stores and code
+       table as the outline arranges them
+   * - macro_pins
+     - every SRAM signal pin has a row within 40 um straight in front of it
+   * - tm1_spacing
+     - every VDD shape on TopMetal1 (straps, via stack plates, pins) at least 1.64 um from every VSS shape
    * - routing_layers
      - signal pins on Metal2 to Metal4, no signal wire and no router setting above Metal5, no grid shape
        above TopMetal1
@@ -680,3 +1047,11 @@ moved into the keep-out, a Metal3 wire drawn across it and the die 4.8 um narrow
 outline, keepout_cells, keepout_placement, keepout_obstructions, keepout_wires, macro_orientation,
 macro_halo and macro_arrangement. The keep-out rules fail more widely than the drawn faults alone would
 make them, because the check derives the keep-out from the narrower die.
+
+``make check_floorplan_bad`` runs with ``OUTLINE=square`` on three broken copies of the square's
+floorplan and grid, and fails unless each fails its own rule. ``tests/cases/tm1_w60.tcl`` draws the main
+outline's TopMetal1 pattern on the square, which fails tm1_spacing with 20 overlapping pairs.
+``tests/cases/macro_faces_keepout.tcl`` moves ``u_image_hi`` down to y = 383.0 um, 5 um above the
+keep-out, which fails macro_pins with 188 pins. ``tests/cases/square_site_pitch.tcl`` places the south
+pins with the main outline's pin code, which fails south_pins. CI runs the square's floorplan, placement,
+early sign-off run and floorplan check, and these three cases.

@@ -28,6 +28,29 @@ cycle's change at 115 MHz. ``signoff/fbist.toml`` signs off the layout at 115 MH
 their goals. The hold round after routing (below) times the routed database with the 130 MHz
 configuration, the grade the layout is built at.
 
+Outlines
+--------
+
+Since release 1.7 the flow builds the block in either of two outlines, picked by ``OUTLINE``. ``wide``,
+the default, is release 1.6's layout, and ``square`` is the square derivative (Floorplan and power grid,
+section Square outline). Each outline has one file, ``flow/outline/wide.tcl`` or
+``flow/outline/square.tcl``, which the Makefile exports as ``OUTLINE_TCL``. The floorplan, power grid,
+placement and clock tree stages read it, and so do the floorplan check and the spare report. The square
+builds in ``build/fbist-square`` beside the main layout's ``build/fbist``, from the main layout's
+synthesized netlist in ``build/fbist/synth``, so both layouts share one netlist. Its sign-off
+configurations are ``signoff/fbist_square.toml``, ``signoff/fbist_square_130.toml`` and
+``signoff/fbist_square_activity.toml``, and they sign off into ``build/signoff/fbist-square`` and
+``build/signoff/fbist-square-130``. ``make check_configs`` checks both outlines whatever ``OUTLINE`` is:
+each square configuration must equal its main one but for its name, DEF, GDS and power sources, and every
+configuration's sources must be the taps of its outline file.
+
+After the global placement the placement stage calls the outline's ``outline_after_global_placement``.
+The wide outline's does nothing. The square's moves each lane's read compare behind its bank's pins and
+holds it there while the placer goes on from the present places. The spare cluster places belong to the
+outline too. ``make spare_places`` writes them from the layout's detailed placement
+(``scripts/spare_places.py``), and they are copied into the outline file by hand, since the clusters go in
+at the clock tree stage and the list is written once from a placement.
+
 Clock tree
 ----------
 
@@ -119,6 +142,21 @@ The estimates before routing read ``clk``'s larger tree short. In a first layout
 19 ps early by the estimates, the extracted wires made it 75 ps early, and sign-off's extraction at the
 slow corner 95 ps early. The stage therefore stops with ``aclk`` between 0 and 100 ps late by the estimates,
 never early. ``5_cts_insertion.txt`` gives the mean register arrivals of both clocks after each step.
+
+``make insertion`` (``scripts/insertion.tcl``) records each clock's insertion delay for the chip: from the
+port to the flops' and the SRAMs' clock pins at the slow, typical and fast corners, on the final layout
+with sign-off's parasitics of its last whole run. Each corner is timed in a session of its own, since a
+session that holds several corners mixes their delays. The hand-off carries the report as
+``insertion.txt``, and the integration notes (section Clocks) give the figures of both layouts. In the
+square, ``clk`` enters at the middle of the north edge, and its trunk is three ``buf_16`` over 954 um to
+the die centre (two over 777 um in the main layout). The pin lies about 1,800 um from the lane band
+against 1,400 um, so the tree stage's estimate of ``clk``'s insertion delay is 2.673 ns slow and 1.191 ns
+fast against 2.325 and 1.020 ns. Trunks ending further south or at the registers' centroid were tried
+(``runs/29_release_1_7.rst``); the best saved 0.09 ns but put the flash capture class over its skew limit,
+so the trunk ends at the die centre, the outline file's ``outline_clock_trunk_end``. On the final square
+``make insertion`` reads 2.805 / 1.789 / 1.221 ns for ``clk`` and 2.748 / 1.755 / 1.226 ns for ``aclk``
+(slow / typical / fast, mean over the flop clock pins), against the main layout's 2.425 / 1.529 / 1.030 and
+2.424 / 1.555 / 1.091 ns.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +445,18 @@ round, so the round also reads the slew and capacitance misses that sign-off's s
 timing reports (``max_slew.rpt``, ``max_capacitance.rpt``) and sizes each listed net's driver one step
 up; on the first 130 MHz layout that was one inverter driving six pins (2.512 ns of slew at the slow
 corner against a 2.507 ns limit), which ``repair_design`` in the round had not seen.
+
+The kit has one clock gate size (``sg13g2_slgcp_1``), so a clock gate on that list cannot be sized up.
+The round copies it instead, with the gate's clock, enable and test enable, moves the loads on the far
+half of the longer axis of their spread to the copy, places the copy at their centre, and gives its net
+the wide rule where the gate's net has it. Until release 1.7 the round stopped there: in a trial of the
+square a copy of ``u_image_lo``'s read-word gate drove 303 fF against 300 fF (review row 105).
+
+After the repairs after the tree and after the round's own repairs, a load that a setup repair hung on an
+input port's net beside the port's buffer moves behind the buffer (``keep_port_buffers``), since sign-off
+wants a buffer between every port and its logic (review row 106). The round's SRAM clock trim puts as many
+``buf_2`` in front of a store as bring the middle of its clock pins' advances nearest the window's
+middle, never taking a pin under 0.30 ns; the square's column stores needed two or three (row 107).
 
 The round takes out the fill, repairs, and legalizes with every cell that kept its master locked, so that
 only the new and resized cells move. It then compares each net's pins, cells and places with those from

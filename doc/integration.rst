@@ -38,34 +38,34 @@ ahead of the flops, at 1.479 ns (slow), 0.967 ns (typical) and 0.683 ns (fast) o
      - slow, 1.08 V, 125 C
      - 2.425 ns
      - 2.119 to 2.625 ns
-     - not yet routed
+     - 2.805 ns
    * - ``clk``
      - typical, 1.20 V, 25 C
      - 1.529 ns
      - 1.309 to 1.661 ns
-     - not yet routed
+     - 1.789 ns
    * - ``clk``
      - fast, 1.32 V, -40 C
      - 1.030 ns
      - 0.850 to 1.155 ns
-     - not yet routed
+     - 1.221 ns
    * - ``aclk``
      - slow, 1.08 V, 125 C
      - 2.424 ns
      - 2.369 to 2.457 ns
-     - not yet routed
+     - 2.748 ns
    * - ``aclk``
      - typical, 1.20 V, 25 C
      - 1.555 ns
      - 1.510 to 1.576 ns
-     - not yet routed
+     - 1.755 ns
    * - ``aclk``
      - fast, 1.32 V, -40 C
      - 1.091 ns
      - 1.048 to 1.105 ns
-     - not yet routed
+     - 1.226 ns
 
-The last column is filled from the same target once the square derivative is routed and signed off.
+The last column is the square derivative's, from ``make insertion OUTLINE=square`` on its release layout (final DEF MD5 ``4f302dea73920c1c8cd3e47cc6bea7d0``) with the parasitics of its sign-off from a clean checkout of 5f68946. Its earliest to latest flop spread is 2.573 to 2.954 ns at slow and 1.064 to 1.312 ns at fast, and its SRAM clock pins run at 1.930, 1.240 and 0.864 ns on average.
 
 Resets
 ------
@@ -284,6 +284,93 @@ Test
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk`` and one on ``aclk``.
 ``test_mode`` must be 1 during scan: it bypasses the reset synchronizers, keeps every SRAM disabled and
 holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every clock gate. MBIST is started and read over AXI.
+
+Square derivative
+-----------------
+
+Release 1.7's derivative is the same block, netlist and function in a square outline of 1908.00 x
+1908.90 um for a chip that gives the block a square slot beside its flash array. Everything above holds
+for it but what this section names. Its hand-off is built by ``make handoff OUTLINE=square`` from its own
+layout and sign-off (``build/fbist-square/handoff``), with the same file names as the main layout's.
+
+- Outline: 1908.00 x 1908.90 um. The keep-out for the fuse bank is the main layout's footprint, 482.88 x
+  378.00 um at the south-east corner (x >= 1425.12 um, y <= 378.00 um), free on every layer.
+- Pins: the same edges and orders. The 769 flash and program data pins fill the south edge west of the
+  keep-out from 25.44 to 1409.76 um on the Metal2 tracks, 1.44 or 1.92 um apart (1.80 um on average). The
+  fuse port stands on the east edge above the keep-out, the AXI pins on the west edge, and ``clk`` and
+  ``rst_n`` at the middle of the north edge (953.76 um) with ``aclk``, ``axi_rst_n`` and the test pins west
+  of them. Every port has the names, layers and directions of the main layout's abstract (``make
+  views_compare OUTLINE=square``).
+- Clocks: the insertion delays are in the table of section Clocks. They are 0.26 to 0.38 ns longer than the main layout's, since the clock pins at the middle of the north edge lie 1,800 um from the lane band against 1,400 um, so a chip that takes both layouts balances its tree to each. ``aclk`` stays within 100 ps of ``clk`` (-19 ps slow, +25 ps fast).
+- Timing views: every arc of the main layout's nine views (``func``, ``shift`` and ``func_130`` at three corners) is kept and none is new; values differ by up to 1.45 ns at slow (``fuse_data[4]`` clock-to-output, from the larger insertion delay and the fuse port's longer paths), and the abstract's 957 pins keep the main layout's names, directions, uses and layers (``make views_compare OUTLINE=square`` against release 1.7's main hand-off).
+
+The taps stand at the same fractions of the width as in the main layout, VDD 40 um west of VSS, 20 x 20 um
+on TopMetal1. The table gives each tap's larger rail's current at 1.25 times the power, as for the main
+layout, from our EM check of the power runs on the release layout (final DEF MD5
+``4f302dea73920c1c8cd3e47cc6bea7d0``), and the least TopVia2 cuts and TopMetal2 width that carry the
+largest 130 MHz figure under the same derating (4.2 mA a cut, 6.72 mA/um). North 1 and south 1 need 5
+cuts, as in the main layout, and north 3 5 cuts and 2.70 um, set by the MBIST march.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD centre (um)
+     - VSS centre (um)
+     - 115 MHz typical (mA)
+     - 130 MHz typical
+     - 130 MHz fast
+     - 130 MHz MBIST
+     - TopVia2 cuts
+     - TopMetal2 width (um)
+   * - north 1
+     - 298.00, 1898.90
+     - 338.00, 1898.90
+     - 14.49
+     - 16.39
+     - 18.14
+     - 18.51
+     - 5
+     - 2.75
+   * - north 2
+     - 934.00, 1898.90
+     - 974.00, 1898.90
+     - 10.40
+     - 11.76
+     - 13.00
+     - 13.03
+     - 4
+     - 1.94
+   * - north 3
+     - 1570.00, 1898.90
+     - 1610.00, 1898.90
+     - 11.04
+     - 12.48
+     - 13.85
+     - 18.17
+     - 5
+     - 2.70
+   * - south 1
+     - 361.60, 10.00
+     - 401.60, 10.00
+     - 14.59
+     - 16.49
+     - 18.19
+     - 12.72
+     - 5
+     - 2.71
+   * - south 2
+     - 1124.80, 10.00
+     - 1164.80, 10.00
+     - 11.85
+     - 13.40
+     - 14.79
+     - 12.26
+     - 4
+     - 2.20
+
+At 1.25 times the 130 MHz workload the block's own static drop is 0.45% (0.36% at the workload's own 65.61 mW) at the typical corner,
+within the 0.6% that the chip's 1.4% up to the taps leaves it (``make check_ir_share``).
 
 Release 1.6
 -----------

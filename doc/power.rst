@@ -1205,3 +1205,82 @@ gate and gate copy. The first candidate copied a gate wherever its leaves spread
 runs its drive nets across the die on the wide rule in every cycle of the workload (clock network 15.95
 mW, over the bound). The release copies a gate only over 600 um (80 copies, 259 gates): MBIST 60.93 mW,
 clock network 8.95 mW there, and 13.92 mW at the workload (``runs/27_release_1_6_tree.rst``).
+
+Release 1.7, square derivative
+------------------------------
+
+The square derivative draws what the main layout draws, from the same netlist: its workload power
+differs by less than 0.2%, and MBIST, program and scan shift draw up to 0.66 mW more. Its grid is drawn again for
+the narrower, taller die (Floorplan and power grid, section Square outline). Its TopMetal1 covers 54% of
+the width against 41%, so its straps, 400 um longer, drop less than the main layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - typical unless named, mW (sign-off's reading)
+     - release 1.6, main layout
+     - release 1.7, square
+   * - workload, 115 MHz: slow / typical / fast
+     - 48.80 / 58.07 / 70.51
+     - 48.70 / 58.05 / 70.60
+   * - workload, 130 MHz: slow / typical / fast
+     - 55.16 / 65.64 / 79.70
+     - 55.04 / 65.61 / 79.80
+   * - clock network, 115 / 130 MHz
+     - 13.92 / 15.73
+     - 14.59 / 16.49
+   * - MBIST, 115 / 130 MHz
+     - 60.93 / 68.87
+     - 61.51 / 69.53
+   * - program, 115 / 130 MHz
+     - 27.59 / 31.18
+     - 28.07 / 31.73
+   * - scan shift
+     - 24.70
+     - 24.89
+
+The block's own drop must leave the chip its 1.4% of the supply up to the taps at 1.25 times the 130 MHz
+workload, so it is held to 0.6% there, 0.48% at the workload's own power (``make check_ir_share``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop, worst rail
+     - release 1.6, main layout
+     - release 1.7, square
+   * - 115 MHz workload, typical (sign-off)
+     - 0.37%
+     - 0.32%
+   * - 130 MHz workload, typical (sign-off), and at 1.25 times it
+     - 0.42%, 0.53%
+     - 0.36%, 0.45%
+   * - 130 MHz workload, fast, 1.25 times (our EM check)
+     - 0.529%
+     - 0.451%
+
+Electromigration at 1.25 times the 130 MHz workload, our check, share of the derated limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer, worst rail
+     - release 1.6, typical / fast
+     - release 1.7, typical / fast
+   * - Metal1
+     - 54.2% / 56.8%
+     - 60.7% / 66.4%
+   * - Metal5
+     - 45.7% / 50.3%
+     - 49.7% / 54.8%
+   * - TopMetal1
+     - 9.1% / 10.0%
+     - 9.1% / 10.1%
+
+The worst Metal1 figure lies in the lane band at (1087, 72) um, 58 um west of the south tap at 1144.8 um,
+where a rail runs 31.8 um between via stacks of its net between two pairs of the regular pattern,
+against 25 um in the main layout's band. The clock network draws 0.67 mW more than the main layout's at
+115 MHz (0.76 mW at 130 MHz), within the release's bound of 15.8 mW and its aim of 15.0 mW: the tree is
+deeper, with the clock pin 1,800 um from the lane band. The figures come from the clean checkout's
+sign-off of 5f68946, ``make power_split`` there at both grades, and the power runs on the same layout
+(final DEF MD5 ``4f302dea73920c1c8cd3e47cc6bea7d0``). The tap currents and the TopVia2 and TopMetal2 that each tap needs are in the
+integration notes (section Square derivative).

@@ -1,3 +1,28 @@
+Release 1.7
+-----------
+
+Release 1.7 adds a derivative of the block for a chip that gives it a square slot beside its flash
+array: the same function, RTL, netlist, constraints, grades and scan in a 1908.00 x 1908.90 um outline,
+built with ``OUTLINE=square``. The main layout is release 1.6's, unchanged (final DEF MD5
+``26704b9eb1901978630fdac76616c6c4``). For a chip that takes the derivative:
+
+- Outline and keep-out: 1908.00 x 1908.90 um, with the fuse bank's 482.88 x 378.00 um keep-out at the
+  south-east corner free on every layer, as in the main layout.
+- Pins: the main layout's names, layers, directions, edges and orders, at new places; the south pins
+  fill the edge west of the keep-out on the Metal2 tracks (``doc/integration.rst``, Square derivative).
+- Supply: ten TopMetal1 taps at the main layout's fractions of the width, with their own currents and
+  TopVia2 and TopMetal2 needs (same section). The block's own drop is 0.45% at 1.25 times the 130 MHz
+  workload, within the 0.6% that the chip's 1.4% leaves it.
+- Clocks: ``clk`` and ``aclk`` insertion delays are 2.805 and 2.748 ns at slow, 0.38 and 0.32 ns longer
+  than the main layout's; both layouts' delays at every corner are in the hand-off (``insertion.txt``)
+  and the integration notes (section Clocks).
+- Timing views: the derivative's own, with every arc of the main layout's and none more; values differ
+  by up to 1.45 ns at slow.
+- Power: the main layout's within 0.2% at the workload (58.05 mW at 115 MHz, typical); MBIST, program and
+  scan shift up to 0.66 mW more.
+- Scan: 16 chains as in the main layout (476 or 477 flops on each ``clk`` chain, 99 on ``aclk``), stitched
+  by the derivative's placement; patterns are the derivative's own.
+
 Release 1.6
 -----------
 

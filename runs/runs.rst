@@ -559,3 +559,43 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 735,587
      - ``28_release_1_6.rst``
+   * - square, first arrangement (program stores between the columns)
+     - 4dc9f3f (before)
+     - global route failed: 543 nets over 219 tracks beside the stores
+     - -0.581 (placement)
+     - -2.57
+     - 
+     - 3,351 (7,453 total overflow)
+     - 
+     - 
+     - ``29_release_1_7.rst``
+   * - square, program stores under the columns, lanes held after global placement
+     - 4dc9f3f
+     - global route and repair on it
+     - +1.115
+     - 0
+     - +0.023
+     - 1,686 total overflow
+     - 
+     - 
+     - ``29_release_1_7.rst``
+   * - square, first whole sign-off (working build)
+     - 4dc9f3f
+     - ``fbist-square``: 28 passed, ``electrical`` failed (``axi_rst_n`` port buffer)
+     - +1.749 (115 MHz)
+     - 0
+     - +0.0114
+     - 
+     - 0 (deck)
+     - 738,770
+     - ``29_release_1_7.rst``
+   * - release 1.7 square, clean checkout, with ``--record``
+     - 5f68946
+     - whole sign-off of ``fbist-square`` and ``fbist-square-130``, SIGNOFF PASS, every own check passed
+     - +1.713 (115 MHz), +0.710 (130 MHz)
+     - 0
+     - +0.0021
+     - 
+     - 0 (deck)
+     - 737,496
+     - ``29_release_1_7.rst``

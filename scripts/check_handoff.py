@@ -141,7 +141,24 @@ def gds_layers(map_path):
     return layers
 
 
-def check_abstract(lef, gds_path, map_path, design):
+def def_keepout(def_path):
+    """The fuse keep-out: the placement blockage of no instance at the die's south-east corner, in um."""
+    text = open(def_path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if not (units and die and section):
+        raise ValueError(f"{def_path}: no UNITS, DIEAREA or BLOCKAGES")
+    dbu = float(units.group(1))
+    found = [tuple(int(value) for value in match.groups()) for match in
+             re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1))]
+    corner = [box for box in found if box[1] == int(die.group(2)) and box[2] == int(die.group(3))]
+    if len(corner) != 1:
+        raise ValueError(f"{def_path}: {len(corner)} placement blockages at the south-east corner, not one")
+    return tuple(value / dbu for value in corner[0])
+
+
+def check_abstract(lef, gds_path, map_path, design, keepout_box):
     layout = db.Layout()
     layout.read(gds_path)
     dbu = layout.dbu
@@ -241,9 +258,9 @@ def check_abstract(lef, gds_path, map_path, design):
            f"drawn metal covered on {', '.join(METALS)}; {CHIP_LAYER} open"
            + (f"; also blocked: {', '.join(blocked_other)}" if blocked_other else ""))
 
-    # keep-out: one fifth of the width by one quarter of the height, south-east
+    # keep-out: the final DEF's placement blockage at the south-east corner
     failures = []
-    keepout = region_of([(width - width / 5, 0.0, width, height / 4)])
+    keepout = region_of([keepout_box])
     for metal in METALS:
         left = keepout - region_of(lef["obs"].get(metal, []))
         if not left.is_empty():
@@ -252,7 +269,7 @@ def check_abstract(lef, gds_path, map_path, design):
             if not (region_of(shapes.get(metal, [])) & keepout).is_empty():
                 failures.append(f"pin {name} lies in the keep-out on {metal}")
     record("abstract_keepout", failures,
-           f"x >= {width - width / 5:.2f}, y <= {height / 4:.2f} um blocked on Metal1 to TopMetal1")
+           f"x >= {keepout_box[0]:.2f}, y <= {keepout_box[3]:.2f} um blocked on Metal1 to TopMetal1")
 
 
 # Liberty
@@ -474,7 +491,7 @@ def main():
 
     def abstract():
         lef.update(read_lef(path(f"{design}.lef"), design))
-        check_abstract(lef, path(f"{design}.gds"), args.pin_map, design)
+        check_abstract(lef, path(f"{design}.gds"), args.pin_map, design, def_keepout(args.def_file))
     guarded("abstract", abstract)
 
     def abstract_ports():
