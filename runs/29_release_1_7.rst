@@ -224,3 +224,23 @@ layout and sign-off folders with release 1.7's scripts (which add ``insertion.tx
      - 
      - every arc of all nine views kept, none gained, up to 1.45 ns at slow (``fuse_data[4]``
        clock-to-output); 957 pins equal in name, direction, use and layers
+
+The hand-off of the square was then built again from the clean clone's folders with 0ee3ef6's scripts
+(``make handoff OUTLINE=square``): 31 files, 24 of 24 reading checks. The same check, given the main
+layout's hand-off and the square's DEF, fails ``abstract_keepout`` (the main abstract's south pins lie in
+the square's keep-out), and reads the main hand-off with its own DEF 24 of 24.
+
+Main layout, 5f68946
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran next in the same clean clone (5,074 s) and ended
+with ``signoff signoff/fbist.toml signoff/fbist_130.toml: every check passed``. Its final DEF has release
+1.6's MD5, ``26704b9eb1901978630fdac76616c6c4``, so its figures are release 1.6's
+(``runs/28_release_1_6.rst``); the sign-off rows of all four configurations in ``runs/signoff.csv`` come
+from these two runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS fbist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fbist-130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_ir_share: PASS: 0.423% at own power within 0.48% (0.529% at x1.25 within 0.60%)

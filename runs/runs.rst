@@ -599,3 +599,14 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 737,496
      - ``29_release_1_7.rst``
+   * - release 1.7 main layout, the same clean checkout, with ``--record``
+     - 5f68946
+     - whole sign-off of ``fbist`` and ``fbist-130``, SIGNOFF PASS, every own check passed, final DEF
+       release 1.6's
+     - +1.618 (115 MHz), +0.615 (130 MHz)
+     - 0
+     - +0.0108
+     - 
+     - 0 (deck)
+     - 735,587
+     - ``29_release_1_7.rst``

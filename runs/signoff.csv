@@ -95,3 +95,51 @@ fbist-elements-130,setup_slack_ns,0.42789
 fbist-elements-130,synth_cells,25425
 fbist-elements-130,timed_endpoints,36959
 fbist-elements-130,wire_length_um,3.3977e+06
+fbist-square,bench_compare_bits_per_cycle,512
+fbist-square,bench_cycles,8192
+fbist-square,bench_mbist_end_ns,276366
+fbist-square,bench_mbist_start_ns,232896
+fbist-square,bench_program_end_ns,46800.8
+fbist-square,bench_program_start_ns,46244.4
+fbist-square,bench_shift_end_ns,293277
+fbist-square,bench_shift_start_ns,173297
+fbist-square,bench_workload_end_ns,77059.4
+fbist-square,bench_workload_start_ns,5795.22
+fbist-square,cell_area_um2,737496
+fbist-square,compare_gbps,58.8844
+fbist-square,core_area_um2,3.56088e+06
+fbist-square,die_area_um2,3.64218e+06
+fbist-square,excepted_endpoints,12
+fbist-square,exceptions,8
+fbist-square,hold_slack_ns,0.002122
+fbist-square,max_delays_ns,26.085
+fbist-square,period_ns,8.695
+fbist-square,power_mw,58.045
+fbist-square,setup_slack_ns,1.71329
+fbist-square,synth_cells,25896
+fbist-square,timed_endpoints,37268
+fbist-square,wire_length_um,3.47594e+06
+fbist-square-130,bench_compare_bits_per_cycle,512
+fbist-square-130,bench_cycles,8192
+fbist-square-130,bench_mbist_end_ns,276366
+fbist-square-130,bench_mbist_start_ns,232896
+fbist-square-130,bench_program_end_ns,46800.8
+fbist-square-130,bench_program_start_ns,46244.4
+fbist-square-130,bench_shift_end_ns,293277
+fbist-square-130,bench_shift_start_ns,173297
+fbist-square-130,bench_workload_end_ns,77059.4
+fbist-square-130,bench_workload_start_ns,5795.22
+fbist-square-130,cell_area_um2,737496
+fbist-square-130,compare_gbps,66.5627
+fbist-square-130,core_area_um2,3.56088e+06
+fbist-square-130,die_area_um2,3.64218e+06
+fbist-square-130,excepted_endpoints,12
+fbist-square-130,exceptions,8
+fbist-square-130,hold_slack_ns,0.002122
+fbist-square-130,max_delays_ns,23.076
+fbist-square-130,period_ns,7.692
+fbist-square-130,power_mw,65.6124
+fbist-square-130,setup_slack_ns,0.710291
+fbist-square-130,synth_cells,25896
+fbist-square-130,timed_endpoints,37268
+fbist-square-130,wire_length_um,3.47594e+06
