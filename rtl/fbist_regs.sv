@@ -407,10 +407,10 @@ module fbist_regs
                         stopped_q,
                         refused_q,
                         |mbist_fail,
-                        mbist_done_q,
+                        mbist_done_q | mbist_done,
                         mbist_active,
                         decoder_error,
-                        done_q,
+                        done_q | test_done,
                         test_active};
 
   // The selects decode distinct word addresses, so at most one is set, and an AND-OR of the

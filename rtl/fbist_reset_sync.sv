@@ -23,7 +23,7 @@ module fbist_reset_sync (
   end
 
   // scan controls the resets directly
-  assign rst_notice_n = test_mode ? rst_in_n : stage2_n;
+  assign rst_notice_n = test_mode ? rst_in_n : stage1_n;
   assign rst_early_n = test_mode ? rst_in_n : stage3_n;
   assign rst_late_n = test_mode ? rst_in_n : stage4_n;
 

@@ -217,9 +217,12 @@ module fbist_scheduler
             timer <= 5'(DRAIN_CYCLES - 1);
           end
         end
+        // An abort can meet the loggers' counter clear, and the test ends only once it is complete,
+        // since the host may use the count windows as soon as busy falls.
         PHASE_DRAIN: begin
-          timer <= timer - 5'd1;
-          if (timer == 5'd0) begin
+          if (timer != 5'd0) begin
+            timer <= timer - 5'd1;
+          end else if (&logger_ready) begin
             phase <= PHASE_IDLE;
             busy <= 1'b0;
             done <= 1'b1;

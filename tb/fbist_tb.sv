@@ -622,13 +622,87 @@ module fbist_tb;
     end
   end
 
-  // No transfer is taken while the core is held in reset; the hold edge itself
-  // may still take one.
+  // No transfer is taken after the edge at which the core reset took hold. The
+  // monitor below judges that edge too.
   always @(posedge aclk) begin
     if (core_held && rst_n === 1'b0 && $realtime > core_hold_time) begin
       if ((s_axi_arvalid && s_axi_arready === 1'b1) || (s_axi_awvalid && s_axi_awready === 1'b1))
         fail($sformatf("AXI %s taken %0.1f clk periods after the core reset took hold",
                        direction(!s_axi_arvalid), ($realtime - core_hold_time) / period_ns));
+    end
+  end
+
+  // The specification's Resets section: the core reset takes hold at the fourth clk edge after
+  // rst_n falls and is released at the fourth edge after it rises, and the AXI slave takes no
+  // transfer from the edge at which the reset takes hold to the edge at which it is released. Edges
+  // are counted from the last clk edge before each change of rst_n. A change that lands on a clk
+  // edge, in scan shift or in test mode, which bypasses the synchronizer, is not judged.
+  localparam int RELEASE_EDGES = 4;
+
+  realtime last_clk_rise;
+  realtime core_fall_ref;
+  realtime core_rise_ref;
+  bit core_fall_judged;
+  bit core_rise_judged;
+  int core_low_count;
+
+  initial begin
+    last_clk_rise = 0.0;
+    core_fall_judged = 0;
+    core_rise_judged = 0;
+    core_low_count = 0;
+  end
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  // whether a change at this time lies clearly inside a clk cycle
+  function automatic bit inside_cycle();
+    realtime since;
+    since = $realtime - last_clk_rise;
+    return !in_shift && since > 0.02 * period_ns && since < 0.98 * period_ns;
+  endfunction
+
+  // the clk edge, counted from 1, that the current clk edge is after a change with the given reference
+  function automatic int edge_after(realtime reference);
+    return $rtoi($floor(($realtime - reference) / period_ns + 0.5));
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_fall_ref = last_clk_rise;
+    core_fall_judged = inside_cycle() && test_mode === 1'b0;
+    core_rise_judged = 0;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_ref = last_clk_rise;
+    core_low_count = $rtoi($floor((core_rise_ref - core_fall_ref) / period_ns + 0.5));
+    core_rise_judged = core_fall_judged && inside_cycle() && test_mode === 1'b0;
+  end
+
+  always @(posedge aclk) begin
+    bit closed;
+    string where;
+    closed = 0;
+    if (test_mode === 1'b0 && !in_shift && axi_rst_n === 1'b1) begin
+      if (rst_n === 1'b0 && core_fall_judged && edge_after(core_fall_ref) >= HOLD_EDGES) begin
+        closed = 1;
+        where = $sformatf("clk edge %0d after rst_n fell (the core reset takes hold at edge %0d)",
+                          edge_after(core_fall_ref), HOLD_EDGES);
+      end else if (rst_n === 1'b1 && core_rise_judged && core_low_count >= HOLD_EDGES &&
+                   edge_after(core_rise_ref) <= RELEASE_EDGES) begin
+        closed = 1;
+        where = $sformatf("clk edge %0d after rst_n rose (the core reset is released at edge %0d)",
+                          edge_after(core_rise_ref), RELEASE_EDGES);
+      end
+    end
+    if (closed) begin
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        fail($sformatf("AXI read address taken with the core in reset, at %s", where));
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        fail($sformatf("AXI write address taken with the core in reset, at %s", where));
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        fail($sformatf("AXI write data taken with the core in reset, at %s", where));
     end
   end
 
@@ -750,6 +824,17 @@ module fbist_tb;
     if (s_axi_arvalid && s_axi_arready === 1'b1)
       read_address_time = $realtime;
 
+  // Time of the last write address handshake
+
+  realtime write_address_time;
+
+  initial
+    write_address_time = -1.0;
+
+  always @(posedge aclk)
+    if (s_axi_awvalid && s_axi_awready === 1'b1)
+      write_address_time = $realtime;
+
   // ---------------------------------------------------------------------------
   // Control outputs are never unknown once both resets have acted
 
@@ -769,6 +854,13 @@ module fbist_tb;
   // A class method's write to a module variable does not count as a change
   // in Verilator, so logic behind it is not evaluated again. The test
   // sequences therefore only post requests, and these processes drive the pins.
+
+  // The master's timing knob, set the same way: Verilator drops a class method's write to it.
+  bit timing_request;
+  event timing_posted;
+
+  always @(timing_posted)
+    u_axi.random_timing = timing_request;
 
   logic rst_n_request;
   logic axi_rst_n_request;
@@ -898,6 +990,12 @@ module fbist_tb;
       resp = read_resp;
       cycles = read_cycles;
       aborted = read_aborted;
+    endtask
+
+    task set_random_timing(input bit value);
+      timing_request = value;
+      -> timing_posted;
+      #0;
     endtask
 
     task set_inputs(input logic core_reset_n, input logic axi_reset_n, input logic scan_test,
@@ -1035,6 +1133,9 @@ module fbist_tb;
     // ---------------------------------------------------------------------------
     // Running a test
 
+    // the address handshake of the last CTRL write of start_test
+    realtime start_time;
+
     // Without a repair threshold nothing can stall the scheduler, so every
     // command cycle of the test follows the one before.
     task start_test(input logic [31:0] ctrl = CTRL_START);
@@ -1046,6 +1147,7 @@ module fbist_tb;
           fuse_expected[b].push_back(model.repairs[b][i]);
       start_issue_cycle = cycle;
       axi_write(A_CTRL, ctrl, RESP_OKAY);
+      start_time = write_address_time;
     endtask
 
     // A read element takes a cycle for each lane group at every address.
@@ -2041,6 +2143,25 @@ module fbist_tb;
       pulse_resets(1, 0, 8, 0.45);
       check_status_reset("a core reset after MBIST");
       model.set_reset_values();
+      mbist_status_at_end();
+    endtask
+
+    // STATUS around MBIST's end: mbist_busy or mbist_done in every read. MBIST has a fixed length,
+    // so four runs move the back-to-back reads by one aclk cycle each across its end.
+    task mbist_status_at_end();
+      logic [31:0] status;
+      realtime origin;
+      set_random_timing(0);
+      for (int k = 0; k < 4; k++) begin
+        axi_write(A_CTRL, CTRL_MBIST, RESP_OKAY);
+        origin = write_address_time;
+        wait_cycles(MBIST_WINDOW_CYCLES + 2 * k);
+        poll_to_end($sformatf("mbist status at the end, aclk offset %0d", k), 1, origin, 2000, status);
+        check_mbist_result(status, "mbist status at the end");
+        collect_fall(origin, 0, ST_MBIST_BUSY);
+      end
+      report_fall("mbist status at the end", "MBIST start");
+      set_random_timing(1);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2261,6 +2382,74 @@ module fbist_tb;
       @(posedge clk);
       pulse_resets(1, 0, 8, 0.6);
       check_status_reset("a core reset after MBIST");
+      reset_at_valid();
+    endtask
+
+    // The slave at a core reset that falls next to an aclk edge E, with rst_n low for 8 cycles.
+    // With after_edge, rst_n falls in the clk cycle after E and the master raises its valid in
+    // that same cycle, so the slave sees it at E + 2 and the core reset takes hold at E + 4;
+    // otherwise rst_n falls in the cycle before E and the reset takes hold at E + 3. No handshake
+    // may fall from the hold until the core is out of reset (the monitor of the Resets section),
+    // and the transfer that waited is then served by the core out of reset: a read of PULSE gives
+    // its reset value, a write to it lands. taken_edge is the clk edge, counted from rst_n's rise,
+    // of the transfer's address handshake.
+    task reset_next_to_valid(input bit write, input bit after_edge, output int taken_edge);
+      logic [1:0] resp;
+      logic [31:0] data;
+      int cycles;
+      bit aborted;
+      realtime rise_ref;
+      realtime taken_time;
+      string what;
+      string side;
+      side = after_edge ? "after" : "before";
+      what = $sformatf("reset_core: %s of PULSE offered as rst_n falls in the clk cycle %s an aclk edge",
+                       direction(write), side);
+      axi_write(A_PULSE, 32'h00050003, RESP_OKAY);
+      do @(negedge clk); while (aclk !== 1'b0);
+      fork
+        begin
+          if (write)
+            bus_write(A_PULSE, 32'h00070002, 4'hF, resp, cycles, aborted);
+          else
+            bus_read(A_PULSE, data, resp, cycles, aborted);
+        end
+        begin
+          if (after_edge)
+            do @(negedge clk); while (aclk !== 1'b1);
+          #(0.1 * period_ns);
+          set_inputs(1'b0, axi_rst_n, 1'b0);
+          #(8 * period_ns);
+          rise_ref = last_clk_rise;
+          set_inputs(1'b1, axi_rst_n, 1'b0);
+        end
+      join
+      taken_time = write ? write_address_time : read_address_time;
+      taken_edge = $rtoi($floor((taken_time - rise_ref) / period_ns + 0.5));
+      if (aborted)
+        fail({what, ": cut off"});
+      else if (resp !== RESP_OKAY)
+        fail($sformatf("%s: answered %0d, expected OKAY after the core reset", what, resp));
+      else if (!write && data !== 32'h00010001)
+        fail($sformatf("%s: reads %08h, expected the reset value 00010001", what, data));
+      check(taken_edge >= 1, $sformatf("%s: address handshake at clk edge %0d from rst_n's rise, expected after the rise",
+                                       what, taken_edge));
+      model.set_reset_values();
+      if (write) begin
+        expect_read(A_PULSE, 32'h00070002, {what, ": PULSE after the write"});
+        axi_write(A_PULSE, 32'h00010001, RESP_OKAY);
+      end
+      expect_read(A_STATUS, 32'h0, {what, ": STATUS"});
+      $display("%s: taken at clk edge %0d after rst_n rose", what, taken_edge);
+    endtask
+
+    task reset_at_valid();
+      int taken_edge;
+      set_random_timing(0);
+      for (int write = 0; write < 2; write++)
+        for (int after_edge = 1; after_edge >= 0; after_edge--)
+          reset_next_to_valid(write, after_edge, taken_edge);
+      set_random_timing(1);
     endtask
 
     task test_reset_axi();
@@ -3303,6 +3492,248 @@ module fbist_tb;
         expect_read(A_LOG_COUNT + 16'(4 * b), 32'h0, "LOG_COUNT after MBIST");
     endtask
 
+    // ---------------------------------------------------------------------------
+    // STATUS around the end of a test or of MBIST
+
+    // the handshake time and value of every STATUS read of the last poll
+    realtime poll_times [$];
+    logic [31:0] poll_values [$];
+
+    // STATUS read back to back until the test (or MBIST) has ended. Every read must show busy or
+    // done, and from the first read that shows stopped, stopped as well. A read is timed by its
+    // address handshake, counted from the edge that put the last flash command on the ports
+    // (from origin, the start's handshake, for MBIST or while no command has left).
+    task poll_to_end(input string what, input bit mbist, input realtime origin, input int limit_cycles,
+                     output logic [31:0] status);
+      longint deadline;
+      int busy_bit;
+      int done_bit;
+      bit stopped_seen;
+      bit from_origin;
+      int offset;
+      string busy_name;
+      string done_name;
+      string from;
+      busy_name = mbist ? "mbist_busy" : "busy";
+      done_name = mbist ? "mbist_done" : "done";
+      busy_bit = mbist ? ST_MBIST_BUSY : ST_BUSY;
+      done_bit = mbist ? ST_MBIST_DONE : ST_DONE;
+      stopped_seen = 0;
+      poll_times.delete();
+      poll_values.delete();
+      deadline = cycle + limit_cycles;
+      forever begin
+        read_status(status);
+        poll_times.push_back(read_address_time);
+        poll_values.push_back(status);
+        from_origin = mbist || !stream_started;
+        offset = from_origin ? whole_cycles(read_address_time - origin)
+                             : whole_cycles(read_address_time - last_command_time) + 1;
+        from = mbist ? "MBIST start" : from_origin ? "start" : "last command";
+        check(status[busy_bit] === 1'b1 || status[done_bit] === 1'b1,
+              $sformatf("%s: STATUS %08h shows neither %s nor %s, read at edge %s + %0d", what, status,
+                        busy_name, done_name, from, offset));
+        if (!mbist) begin
+          check(!stopped_seen || status[ST_STOPPED] === 1'b1,
+                $sformatf("%s: STATUS %08h loses stopped, read at edge last command + %0d", what, status, offset));
+          stopped_seen |= status[ST_STOPPED] === 1'b1;
+        end
+        if (status[done_bit] === 1'b1 && status[busy_bit] === 1'b0)
+          break;
+        if (cycle > deadline) begin
+          fail($sformatf("%s: still running after %0d cycles, STATUS %08h", what, limit_cycles, status));
+          break;
+        end
+      end
+    endtask
+
+    // Offsets of the reads of the last poll from a reference time, and whether they showed busy
+    int fall_offsets [$];
+    bit fall_busy [$];
+
+    function void collect_fall(realtime reference, int shift, int busy_bit);
+      foreach (poll_times[i])
+        if (poll_times[i] > reference) begin
+          fall_offsets.push_back(whole_cycles(poll_times[i] - reference) + shift);
+          fall_busy.push_back(poll_values[i][busy_bit]);
+        end
+    endfunction
+
+    // The edge at which busy falls, from the collected reads: busy must be set at every offset
+    // before the first read without it. Exact when the offset before that one was read.
+    function void report_fall(string what, string from);
+      int busy_last;
+      int idle_first;
+      busy_last = -(1 << 30);
+      idle_first = 1 << 30;
+      foreach (fall_offsets[i])
+        if (!fall_busy[i] && fall_offsets[i] < idle_first)
+          idle_first = fall_offsets[i];
+      foreach (fall_offsets[i])
+        if (fall_busy[i] && fall_offsets[i] > busy_last)
+          busy_last = fall_offsets[i];
+      check(busy_last < idle_first, $sformatf("%s: busy read set at %s + %0d and clear at %s + %0d",
+                                              what, from, busy_last, from, idle_first));
+      if (busy_last == idle_first - 1)
+        $display("%s: busy falls at edge %s + %0d", what, from, idle_first);
+      else
+        $display("%s: busy falls after edge %s + %0d, at or before edge %s + %0d", what, from, busy_last, from, idle_first);
+      fall_offsets.delete();
+      fall_busy.delete();
+    endfunction
+
+    // The end of a test, after its END, after an abort and after a stop. The reads sample only
+    // cycles after aclk edges and come eight cycles apart, so each case moves them by one aclk
+    // cycle four times, and the END and stop cases are run with the event on both clk phases.
+    // The first END case is ADDR_RANGE 32E032DD, one READ template, then END.
+    task status_at_end();
+      fbist_program prog;
+      logic [31:0] status;
+      int bank;
+      bit [15:0] addr;
+      longint f;
+      string shape_name;
+
+      set_random_timing(0);
+      set_stop_on_fail(0);
+      faults.clear();
+
+      // after END. The second program has an odd number of command cycles at either lane count.
+      for (int shape = 0; shape < 2; shape++) begin
+        shape_name = shape == 0 ? "ADDR_RANGE 32E032DD, READ, END" : "an odd number of command cycles";
+        prog = new_program();
+        if (shape == 1)
+          prog.add(make_template(OP_ERASE, 0));
+        prog.add(read_raw_ones(0));
+        prog.add(T_END);
+        prog.build();
+        load_program(prog);
+        if (shape == 0)
+          set_registers(4'hF, 16'h32DD, 16'h32E0, 0);
+        else
+          set_registers(4'hF, 16'h32DD, 16'h32E1, 0, 1, 16'(LANE_GROUPS + 1));
+        for (int k = 0; k < 4; k++) begin
+          start_test();
+          wait_cycles(2 * k);
+          poll_to_end($sformatf("status at the end: %s, aclk offset %0d", shape_name, k), 0, start_time, 2000, status);
+          finish_test(status);
+          check(status[ST_DONE] === 1'b1, $sformatf("status at the end: STATUS %08h", status));
+          collect_fall(last_command_time, 1, ST_BUSY);
+        end
+      end
+      report_fall("status at the end: after END", "last command");
+
+      // after an abort
+      prog = new_program();
+      prog.add(read_raw_ones(0));
+      prog.add(T_END);
+      prog.build();
+      load_program(prog);
+      set_registers(4'hF, 16'h3300, 16'h33FF, 0);
+      for (int k = 0; k < 4; k++) begin
+        start_test();
+        wait_first_command();
+        wait_cycles(20);
+        axi_write(A_CTRL, CTRL_ABORT, RESP_OKAY);
+        wait_cycles(2 * k);
+        poll_to_end($sformatf("status at the end: after an abort, aclk offset %0d", k), 0, start_time, 2000, status);
+        armed = 0;
+        model.cut_test(issued);
+        check(status[ST_DONE] === 1'b1 && status[ST_STOPPED] === 1'b0 && status[ST_ERROR] === 1'b0,
+              $sformatf("status at the end: STATUS %08h after an abort", status));
+        check_elements("after an abort, STATUS read to the end");
+        collect_fall(last_command_time, 1, ST_BUSY);
+      end
+      check_results(0, 1);
+      report_fall("status at the end: after an abort", "last command");
+
+      // after a stop, with the failing read in two adjacent command cycles
+      set_stop_on_fail(1);
+      set_registers(4'hF, 16'h3400, 16'h343F, 0);
+      for (int j = 0; j < 2; j++) begin
+        f = 30 + j;
+        read_at_cycle(f, 0, bank, addr);
+        faults.clear();
+        faults.add_stuck(bank, addr, 40, 0);
+        for (int k = 0; k < 4; k++) begin
+          start_test();
+          check(model.stopped && model.first_fail == f, $sformatf("status at the end: the model does not stop in cycle %0d", f));
+          wait_failing_read();
+          wait_cycles(2 * k);
+          poll_to_end($sformatf("status at the end: after a stop in cycle %0d, aclk offset %0d", f, k), 0, start_time, 2000, status);
+          finish_test(status);
+          check(status[ST_DONE] === 1'b1 && status[ST_STOPPED] === 1'b1,
+                $sformatf("status at the end: STATUS %08h after a stop", status));
+          check_stop($sformatf("status at the end, cycle %0d, offset %0d", f, k));
+          collect_fall(last_command_time, 1, ST_BUSY);
+        end
+        check_results(0, 1);
+      end
+      report_fall("status at the end: after a stop", "last command");
+      set_stop_on_fail(0);
+      faults.clear();
+      set_random_timing(1);
+    endtask
+
+    // CTRL.abort during the counter clear ends the test once the clear is complete: busy stays
+    // set until 256 cycles after the start, and a count written once it has fallen is kept.
+    // Counts written before the start are cleared, also at the clear's last column.
+    task abort_in_clear();
+      fbist_program prog;
+      logic [31:0] status;
+      realtime start_at;
+      longint start_cycle;
+      int offset;
+      int busy_until;
+
+      set_random_timing(0);
+      set_stop_on_fail(0);
+      faults.clear();
+      set_registers(4'hF, 16'h3600, 16'h363F, 0);
+      axi_write(A_COUNT + 16'h0FFC, 32'h1234, RESP_OKAY);
+      axi_write(A_COUNT + 16'h03E0, 32'h1000, RESP_OKAY);
+      prog = new_program();
+      prog.add(read_raw_ones(0));
+      prog.add(T_END);
+      prog.build();
+      load_program(prog);
+      start_test();
+      start_at = start_time;
+      start_cycle = cycle;
+      abort_time = -1.0;
+      axi_write(A_CTRL, CTRL_ABORT, RESP_OKAY);
+      check(abort_time > 0 && whole_cycles(abort_time - start_at) < 200,
+            $sformatf("abort in the clear: abort taken %0d cycles after the start", whole_cycles(abort_time - start_at)));
+      busy_until = -1;
+      poll_to_end("abort in the clear", 0, start_at, 2000, status);
+      armed = 0;
+      foreach (poll_times[i]) begin
+        offset = whole_cycles(poll_times[i] - start_at);
+        if (poll_values[i][ST_BUSY] === 1'b1 && offset > busy_until)
+          busy_until = offset;
+        check(poll_values[i][ST_BUSY] === 1'b1 || offset >= 256,
+              $sformatf("abort in the clear: STATUS %08h, busy clear at edge start + %0d, before the counter clear is complete",
+                        poll_values[i], offset));
+      end
+      $display("abort in the clear: abort at edge start + %0d, STATUS busy read up to edge start + %0d, %0d command cycles",
+               whole_cycles(abort_time - start_at), busy_until, issued);
+      check(issued == 0, $sformatf("abort in the clear: %0d command cycles left", issued));
+      model.cut_test(issued);
+      check(status[ST_DONE] === 1'b1 && status[ST_STOPPED] === 1'b0 && status[ST_ERROR] === 1'b0,
+            $sformatf("abort in the clear: STATUS %08h at the end", status));
+      axi_write(A_COUNT + 16'h03E0, 32'h568E, RESP_OKAY);
+      model.column_count[0][8'hF8] = 16'h568E;
+      expect_read(A_COUNT + 16'h03E0, 32'h568E, "abort in the clear: count bank 0 column F8 written after the end");
+      expect_read(A_COUNT + 16'h0FFC, 32'h0, "abort in the clear: count bank 3 column FF, written before the start");
+      while (cycle < start_cycle + 466)
+        @(posedge clk);
+      expect_read(A_COUNT + 16'h03E0, 32'h568E, "abort in the clear: count bank 0 column F8 written after the end, later");
+      expect_read(A_COUNT + 16'h0FFC, 32'h0, "abort in the clear: count bank 3 column FF, written before the start, later");
+      check_elements("after an abort in the counter clear");
+      check_results(0, 1);
+      set_random_timing(1);
+    endtask
+
     task test_stop_on_fail();
       stop_register();
       stop_each_bank();
@@ -3315,6 +3746,8 @@ module fbist_tb;
       stop_status_cycle();
       stop_full_queue();
       stop_with_resets();
+      status_at_end();
+      abort_in_clear();
       stop_and_mbist();
     endtask
   endclass
