@@ -56,13 +56,13 @@ reason = "the scan flops are swapped in and stitched into 16 chains in the layou
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous and enters the core through u_core_reset, three flops on clk"
+reason = "rst_n is asynchronous and enters the core through u_core_reset, four flops on clk that change only on clock edges. The AXI slave samples the first flop on aclk, which shares the edges of clk, as the notice that closes its readies, so that register is a second synchronizer stage"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "axi_rst_n is asynchronous and enters the AXI slave through u_axi_reset, three flops on aclk"
+reason = "axi_rst_n is asynchronous and enters the AXI slave through u_axi_reset, four flops on aclk that change only on clock edges"
 
 
 # port budgets of our own
