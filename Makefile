@@ -177,7 +177,7 @@ $(LAYOUT_DIR)/7_final.stamp: $(LAYOUT_DIR)/6_eco.stamp FORCE
 # layout with the kit's cell and SRAM layouts merged in
 gds: $(LAYOUT_DIR)/7_final_gds.stamp
 $(LAYOUT_DIR)/7_final_gds.stamp: $(LAYOUT_DIR)/7_final.stamp FORCE
-	$(call run_stage,gds,$(FINAL).def scripts/gds_merge.py,,\
+	$(call run_stage,gds,$(FINAL).def scripts/gds_merge.py scripts/keepout.py,,\
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL).def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef --gds $(SRAM_DIR)/gds/$(macro).gds) \
@@ -939,6 +939,8 @@ handoff:
 	$(MAKE) --no-print-directory insertion
 	cp $(REPORTS)/insertion.txt $(HANDOFF)/insertion.txt
 	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
+	$(PYTHON_EXE) scripts/abstract_outline.py --lef $(HANDOFF_WORK)/$(DESIGN).lef --def $(FINAL).def \
+	  --design $(DESIGN) --out $(HANDOFF)/$(DESIGN).lef
 	$(HANDOFF_ENV) HANDOFF_STEP=sdc CLK_PERIOD_NS=8.695 HANDOFF_SDC_MODES="func shift" HANDOFF_SDC_SUFFIX= \
 	  $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/sdc.log 2>&1
 	$(HANDOFF_ENV) HANDOFF_STEP=sdc CLK_PERIOD_NS=7.692 HANDOFF_SDC_MODES=func HANDOFF_SDC_SUFFIX=_130 \
@@ -977,6 +979,25 @@ handoff:
 	@missing=; for file in $(HANDOFF_FILES); do [ -s $(HANDOFF)/$$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing or empty:$$missing"; exit 1; fi; \
 	echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# The reading check on a copy of the hand-off folder with one fault in each kind of view
+# (tests/cases/handoff_bad.py): it must fail, and on exactly the checks that the faults break.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+HANDOFF_BAD_CHECKS := abstract_blockages abstract_keepout sdc_func liberty_func_slow spef_fast
+.PHONY: handoff_bad
+handoff_bad:
+	@[ -s $(HANDOFF)/$(DESIGN).lef ] || { echo "handoff_bad: no hand-off folder in $(HANDOFF) (make handoff)"; exit 1; }
+	python3 tests/cases/handoff_bad.py --handoff $(HANDOFF) --design $(DESIGN) --out $(HANDOFF_BAD)
+	@if $(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF_BAD) --design $(DESIGN) \
+	  --report $(SIGNOFF_OUT)/report.json --def $(FINAL).def \
+	  --pin-map $(PLATFORM_DIR)/sg13g2.map --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  $(foreach port,$(HANDOFF_SHIFT_CONSTANT),--no-arcs 'shift:$(port)') > $(HANDOFF_BAD).log 2>&1; then \
+	  cat $(HANDOFF_BAD).log; echo "handoff_bad: the check passed a folder with faults"; exit 1; fi; \
+	grep ": FAIL$$" $(HANDOFF_BAD).log; \
+	failed=$$(grep ": FAIL$$" $(HANDOFF_BAD).log | cut -d : -f 1 | sort | tr '\n' ' '); \
+	expected=$$(echo $(HANDOFF_BAD_CHECKS) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	if [ "$$failed" != "$$expected" ]; then echo "handoff_bad: failed [$$failed], expected [$$expected]"; exit 1; fi; \
+	echo "handoff_bad: the check fails on exactly $(HANDOFF_BAD_CHECKS)"
 
 clean:
 	rm -rf $(BUILD)

@@ -55,7 +55,11 @@ points, and ``scripts/check_floorplan.tcl`` fails outside 51% to 53% and on any 
 
 The keep-out is one fifth of the die width by one quarter of its height, rounded outwards to the site and
 row grid. It holds no rows, a placement blockage covers it, and every routing layer from Metal1 to
-TopMetal2 has an obstruction over it, so that neither cells, signal wires nor the grid enter it.
+TopMetal2 has an obstruction over it, so that neither cells, signal wires nor the grid enter it. A cell's
+well and implant reach 0.24 um past its edge, so the rows west of the keep-out stop one site short of it.
+The first row above the keep-out is cut over the keep-out's width as well, because that row's Metal1
+rail and its cells' diffusion straddle the keep-out's top edge. Nothing of the block is then drawn inside
+the keep-out on any layer, and the GDS draws the die boundary without it.
 
 Macros
 ------
@@ -670,9 +674,9 @@ its size rather than its fractions of the die: 482.88 x 378.00 um (1006 sites by
 south-east corner. As in the main layout it holds no rows, has a placement blockage and an obstruction on
 every routing layer, and the grid stays out of it.
 
-The first row above the keep-out is cut east of the keep-out's west edge as well. The grid stops 2 um
-short of the keep-out, and the Metal1 rail along its top edge stops with it, so a cell placed there has no
-VDD. A trial placement put 4 cells on that piece of row, and the placement stage's supply check stopped
+As in the main layout, the first row above the keep-out is cut east of the keep-out's west edge, and the
+rows west of it stop a site short. The grid stops 2 um short of the keep-out, and the Metal1 rail along
+its top edge stops with it, so a cell placed on that piece of row would have no VDD. A trial placement put 4 cells on that piece of row, and the placement stage's supply check stopped
 the stage (review row 103).
 
 .. list-table::

@@ -61,9 +61,16 @@ Abstract
 
 The abstract is written from the final database with the keep-out's TopMetal2 obstruction removed in
 that session alone, because TopMetal2 belongs to the chip. Every layer that the block draws on, Metal1 to
-TopMetal1, is closed over the whole block, the keep-out included. Shapes within 5 um of the edge are
-written as drawn, so that the router at the chip can reach the signal pins. Nothing is blocked on
-TopMetal2 or on TopVia2, so the chip's straps can cross the block and drop onto the ten TopMetal1 taps.
+TopMetal1, is closed over the block. Shapes within 5 um of the edge are written as drawn, so that the
+router at the chip can reach the signal pins. Nothing is blocked on TopMetal2 or on TopVia2, so the
+chip's straps can cross the block and drop onto the ten TopMetal1 taps.
+
+The fuse keep-out at the south-east corner belongs to the chip, which places the flash redundancy fuse
+bank and its wires there. The router writes its abstract over the whole rectangle, so
+``scripts/abstract_outline.py`` cuts every obstruction back to the edges of the keep-out, which it reads
+from the final DEF's placement blockage. It then adds the block's true outline, the rectangle less the
+keep-out, as an obstruction on the OVERLAP layer, so that the chip's placer sees the corner as outside the
+block. ``SIZE`` stays the bounding rectangle.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +83,8 @@ TopMetal2 or on TopVia2, so the chip's straps can cross the block and drop onto 
      - closed; the taps are the VDD and VSS pins
    * - TopMetal2, TopVia2
      - open over the whole block
-   * - keep-out (south-east fifth by quarter)
-     - closed on Metal1 to TopMetal1, open on TopMetal2
+   * - keep-out (south-east corner)
+     - free on every layer, and outside the OVERLAP outline
 
 Note that the tap pins lie under the TopMetal1 obstruction, as the grid's straps run into them. A chip
 tool that refuses a via onto a pin overlapped by its own cell's obstruction will not connect them.
@@ -158,8 +165,8 @@ with 1 if any check fails or cannot run. Both hand-off targets run it last.
      - no drawn Metal1 to TopMetal1 shape of the flattened GDS lies outside the LEF's obstructions and
        pins, TopMetal2 has no obstruction, pin or drawn shape, and TopVia2 is not blocked
    * - abstract_keepout
-     - the south-east fifth of the width by quarter of the height is blocked on Metal1 to TopMetal1 and
-       holds no pin
+     - the keep-out of the final DEF holds no obstruction, pin or shape of any layer in the LEF and the
+       flattened GDS, and the OVERLAP outline is exactly the rectangle less the keep-out
    * - abstract_ports
      - the LEF's signal pins are the netlist's ports with the same directions, and the supplies are VDD
        and VSS
@@ -186,10 +193,11 @@ In scan shift ``test_mode`` holds the flash commands idle and ``fuse_valid`` low
 read together with ``fuse_valid``. These ports have no arcs in the shift views, and the Makefile lists
 them, so that the check fails if one of them gains an arc.
 
-``tests/cases/handoff_bad.py`` writes a copy of the folder with a TopMetal2 obstruction and the keep-out
-opened on Metal3 in the LEF, a ``source`` line and an ``expr`` in the functional SDC, a renamed port in
-the slow functional view, and a renamed net in the fast SPEF. The check fails it on abstract_blockages,
-abstract_keepout, sdc_func, liberty_func_slow and spef_fast.
+``make handoff_bad`` runs ``tests/cases/handoff_bad.py``, which writes a copy of the folder with a
+TopMetal2 obstruction and the keep-out closed on Metal3 in the LEF, a ``source`` line and an ``expr`` in
+the functional SDC, a renamed port in the slow functional view, and a renamed net in the fast SPEF. The
+target passes only when the check fails the copy on exactly abstract_blockages, abstract_keepout,
+sdc_func, liberty_func_slow and spef_fast.
 
 Results
 ~~~~~~~

@@ -272,9 +272,10 @@ two) uses the 130 MHz constraints and timing views of the hand-off (``fbist_func
 Abstract
 --------
 
-The LEF abstract closes Metal1 to TopMetal1 over the whole block, the keep-out included, with the drawn
-shapes kept within 5 um of the edges so that the signal pins can be reached. TopMetal2 and TopVia2 are
-open everywhere. The ten taps are the VDD and VSS pins on TopMetal1, and they lie under the TopMetal1
+The LEF abstract closes Metal1 to TopMetal1 over the block, with the drawn shapes kept within 5 um of
+the edges so that the signal pins can be reached. The fuse keep-out is free on every layer, and an
+obstruction on the OVERLAP layer gives the block's outline as the rectangle less the keep-out, so the
+fuse bank and its wires can be placed in the corner. TopMetal2 and TopVia2 are open everywhere. The ten taps are the VDD and VSS pins on TopMetal1, and they lie under the TopMetal1
 obstruction, as the block's straps run into them. ``doc/handoff.rst`` lists the hand-off views and how
 they were read.
 

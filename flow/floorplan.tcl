@@ -78,7 +78,9 @@ foreach row [$block getRows] {
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites_left [expr {round(($keepout_left - [um [lindex $origin 0]]) / $site_width)}]
+  # The rows stop a site short of the keep-out, since a cell's well and implant reach 0.24 um past its
+  # edge.
+  set sites_left [expr {round(($keepout_left - [um [lindex $origin 0]]) / $site_width) - 1}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL \
     $sites_left [dbu $site_width]

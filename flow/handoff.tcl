@@ -8,16 +8,16 @@ set step $::env(HANDOFF_STEP)
 
 # abstract
 # TopMetal2 belongs to the chip, so the keep-out's obstruction on that layer is taken out of this
-# session's copy of the database before the abstract is written. The layers below stay closed over
-# the block and the keep-out. Shapes within 5 um of the edge are kept as drawn, so that the pins
-# can be reached.
+# session's copy of the database before the abstract is written. The abstract closes the layers below
+# over the whole rectangle, and scripts/abstract_outline.py then cuts the keep-out out of it. Shapes
+# within 5 um of the edge are kept as drawn, so that the pins can be reached.
 if {$step eq "abstract"} {
   foreach obstruction [[ord::get_db_block] getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal2"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef -edge_detail 5 $out/$design.lef
+  write_abstract_lef -edge_detail 5 $work/$design.lef
   exit
 }
 

@@ -14,6 +14,8 @@ from collections import defaultdict
 
 import klayout.db as db
 
+from keepout import def_keepout
+
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYER = "TopMetal2"
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typical": (1.20, 25.0), "fast": (1.32, -40.0)}
@@ -82,7 +84,7 @@ def read_netlist(path, design):
 # LEF
 
 def read_lef(path, design):
-    macro = {"size": None, "pins": {}, "obs": defaultdict(list), "use": {}, "direction": {}}
+    macro = {"size": None, "pins": {}, "obs": defaultdict(list), "outline": [], "use": {}, "direction": {}}
     section = None
     pin = None
     layer = None
@@ -114,6 +116,11 @@ def read_lef(path, design):
             macro["direction"][pin] = words[1]
         elif words[0] == "LAYER":
             layer = words[1]
+        elif words[0] == "POLYGON":
+            if section != "obs" or layer != "OVERLAP" or not line.endswith(";"):
+                raise ValueError(f"{path}: a POLYGON that is not a one-line outline on OVERLAP: {line}")
+            values = [float(value) for value in words[1:]]
+            macro["outline"].append(list(zip(values[0::2], values[1::2])))
         elif words[0] == "RECT":
             box = tuple(float(value) for value in words[-4:])
             if section == "pin":
@@ -139,23 +146,6 @@ def gds_layers(map_path):
         elif purpose == "PIN,LEFPIN":
             layers[(name, "pin")] = (number, datatype)
     return layers
-
-
-def def_keepout(def_path):
-    """The fuse keep-out: the placement blockage of no instance at the die's south-east corner, in um."""
-    text = open(def_path).read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
-    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
-    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
-    if not (units and die and section):
-        raise ValueError(f"{def_path}: no UNITS, DIEAREA or BLOCKAGES")
-    dbu = float(units.group(1))
-    found = [tuple(int(value) for value in match.groups()) for match in
-             re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1))]
-    corner = [box for box in found if box[1] == int(die.group(2)) and box[2] == int(die.group(3))]
-    if len(corner) != 1:
-        raise ValueError(f"{def_path}: {len(corner)} placement blockages at the south-east corner, not one")
-    return tuple(value / dbu for value in corner[0])
 
 
 def check_abstract(lef, gds_path, map_path, design, keepout_box):
@@ -251,25 +241,40 @@ def check_abstract(lef, gds_path, map_path, design, keepout_box):
     for name, shapes in lef["pins"].items():
         if shapes.get(CHIP_LAYER):
             failures.append(f"pin {name} lies on {CHIP_LAYER}")
-    blocked_other = sorted(layer for layer in lef["obs"] if layer not in METALS)
+    blocked_other = sorted(layer for layer in lef["obs"] if layer not in METALS + ["OVERLAP"])
     if any(layer.startswith("TopVia2") for layer in blocked_other):
         failures.append("TopVia2 is blocked, so the chip's straps can't land on the taps")
     record("abstract_blockages", failures,
            f"drawn metal covered on {', '.join(METALS)}; {CHIP_LAYER} open"
            + (f"; also blocked: {', '.join(blocked_other)}" if blocked_other else ""))
 
-    # keep-out: the final DEF's placement blockage at the south-east corner
+    # keep-out: the final DEF's placement blockage at the south-east corner, free on every layer, and
+    # the OVERLAP outline the rectangle less the keep-out
     failures = []
     keepout = region_of([keepout_box])
-    for metal in METALS:
-        left = keepout - region_of(lef["obs"].get(metal, []))
-        if not left.is_empty():
-            failures.append(f"{metal}: keep-out not blocked at {left.bbox().to_dtype(dbu)}")
-        for name, shapes in lef["pins"].items():
-            if not (region_of(shapes.get(metal, [])) & keepout).is_empty():
-                failures.append(f"pin {name} lies in the keep-out on {metal}")
+    for layer, boxes in lef["obs"].items():
+        inside = region_of(boxes) & keepout
+        if layer != "OVERLAP" and not inside.is_empty():
+            failures.append(f"{layer}: obstruction in the keep-out at {inside.bbox().to_dtype(dbu)}")
+    for name, shapes in lef["pins"].items():
+        for layer, boxes in shapes.items():
+            if not (region_of(boxes) & keepout).is_empty():
+                failures.append(f"pin {name} lies in the keep-out on {layer}")
+    for index in layout.layer_indexes():
+        drawn = db.Region(top.begin_shapes_rec_overlapping(index, keepout.bbox())) & keepout
+        if not drawn.is_empty():
+            info = layout.get_info(index)
+            failures.append(f"GDS layer {info.layer}/{info.datatype}: {drawn.count()} shapes in the keep-out")
+    outline = region_of(lef["obs"].get("OVERLAP", []))
+    for points in lef["outline"]:
+        outline += db.Region(db.Polygon([db.Point(round(x / dbu), round(y / dbu)) for x, y in points]))
+    expected = region_of([(0.0, 0.0, width, height)]) - keepout
+    if outline.is_empty():
+        failures.append("no OVERLAP outline")
+    elif not (outline.merged() ^ expected).is_empty():
+        failures.append(f"the OVERLAP outline is not the rectangle less the keep-out: {outline.merged().bbox().to_dtype(dbu)}")
     record("abstract_keepout", failures,
-           f"x >= {keepout_box[0]:.2f}, y <= {keepout_box[3]:.2f} um blocked on Metal1 to TopMetal1")
+           f"x >= {keepout_box[0]:.2f}, y <= {keepout_box[3]:.2f} um free on every layer and outside the OVERLAP outline")
 
 
 # Liberty

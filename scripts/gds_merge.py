@@ -7,6 +7,8 @@ import sys
 
 import klayout.db as db
 
+from keepout import def_keepout
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -37,6 +39,15 @@ def used_vias(def_file):
                     if name not in ("NEW", "RECT", "MASK", "VIRTUAL"):
                         names.add(name)
     return names
+
+
+def die_layer(map_path):
+    """The GDS layer and datatype of the DEF's die area in the kit's layer map."""
+    for line in open(map_path):
+        words = line.split()
+        if len(words) >= 4 and words[0] == "DIEAREA":
+            return int(words[2]), int(words[3])
+    raise SystemExit(f"error: no DIEAREA in {map_path}")
 
 
 def main():
@@ -70,6 +81,20 @@ def main():
     merged = db.Layout()
     merged.dbu = layout.dbu
     merged.create_cell(top.name).copy_tree(top)
+
+    # The die boundary is drawn as the block's outline, without the fuse keep-out, which is the chip's.
+    left, bottom, right, keepout_top = def_keepout(args.def_file)
+    keepout = db.Region(db.DBox(left, bottom, right, keepout_top).to_itype(merged.dbu))
+    boundary_number, boundary_datatype = die_layer(args.map)
+    boundary = merged.find_layer(boundary_number, boundary_datatype)
+    if boundary is None:
+        print(f"error: no die boundary on {boundary_number}/{boundary_datatype}")
+        return 1
+    shapes = merged.top_cell().shapes(boundary)
+    outline = db.Region(shapes) - keepout
+    shapes.clear()
+    shapes.insert(outline)
+    print(f"die boundary without the keep-out x >= {left:.2f}, y <= {keepout_top:.2f} um")
 
     errors = 0
     allowed = re.compile(args.allow_empty) if args.allow_empty else None

@@ -16,8 +16,9 @@ def describe(name, design):
     if name == f"{design}.gds":
         return "layout, with the kit's cell and SRAM layouts merged in", "scripts/gds_merge.py (make gds)"
     if name == f"{design}.lef":
-        return ("abstract: pins, Metal1 to TopMetal1 closed over the block and the fuse keep-out, "
-                "TopMetal2 open"), "write_abstract_lef, flow/handoff.tcl step abstract"
+        return ("abstract: pins, Metal1 to TopMetal1 closed over the block, the fuse keep-out free on every "
+                "layer and outside the OVERLAP outline, TopMetal2 open"), \
+            "write_abstract_lef, flow/handoff.tcl step abstract, then scripts/abstract_outline.py"
     if name == f"{design}.v":
         return "routed netlist, without fill cells", "write_verilog in the finish stage (flow/finish.tcl)"
     if name.endswith(".spef"):

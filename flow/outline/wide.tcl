@@ -23,7 +23,9 @@ proc outline_keepout {} {
     set keepout_height 0.25
     set keepout_left [expr {floor((1.0 - $keepout_width) * $die_width / $site_width) * $site_width}]
     set keepout_top [expr {ceil($keepout_height * $die_height / $row_height) * $row_height}]
-    set keepout_rows_above 0
+    # The first row above the keep-out is cut over its width, since that row's Metal1 rail and its
+    # cells' diffusion straddle the keep-out's top edge.
+    set keepout_rows_above 1
   }
 }
 

@@ -33,11 +33,15 @@ def rewrite(name, change):
     print(f"{out / name}: written")
 
 
-# abstract: TopMetal2 closed over the block, and the keep-out opened on Metal3
+# abstract: TopMetal2 closed over the block, and the keep-out closed on Metal3 as the router writes it
 def abstract(text):
     text = text.replace("  OBS\n", "  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 100 100 ;\n", 1)
-    return re.sub(r"(LAYER Metal3 ;\n(?:\s+RECT[^\n]*\n)*?)(\s+RECT  1930\.08 0 2407\.96 1503\.22 ;\n)",
-                  r"\1     RECT  1930.08 400 2407.96 1503.22 ;\n", text, count=1)
+    size = re.search(r"SIZE (\S+) BY \S+ ;", text)
+    outline = re.search(r"LAYER OVERLAP ;\n\s+POLYGON\s+\S+ \S+\s+(\S+) \S+\s+\S+ (\S+)", text)
+    if not (size and outline):
+        raise SystemExit("handoff_bad: no SIZE or OVERLAP outline in the abstract")
+    keepout = f"{outline.group(1)} 0 {size.group(1)} {outline.group(2)}"
+    return text.replace("    LAYER Metal3 ;\n", f"    LAYER Metal3 ;\n     RECT  {keepout} ;\n", 1)
 
 
 rewrite(f"{design}.lef", abstract)
