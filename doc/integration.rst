@@ -106,6 +106,14 @@ Delays count from the mean clock arrival at the block's port registers. The mini
 flash and fuse output is driven straight from a register (through one gate that forces it inactive in
 scan test), and every flash and fuse input goes straight into a register.
 
+Fuse controller
+---------------
+
+Each bank queues up to 16 repair records. While four or more records of an enabled bank wait, the
+scheduler holds at the next address of every element, PROGRAM and ERASE included, so the fuse controller
+must take records while a test runs. A controller that takes them only after a test has ended keeps any
+test that queues more than three records in one bank from ending.
+
 Power
 -----
 

@@ -108,6 +108,11 @@ one march element over the address range ``ADDR_FIRST`` to ``ADDR_LAST`` (ascend
 every enabled bank in the same cycle. Elements follow each other with no idle cycle on the flash ports.
 The program ends at the first template whose op is END, or with an error after 128 elements.
 
+The block can also be built with two compare lanes (``LANES`` = 2), each shared by two banks. A READ
+element then takes two cycles an address, banks 0 and 1 in the first and banks 2 and 3 in the second,
+whatever ``BANK_ENABLE`` holds, and a pair with no enabled bank leaves its cycle idle. PROGRAM and ERASE
+drive every enabled bank together, as with four lanes.
+
 For each read, every enabled bank's word is compared with the expected word under ``COMPARE_MASK``. A
 failing word writes a record into its bank's log and adds one to its column's count. A column whose count
 reaches ``REPAIR_THRESHOLD`` sends one repair record to the fuse port.
@@ -151,7 +156,7 @@ A template is the 32-bit word in the code table at the decoded symbol's index.
 
 ``ADDR_FIRST`` must not be above ``ADDR_LAST``. An element issues one command per address per bank
 (program and erase for their pulse length), so an element over ``n`` addresses lasts ``n`` cycles for READ
-and ``n`` times the pulse for PROGRAM and ERASE. The word that is programmed, and the word that a read is
+(``2n`` with two lanes) and ``n`` times the pulse for PROGRAM and ERASE. The word that is programmed, and the word that a read is
 compared with, are the element's background at that address.
 
 Backgrounds
@@ -245,24 +250,40 @@ the count of its column ``a[7:0]`` in its bank. Counts saturate at FFFF. When a 
      - 0
 
 The fuse port is a valid/ready port: ``fuse_data`` is stable while ``fuse_valid`` is high and
-``fuse_ready`` low. Banks with queued records are served round robin. Within a bank, records leave in the
-order in which their counts reached the threshold. Between banks the order is free.
+``fuse_ready`` low. Within a bank, records leave in the order in which their counts reached the
+threshold. Banks with queued records take turns, one record each, as records enter the port's two-record
+buffer: after a record of bank ``b``, the next comes from the first of banks ``b`` + 1, ``b`` + 2,
+``b`` + 3 and ``b`` (modulo 4) that has one queued.
 
-When a repair queue cannot take every fail that may still come from the reads in flight, the scheduler
-stops issuing at the next address and waits, with the flash commands idle, so no record is ever lost. A
+Each bank queues up to 16 repair records. While four or more records of an enabled bank wait, the
+scheduler holds at the next address of every element, PROGRAM and ERASE included, with the flash commands
+idle, so no record is ever lost. The fuse controller must therefore take records while a test runs. One
+that takes them only after the test has ended keeps a test that queues more than three records in one
+bank from ending. A
 fail record is written into the log at most 7 cycles after its read command left the port.
 
 Test start and end
 ------------------
 
 ``CTRL.start`` clears every column count (this takes 256 cycles), the log counts and overflow counts,
-``STATUS.done`` and ``STATUS.error``, and starts the decoder. The first command leaves after the clear.
+``ELEMENTS``, ``STATUS.done`` and ``STATUS.error``, and starts the decoder. The first command leaves after the clear.
 Repair records that are still queued from the last test are sent, and are not cleared.
 
 The test ends when the scheduler has taken an END template and every read has been compared and logged.
-``STATUS.busy`` then falls and ``STATUS.done`` is set. ``CTRL.abort`` stops issuing at once and ends the
-test the same way, after the reads in flight. A program of more than 128 elements, or a code word that
-matches no length, ends the test with ``STATUS.error`` after the elements before it.
+``STATUS.busy`` then falls and ``STATUS.done`` is set in the same cycle, so every read of ``STATUS`` from
+the start on shows one of the two. Counting the cycle in which the last command is on the flash ports as
+cycle 0, ``STATUS.busy`` reads 0 from cycle 13.
+
+``CTRL.abort`` stops issuing and ends the test the same way, after the reads in flight, and
+``STATUS.busy`` then reads 0 from cycle 17 after the last command. An abort whose write handshake is at
+``clk`` edge 0 takes effect in the cycle after edge 1, as a stop does in its cycle 7, so the flash
+commands are idle from edge 2. An abort during the counter clear ends the test once the clear is
+complete.
+
+A program of more than 128 elements, or a code word that matches no length, ends the test with
+``STATUS.error`` after the elements before it. ``STATUS.error`` rises when the decoder meets the error,
+which can be before ``STATUS.busy`` falls. After an abort or a stop that ends the test before the error's
+place, the value of ``STATUS.error`` is free.
 
 From release 1.5, ``ELEMENTS`` counts the elements of the test whose first command has been on the flash
 ports, and it includes an element from the cycle in which that command is on the ports. An element that
@@ -270,8 +291,9 @@ the scheduler has taken, but that an abort or a stop ends before its first comma
 counted. After an abort or a stop ``ELEMENTS`` is therefore the number of elements that put at least one
 command on the ports. The count is final when ``STATUS.busy`` falls. A test that ends with
 ``STATUS.error`` counts every element before the error. With ``BANK_ENABLE`` at 0 no element puts a
-command on the ports, so ``ELEMENTS`` stays 0. ``test_mode`` idles only the outputs, so it does not
-change the count.
+command on the ports, so ``ELEMENTS`` stays 0.
+
+``test_mode`` must stay 0 while a test or MBIST runs, since it also disables every SRAM macro.
 
 Up to release 1.4, ``ELEMENTS`` counts the templates that the scheduler has taken. It takes a template in
 the cycle in which it generates the last command of the element before, four cycles before that command
@@ -358,9 +380,11 @@ Every transfer takes a fixed number of cycles. A ready rises one ``aclk`` cycle 
 valid, so the address handshake of a read is the second ``aclk`` edge with ``s_axi_arvalid`` high. Count
 that edge as ``clk`` edge 0. A register read returns the value that the register holds in the ``clk``
 cycle after edge 0, which includes a change made at edge 0, and ``s_axi_rvalid`` rises with the data at
-``clk`` edge 2, the next ``aclk`` edge. A read of the program, code, image, log or counter window that is
+``clk`` edge 2, the next ``aclk`` edge. A write's two readies rise together one ``aclk`` cycle after the
+slave has seen both ``s_axi_awvalid`` and ``s_axi_wvalid``, and that shared handshake is edge 0 of the
+write. A read of the program, code, image, log or counter window that is
 served gets its word from the memory and raises ``s_axi_rvalid`` at ``clk`` edge 6. A window access that
-is refused with SLVERR answers at edge 2, as a register does. Writes answer on ``s_axi_bvalid`` at the
+is refused with SLVERR, and an access to an unmapped address, answers at edge 2, as a register does. Writes answer on ``s_axi_bvalid`` at the
 same edges as reads of the same address. The bench relies on these figures when it finds the cycle in
 which ``STATUS.stopped`` rises.
 
@@ -470,7 +494,8 @@ which ``STATUS.stopped`` rises.
      - 
      - 256 counts in [15:0]
 
-``STATUS.done`` and ``STATUS.error`` stay set until the next start. ``STATUS.refused`` is set when a start
+Bits outside the listed fields read 0 and are ignored when written, bits 31:16 of a column count
+included. ``STATUS.done`` and ``STATUS.error`` stay set until the next start. ``STATUS.refused`` is set when a start
 or an MBIST start is ignored, and cleared by the next start or MBIST start that is taken. Memories keep
 their contents through every reset.
 
@@ -499,7 +524,7 @@ Responses
      - OKAY
      - OKAY
      - OKAY
-   * - STATUS, MBIST_FAIL, ELEMENTS, LOG_COUNTn reads
+   * - register reads
      - OKAY
      - OKAY
      - OKAY
@@ -536,14 +561,18 @@ Start rules
 -----------
 
 ``CTRL.start`` during a test or during MBIST, and ``CTRL`` MBIST start during a test or during MBIST, are
-ignored and set ``STATUS.refused``. When start and MBIST start are written together the test starts and
-MBIST is refused.
+ignored and set ``STATUS.refused``. When start and MBIST start are written together the test starts,
+MBIST is refused and ``STATUS.refused`` is set. ``CTRL.abort`` acts only on a running test: while idle,
+during MBIST and in the same write as a start that is taken, it is ignored.
 
 MBIST runs a march over every macro through its BIST port: write 0 ascending; read 0 and write 1
 ascending; read 1 and write 0 ascending; read 0 and write 1 descending; read 1 and write 0 descending;
-read 0 descending. Two-port macros are written through port A and read through port B. MBIST start also
-clears every log count and overflow count, since the march overwrites the logs. At the end
-``STATUS.mbist_done`` is set, with ``MBIST_FAIL`` and ``STATUS.mbist_fail``. Memory contents after MBIST
+read 0 descending. Two-port macros are written through port A and read through port B. An MBIST start
+clears ``STATUS.mbist_done``, ``STATUS.mbist_fail``, ``MBIST_FAIL`` and every log count and overflow
+count, since the march overwrites the logs. It leaves ``STATUS.done``, ``STATUS.error``,
+``STATUS.stopped`` and ``ELEMENTS``, and ``CTRL.start`` leaves the MBIST bits. Neither clears the repair
+queues. At the end ``STATUS.mbist_done`` is set in the cycle in which ``STATUS.mbist_busy`` falls, with
+``MBIST_FAIL`` and ``STATUS.mbist_fail``. Memory contents after MBIST
 are undefined, and the stores must be loaded again.
 
 Resets
@@ -553,7 +582,9 @@ Both resets may be asserted at any time. Each is synchronized to its own clock o
 register changes between clock edges. The minimum length is 8 ``clk`` cycles for ``rst_n`` and 4 ``aclk``
 cycles (8 ``clk`` cycles) for ``axi_rst_n``. The reset takes hold at the fourth ``clk`` (or ``aclk``) edge
 after it is asserted, and is released at the fourth edge after it is released. The AXI slave stops
-taking transfers before the core reset takes hold, and takes them again once the core is out of reset.
+taking transfers before the core reset takes hold, and takes them again once the core is out of reset. A
+transfer that waited through a core reset has its handshake at the first ``aclk`` edge from the seventh
+``clk`` edge after ``rst_n`` rises, which is the seventh or the eighth edge.
 
 .. list-table::
    :header-rows: 1

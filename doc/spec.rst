@@ -201,10 +201,12 @@ Resets
 in its own domain with no asynchronous path, so both edges of a reset reach the logic on clock edges.
 The third stage is the synchronous reset of the registers that drive the flash and fuse ports and the
 macros' control pins. The fourth stage is the asynchronous reset of everything else, one edge later, so
-the logic that feeds a port register is never cleared while that register still samples. The second
-stage of the core's synchronizer gives the AXI slave notice: the slave samples it on ``aclk`` and closes
-its readies, which therefore stay on ``aclk`` registers and are closed before the core reset takes hold,
-whichever ``clk`` edge the reset arrives on. ``test_mode`` bypasses both synchronizers.
+the logic that feeds a port register is never cleared while that register still samples. The first
+stage of the core's synchronizer gives the AXI slave notice three ``clk`` edges before the core reset
+takes hold. The slave samples it on ``aclk``, which can take two of those edges, and closes its readies,
+which therefore stay on ``aclk`` registers and are closed at least one edge before the core reset takes
+hold, whichever ``clk`` edge the reset arrives on. The notice register is the second synchronizer stage
+of that path. ``test_mode`` bypasses both synchronizers.
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles. The core's fourth stage falls at the fourth edge,
 and the AXI side needs up to one ``aclk`` period more to see it and end a pending transfer with SLVERR.
@@ -399,11 +401,14 @@ Fail logger (``fbist_fail_logger``)
   ``ready`` is low during the 256-cycle counter clear after ``test_start``.
 
 Scheduler end of test
-  ``busy`` is high from ``test_start`` until the last read has been logged; ``done`` is a one-cycle pulse
-  at that point.
+  ``busy`` is high from ``test_start`` until the last read has been logged and the loggers' counter clear
+  is complete, which an abort during the clear can reach first; ``done`` is a one-cycle pulse in the first
+  cycle with ``busy`` low. The register file ORs the pulse into ``STATUS.done`` beside its sticky bit, so
+  ``STATUS`` shows done in that cycle too, and builds ``STATUS.mbist_done`` from MBIST's pulse the same
+  way.
 
 Resets
-  ``fbist_reset_sync`` gives ``rst_notice_n`` (second stage), ``rst_early_n`` (third stage) and
+  ``fbist_reset_sync`` gives ``rst_notice_n`` (first stage), ``rst_early_n`` (third stage) and
   ``rst_late_n`` (fourth stage), all changing only on clock edges. Port registers and macro control registers take ``rst_early_n`` (``port_rst_n``)
   as a synchronous reset; everything else takes ``rst_late_n`` on its asynchronous reset pin, one edge
   later. ``test_mode`` passes the raw reset through.
