@@ -58,9 +58,10 @@ module fbist_axi_slave
   logic [1:0]  resp_q;
   logic [31:0] rdata_q;
 
-  // The notice is the first stage of the core's reset synchronizer, three clk edges ahead of the
-  // core reset. An aclk register can take two of them to see it, and the readies still close at
-  // least one edge before the reset takes hold. They stay on aclk registers for the port budget.
+  // The notice is sampled from rst_n beside the core synchronizer's first stage, three clk edges
+  // ahead of the core reset, and this register is its second stage. It can take two of those edges to
+  // see it, and the readies still close at least one edge before the reset takes hold. They stay on
+  // aclk registers for the port budget.
   logic core_open_q;
 
   always_ff @(posedge aclk or negedge rst_n) begin

@@ -14,6 +14,7 @@ module fbist_reset_sync (
   logic stage2_n;
   logic stage3_n;
   logic stage4_n;
+  logic notice_n;
 
   always_ff @(posedge clk) begin
     stage1_n <= rst_in_n;
@@ -22,8 +23,14 @@ module fbist_reset_sync (
     stage4_n <= stage3_n;
   end
 
+  // The notice has a first stage of its own beside stage 1, so every stage of the chain feeds only
+  // the next. Its second stage is the reader's register.
+  always_ff @(posedge clk) begin
+    notice_n <= rst_in_n;
+  end
+
   // scan controls the resets directly
-  assign rst_notice_n = test_mode ? rst_in_n : stage1_n;
+  assign rst_notice_n = test_mode ? rst_in_n : notice_n;
   assign rst_early_n = test_mode ? rst_in_n : stage3_n;
   assign rst_late_n = test_mode ? rst_in_n : stage4_n;
 

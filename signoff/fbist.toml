@@ -57,7 +57,7 @@ reason = "the scan flops are swapped in and stitched into 16 chains in the layou
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous and enters the core through u_core_reset, four flops on clk that change only on clock edges. The AXI slave samples the first flop on aclk, which shares the edges of clk, as the notice that closes its readies, so that register is a second synchronizer stage"
+reason = "rst_n is asynchronous and enters the core through u_core_reset, four flops on clk that change only on clock edges, and the AXI slave's notice through a fifth flop on clk beside the first, whose second stage is the slave's register on aclk, which shares the edges of clk"
 
 [[crossing]]
 scheme = "synchroniser"
