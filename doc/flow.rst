@@ -435,6 +435,15 @@ pin of the net inside the window; a pin that no step can bring in is listed and 
 advance after it (the new wires without parasitics). The hold repair that follows sees the new clock
 arrivals.
 
+The round then holds the registers' clock pins to 140 ps of slew at the typical corner on sign-off's
+extraction, against sign-off's 150 ps. The tree stage sizes the leaves on placement estimates, which
+take a leaf's pins on both sides of a macro as close: on one layout a leaf whose pins span 240 um was
+routed round the macro on 1,193 um of wire and read 0.21 ns. Such a leaf is sized up as in the tree stage
+(``sg13g2_buf_4``, ``_8``, ``_16``). One still over at the largest size hands its loads beyond the widest
+gap between them, along their longer axis, to an ``sg13g2_buf_4`` at their centroid, and its own net takes
+the trunk's wide rule. A copy of the leaf beside it would add a ninth load to its stage-2 driver.
+``6_eco_leaves.txt`` lists what was done.
+
 The round's first reading must equal sign-off's within 5 ps for hold and 15 ps for setup, or it stops. At
 130 MHz an SRAM output sets the worst setup path, and the round computes a slower edge at a 512x64 store's
 ``A_DOUT`` than sign-off from the same Liberty and SPEF (0.136 against 0.100 ns), so that path reads 10 ps

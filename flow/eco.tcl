@@ -267,6 +267,58 @@ dict for {clock_pin advance} [sram_clock_advance] {
 }
 close $sram_steps
 
+# register clock pins
+# Sign-off's clocks check holds every register's clock pin to 150 ps of slew at the typical corner,
+# and the timing folders below do not list it. A leaf whose routed net detours round a macro can pass
+# the tree stage's estimate and still miss it: clk_leaf_573 read 0.21 ns on 1,193 um of wire where its
+# pins span 240 um. The leaves are sized up as in the tree stage, here to 140 ps on sign-off's
+# parasitics, before the repairs below time the new clock arrivals.
+source flow/clock_tree.tcl
+set leaf_slew 0.140
+set leaf_report [open $reports/${stage}_leaves.txt w]
+size_leaves func_typical $leaf_report
+
+# A leaf still over at the largest size hands the loads beyond the widest gap along their longer
+# axis, which is where the macro lies, to a buffer of their own at their centroid. A copy of the
+# leaf beside it would add a load to a stage-2 driver that already drives eight. The leaf's net then
+# drives a buffer and takes the trunk's wide rule.
+foreach inst [$block getInsts] {
+  if {![regexp {^a?clk_leaf_\d+$} [$inst getName]]} continue
+  set leaf_net [[$inst findITerm X] getNet]
+  if {[load_slew $leaf_net func_typical] <= $leaf_slew} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$leaf_net getName]] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
+  }
+  if {[llength $loads] < 2} { error "leaf [$inst getName] has [llength $loads] loads" }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $loads]
+  set cut 1
+  for {set index 2} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    set widest [expr {[lindex $sorted $cut $axis] - [lindex $sorted [expr {$cut - 1}] $axis]}]
+    if {$gap > $widest} { set cut $index }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  set place [expr {[lindex [$inst getLocation] $axis] / double($dbu)}]
+  set far [expr {abs($place - [lindex $low end $axis]) > abs($place - [lindex $high 0 $axis]) ? $low : $high}]
+  set spot [list [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]]
+  set buffer [insert_buffer -buffer_cell $leaf_cell -load_pins [lmap load $far {lindex $load 2}] \
+    -buffer_name [$inst getName]_far -net_name [$inst getName]_far -location $spot]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set_dont_touch [$buffer getName]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  $leaf_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+  puts $leaf_report "leaf [$inst getName]: [llength $far] of [llength $loads] loads behind [$buffer getName] across the gap"
+}
+close $leaf_report
+
 # Sign-off times the slow corner with 12% more wire capacitance than the nominal rules of the
 # estimates, so slew and capacitance keep a margin of 15% here.
 repair_design -slew_margin 15 -cap_margin 15
