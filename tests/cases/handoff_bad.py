@@ -41,7 +41,9 @@ def abstract(text):
     if not (size and outline):
         raise SystemExit("handoff_bad: no SIZE or OVERLAP outline in the abstract")
     keepout = f"{outline.group(1)} 0 {size.group(1)} {outline.group(2)}"
-    return text.replace("    LAYER Metal3 ;\n", f"    LAYER Metal3 ;\n     RECT  {keepout} ;\n", 1)
+    pins, obstructions = text.split("  OBS\n", 1)
+    closed = obstructions.replace("    LAYER Metal3 ;\n", f"    LAYER Metal3 ;\n     RECT  {keepout} ;\n", 1)
+    return pins + "  OBS\n" + closed
 
 
 rewrite(f"{design}.lef", abstract)
