@@ -12,8 +12,9 @@ the plan for release 1.3's 130 MHz grade, and rows 49 to 60 from faults that its
 66 come from a read of the plan for release 1.4's spare cells, and rows 67 to 73 from faults that its work
 found. Rows 74 to 81 come from release 1.5's metal-only ECO. Rows 82 to 86 come from a read of the plan
 for release 1.6's clock power recovery, and rows 87 to 95 from faults that its work found. Rows 96 to 100
-come from a read of the plan for release 1.7's square derivative, and the rows after them from faults that
-its work found.
+come from a read of the plan for release 1.7's square derivative, and rows 101 to 108 from faults that
+its work found. Rows 109 to 113 come from release 1.7's RTL, hand-off and sign-off configurations read
+against the interface and the requirements, and release 1.8 carries their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -861,3 +862,52 @@ its work found.
      - The square's ``aclk`` and ``axi_rst_n`` pins stand 40 um east of the column, as in the main layout, and
        the test pins 30 um east of those.
      - ``make check_clock`` (trunk width) on the square
+   * - 109
+     - At the end of every test ``STATUS`` read 0x00 (0x80 after a stop) for one cycle: the scheduler drops
+       ``busy`` as it pulses ``done``, and the register file took the pulse into its sticky bit an edge
+       later. With all banks, ``ADDR_RANGE`` 32E032DD and one READ element, the read with its handshake
+       13 edges after the last command hit that cycle. A driver that polls until busy is 0 and then tests
+       done takes a finished test for one that never ran. MBIST's two bits are built the same way.
+     - major
+     - The register file ORs each unit's done pulse into ``STATUS.done`` and ``STATUS.mbist_done`` beside
+       the sticky bits.
+     - test=stop_on_fail (STATUS read back to back at four ``aclk`` offsets after an END, an abort and a
+       stop); test=mbist reads the same around MBIST's end, where no read can sample the gap
+   * - 110
+     - With ``rst_n`` falling in the cycle after an ``aclk`` edge E and a read offered in the same cycle, the
+       slave raised ``s_axi_arready`` at E + 2 and took the read at E + 4, the edge at which the core reset
+       takes hold, and answered SLVERR. Its notice came from the synchronizer's second stage, two ``clk``
+       edges ahead of the core reset, and an ``aclk`` register can need both of them to see it.
+     - major
+     - The notice is the synchronizer's first stage, three edges ahead, so the readies close at least one
+       edge before the core reset takes hold.
+     - a monitor in every run (no AW, W or AR handshake from the fourth ``clk`` edge after ``rst_n`` falls
+       to the fourth after it rises); test=reset_core offers a read and a write of PULSE as ``rst_n``
+       falls on either ``clk`` phase
+   * - 111
+     - An abort during the counter clear ended the test after the 16-cycle drain while the loggers' 256-cycle
+       clear ran on. ``STATUS.busy`` fell, a column-count write was answered OKAY and the clear dropped it,
+       and reads returned the last test's counts until the clear reached them.
+     - major
+     - The scheduler's drain also waits for the loggers' ready, so an aborted test ends once the clear is
+       complete.
+     - test=stop_on_fail (abort at start + 8, busy checked until the clear ends, then a write and two reads
+       of bank 0 column F8)
+   * - 112
+     - The hand-off abstract closed Metal1 to TopMetal1 over the fuse keep-out, so the chip could not place
+       the fuse bank there, and the reading check passed only on a closed corner. Once the check looked at
+       the flattened GDS too, it found the block itself drawing into the keep-out: cell wells and implants
+       0.24 um past the rows' ends, and in the main outline the first row above the keep-out with its
+       Metal1 rail straddling the edge, and the die boundary over the corner.
+     - major
+     - The abstract is cut back to the keep-out and gives the outline on OVERLAP. The rows stop a site
+       short of the keep-out, the main outline cuts the row above it as the square does, and the GDS draws
+       the die boundary without the keep-out.
+     - ``abstract_keepout`` of the hand-off's reading check (any obstruction, pin or shape of any layer in
+       the keep-out, and the OVERLAP outline) on both outlines; ``make handoff_bad``
+   * - 113
+     - The reset crossings' reasons in all six sign-off configurations gave three-stage synchronizers,
+       where both have four.
+     - minor
+     - The reasons give four stages and the slave's notice register on the first.
+     - ``check_configs`` (the six configurations alike)

@@ -39,7 +39,7 @@ points, and ``scripts/check_floorplan.tcl`` fails outside 51% to 53% and on any 
    * - figure
      - value
    * - standard cells, flops as scan flops
-     - 634,904 um2
+     - 634,744 um2
    * - macros (13)
      - 1,124,282 um2
    * - die
@@ -49,9 +49,9 @@ points, and ``scripts/check_floorplan.tcl`` fails outside 51% to 53% and on any 
    * - keep-out
      - x >= 1930.08 um, y <= 378.00 um
    * - utilization at the floorplan
-     - 52.03% of the core less the keep-out, 49.49% of the core
+     - 52.02% of the core less the keep-out, 49.49% of the core
    * - utilization after placement
-     - 53.51% of the core less the keep-out, 50.91% of the core
+     - 54.27% of the core less the keep-out, 51.63% of the core
 
 The keep-out is one fifth of the die width by one quarter of its height, rounded outwards to the site and
 row grid. It holds no rows, a placement blockage covers it, and every routing layer from Metal1 to

@@ -204,10 +204,12 @@ Results
 
 ``make handoff`` on a clean checkout of release 1.0 (commit 4545674), after ``make signoff`` and the
 read element's power runs at the slow and fast corners there, passed all 20 checks
-(``runs/11_release.rst``). The table gives that run's readings. Release 1.2's hand-off from a clean checkout of 7bc9398 passed the
+(``runs/11_release.rst``). Release 1.2's hand-off from a clean checkout of 7bc9398 passed the
 same 20 checks (``runs/16_release_1_2.rst``). Release 1.4's hand-off, with the views of both grades, from a
 clean checkout of 79b4d45 passed 24 checks and wrote 30 files (``runs/23_release_1_4.rst``); its release
-notes say what changed for the chip (``doc/release_notes.rst``).
+notes say what changed for the chip (``doc/release_notes.rst``). Release 1.8's hand-offs, from the clean
+checkout of bf4b530 after its sign-offs, passed 24 checks each and wrote 31 files; the table gives the main
+layout's readings from that run (``runs/30_release_1_8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +219,19 @@ notes say what changed for the chip (``doc/release_notes.rst``).
    * - outline
      - 2412.96 x 1508.22 um in both the LEF and the GDS
    * - pins
-     - 955 signal pins and 10 taps (VDD, VSS), each drawn and labelled in the GDS
+     - 955 signal pins and 2 supply pins (VDD, VSS) with 10 taps, each drawn and labelled in the GDS
    * - blockages
-     - Metal1 to TopMetal1 closed, TopMetal2 open, no drawn metal outside the abstract
+     - Metal1 to TopMetal1 closed over the block, TopMetal2 open, no drawn metal outside the abstract
    * - keep-out
-     - x from 1930.37 um, y to 377.06 um, blocked on Metal1 to TopMetal1
+     - x from 1930.08 um, y to 378.00 um, free on every layer of the LEF and the GDS, outside the OVERLAP
+       outline
    * - constraints
      - 2887 (func) and 2886 (shift) plain commands, 955 ports named, clocks ``clk`` and ``aclk``
    * - timing views
      - 955 pins each, 951 port delays matched by arcs in the functional views and 935 in the shift
-       views, mean clock-to-output 1.41, 2.10 and 3.31 ns from fast to slow
+       views, mean clock-to-output 1.675, 2.485 and 3.926 ns from fast to slow
    * - parasitics
-     - 37,823 nets in each SPEF, none missing or unknown to the netlist
+     - 37,114 nets in each SPEF, none missing or unknown to the netlist
    * - activity
      - every pin annotated at each corner
 

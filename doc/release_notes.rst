@@ -1,3 +1,24 @@
+Release 1.8
+-----------
+
+Release 1.8 is a new full-layer revision of both layouts, the main one and the square derivative, with
+three repairs of the RTL and an abstract that leaves the fuse keep-out to the chip. The ports, the
+register map, the outlines, the pins and the tap places are release 1.7's. For the chip:
+
+- Function: ``STATUS.done`` (and ``STATUS.mbist_done``) is set in the cycle in which ``STATUS.busy``
+  (``STATUS.mbist_busy``) falls, so a poll that waits for busy to fall and then tests done in the same word
+  is correct; in release 1.7 one cycle read neither. An abort during the 256-cycle counter clear now ends
+  the test only once the clear is complete, so a column count written after the end is kept. The AXI
+  slave no longer takes a transfer at the ``clk`` edge at which a core reset takes hold: such a transfer
+  now waits and is answered OKAY after the reset. Drivers written to the interface document need no
+  change.
+- Abstract: the keep-out is free on every layer, and the LEF gives the block's outline, the rectangle less
+  the keep-out, on the OVERLAP layer. The GDS draws nothing in the keep-out, its die boundary included.
+  ``SIZE``, the pins and the taps are release 1.7's.
+- Masks: every mask changes in both layouts.
+- Timing views, power and insertion delays: written again (figures in the integration notes and the
+  hand-off's ``insertion.txt``).
+
 Release 1.7
 -----------
 

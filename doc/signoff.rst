@@ -340,7 +340,7 @@ earlier draw are no longer drawn, and they are listed by their change.
    * - 21 (22 from release 1.5's draw on)
      - ``g_lane[1].u_lane.element_d4`` never reset
      - equivalent, shown below
-   * - 92 (94 from release 1.6's draw, after the SRAM read-word gates)
+   * - 92 (94 from release 1.6's draw, after the SRAM read-word gates, and 95 from release 1.8's)
      - ``u_mbist.done_q`` never reset
      - equivalent under the minimum reset length, shown below
    * - 106
@@ -475,8 +475,8 @@ mutant apart.
 MBIST done pulse without a reset (92)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``done_q`` is a one-cycle pulse of ``finish``, and its only reader is ``mbist_done_q`` in the register
-file, which the same reset clears:
+``done_q`` is a one-cycle pulse of ``finish``. The register file reads it into ``mbist_done_q``, which the
+same reset clears, and ORs it into ``STATUS.mbist_done`` beside that bit:
 
 .. code-block:: systemverilog
 
@@ -485,8 +485,9 @@ file, which the same reset clears:
        done_q <= finish;
 
 While the reset is low ``state_q`` is ``IDLE``, so ``finish`` is 0 and the unreset ``done_q`` falls at
-the first edge inside the reset. The register file sees ``mbist_done`` only after its own reset ends, by
-which time both designs hold 0. The mutant differs only for a raw reset in test mode that contains no
+the first edge inside the reset. The register file's bit and any ``STATUS`` read see ``mbist_done`` only
+after the core reset ends, since the slave takes no transfer while the core is in reset, and by then
+both designs hold 0. The mutant differs only for a raw reset in test mode that contains no
 rising ``clk`` edge, which the minimum length of 8 cycles excludes.
 
 The stop-on-fail ECO
