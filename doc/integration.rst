@@ -21,51 +21,52 @@ clock's insertion delay to balance its own tree against the block. The table giv
 time 0, to the flop clock pins (7,145 on ``clk`` and 103 on ``aclk``): the mean, and the earliest and
 latest flop. Each corner was timed in a session of its own with the functional constraints, their
 driving cell at the port, and sign-off's extracted parasitics of that corner, midway between the early
-and late arrival. The figures of release 1.6's layout come from ``make insertion`` on that layout (final
-DEF MD5 ``26704b9eb1901978630fdac76616c6c4``) with the parasitics of its release sign-off run, and the
-hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on ``clk`` and run
-ahead of the flops, at 1.479 ns (slow), 0.967 ns (typical) and 0.683 ns (fast) on average.
+and late arrival. The figures come from ``make insertion`` on release 1.8's layouts (final DEF MD5
+``c8f174ebc36fd65135f4e8a672d123b3`` for the main layout) with the parasitics of their release sign-off
+runs, and each hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on
+``clk`` and run ahead of the flops, at 1.735 ns (slow), 1.128 ns (typical) and 0.794 ns (fast) on
+average in the main layout.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - release 1.6, mean
-     - release 1.6, earliest to latest flop
+     - main layout, mean
+     - main layout, earliest to latest flop
      - square derivative, mean
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.425 ns
-     - 2.119 to 2.625 ns
-     - 2.805 ns
+     - 2.675 ns
+     - 2.467 to 2.977 ns
+     - 2.783 ns
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.529 ns
-     - 1.309 to 1.661 ns
-     - 1.789 ns
+     - 1.687 ns
+     - 1.516 to 1.908 ns
+     - 1.767 ns
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.030 ns
-     - 0.850 to 1.155 ns
-     - 1.221 ns
+     - 1.138 ns
+     - 0.973 to 1.302 ns
+     - 1.204 ns
    * - ``aclk``
      - slow, 1.08 V, 125 C
-     - 2.424 ns
-     - 2.369 to 2.457 ns
-     - 2.748 ns
+     - 2.598 ns
+     - 2.565 to 2.648 ns
+     - 2.688 ns
    * - ``aclk``
      - typical, 1.20 V, 25 C
-     - 1.555 ns
-     - 1.510 to 1.576 ns
-     - 1.755 ns
+     - 1.661 ns
+     - 1.641 to 1.689 ns
+     - 1.716 ns
    * - ``aclk``
      - fast, 1.32 V, -40 C
-     - 1.091 ns
-     - 1.048 to 1.105 ns
-     - 1.226 ns
+     - 1.161 ns
+     - 1.141 to 1.179 ns
+     - 1.196 ns
 
-The last column is the square derivative's, from ``make insertion OUTLINE=square`` on its release layout (final DEF MD5 ``4f302dea73920c1c8cd3e47cc6bea7d0``) with the parasitics of its sign-off from a clean checkout of 5f68946. Its earliest to latest flop spread is 2.573 to 2.954 ns at slow and 1.064 to 1.312 ns at fast, and its SRAM clock pins run at 1.930, 1.240 and 0.864 ns on average.
+The last column is the square derivative's, from ``make insertion OUTLINE=square`` on its release layout (final DEF MD5 ``36226d4c63c58f5bb1aea1c9c083a75c``) with the parasitics of its sign-off from the same clean checkout. Its earliest to latest flop spread is 2.542 to 3.076 ns at slow and 0.973 to 1.328 ns at fast, and its SRAM clock pins run at 1.934, 1.244 and 0.870 ns on average.
 
 Resets
 ------
@@ -130,9 +131,8 @@ corner, and at 130 MHz at the typical and fast corners and under the MBIST march
 times 1.25). The last columns give the least TopVia2 cuts and TopMetal2 width that carry the largest of
 the 130 MHz figures under the same derating as the block's grid (60% of the LEF's DC limit, then 70% of
 that: 4.2 mA a cut and 6.72 mA/um); a chip that runs the block at 115 MHz only may size from the first
-column the same way. A strap that feeds several taps must carry their sum. At 130 MHz every tap needs
-more than the notes of releases 1.0 to 1.2 gave: the south taps 5 cuts and 2.81 um or 2.80 um (4 cuts
-and 2.44 um before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
+column the same way. A strap that feeds several taps must carry their sum. The fast corner sets every
+tap's figure in the main layout but north 3's, which the MBIST march sets.
 
 .. list-table::
    :header-rows: 1
@@ -149,65 +149,65 @@ and 2.44 um before), and north 3 5 cuts and 2.60 um, set by the MBIST march.
    * - north 1
      - 382.24, 1498.22
      - 422.24, 1498.22
-     - 15.71
-     - 17.75
-     - 19.64
-     - 17.24
+     - 14.66
+     - 16.57
+     - 18.31
+     - 13.95
      - 5
-     - 2.92
+     - 2.72
    * - north 2
      - 1186.72, 1498.22
      - 1226.72, 1498.22
-     - 9.76
-     - 11.03
-     - 12.17
-     - 11.85
+     - 8.95
+     - 10.12
+     - 11.15
+     - 9.46
      - 3
-     - 1.81
+     - 1.66
    * - north 3
      - 1990.72, 1498.22
      - 2030.72, 1498.22
-     - 11.80
-     - 13.35
-     - 14.80
-     - 17.50
-     - 5
-     - 2.60
+     - 11.44
+     - 12.93
+     - 14.34
+     - 14.40
+     - 4
+     - 2.14
    * - south 1
      - 462.40, 10.00
      - 502.40, 10.00
-     - 15.14
-     - 17.11
-     - 18.89
-     - 12.52
+     - 14.20
+     - 16.05
+     - 17.69
+     - 10.22
      - 5
-     - 2.81
+     - 2.63
    * - south 2
      - 1427.68, 10.00
      - 1467.68, 10.00
-     - 15.12
-     - 17.09
-     - 18.85
-     - 14.62
+     - 14.04
+     - 15.88
+     - 17.48
+     - 11.90
      - 5
-     - 2.80
+     - 2.60
 
-The five taps of a rail together carry 66.1 mA at 115 MHz and 74.8 mA at 130 MHz at typical, and
-82.6 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``).
+The five taps of a rail together carry 62.0 mA at 115 MHz and 70.1 mA at 130 MHz at typical, and
+77.4 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``).
 
 Straps over a VDD and VSS pair run side by side. The kit's recommended rule TM2.bR asks for 5 um between
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um (2 um
 otherwise, TM2.b). With the taps of a pair 40 um apart, two equal straps over them can each be up to
 35 um wide.
 
-The block's own static drop, with its taps held at the supply, is at most 0.41% of the supply at the
-workload at 115 MHz (4.91 mV, VSS) and 0.51% at 1.25 times, and 0.46% (5.55 mV) and 0.58% at 130 MHz;
-at the fast corner at 130 MHz 0.46% and 0.58% of 1.32 V. The chip's own drop from its supply to the taps
+The block's own static drop, with its taps held at the supply, is at most 0.40% of the supply at the
+workload at 115 MHz (4.77 mV) and 0.50% at 1.25 times, and 0.45% (5.40 mV) and 0.56% at 130 MHz; at
+the fast corner at 130 MHz 0.45% and 0.56% of 1.32 V. The chip's own drop from its supply to the taps
 adds to these figures. If the chip holds the block's cells to the specification's 2% from its own supply,
 its grid up to the taps may take about 1.4% of the supply at 1.25 times the 130 MHz workload (1.5% at
 115 MHz).
 
-The block's power during the peak workload, from the sign-off command's power analysis of the routed
+The main layout's power during the peak workload, from the sign-off command's power analysis of the routed
 netlist with extracted parasitics (``make power_read`` with ``POWER_CORNER``, and ``POWER_GRADE=130``
 for the 130 MHz rows, whose workload runs at 7.692 ns):
 
@@ -223,43 +223,43 @@ for the 130 MHz rows, whose workload runs at 7.692 ns):
    * - 115 MHz
      - slow, 125 C
      - 1.08 V
-     - 53.15 mW
-     - 14.34 mW
+     - 50.03 mW
+     - 12.38 mW
      - 1.50 mW
    * - 115 MHz
      - typical, 25 C
      - 1.20 V
-     - 63.49 mW
-     - 17.77 mW
+     - 59.56 mW
+     - 15.21 mW
      - 1.55 mW
    * - 115 MHz
      - fast, -40 C
      - 1.32 V
-     - 77.18 mW
-     - 21.86 mW
+     - 72.32 mW
+     - 18.55 mW
      - 2.10 mW
    * - 130 MHz
      - slow, 125 C
      - 1.08 V
-     - 60.07 mW
-     - 16.21 mW
+     - 56.55 mW
+     - 13.99 mW
      - 1.70 mW
    * - 130 MHz
      - typical, 25 C
      - 1.20 V
-     - 71.77 mW
-     - 20.09 mW
+     - 67.33 mW
+     - 17.19 mW
      - 1.75 mW
    * - 130 MHz
      - fast, -40 C
      - 1.32 V
-     - 87.24 mW
-     - 24.71 mW
+     - 81.75 mW
+     - 20.97 mW
      - 2.38 mW
 
-At the typical corner MBIST over all 13 SRAMs draws 60.82 mW at 115 MHz and 68.75 mW at 130 MHz. The
-program element and scan shift were last measured on release 1.2's layout (29.8 mW and 25.5 mW, scan
-shift at 25 MHz at both grades).
+At the typical corner MBIST over all 13 SRAMs draws 61.82 mW at 115 MHz and 69.88 mW at 130 MHz, the
+program element 28.56 mW and 32.28 mW, and scan shift at 25 MHz 25.21 mW at both grades. The figures are
+the main layout's; the square's are in ``doc/power.rst``.
 
 130 MHz grade
 -------------
@@ -297,7 +297,7 @@ holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every cl
 Square derivative
 -----------------
 
-Release 1.7's derivative is the same block, netlist and function in a square outline of 1908.00 x
+The square derivative (release 1.7, laid out again in release 1.8) is the same block, netlist and function in a square outline of 1908.00 x
 1908.90 um for a chip that gives the block a square slot beside its flash array. Everything above holds
 for it but what this section names. Its hand-off is built by ``make handoff OUTLINE=square`` from its own
 layout and sign-off (``build/fbist-square/handoff``), with the same file names as the main layout's.
@@ -310,15 +310,14 @@ layout and sign-off (``build/fbist-square/handoff``), with the same file names a
   ``rst_n`` at the middle of the north edge (953.76 um) with ``aclk``, ``axi_rst_n`` and the test pins west
   of them. Every port has the names, layers and directions of the main layout's abstract (``make
   views_compare OUTLINE=square``).
-- Clocks: the insertion delays are in the table of section Clocks. They are 0.26 to 0.38 ns longer than the main layout's, since the clock pins at the middle of the north edge lie 1,800 um from the lane band against 1,400 um, so a chip that takes both layouts balances its tree to each. ``aclk`` stays within 100 ps of ``clk`` (-19 ps slow, +25 ps fast).
-- Timing views: every arc of the main layout's nine views (``func``, ``shift`` and ``func_130`` at three corners) is kept and none is new; values differ by up to 1.45 ns at slow (``fuse_data[4]`` clock-to-output, from the larger insertion delay and the fuse port's longer paths), and the abstract's 957 pins keep the main layout's names, directions, uses and layers (``make views_compare OUTLINE=square`` against release 1.7's main hand-off).
+- Clocks: the insertion delays are in the table of section Clocks. They are 0.03 to 0.11 ns longer than the main layout's, since the clock pins at the middle of the north edge lie 1,800 um from the lane band against 1,400 um, so a chip that takes both layouts balances its tree to each. ``aclk`` stays within 100 ps of ``clk`` in our clock check (-83 ps slow, -7 ps fast); the means in the table differ by 95 ps at slow and 8 ps at fast.
+- Timing views: in release 1.7 every arc of the main layout's nine views (``func``, ``shift`` and ``func_130`` at three corners) was kept and none was new, with values up to 1.45 ns apart at slow, and the abstract's 957 pins kept the main layout's names, directions, uses and layers (``make views_compare OUTLINE=square``). Release 1.8's views were not compared.
 
 The taps stand at the same fractions of the width as in the main layout, VDD 40 um west of VSS, 20 x 20 um
 on TopMetal1. The table gives each tap's larger rail's current at 1.25 times the power, as for the main
 layout, from our EM check of the power runs on the release layout (final DEF MD5
-``4f302dea73920c1c8cd3e47cc6bea7d0``), and the least TopVia2 cuts and TopMetal2 width that carry the
-largest 130 MHz figure under the same derating (4.2 mA a cut, 6.72 mA/um). North 1 and south 1 need 5
-cuts, as in the main layout, and north 3 5 cuts and 2.70 um, set by the MBIST march.
+``36226d4c63c58f5bb1aea1c9c083a75c``), and the least TopVia2 cuts and TopMetal2 width that carry the
+largest 130 MHz figure under the same derating (4.2 mA a cut, 6.72 mA/um).
 
 .. list-table::
    :header-rows: 1
@@ -335,50 +334,50 @@ cuts, as in the main layout, and north 3 5 cuts and 2.70 um, set by the MBIST ma
    * - north 1
      - 298.00, 1898.90
      - 338.00, 1898.90
-     - 14.49
-     - 16.39
-     - 18.14
-     - 18.51
+     - 14.61
+     - 16.53
+     - 18.29
+     - 14.95
      - 5
-     - 2.75
+     - 2.72
    * - north 2
      - 934.00, 1898.90
      - 974.00, 1898.90
-     - 10.40
-     - 11.76
-     - 13.00
-     - 13.03
+     - 10.78
+     - 12.19
+     - 13.49
+     - 10.64
      - 4
-     - 1.94
+     - 2.01
    * - north 3
      - 1570.00, 1898.90
      - 1610.00, 1898.90
-     - 11.04
-     - 12.48
-     - 13.85
-     - 18.17
-     - 5
-     - 2.70
+     - 11.06
+     - 12.50
+     - 13.88
+     - 14.64
+     - 4
+     - 2.18
    * - south 1
      - 361.60, 10.00
      - 401.60, 10.00
-     - 14.59
-     - 16.49
-     - 18.19
-     - 12.72
+     - 14.76
+     - 16.69
+     - 18.41
+     - 10.33
      - 5
-     - 2.71
+     - 2.74
    * - south 2
      - 1124.80, 10.00
      - 1164.80, 10.00
-     - 11.85
-     - 13.40
-     - 14.79
-     - 12.26
+     - 11.88
+     - 13.42
+     - 14.82
+     - 9.86
      - 4
-     - 2.20
+     - 2.21
 
-At 1.25 times the 130 MHz workload the block's own static drop is 0.45% (0.36% at the workload's own 65.61 mW) at the typical corner,
+At 1.25 times the 130 MHz workload the block's own static drop is 0.46% (0.37% at the workload's own 66.39 mW) at the typical corner,
 within the 0.6% that the chip's 1.4% up to the taps leaves it (``make check_ir_share``).
 
 Release 1.6

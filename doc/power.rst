@@ -1284,3 +1284,41 @@ deeper, with the clock pin 1,800 um from the lane band. The figures come from th
 sign-off of 5f68946, ``make power_split`` there at both grades, and the power runs on the same layout
 (final DEF MD5 ``4f302dea73920c1c8cd3e47cc6bea7d0``). The tap currents and the TopVia2 and TopMetal2 that each tap needs are in the
 integration notes (section Square derivative).
+
+Release 1.8
+-----------
+
+Release 1.8 lays both outlines out again from the repaired RTL, with the grids, taps and supply pins of
+release 1.7. Its netlist has 25,484 cells against 25,896, and the main layout's clock network draws
+1.29 mW more at 115 MHz, within the bound of 15.8 mW but over the aim of 15.0 mW. The figures come from
+the clean checkout's sign-offs of bf4b530, ``make power_split`` there, and the power runs on the same
+layouts (final DEF MD5 ``c8f174ebc36fd65135f4e8a672d123b3`` for the main layout and ``36226d4c63c58f5bb1aea1c9c083a75c`` for
+the square).
+
+.. list-table::
+   :header-rows: 1
+
+   * - typical unless named (sign-off's reading)
+     - main layout
+     - square
+   * - workload, 115 MHz: slow / typical / fast (mW)
+     - 50.03 / 59.56 / 72.32
+     - 49.25 / 58.73 / 71.45
+   * - workload, 130 MHz: slow / typical / fast (mW)
+     - 56.55 / 67.33 / 81.75
+     - 55.66 / 66.39 / 80.76
+   * - clock network, 115 / 130 MHz (mW)
+     - 15.21 / 17.19
+     - 15.21 / 17.19
+   * - MBIST, program at 115 / 130 MHz, scan shift (mW)
+     - 61.82 / 69.88, 28.56 / 32.28, 25.21
+     - 62.17 / 70.28, 28.70 / 32.44, 25.10
+   * - static drop, 115 MHz; 130 MHz; 1.25 times 130 MHz
+     - 0.40%; 0.45%; 0.56%
+     - 0.33%; 0.37%; 0.46%
+   * - EM at 1.25 times 130 MHz, typical / fast: Metal1, Metal5, TopMetal1
+     - 48.6% / 53.3%, 46.9% / 51.7%, 9.2% / 10.2%
+     - 62.7% / 68.8%, 50.1% / 55.3%, 9.2% / 10.2%
+
+The drop stays within the block's share of 0.6% at 1.25 times the 130 MHz workload (``make
+check_ir_share``: 0.450% at its own power within 0.48% on the main layout, 0.369% on the square).

@@ -610,3 +610,45 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 735,587
      - ``29_release_1_7.rst``
+   * - release 1.8 main layout, first whole run (notice from the synchronizer's first stage)
+     - 3b44265
+     - whole sign-off of ``fbist``, stopped after ``crossings`` failed (stage 1 feeds two flops)
+     - +0.520 (130 MHz, sign-off's slack check beforehand)
+     - 0
+     - +0.0044
+     - 
+     - 
+     - 
+     - ``30_release_1_8.rst``
+   * - release 1.8 main layout, notice on a flop of its own
+     - 1f44535
+     - whole sign-off of ``fbist``, stopped after ``clocks`` failed (206 ps of slew at a lane flop)
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``30_release_1_8.rst``
+   * - release 1.8 main layout, clean checkout, with ``--record``
+     - bf4b530
+     - whole sign-off of ``fbist`` and ``fbist-130``, SIGNOFF PASS; own checks all passed but the spare
+       report (346.5 um reach)
+     - +1.672 (115 MHz), +0.669 (130 MHz)
+     - 0
+     - +0.0102
+     - 0
+     - 0 (deck)
+     - 739,508
+     - ``30_release_1_8.rst``
+   * - release 1.8 square, the same clean checkout, with ``--record``
+     - bf4b530
+     - whole sign-off of ``fbist-square`` and ``fbist-square-130``, SIGNOFF PASS; own checks all passed but
+       the skew check (flash input -33 ps) and the spare report (394.8 um reach)
+     - +1.802 (115 MHz), +0.799 (130 MHz)
+     - 0
+     - +0.0077
+     - 
+     - 0 (deck)
+     - 735,463
+     - ``30_release_1_8.rst``

@@ -1,52 +1,52 @@
 name,figure,value
 fbist,bench_compare_bits_per_cycle,512
 fbist,bench_cycles,8192
-fbist,bench_mbist_end_ns,276366
-fbist,bench_mbist_start_ns,232896
+fbist,bench_mbist_end_ns,276279
+fbist,bench_mbist_start_ns,232809
 fbist,bench_program_end_ns,46800.8
 fbist,bench_program_start_ns,46244.4
 fbist,bench_shift_end_ns,293277
 fbist,bench_shift_start_ns,173297
 fbist,bench_workload_end_ns,77059.4
 fbist,bench_workload_start_ns,5795.22
-fbist,cell_area_um2,735587
+fbist,cell_area_um2,739508
 fbist,compare_gbps,58.8844
 fbist,core_area_um2,3.5546e+06
 fbist,die_area_um2,3.63927e+06
-fbist,excepted_endpoints,12
+fbist,excepted_endpoints,14
 fbist,exceptions,8
-fbist,hold_slack_ns,0.010838
+fbist,hold_slack_ns,0.010227
 fbist,max_delays_ns,26.085
 fbist,period_ns,8.695
-fbist,power_mw,58.0703
-fbist,setup_slack_ns,1.61819
-fbist,synth_cells,25896
-fbist,timed_endpoints,37244
-fbist,wire_length_um,3.44127e+06
+fbist,power_mw,59.5649
+fbist,setup_slack_ns,1.67164
+fbist,synth_cells,25484
+fbist,timed_endpoints,37299
+fbist,wire_length_um,3.55301e+06
 fbist-130,bench_compare_bits_per_cycle,512
 fbist-130,bench_cycles,8192
-fbist-130,bench_mbist_end_ns,276366
-fbist-130,bench_mbist_start_ns,232896
+fbist-130,bench_mbist_end_ns,276279
+fbist-130,bench_mbist_start_ns,232809
 fbist-130,bench_program_end_ns,46800.8
 fbist-130,bench_program_start_ns,46244.4
 fbist-130,bench_shift_end_ns,293277
 fbist-130,bench_shift_start_ns,173297
 fbist-130,bench_workload_end_ns,77059.4
 fbist-130,bench_workload_start_ns,5795.22
-fbist-130,cell_area_um2,735587
+fbist-130,cell_area_um2,739508
 fbist-130,compare_gbps,66.5627
 fbist-130,core_area_um2,3.5546e+06
 fbist-130,die_area_um2,3.63927e+06
-fbist-130,excepted_endpoints,12
+fbist-130,excepted_endpoints,14
 fbist-130,exceptions,8
-fbist-130,hold_slack_ns,0.010838
+fbist-130,hold_slack_ns,0.010227
 fbist-130,max_delays_ns,23.076
 fbist-130,period_ns,7.692
-fbist-130,power_mw,65.641
-fbist-130,setup_slack_ns,0.615191
-fbist-130,synth_cells,25896
-fbist-130,timed_endpoints,37244
-fbist-130,wire_length_um,3.44127e+06
+fbist-130,power_mw,67.3305
+fbist-130,setup_slack_ns,0.668641
+fbist-130,synth_cells,25484
+fbist-130,timed_endpoints,37299
+fbist-130,wire_length_um,3.55301e+06
 fbist-elements,bench_compare_bits_per_cycle,512
 fbist-elements,bench_cycles,8192
 fbist-elements,bench_mbist_end_ns,276366
@@ -97,49 +97,49 @@ fbist-elements-130,timed_endpoints,36959
 fbist-elements-130,wire_length_um,3.3977e+06
 fbist-square,bench_compare_bits_per_cycle,512
 fbist-square,bench_cycles,8192
-fbist-square,bench_mbist_end_ns,276366
-fbist-square,bench_mbist_start_ns,232896
+fbist-square,bench_mbist_end_ns,276279
+fbist-square,bench_mbist_start_ns,232809
 fbist-square,bench_program_end_ns,46800.8
 fbist-square,bench_program_start_ns,46244.4
 fbist-square,bench_shift_end_ns,293277
 fbist-square,bench_shift_start_ns,173297
 fbist-square,bench_workload_end_ns,77059.4
 fbist-square,bench_workload_start_ns,5795.22
-fbist-square,cell_area_um2,737496
+fbist-square,cell_area_um2,735463
 fbist-square,compare_gbps,58.8844
 fbist-square,core_area_um2,3.56088e+06
 fbist-square,die_area_um2,3.64218e+06
-fbist-square,excepted_endpoints,12
+fbist-square,excepted_endpoints,14
 fbist-square,exceptions,8
-fbist-square,hold_slack_ns,0.002122
+fbist-square,hold_slack_ns,0.007697
 fbist-square,max_delays_ns,26.085
 fbist-square,period_ns,8.695
-fbist-square,power_mw,58.045
-fbist-square,setup_slack_ns,1.71329
-fbist-square,synth_cells,25896
-fbist-square,timed_endpoints,37268
-fbist-square,wire_length_um,3.47594e+06
+fbist-square,power_mw,58.7291
+fbist-square,setup_slack_ns,1.80222
+fbist-square,synth_cells,25484
+fbist-square,timed_endpoints,37275
+fbist-square,wire_length_um,3.58911e+06
 fbist-square-130,bench_compare_bits_per_cycle,512
 fbist-square-130,bench_cycles,8192
-fbist-square-130,bench_mbist_end_ns,276366
-fbist-square-130,bench_mbist_start_ns,232896
+fbist-square-130,bench_mbist_end_ns,276279
+fbist-square-130,bench_mbist_start_ns,232809
 fbist-square-130,bench_program_end_ns,46800.8
 fbist-square-130,bench_program_start_ns,46244.4
 fbist-square-130,bench_shift_end_ns,293277
 fbist-square-130,bench_shift_start_ns,173297
 fbist-square-130,bench_workload_end_ns,77059.4
 fbist-square-130,bench_workload_start_ns,5795.22
-fbist-square-130,cell_area_um2,737496
+fbist-square-130,cell_area_um2,735463
 fbist-square-130,compare_gbps,66.5627
 fbist-square-130,core_area_um2,3.56088e+06
 fbist-square-130,die_area_um2,3.64218e+06
-fbist-square-130,excepted_endpoints,12
+fbist-square-130,excepted_endpoints,14
 fbist-square-130,exceptions,8
-fbist-square-130,hold_slack_ns,0.002122
+fbist-square-130,hold_slack_ns,0.007697
 fbist-square-130,max_delays_ns,23.076
 fbist-square-130,period_ns,7.692
-fbist-square-130,power_mw,65.6124
-fbist-square-130,setup_slack_ns,0.710291
-fbist-square-130,synth_cells,25896
-fbist-square-130,timed_endpoints,37268
-fbist-square-130,wire_length_um,3.47594e+06
+fbist-square-130,power_mw,66.3856
+fbist-square-130,setup_slack_ns,0.799219
+fbist-square-130,synth_cells,25484
+fbist-square-130,timed_endpoints,37275
+fbist-square-130,wire_length_um,3.58911e+06
