@@ -443,6 +443,19 @@ spare_places: $(LAYOUT_DIR)/4_place.stamp
 	  $(RUN_LAYOUT) scripts/spare_places.tcl > $(REPORTS)/spare_places.log 2>&1 || { tail -n 5 $(REPORTS)/spare_places.log; exit 1; }
 	python3 scripts/spare_places.py $(REPORTS)/spare_places_dump.txt | tee $(REPORTS)/spare_places.txt
 
+# Moves of the outline's spare clusters that bring this placement's control registers back within
+# reach, off the bins where the routed layout of MOVES_DEF fills Metal3 to Metal5 (scripts/spare_moves.py);
+# the register file's three anchored clusters, the AXI slave's and the port clusters stay.
+MOVES_DEF ?= $(FINAL).def
+SPARE_HOLD ?= regs0,regs1,regs2,axi,lane0,lane1,lane2,lane3,source
+.PHONY: spare_moves
+spare_moves: $(LAYOUT_DIR)/4_place.stamp
+	@mkdir -p $(REPORTS)
+	ODB=$(LAYOUT_DIR)/4_4_detail_place.odb OUT=$(REPORTS)/spare_places_dump.txt \
+	  $(RUN_LAYOUT) scripts/spare_places.tcl > $(REPORTS)/spare_places.log 2>&1 || { tail -n 5 $(REPORTS)/spare_places.log; exit 1; }
+	python3 scripts/spare_moves.py $(REPORTS)/spare_places_dump.txt $(OUTLINE_TCL) --def $(MOVES_DEF) \
+	  --hold $(SPARE_HOLD) | tee $(REPORTS)/spare_moves.txt
+
 # the routed layout with its spare clusters ringed and named, for doc/
 .PHONY: spare_picture
 spare_picture: $(FINAL_PREREQ)

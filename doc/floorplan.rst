@@ -556,37 +556,51 @@ taken only where release 1.3's routed layout uses less than half of the Metal3 t
 50 um bin under the cluster. That keeps the clusters off the read buses between the image macros and
 along the logger channels, so that a fix's wires find tracks.
 
+Release 1.8's rows stop short of the keep-out, and its placement moved logger 3's registers and the fuse
+port's 346.5 um and 330.7 um from their nearest clusters (spare report of the release 1.8 sign-off).
+``make spare_moves`` (``scripts/spare_moves.py``) reads the register dump of that placement, the
+outline's list and a routed layout, and moves one cluster at a time, each within 200 um of where it
+stands, to the place that most lowers the squared reach over 240 um summed over the units' worst
+registers. A place qualifies only where no 50 um bin under the cluster holds half the tracks of any of
+Metal3, Metal4 and Metal5 in release 1.8's routed layout. The register file's three anchored clusters,
+the AXI slave's and the port clusters stay. Fourteen moves of eight clusters took the worst reach of that
+placement from 355.1 um to 270.8 um; the table gives the places now, and the Metal3-5 figure is the
+largest share of one layer's tracks in a bin under the place in release 1.8's routed layout. Five places
+that did not move read half or more there (``regs3``, ``sched1``, ``dec2``, ``source``, ``lane2``): the
+rule held on the routed layout of the release that chose each, and here it was applied to the moved
+places only.
+
 .. list-table::
    :header-rows: 1
 
    * - cluster
      - place (um)
      - kind
-     - Metal3-5 use in release 1.3
+     - Metal3-5 use in release 1.8
    * - ``regs0``, ``regs1``, ``regs2``, ``regs3``
      - (840, 730), (640, 710), (940, 580), (800, 280)
      - regs
-     - 40%, 32%, 43%, not in release 1.3
-   * - ``sched0``, ``sched1``
-     - (1120, 560), (1070, 410)
+     - 46%, 30%, 47%, 62%
+   * - ``sched0`` (moved), ``sched1``
+     - (950, 930), (1070, 410)
      - standard
-     - 19%, 42%
-   * - ``dec0``, ``dec1``, ``dec2``
-     - (1030, 1140), (1220, 780), (720, 1140)
+     - 38%, 50%
+   * - ``dec0`` (moved), ``dec1`` (moved), ``dec2``
+     - (970, 1240), (1250, 770), (720, 1140)
      - standard
-     - 42%, 23%, 34%
-   * - ``log0a``, ``log1a``, ``log0b``, ``log1b``
-     - (490, 1180), (480, 810), (1590, 670), (1880, 850)
+     - 33%, 37%, 52%
+   * - ``log0a``, ``log1a`` (moved), ``log0b`` (moved), ``log1b`` (moved)
+     - (490, 1180), (490, 880), (1530, 640), (1790, 880)
      - standard
-     - 25%, 24%, 13%, 43%
-   * - ``log2a``, ``log3a``, ``log3b``
-     - (1920, 540), (1710, 1150), (1870, 1330)
+     - 31%, 42%, 18%, 43%
+   * - ``log2a``, ``log3a`` (moved), ``log3b``
+     - (1920, 540), (1540, 1240), (1870, 1330)
      - standard
-     - 31%, 42%, 9%
-   * - ``fuse``
-     - (2280, 610)
+     - 26%, 46%, 27%
+   * - ``fuse`` (moved)
+     - (2230, 480)
      - port
-     - 4%
+     - 9%
    * - ``axi``
      - (330, 600)
      - aclk
@@ -594,7 +608,7 @@ along the logger channels, so that a fix's wires find tracks.
    * - ``lane0``, ``lane1``, ``source``, ``lane2``, ``lane3``
      - (470, 210), (560, 40), (920, 50), (1430, 180), (1700, 20)
      - port
-     - 39%, 47%, 41%, 42%, 35%
+     - 44%, 46%, 54%, 51%, 42%
 
 Area
 ~~~~
@@ -989,10 +1003,12 @@ so the list is written once from a placement and not at every build. The generat
 - Each cluster then moves to the free place of a 10 um grid nearest the Manhattan centre of the registers
   that it serves, for as long as the worst reach falls.
 
-On the placement the worst register lies 275.7 um from its cluster (logger 3), and on the final layout
-267.5 um on the final layout (the fuse port's ``data_q[10]`` to ``log2b``). The main layout took places only
-where its routed layout used less than half of the Metal3 to Metal5 tracks in every 50 um bin. No routed
-square existed when the places were chosen, so that rule was not applied to them.
+Release 1.8's placement, with the rows stopping short of the keep-out, left release 1.7's places 394.8 um
+(logger 3) and 361.8 um (the fuse port) from a complete cluster, over the limit, so the list was written
+again from that placement. On the placement the worst register lies 255.5 um from its cluster (logger 0),
+and on release 1.9's final layout 258.6 um (logger 0's ``element_d8[4]`` to ``log0b``, make spare_report
+in the working build). The main layout took places only where its routed layout used less than half of the
+Metal3 to Metal5 tracks in every 50 um bin; that rule was not applied to the square's places.
 
 Floorplan check
 ---------------

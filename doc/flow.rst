@@ -78,7 +78,13 @@ limit of 8, with 88 ``buf_16`` and 222 ``buf_8`` among its leaves, and 13 levels
   the centre of a compact share of the leaves with the same enable and test enable. A copy's clock pin,
   and the builder's branch to it, run while the gate is shut: copies over 250 um (153 of them) put
   MBIST 0.5 mW over release 1.5, and copies over 600 um (80) put it 0.2 mW under
-  (``runs/27_release_1_6_tree.rst``).
+  (``runs/27_release_1_6_tree.rst``). On release 1.8's trees a gate (or copy) that fed three to eight
+  leaves itself read 0.45 to 0.99 ns of slew at its output at the slow corner on sign-off's
+  parasitics (1.23 ns on the square), and its registers came 70 to 110 ps later against the clock's
+  mean at slow than at fast, which the builder, balancing one corner, does not see: the flash capture
+  class moved by up to 30 ps between runs with each change of the tree. From release 1.9 such a gate
+  drives its leaves through an ``sg13g2_buf_8`` beside it (``gate_buffered``, more than two leaves),
+  after the gate, so that the buffer runs only while the gate is open.
 - Stage 2. The free leaves and the small gates hang in groups of eight under ``sg13g2_buf_8``, whose
   delay into eight leaves matches a gate's into its own (0.17 against 0.19 ns at slow).
 - The tree builder then builds from each clock's register root (``-clk_nets``) down to the stage-2
@@ -191,7 +197,8 @@ spread of the two clock paths, less the common part, which is the analysis's and
 - The flash inputs' budgets count from ``clk``'s mean register arrival (the constraints' port
   reference), while the lane registers that capture them sit behind the lane clock gates, which a
   balanced tree still ends late: +98 ps at the slow corner on the first rebuild. ``flow/cts.tcl`` gives
-  these 548 registers a clock latency of -0.045 ns, which the tree builder turns into skew
+  these 548 registers a clock latency of minus the outline file's ``flash_capture_lead`` (0.045 ns in
+  the main outline, 0.057 ns in the square from release 1.9), which the tree builder turns into skew
   (``-latency_as_skew``). The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
   190 ps at the slow corner, to -92 ps, and 0.045 ns by 77 ps. ``make check_skew`` counts a port class from
   the reference register that sign-off's constraints name for the mode and corner (``effective.sdc`` in
@@ -466,6 +473,15 @@ input port's net beside the port's buffer moves behind the buffer (``keep_port_b
 wants a buffer between every port and its logic (review row 106). The round's SRAM clock trim puts as many
 ``buf_2`` in front of a store as bring the middle of its clock pins' advances nearest the window's
 middle, never taking a pin under 0.30 ns; the square's column stores needed two or three (row 107).
+Two rules came with release 1.9's square layout, where bank 2's column store read 0.447 ns at
+``A_CLK`` and 0.505 to 0.508 ns at its other three pins, so that one ``buf_2`` of 98 ps left three pins
+10 to 18 ps over 0.40 ns on sign-off's extraction. A store whose pins lie more than 50 ps apart, every
+one over the top, splits them: the pins within 30 ps of the one in hand take a chain of their own, and
+the others theirs when the round reaches them. A chain that still leaves the store's furthest pin over
+the top, with room under its nearest pin, tries ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` in its
+last place and keeps the one that brings every pin inside with the middle of their advances nearest the
+window's middle, or goes back to ``buf_2``; ``6_eco_sram_clock.txt`` lists the cells tried and their
+delays.
 
 The round takes out the fill, repairs, and legalizes with every cell that kept its master locked, so that
 only the new and resized cells move. It then compares each net's pins, cells and places with those from

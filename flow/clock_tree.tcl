@@ -16,6 +16,7 @@ set gate_span 600.0
 set leaf_span 400.0
 set leaf_cell sg13g2_buf_4
 set stage2_cell sg13g2_buf_8
+set gate_buffered 2
 set macro_cell sg13g2_buf_8
 
 proc tree_master {name} {
@@ -114,7 +115,7 @@ proc leaf {name group input} {
 
 # The levels of one clock below the net root, named by prefix. Returns {stage counts}.
 proc build_tree {prefix root} {
-  global tree_fanout gate_direct direct_span gate_leaves gate_span leaf_span leaf_cell stage2_cell tree_macro_pins
+  global tree_fanout gate_direct direct_span gate_leaves gate_span leaf_span leaf_cell stage2_cell gate_buffered tree_macro_pins
   set block [ord::get_db_block]
   set flops {}
   set spare_flops {}
@@ -156,6 +157,7 @@ proc build_tree {prefix root} {
   # than eight leaves is copied, each copy driving a compact share of them
   set stage2_items {}
   set copies 0
+  set gate_drives 0
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -196,8 +198,17 @@ proc build_tree {prefix root} {
       set dbu [$block getDbUnitsPerMicron]
       $cell setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
       $cell setPlacementStatus PLACED
+      # The kit's clock gates come in one size. A gate that fed three to eight leaves itself read
+      # 0.45 to 0.99 ns of slew at the slow corner on sign-off's parasitics, which made its registers
+      # 70 to 110 ps later against the clock's mean at slow than at fast, while the tree builder
+      # balances one corner. Such a gate drives its leaves through a stage-2 buffer beside it.
+      set drive $gated
+      if {[llength $share] > $gate_buffered} {
+        set drive [tree_cell $stage2_cell [$cell getName]_drive $x $y $gated]
+        incr gate_drives
+      }
       foreach item $share {
-        leaf ${prefix}_leaf_$index [lindex $item 2] $gated
+        leaf ${prefix}_leaf_$index [lindex $item 2] $drive
         incr index
       }
       if {$copy > 0} { [$cell findITerm CLK] connect $root }
@@ -207,6 +218,7 @@ proc build_tree {prefix root} {
   }
   dict set counts leaf $index
   dict set counts gate_copies $copies
+  dict set counts gate_drives $gate_drives
 
   # stage 2 buffers over the free leaves and the small gates
   set number 0

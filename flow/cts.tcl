@@ -193,8 +193,9 @@ global_connect
 # capture them sit behind the lane clock gates, which a balanced tree still ends after the mean: on
 # the first placement of the planned tree the class read +74 ps at slow and +52 ps at fast. These
 # registers are built earlier as a latency on their clock pins: 70 ps took the class to -22 ps with
-# copies of spread gates over 250 um, and to -42 ps with copies over 600 um, so the lead is 45 ps.
-set capture_lead 0.045
+# copies of spread gates over 250 um, and to -42 ps with copies over 600 um, so the lead was 45 ps.
+# The class moves with the tree, so each outline's file sets its own lead (flash_capture_lead).
+set capture_lead $flash_capture_lead
 set capture_clocks {}
 foreach pin [get_fanout -from [get_ports flash*_rdata*] -endpoints_only] {
   set inst [get_property $pin instance]

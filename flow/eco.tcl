@@ -188,6 +188,17 @@ dict for {clock_pin advance} $advances {
     set group [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
       expr {[get_full_name [get_property $pin instance]] eq [get_full_name $macro] ? $pin : [continue]}
     }]
+    # A store whose pins lie more than 50 ps apart splits them: the pins within 30 ps of this one take
+    # a chain of their own, and the others theirs when the round reaches them, or stay where they are
+    # inside the window. On the square outline bank 2's column store read 0.447 ns at A_CLK and 0.505
+    # to 0.508 ns at its other three pins, more than one chain can bring inside the window; on the
+    # main outline bank 3's read 0.344 and 0.372 ns at its port clocks and 0.413 ns at its BIST clocks.
+    set group_advances [lmap pin $group {
+      expr {[dict exists $advances [get_full_name $pin]] ? [dict get $advances [get_full_name $pin]] : $advance}
+    }]
+    if {[tcl::mathfunc::max {*}$group_advances] - [tcl::mathfunc::min {*}$group_advances] > 0.05} {
+      set group [lmap pin $group value $group_advances { expr {abs($value - $advance) <= 0.03 ? $pin : [continue]} }]
+    }
     lassign [[sta::sta_to_db_pin [get_pins $clock_pin]] getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name sram_clock_eco \
@@ -210,6 +221,31 @@ dict for {clock_pin advance} $advances {
         -net_name sram_clock_eco -location $location]
     }
     set delay [tcl::mathop::+ {*}[lmap cell $buffers { cell_delay $cell func_fast }]]
+    # A chain that leaves the store's furthest pin over the window's top, with room under its nearest
+    # pin, takes a slower cell in its last place, sg13g2_buf_1 or sg13g2_dlygate4sd1_1: of those that
+    # bring every pin of the store inside, the one that puts the middle of its pins' advances nearest
+    # the window's middle. On the square outline a store's four pins spread by 61 ps, one
+    # sg13g2_buf_2 of 98 ps left three of them 10 to 18 ps over the top, and an sg13g2_buf_1 of 110 ps,
+    # which fits on this session's reading, left them 3 to 6 ps over on the reading after the steps.
+    set slower ""
+    if {$most - $delay > $advance_high && $least - $delay >= $advance_low} {
+      set last [lindex $buffers end]
+      set best_gap ""
+      set tried {}
+      foreach master {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+        replace_cell $last $master
+        set trial [tcl::mathop::+ {*}[lmap cell $buffers { cell_delay $cell func_fast }]]
+        lappend tried [format "%s %.3f" $master $trial]
+        set gap [expr {abs(($least + $most) / 2.0 - $trial - ($advance_low + $advance_high) / 2.0)}]
+        if {$most - $trial <= $advance_high && $least - $trial >= $advance_low && ($best_gap eq "" || $gap < $best_gap)} {
+          set best_gap $gap
+          set slower $master
+        }
+      }
+      replace_cell $last [expr {$slower eq "" ? "sg13g2_buf_2" : $slower}]
+      set delay [tcl::mathop::+ {*}[lmap cell $buffers { cell_delay $cell func_fast }]]
+      set slower [format " (last %s; tried %s)" [expr {$slower eq "" ? "sg13g2_buf_2" : $slower}] [join $tried {, }]]
+    }
     if {$least - $delay < $advance_low} {
       foreach cell [lreverse $buffers] { take_out_buffer [get_full_name $cell] }
       append line "  ahead; a buffer's [format %.3f $delay] ns would end a pin of the store behind, left"
@@ -222,7 +258,7 @@ dict for {clock_pin advance} $advances {
         set chain_net [[[$block findInst $name] findITerm X] getNet]
         $chain_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
       }
-      append line [format "  ahead; %s in front (%.3f ns), about %.3f" [join $names {, }] $delay [expr {$advance - $delay}]]
+      append line [format "  ahead; %s in front%s (%.3f ns), about %.3f" [join $names {, }] $slower $delay [expr {$advance - $delay}]]
       foreach pin $group {
         if {[get_full_name $pin] ne $clock_pin} {
           dict set handled [get_full_name $pin] [format "behind %s with %s (%.3f ns)" [join $names {, }] $clock_pin $delay]

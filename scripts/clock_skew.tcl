@@ -261,7 +261,8 @@ set status [catch {
         set class "flop D, $start_clock to $end_clock"
       }
       dict lappend endpoint_rows [list $scene $class] [list [expr {$capture - $launch}] $capture_mid $launch_mid \
-        [$end check_crpr] [expr {[dict get $flop_pins $capture_pin] ne ""}] $launch_gated $slack]
+        [$end check_crpr] [expr {[dict get $flop_pins $capture_pin] ne ""}] $launch_gated $slack \
+        [get_full_name $endpoint]]
     }
   }
 
@@ -334,6 +335,14 @@ set status [catch {
       }
       lreplace $row 1 2 [expr {$capture_mid - $launch_mid}]
     }]
+  }
+  # with ENDPOINTS set, every endpoint's nominal skew, for reading a class's spread
+  if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+    set listing [open $::env(ENDPOINTS) w]
+    dict for {key rows} $endpoint_rows {
+      foreach row $rows { puts $listing [format "%s\t%s\t%s\t%+.1f" {*}$key [lindex $row end] [expr {1e12 * [lindex $row 1]}]] }
+    }
+    close $listing
   }
   set classes [lsort -unique [lmap key [dict keys $endpoint_rows] { lindex $key 1 }]]
   set class_figures {}

@@ -160,6 +160,11 @@ proc outline_clock_trunk_end {} {
   list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 }
 
+# flash read capture: how early the lanes' capture registers are clocked (flow/cts.tcl). With the clock
+# gates' drive buffers of flow/clock_tree.tcl, 45 ps left the class 13 ps (slow) and 30 ps (fast; 31 ps
+# in shift) behind the clk mean on sign-off's parasitics, and 57 ps puts it 24 ps and 13 ps ahead.
+set flash_capture_lead 0.057
+
 # placement
 # Left to itself, the placer pulls lane 0's read compare about 90 um east of its bank's pins, towards
 # the logic that the lanes share. Each lane's compare (the cells from its flash read data pins up to
@@ -333,29 +338,29 @@ set power_sources {
 # either side, the rest cover the control registers at the smallest reach that the count allows, and
 # every cluster but the register file's three then moves towards the middle of the registers it is
 # nearest to.
-# 23 clusters, cover reach 338 um, worst register 268.7 um (decoder)
+# 23 clusters, cover reach 334 um, worst register 255.5 um (logger0), on release 1.8's placement
 set spare_clusters {
-  fuse      1830   721 port
-  axi         40   691 axi
-  source     610   401 port
-  lane0      330   201 port
-  lane1      480   321 port
-  lane2     1010   361 port
-  lane3     1200   241 port
-  regs0      750   691 core
-  regs1      620   691 core
-  regs2      890   631 core
-  log3a     1430  1641 standard
-  log0a     1060  1551 standard
-  log0b      540  1671 standard
-  log0c      800  1491 standard
-  log1a     1010  1251 standard
-  log3b     1440  1271 standard
-  log1b      540  1291 standard
-  log1c      850  1011 standard
-  regs3      460   761 core
-  log2a     1140  1061 standard
-  log2b     1190   791 standard
+  fuse      1880   701 port
+  axi        400   761 axi
+  source     690   401 port
+  lane0      340   261 port
+  lane1      500   331 port
+  lane2     1020   501 port
+  lane3     1140   251 port
+  regs0      680   691 core
+  regs1      550   691 core
+  regs2      810   691 core
+  log0a      580  1671 standard
+  log3a     1410  1611 standard
+  log0b      960  1531 standard
+  log1a      900  1361 standard
+  log1b      570  1261 standard
+  log2a     1370  1251 standard
+  deca       810  1001 standard
+  log3b     1570   791 standard
+  log3c     1430   751 standard
+  regs3      970   761 core
   scheda     430    31 standard
-  schedb    1230    31 standard
+  schedb    1240    31 standard
+  log2b     1100  1141 standard
 }

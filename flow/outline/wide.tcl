@@ -123,6 +123,13 @@ proc outline_clock_trunk_end {} {
   list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 }
 
+# flash read capture: how early the lanes' capture registers are clocked (flow/cts.tcl). Release
+# 1.9's layout, with the clock gates' drive buffers of flow/clock_tree.tcl, reads the class 1 ps (slow)
+# and 5 ps (fast) ahead of the clk mean at 45 ps on sign-off's parasitics. Without those buffers the
+# class moved with every change of the tree: 45 ps put the trees of release 1.9's spare places 2 ps
+# and 44 ps ahead, 22 ps 31 ps behind and 9 ps ahead, and 29 ps 62 ps and 3 ps behind.
+set flash_capture_lead 0.045
+
 # placement: nothing held after the global placement
 proc outline_after_global_placement {} {}
 
@@ -233,34 +240,36 @@ set power_sources {
 }
 
 # spare cells
-# Cluster places in um, and the kind of each (doc/floorplan.rst, Spare cells). The places cover
-# every control register within 270 um on release 1.3's placement and keep out of the bins where
-# the read buses fill Metal3 to Metal5 to half their tracks or more. Release 1.6's placement puts the
-# background's configuration registers by the source strip, 350 um from the nearest cluster, so
-# regs3 serves them, and dec0 sits nearer the decoder's fetch registers under the program stores.
+# Cluster places in um, and the kind of each (doc/floorplan.rst, Spare cells). The places began as a
+# cover of every control register within 270 um on release 1.3's placement, kept out of the bins where
+# the read buses fill Metal3 to Metal5 to half their tracks or more. The keep-out's shorter rows moved
+# logger 3 and the fuse port 350 um from their clusters, so scripts/spare_moves.py moved eight clusters
+# on release 1.8's placement (make spare_moves), each to a place where no bin under it holds half the
+# tracks of any of Metal3 to Metal5 in release 1.8's routed layout; regs0 to regs2, the AXI slave's and
+# the port clusters stay. Every control register of that placement is then within 271 um.
 set spare_clusters {
-  regs0   840  730 core
-  regs1   640  710 core
-  regs2   940  580 core
-  regs3   800  280 core
-  sched0 1120  560 standard
-  sched1 1070  410 standard
-  dec0   1030 1140 standard
-  dec1   1220  780 standard
-  dec2    720 1140 standard
-  log0a   490 1180 standard
-  log1a   480  810 standard
-  log0b  1590  670 standard
-  log1b  1880  850 standard
-  log3a  1710 1150 standard
-  log3b  1870 1330 standard
-  log2a  1920  540 standard
-  fuse   2280  610 port
-  axi     330  600 axi
-  lane0   470  210 port
-  lane1   560   40 port
-  source  920   50 port
-  lane2  1430  180 port
-  lane3  1700   20 port
+  regs0     840  730 core
+  regs1     640  710 core
+  regs2     940  580 core
+  regs3     800  280 core
+  sched0    950  930 standard
+  sched1   1070  410 standard
+  dec0      970 1240 standard
+  dec1     1250  770 standard
+  dec2      720 1140 standard
+  log0a     490 1180 standard
+  log1a     490  880 standard
+  log0b    1530  640 standard
+  log1b    1790  880 standard
+  log3a    1540 1240 standard
+  log3b    1870 1330 standard
+  log2a    1920  540 standard
+  fuse     2230  480 port
+  axi       330  600 axi
+  lane0     470  210 port
+  lane1     560   40 port
+  source    920   50 port
+  lane2    1430  180 port
+  lane3    1700   20 port
 }
 
