@@ -14,7 +14,8 @@ found. Rows 74 to 81 come from release 1.5's metal-only ECO. Rows 82 to 86 come 
 for release 1.6's clock power recovery, and rows 87 to 95 from faults that its work found. Rows 96 to 100
 come from a read of the plan for release 1.7's square derivative, and rows 101 to 108 from faults that
 its work found. Rows 109 to 113 come from release 1.7's RTL, hand-off and sign-off configurations read
-against the interface and the requirements, and release 1.8 carries their fixes.
+against the interface and the requirements, and release 1.8 carries their fixes. Rows 114 to 116 come
+from faults that release 1.8's layouts showed and release 1.9's work found the causes of.
 
 .. list-table::
    :header-rows: 1
@@ -879,8 +880,8 @@ against the interface and the requirements, and release 1.8 carries their fixes.
        takes hold, and answered SLVERR. Its notice came from the synchronizer's second stage, two ``clk``
        edges ahead of the core reset, and an ``aclk`` register can need both of them to see it.
      - major
-     - The notice is the synchronizer's first stage, three edges ahead, so the readies close at least one
-       edge before the core reset takes hold.
+     - The notice comes from a fifth flop that samples ``rst_n`` beside the synchronizer's first stage,
+       three edges ahead, so the readies close at least one edge before the core reset takes hold.
      - a monitor in every run (no AW, W or AR handshake from the fourth ``clk`` edge after ``rst_n`` falls
        to the fourth after it rises); test=reset_core offers a read and a write of PULSE as ``rst_n``
        falls on either ``clk`` phase
@@ -911,3 +912,31 @@ against the interface and the requirements, and release 1.8 carries their fixes.
      - minor
      - The reasons give four stages and the slave's notice register on the first.
      - ``check_configs`` (the six configurations alike)
+   * - 114
+     - With the rows stopping short of the keep-out, the placement moved logger 3's registers and the fuse
+       port's 346.5 um and 330.7 um from the nearest complete spare cluster on the main layout, and 394.8
+       um and 361.8 um on the square, over the 300 um limit: the places came from earlier placements.
+     - moderate
+     - The main outline's clusters move one at a time off the Metal3-5 bins that the routing fills to
+       half a layer (``make spare_moves``, eight clusters); the square's list is written again from the
+       new placement (``make spare_places``).
+     - ``make spare_report`` on both outlines (reach within 300 um)
+   * - 115
+     - Clock gates that fed three to eight leaves themselves read 0.45 to 0.99 ns of slew at their output
+       at the slow corner on sign-off's parasitics (1.23 ns on the square), so their registers came 70 to
+       110 ps later against the clock's mean at slow than at fast. The flash capture class, behind the
+       lane gates, read -33 ps at slow on release 1.8's square and -44 ps at fast on the main layout once
+       the spare places changed, and the capture lead moved it by up to 30 ps more than expected with each
+       new tree.
+     - moderate
+     - A gate with more than two leaves drives them through an ``sg13g2_buf_8`` beside it, after the gate,
+       and each outline file sets its capture lead.
+     - ``make check_skew`` on both outlines (flash input to ``clk`` class within 30 ps at both corners)
+   * - 116
+     - On the square, bank 2's column store read 0.447 ns ahead at ``A_CLK`` and 0.505 to 0.508 ns at its
+       other three clock pins. One ``buf_2`` (98 ps) in front of all four left three of them 0.409 to
+       0.412 ns ahead at sign-off, and two would have put ``A_CLK`` under 0.30 ns.
+     - minor
+     - The ECO round splits a store's pins that lie over 50 ps apart into chains of their own and tries
+       slower cells in a chain's last place.
+     - ``make check_skew`` on the square (SRAM clock pins 0.30 to 0.40 ns ahead at fast)

@@ -208,8 +208,12 @@ read element's power runs at the slow and fast corners there, passed all 20 chec
 same 20 checks (``runs/16_release_1_2.rst``). Release 1.4's hand-off, with the views of both grades, from a
 clean checkout of 79b4d45 passed 24 checks and wrote 30 files (``runs/23_release_1_4.rst``); its release
 notes say what changed for the chip (``doc/release_notes.rst``). Release 1.8's hand-offs, from the clean
-checkout of bf4b530 after its sign-offs, passed 24 checks each and wrote 31 files; the table gives the main
-layout's readings from that run (``runs/30_release_1_8.rst``).
+checkout of bf4b530 after its sign-offs, passed 24 checks each and wrote 31 files
+(``runs/30_release_1_8.rst``). Release 1.9's main hand-off, from the clean checkout of 48c870b after its
+sign-off, passed the same 24 checks and wrote 31 files, ``make handoff_bad`` failed the check on exactly its
+five faults, and ``make views_compare`` against release 1.8's hand-off kept every arc of the nine views
+(none lost or gained, values moved by up to 1.13 ns at slow, ``scan_in[14]``'s setup) and the abstract's
+size and all 957 pins; the table gives that run's readings (``runs/31_release_1_9.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +233,9 @@ layout's readings from that run (``runs/30_release_1_8.rst``).
      - 2887 (func) and 2886 (shift) plain commands, 955 ports named, clocks ``clk`` and ``aclk``
    * - timing views
      - 955 pins each, 951 port delays matched by arcs in the functional views and 935 in the shift
-       views, mean clock-to-output 1.675, 2.485 and 3.926 ns from fast to slow
+       views, mean clock-to-output 1.633, 2.422 and 3.828 ns from fast to slow
    * - parasitics
-     - 37,114 nets in each SPEF, none missing or unknown to the netlist
+     - 36,912 nets in each SPEF, none missing or unknown to the netlist
    * - activity
      - every pin annotated at each corner
 

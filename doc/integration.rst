@@ -18,14 +18,14 @@ because paths between the two domains inside the block rely on it. The block's c
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip needs each
 clock's insertion delay to balance its own tree against the block. The table gives it from the port, at
-time 0, to the flop clock pins (7,145 on ``clk`` and 103 on ``aclk``): the mean, and the earliest and
+time 0, to the flop clock pins (7,146 on ``clk`` and 103 on ``aclk``): the mean, and the earliest and
 latest flop. Each corner was timed in a session of its own with the functional constraints, their
 driving cell at the port, and sign-off's extracted parasitics of that corner, midway between the early
-and late arrival. The figures come from ``make insertion`` on release 1.8's layouts (final DEF MD5
-``c8f174ebc36fd65135f4e8a672d123b3`` for the main layout) with the parasitics of their release sign-off
-runs, and each hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on
-``clk`` and run ahead of the flops, at 1.735 ns (slow), 1.128 ns (typical) and 0.794 ns (fast) on
-average in the main layout.
+and late arrival. The main layout's figures come from ``make insertion`` on release 1.9's layout (final
+DEF MD5 ``5f9c49747171cf198a321c3c0f823dd0``) with the parasitics of its release sign-off run, and its
+hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on ``clk`` and run
+ahead of the flops, at 1.638 ns (slow), 1.054 ns (typical) and 0.738 ns (fast) on average in the main
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -34,39 +34,39 @@ average in the main layout.
      - corner
      - main layout, mean
      - main layout, earliest to latest flop
-     - square derivative, mean
+     - square derivative, mean (release 1.8)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.675 ns
-     - 2.467 to 2.977 ns
+     - 2.565 ns
+     - 2.191 to 2.722 ns
      - 2.783 ns
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.687 ns
-     - 1.516 to 1.908 ns
+     - 1.619 ns
+     - 1.353 to 1.734 ns
      - 1.767 ns
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.138 ns
-     - 0.973 to 1.302 ns
+     - 1.096 ns
+     - 0.875 to 1.189 ns
      - 1.204 ns
    * - ``aclk``
      - slow, 1.08 V, 125 C
-     - 2.598 ns
-     - 2.565 to 2.648 ns
+     - 2.591 ns
+     - 2.558 to 2.636 ns
      - 2.688 ns
    * - ``aclk``
      - typical, 1.20 V, 25 C
-     - 1.661 ns
-     - 1.641 to 1.689 ns
+     - 1.657 ns
+     - 1.631 to 1.683 ns
      - 1.716 ns
    * - ``aclk``
      - fast, 1.32 V, -40 C
-     - 1.161 ns
-     - 1.141 to 1.179 ns
+     - 1.159 ns
+     - 1.134 to 1.176 ns
      - 1.196 ns
 
-The last column is the square derivative's, from ``make insertion OUTLINE=square`` on its release layout (final DEF MD5 ``36226d4c63c58f5bb1aea1c9c083a75c``) with the parasitics of its sign-off from the same clean checkout. Its earliest to latest flop spread is 2.542 to 3.076 ns at slow and 0.973 to 1.328 ns at fast, and its SRAM clock pins run at 1.934, 1.244 and 0.870 ns on average.
+The last column is the square derivative's release 1.8 layout, from ``make insertion OUTLINE=square`` (final DEF MD5 ``36226d4c63c58f5bb1aea1c9c083a75c``) with the parasitics of its sign-off from the same clean checkout. Its earliest to latest flop spread is 2.542 to 3.076 ns at slow and 0.973 to 1.328 ns at fast, and its SRAM clock pins run at 1.934, 1.244 and 0.870 ns on average. The square layout that this commit builds has not yet had its whole sign-off, and its figures come with it.
 
 Resets
 ------
@@ -149,60 +149,61 @@ tap's figure in the main layout but north 3's, which the MBIST march sets.
    * - north 1
      - 382.24, 1498.22
      - 422.24, 1498.22
-     - 14.66
-     - 16.57
-     - 18.31
-     - 13.95
+     - 14.60
+     - 16.51
+     - 18.23
+     - 13.82
      - 5
-     - 2.72
+     - 2.71
    * - north 2
      - 1186.72, 1498.22
      - 1226.72, 1498.22
-     - 8.95
-     - 10.12
-     - 11.15
-     - 9.46
+     - 8.90
+     - 10.06
+     - 11.09
+     - 9.37
      - 3
-     - 1.66
+     - 1.65
    * - north 3
      - 1990.72, 1498.22
      - 2030.72, 1498.22
-     - 11.44
-     - 12.93
-     - 14.34
-     - 14.40
+     - 11.38
+     - 12.86
+     - 14.24
+     - 14.28
      - 4
-     - 2.14
+     - 2.12
    * - south 1
      - 462.40, 10.00
      - 502.40, 10.00
-     - 14.20
-     - 16.05
-     - 17.69
-     - 10.22
+     - 14.17
+     - 16.03
+     - 17.64
+     - 10.12
      - 5
-     - 2.63
+     - 2.62
    * - south 2
      - 1427.68, 10.00
      - 1467.68, 10.00
-     - 14.04
-     - 15.88
-     - 17.48
-     - 11.90
+     - 14.01
+     - 15.84
+     - 17.42
+     - 11.79
      - 5
-     - 2.60
+     - 2.59
 
-The five taps of a rail together carry 62.0 mA at 115 MHz and 70.1 mA at 130 MHz at typical, and
-77.4 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``).
+The five taps of a rail together carry 61.8 mA at 115 MHz and 69.9 mA at 130 MHz at typical, and
+77.0 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``). The table is release
+1.9's main layout's.
 
 Straps over a VDD and VSS pair run side by side. The kit's recommended rule TM2.bR asks for 5 um between
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um (2 um
 otherwise, TM2.b). With the taps of a pair 40 um apart, two equal straps over them can each be up to
 35 um wide.
 
-The block's own static drop, with its taps held at the supply, is at most 0.40% of the supply at the
-workload at 115 MHz (4.77 mV) and 0.50% at 1.25 times, and 0.45% (5.40 mV) and 0.56% at 130 MHz; at
-the fast corner at 130 MHz 0.45% and 0.56% of 1.32 V. The chip's own drop from its supply to the taps
+The block's own static drop, with its taps held at the supply, is at most 0.36% of the supply at the
+workload at 115 MHz (4.35 mV) and 0.45% at 1.25 times, and 0.41% (4.91 mV) and 0.51% at 130 MHz; at
+the fast corner at 130 MHz 0.41% and 0.51% of 1.32 V (release 1.9's main layout). The chip's own drop from its supply to the taps
 adds to these figures. If the chip holds the block's cells to the specification's 2% from its own supply,
 its grid up to the taps may take about 1.4% of the supply at 1.25 times the 130 MHz workload (1.5% at
 115 MHz).
@@ -223,43 +224,43 @@ for the 130 MHz rows, whose workload runs at 7.692 ns):
    * - 115 MHz
      - slow, 125 C
      - 1.08 V
-     - 50.03 mW
-     - 12.38 mW
+     - 49.83 mW
+     - 12.29 mW
      - 1.50 mW
    * - 115 MHz
      - typical, 25 C
      - 1.20 V
-     - 59.56 mW
-     - 15.21 mW
+     - 59.33 mW
+     - 15.13 mW
      - 1.55 mW
    * - 115 MHz
      - fast, -40 C
      - 1.32 V
-     - 72.32 mW
-     - 18.55 mW
+     - 71.97 mW
+     - 18.43 mW
      - 2.10 mW
    * - 130 MHz
      - slow, 125 C
      - 1.08 V
-     - 56.55 mW
-     - 13.99 mW
+     - 56.32 mW
+     - 13.89 mW
      - 1.70 mW
    * - 130 MHz
      - typical, 25 C
      - 1.20 V
-     - 67.33 mW
-     - 17.19 mW
+     - 67.07 mW
+     - 17.11 mW
      - 1.75 mW
    * - 130 MHz
      - fast, -40 C
      - 1.32 V
-     - 81.75 mW
-     - 20.97 mW
+     - 81.35 mW
+     - 20.83 mW
      - 2.38 mW
 
-At the typical corner MBIST over all 13 SRAMs draws 61.82 mW at 115 MHz and 69.88 mW at 130 MHz, the
-program element 28.56 mW and 32.28 mW, and scan shift at 25 MHz 25.21 mW at both grades. The figures are
-the main layout's; the square's are in ``doc/power.rst``.
+At the typical corner MBIST over all 13 SRAMs draws 61.24 mW at 115 MHz and 69.22 mW at 130 MHz, the
+program element 28.04 mW and 31.70 mW, and scan shift at 25 MHz 25.19 mW at both grades. The figures are release 1.9's
+main layout's; the square's (release 1.8) are in ``doc/power.rst``.
 
 130 MHz grade
 -------------

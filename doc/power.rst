@@ -1322,3 +1322,45 @@ the square).
 
 The drop stays within the block's share of 0.6% at 1.25 times the 130 MHz workload (``make
 check_ir_share``: 0.450% at its own power within 0.48% on the main layout, 0.369% on the square).
+
+Release 1.9
+-----------
+
+Release 1.9 lays both outlines out again with new spare places and a buffer behind every clock gate that
+feeds three or more leaves (77 on the main layout), with release 1.8's RTL, grids, taps and supply pins.
+The buffers run only while their gates are open. The main layout's figures come from the clean
+checkout's sign-off of 48c870b, ``make power_split`` there, and the power runs on the same layout (final
+DEF MD5 ``5f9c49747171cf198a321c3c0f823dd0``); the square's whole sign-off has not yet run, so its
+figures stay release 1.8's above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - typical unless named (sign-off's reading)
+     - main layout
+     - release 1.8
+   * - workload, 115 MHz: slow / typical / fast (mW)
+     - 49.83 / 59.33 / 71.97
+     - 50.03 / 59.56 / 72.32
+   * - workload, 130 MHz: slow / typical / fast (mW)
+     - 56.32 / 67.07 / 81.35
+     - 56.55 / 67.33 / 81.75
+   * - clock network, 115 / 130 MHz (mW)
+     - 15.13 / 17.11
+     - 15.21 / 17.19
+   * - split at 115 MHz: hold / clock / SRAM / spares / rest (mW)
+     - 0.015 / 15.132 / 1.550 / 0.267 / 42.369
+     -
+   * - MBIST, program at 115 / 130 MHz, scan shift (mW)
+     - 61.24 / 69.22, 28.04 / 31.70, 25.19
+     - 61.82 / 69.88, 28.56 / 32.28, 25.21
+   * - static drop, 115 MHz; 130 MHz; 1.25 times 130 MHz
+     - 0.36%; 0.41%; 0.51%
+     - 0.40%; 0.45%; 0.56%
+   * - EM at 1.25 times 130 MHz, typical / fast: Metal1, Metal5, TopMetal1
+     - 53.0% / 58.2%, 46.8% / 51.5%, 9.2% / 10.1%
+     - 48.6% / 53.3%, 46.9% / 51.7%, 9.2% / 10.2%
+
+The clock network stays 0.13 mW over the aim of 15.0 mW at 115 MHz, within the bound of 15.8 mW. The
+drop stays within the block's share of 0.6% at 1.25 times the 130 MHz workload (``make check_ir_share``:
+0.410% at its own power within 0.48%).

@@ -1,3 +1,18 @@
+Release 1.9
+-----------
+
+Release 1.9 is a new full-layer revision of both layouts, with the RTL, constraints, ports, register map,
+outlines, pins and tap places of release 1.8. For the chip:
+
+- Function: release 1.8's; the netlist is synthesized from the same RTL.
+- Spare cells: the same 23 clusters of release 1.4's mix, at new places in both outlines, so that every
+  control register again lies within 300 um of a complete cluster (release 1.8 left logger 3 and the fuse
+  port up to 394.8 um away). An ECO prepared against release 1.8's spare list must be mapped again.
+- Clocks: the clock gates that feed three or more leaves drive them through a buffer of their own, and
+  the insertion delays change (figures in the integration notes and the hand-off's ``insertion.txt``).
+- Masks: every mask changes in both layouts.
+- Timing views, power and insertion delays: written again.
+
 Release 1.8
 -----------
 

@@ -652,3 +652,34 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 735,463
      - ``30_release_1_8.rst``
+   * - release 1.9 main trials A to C: new spare places, capture lead 45, 22 and 29 ps (working build)
+     - before 48c870b
+     - sign-off's slack check and ``make check_skew``: flash input class -2 / -44, +31 / -9, +62 / +3 ps
+     - +1.853, +1.333, +1.734 (115 MHz)
+     - 0
+     - +0.0110, +0.0141, +0.0090
+     - 
+     - 
+     - 
+     - ``31_release_1_9.rst``
+   * - release 1.9 square trials A to E (working build)
+     - before 48c870b
+     - sign-off's slack check and ``make check_skew``; A failed the SRAM window (0.412 ns), D the flash
+       input class (+31 ps)
+     - +1.559 (C), +1.810 (D), +1.784 (E)
+     - 0
+     - +0.0023 (C), +0.0137 (D), +0.0116 (E)
+     - 
+     - 
+     - 
+     - ``31_release_1_9.rst``
+   * - release 1.9 main layout, clean checkout, with ``--record``
+     - 48c870b
+     - whole sign-off of ``fbist`` and ``fbist-130``, SIGNOFF PASS; every own check passed
+     - +1.504 (115 MHz), +0.501 (130 MHz)
+     - 0
+     - +0.0045
+     - 0
+     - 0 (deck)
+     - 737,116
+     - ``31_release_1_9.rst``
