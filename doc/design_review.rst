@@ -926,8 +926,8 @@ from faults that release 1.8's layouts showed and release 1.9's work found the c
        at the slow corner on sign-off's parasitics (1.23 ns on the square), so their registers came 70 to
        110 ps later against the clock's mean at slow than at fast. The flash capture class, behind the
        lane gates, read -33 ps at slow on release 1.8's square and -44 ps at fast on the main layout once
-       the spare places changed, and the capture lead moved it by up to 30 ps more than expected with each
-       new tree.
+       the spare places changed; each new capture lead gave a new tree, and the slow-to-fast gap of the
+       class moved between 40 and 59 ps.
      - moderate
      - A gate with more than two leaves drives them through an ``sg13g2_buf_8`` beside it, after the gate,
        and each outline file sets its capture lead.
