@@ -260,6 +260,36 @@ bench_late_stop:
 	grep -q "STATUS.stopped rises 8 cycles" $(LATE_STOP_DIR)/late_stop.log || failed="$$failed no_stopped_mismatch"; \
 	if [ -n "$$failed" ]; then echo "bench_late_stop: unexpected:$$failed"; exit 1; fi
 
+# The AXI slave's notice with a flop that samples rst_n late (tests/cases/late_sampler.py on copies of
+# the RTL): a flop whose edge comes within 1 ns after a change of rst_n keeps its old value. The bench's
+# test=reset_core, which lets rst_n fall close before either edge of clk as a transfer is offered, must
+# pass on the RTL with stage 1 late and with the notice late, and fail with the notice late on a copy
+# whose notice samples on the rising edge beside stage 1 (tests/cases/posedge_notice.patch), where a
+# read is taken at the edge at which the core reset takes hold.
+NOTICE_DIR := $(BUILD)/bench_notice
+.PHONY: bench_notice
+bench_notice:
+	@rm -rf $(NOTICE_DIR) && mkdir -p $(NOTICE_DIR)/falling $(NOTICE_DIR)/rising; \
+	for copy in falling rising; do cp -r rtl tb $(NOTICE_DIR)/$$copy/ || exit 1; done; \
+	patch -s -d $(NOTICE_DIR)/rising -p1 < tests/cases/posedge_notice.patch || exit 1; \
+	failed=; \
+	for copy in falling rising; do \
+	  python3 tests/cases/late_sampler.py --file $(NOTICE_DIR)/$$copy/rtl/fbist_reset_sync.sv || exit 1; \
+	  folder=$$(realpath $(NOTICE_DIR)/$$copy); \
+	  sed -e "s#^rtl/#$$folder/rtl/#; s#^tb/#$$folder/tb/#" tb/fbist_tb.f > $(NOTICE_DIR)/$$copy.f; \
+	  for late in stage1 notice; do \
+	    label=$$copy-$$late; log=$$(realpath $(NOTICE_DIR))/$$label.log; \
+	    ( timeout 600 $(SIMULATE_RTL) -f $(NOTICE_DIR)/$$copy.f --top fbist_tb +test=reset_core \
+	        +late_sampler=$$late ) > $$log 2>&1; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=fail; fi; \
+	    echo "bench_notice: notice on the $$copy edge, $$late late: $$result"; \
+	    expected=$$([ $$label = rising-notice ] && echo fail || echo pass); \
+	    [ $$result = $$expected ] || failed="$$failed $$label"; \
+	  done; \
+	done; \
+	grep -q "AXI read address taken with the core in reset" $(NOTICE_DIR)/rising-notice.log || failed="$$failed no_read_taken"; \
+	if [ -n "$$failed" ]; then echo "bench_notice: unexpected:$$failed"; exit 1; fi
+
 # Side-by-side simulation of the previous RTL (a commit, HEAD unless given) and the working tree's, on
 # the locked bench over the whole run list: from an unknown, an all-ones and an all-zeros power-up, and
 # with an extra core reset in each MBIST state. Every register of the two copies is compared after each
@@ -332,9 +362,9 @@ square_floorplan_bad:
 
 # A failed step fails the run. Layout steps after a failed one are skipped, since each needs
 # the one before it. The benches need no layout and always run.
-CI_BENCHES := bench bench_lanes2 bench_late_stop
+CI_BENCHES := bench bench_lanes2 bench_late_stop bench_notice
 CI_STEPS := check_configs check_configs_bad bench synth floorplan scan pdn place equivalence early check_floorplan \
-  square_floorplan square_place square_early square_check_floorplan square_floorplan_bad bench_lanes2 bench_late_stop
+  square_floorplan square_place square_early square_check_floorplan square_floorplan_bad bench_lanes2 bench_late_stop bench_notice
 ci:
 	@passed=0; failed=0; skipped=0; broken=; \
 	for step in $(CI_STEPS); do \

@@ -15,7 +15,9 @@ for release 1.6's clock power recovery, and rows 87 to 95 from faults that its w
 come from a read of the plan for release 1.7's square derivative, and rows 101 to 108 from faults that
 its work found. Rows 109 to 113 come from release 1.7's RTL, hand-off and sign-off configurations read
 against the interface and the requirements, and release 1.8 carries their fixes. Rows 114 to 116 come
-from faults that release 1.8's layouts showed and release 1.9's work found the causes of.
+from faults that release 1.8's layouts showed and release 1.9's work found the causes of. Row 117 comes
+from release 1.9's synchronizer read against the specification's Resets section, and release 1.10
+carries its fix.
 
 .. list-table::
    :header-rows: 1
@@ -940,3 +942,20 @@ from faults that release 1.8's layouts showed and release 1.9's work found the c
      - The ECO round splits a store's pins that lie over 50 ps apart into chains of their own and tries
        slower cells in a chain's last place.
      - ``make check_skew`` on the square (SRAM clock pins 0.30 to 0.40 ns ahead at fast)
+   * - 117
+     - The notice's flop sampled ``rst_n`` on the rising edge beside the synchronizer's first stage. A fall
+       of ``rst_n`` close before an edge can reach the two on different edges, through their own input
+       wires and setup windows or by either resolving a metastable sample either way. With stage 1 taking
+       the fall at E + 1 after an ``aclk`` edge E and the notice at E + 2, the slave still saw an open core
+       at E + 2, and a read offered as ``rst_n`` fell was taken at E + 4, the edge at which the core reset
+       takes hold, and answered SLVERR.
+     - major
+     - The notice's flop samples ``rst_n`` on the falling edge of ``clk``. A change of ``rst_n`` can come
+       close to one of the two edges only, so the notice takes a fall no later than half a cycle after
+       stage 1, whichever way either flop resolves it, and the slave's ``aclk`` register sees it at most
+       two edges after stage 1.
+     - ``make bench_notice`` (test=reset_core with a model in which a flop that samples a change of
+       ``rst_n`` within 1 ns keeps its old value, with stage 1 and the notice late in turn; it fails with
+       the notice late on a copy that samples on the rising edge); test=reset_core offers a read and a
+       write of PULSE as ``rst_n`` falls 0.6, -0.4, 0.95, 0.45 and -0.05 ``clk`` periods from an ``aclk``
+       edge

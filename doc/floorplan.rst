@@ -564,11 +564,18 @@ stands, to the place that most lowers the squared reach over 240 um summed over 
 registers. A place qualifies only where no 50 um bin under the cluster holds half the tracks of any of
 Metal3, Metal4 and Metal5 in release 1.8's routed layout. The register file's three anchored clusters,
 the AXI slave's and the port clusters stay. Fourteen moves of eight clusters took the worst reach of that
-placement from 355.1 um to 270.8 um; the table gives the places now, and the Metal3-5 figure is the
-largest share of one layer's tracks in a bin under the place in release 1.8's routed layout. Five places
-that did not move read half or more there (``regs3``, ``sched1``, ``dec2``, ``source``, ``lane2``): the
-rule held on the routed layout of the release that chose each, and here it was applied to the moved
-places only.
+placement from 355.1 um to 270.8 um. Five places that did not move read half or more there
+(``regs3``, ``sched1``, ``dec2``, ``source``, ``lane2``): the rule held on the routed layout of the
+release that chose each, and there it was applied to the moved places only.
+
+Release 1.10's netlist has one more inverter on ``clk`` (the reset notice's falling-edge flop), and its
+placement, different throughout, left logger 3 374.7 um from the nearest cluster. ``make spare_moves``
+on that placement, against the first routed layout of the same netlist, moved eleven clusters in fourteen
+steps and took the worst reach of the placement to 266.6 um; on the final layout it is 272.3 um (lane
+0's ``fail_banks`` to ``regs1``, make spare_report in the working build). The table gives the places now,
+and the Metal3-5 figure is the largest share of one layer's tracks in a bin under the place in that
+routed layout. The places that read half or more (``regs2``, ``regs3``, ``lane0``, ``source``,
+``lane2``) did not move.
 
 .. list-table::
    :header-rows: 1
@@ -576,39 +583,39 @@ places only.
    * - cluster
      - place (um)
      - kind
-     - Metal3-5 use in release 1.8
+     - Metal3-5 use in release 1.10's first routing
    * - ``regs0``, ``regs1``, ``regs2``, ``regs3``
      - (840, 730), (640, 710), (940, 580), (800, 280)
      - regs
-     - 46%, 30%, 47%, 62%
-   * - ``sched0`` (moved), ``sched1``
-     - (950, 930), (1070, 410)
+     - 46%, 36%, 53%, 59%
+   * - ``sched0`` (moved), ``sched1`` (moved)
+     - (1040, 1040), (1030, 250)
      - standard
-     - 38%, 50%
-   * - ``dec0`` (moved), ``dec1`` (moved), ``dec2``
-     - (970, 1240), (1250, 770), (720, 1140)
+     - 28%, 49%
+   * - ``dec0`` (moved), ``dec1`` (moved), ``dec2`` (moved)
+     - (1030, 1200), (1240, 770), (820, 1060)
      - standard
-     - 33%, 37%, 52%
-   * - ``log0a``, ``log1a`` (moved), ``log0b`` (moved), ``log1b`` (moved)
-     - (490, 1180), (490, 880), (1530, 640), (1790, 880)
+     - 40%, 28%, 30%
+   * - ``log0a`` (moved), ``log1a`` (moved), ``log0b`` (moved), ``log1b`` (moved)
+     - (500, 1210), (490, 890), (1540, 640), (1850, 820)
      - standard
-     - 31%, 42%, 18%, 43%
-   * - ``log2a``, ``log3a`` (moved), ``log3b``
-     - (1920, 540), (1540, 1240), (1870, 1330)
+     - 30%, 45%, 23%, 41%
+   * - ``log2a`` (moved), ``log3a`` (moved), ``log3b``
+     - (1870, 600), (1720, 1130), (1870, 1330)
      - standard
-     - 26%, 46%, 27%
-   * - ``fuse`` (moved)
+     - 27%, 40%, 30%
+   * - ``fuse``
      - (2230, 480)
      - port
-     - 9%
+     - 12%
    * - ``axi``
      - (330, 600)
      - aclk
-     - 20%
+     - 16%
    * - ``lane0``, ``lane1``, ``source``, ``lane2``, ``lane3``
      - (470, 210), (560, 40), (920, 50), (1430, 180), (1700, 20)
      - port
-     - 44%, 46%, 54%, 51%, 42%
+     - 51%, 47%, 51%, 55%, 40%
 
 Area
 ~~~~

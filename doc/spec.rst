@@ -202,11 +202,14 @@ in its own domain with no asynchronous path, so both edges of a reset reach the 
 The third stage is the synchronous reset of the registers that drive the flash and fuse ports and the
 macros' control pins. The fourth stage is the asynchronous reset of everything else, one edge later, so
 the logic that feeds a port register is never cleared while that register still samples. A fifth flop
-of the core's synchronizer samples ``rst_n`` beside the first stage and gives the AXI slave notice three
-``clk`` edges before the core reset takes hold. The slave samples the notice on ``aclk``, which can take
-two of those edges, and closes its readies, which therefore stay on ``aclk`` registers and are closed at
-least one edge before the core reset takes hold, whichever ``clk`` edge the reset arrives on. The
-slave's register is the notice's second synchronizer stage. ``test_mode`` bypasses both synchronizers.
+of the core's synchronizer samples ``rst_n`` on the falling edge of ``clk`` and gives the AXI slave
+notice. A change of ``rst_n`` can come close to one of the two edges only, so whichever way the first
+stage or the fifth flop resolves it, the notice takes a fall of ``rst_n`` no later than half a cycle
+after the first stage, two and a half ``clk`` edges before the core reset takes hold. The slave samples
+the notice on ``aclk``, at the first ``aclk`` edge after it, which is at most two edges after the first
+stage, and closes its readies, which therefore stay on ``aclk`` registers and are closed at least one
+edge before the core reset takes hold, whichever ``clk`` edge the reset arrives on. The slave's register
+is the notice's second synchronizer stage. ``test_mode`` bypasses both synchronizers.
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles. The core's fourth stage falls at the fourth edge,
 and the AXI side needs up to one ``aclk`` period more to see it and end a pending transfer with SLVERR.
@@ -408,7 +411,7 @@ Scheduler end of test
   way.
 
 Resets
-  ``fbist_reset_sync`` gives ``rst_notice_n`` (a first stage of its own beside stage 1), ``rst_early_n`` (third stage) and
+  ``fbist_reset_sync`` gives ``rst_notice_n`` (a first stage of its own on the falling edge), ``rst_early_n`` (third stage) and
   ``rst_late_n`` (fourth stage), all changing only on clock edges. Port registers and macro control registers take ``rst_early_n`` (``port_rst_n``)
   as a synchronous reset; everything else takes ``rst_late_n`` on its asynchronous reset pin, one edge
   later. ``test_mode`` passes the raw reset through.

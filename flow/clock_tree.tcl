@@ -120,6 +120,7 @@ proc build_tree {prefix root} {
   set flops {}
   set spare_flops {}
   set gates {}
+  set inverters {}
   set macro_pins {}
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -129,6 +130,8 @@ proc build_tree {prefix root} {
       lappend macro_pins $iterm
     } elseif {[string match *slgcp* [$master getName]]} {
       lappend gates $inst
+    } elseif {[string match sg13g2_inv_* [$master getName]]} {
+      lappend inverters [concat [iterm_xy $iterm] [list $iterm]]
     } elseif {[regexp {^spare_([a-z0-9]+)_} [$inst getName]  -> cluster]} {
       dict lappend spare_flops $cluster [concat [iterm_xy $iterm] [list $iterm]]
     } else {
@@ -152,6 +155,21 @@ proc build_tree {prefix root} {
   }
   dict set counts spare_leaves [dict size $spare_flops]
   dict set counts leaf $index
+
+  # A falling-edge register's clock inverter (the reset notice's) stands in a leaf's place, on a
+  # stage-2 net, so that its own output is the leaf net.
+  foreach item $inverters {
+    set output [[[[lindex $item 2] getInst] findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_master [[$load getInst] getMaster]
+      if {[$load_master isBlock] || [string match *slgcp* [$load_master getName]] || [string match sg13g2_inv_* [$load_master getName]]} {
+        error "clock tree: inverter [[[lindex $item 2] getInst] getName] drives [[$load getInst] getName], not a register"
+      }
+    }
+    lappend leaf_items $item
+  }
+  dict set counts inverters [llength $inverters]
 
   # gates: a small group is driven straight, a larger one through leaves, and a gate with more
   # than eight leaves is copied, each copy driving a compact share of them

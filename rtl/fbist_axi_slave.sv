@@ -58,10 +58,10 @@ module fbist_axi_slave
   logic [1:0]  resp_q;
   logic [31:0] rdata_q;
 
-  // The notice is sampled from rst_n beside the core synchronizer's first stage, three clk edges
-  // ahead of the core reset, and this register is its second stage. It can take two of those edges to
-  // see it, and the readies still close at least one edge before the reset takes hold. They stay on
-  // aclk registers for the port budget.
+  // The notice samples rst_n on the falling edge of clk, no later than half a cycle after the core
+  // synchronizer's first stage, and this register is its second stage. It takes the notice at the
+  // first aclk edge after that, at most two clk edges after the first stage, so the readies close at
+  // least one edge before the core reset takes hold. They stay on aclk registers for the port budget.
   logic core_open_q;
 
   always_ff @(posedge aclk or negedge rst_n) begin

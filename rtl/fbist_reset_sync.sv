@@ -23,9 +23,11 @@ module fbist_reset_sync (
     stage4_n <= stage3_n;
   end
 
-  // The notice has a first stage of its own beside stage 1, so every stage of the chain feeds only
-  // the next. Its second stage is the reader's register.
-  always_ff @(posedge clk) begin
+  // The notice has a first stage of its own, so every stage of the chain feeds only the next, and it
+  // samples on the falling edge. A change of rst_in_n can come close to one of the two edges only, so
+  // whichever way stage 1 or the notice resolves it, the notice takes it no later than half a cycle
+  // after stage 1 does. Its second stage is the reader's register.
+  always_ff @(negedge clk) begin
     notice_n <= rst_in_n;
   end
 

@@ -1,5 +1,7 @@
 # Clock trunk widths and clk against aclk insertion delay, at one corner
 
+source [file join [file dirname [info script]] clock_edges.tcl]
+
 set failed 0
 proc check {name ok detail} {
   if {!$ok} { incr ::failed }
@@ -221,10 +223,15 @@ set status [catch {
     set count 0
     set low ""
     set high ""
+    set falling 0
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} continue
       if {[clock_cell $inst]} continue
+      if {[falling_only $pin]} {
+        incr falling
+        continue
+      }
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival]} { error "no clock arrival at [get_full_name $pin]" }
       set sum [expr {$sum + $arrival}]
@@ -234,8 +241,8 @@ set status [catch {
     }
     if {$count == 0} { error "no registers on $clock" }
     dict set means $clock [expr {$sum / $count}]
-    puts [format "%s at %s: %d registers, insertion delay mean %.3f ns, from %.3f to %.3f ns" \
-      $clock $corner $count [dict get $means $clock] $low $high]
+    puts [format "%s at %s: %d registers, insertion delay mean %.3f ns, from %.3f to %.3f ns; %d on the falling edge left out" \
+      $clock $corner $count [dict get $means $clock] $low $high $falling]
   }
   set difference [expr {1000.0 * ([dict get $means aclk] - [dict get $means clk])}]
   check insertion_$corner [expr {abs($difference) <= 100.0}] \

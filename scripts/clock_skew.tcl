@@ -1,5 +1,7 @@
 # Clock skew at the flop endpoints and SRAM clock pins of a routed layout, with sign-off's parasitics
 
+source [file join [file dirname [info script]] clock_edges.tcl]
+
 set corners {slow fast}
 set skew_scenes {func_slow func_fast shift_slow shift_fast}
 set clk_classes {{scan hop (SCD)} {flop D, clk to clk} {flop D, input port to clk}}
@@ -161,10 +163,15 @@ set status [catch {
   set arrivals {}
   set flop_clock_pin {}
   set flop_pins {}
+  set falling_cells {}
   foreach pin $clock_pins {
     set name [get_full_name $pin]
     if {[dict exists $arrivals $name]} continue
     set found [clock_arrivals $pin]
+    if {![dict size $found] && [falling_only $pin]} {
+      dict set falling_cells [get_full_name [get_property $pin instance]] $name
+      continue
+    }
     dict for {scene times} $found {
       if {![dict exists $times min] || ![dict exists $times max]} continue
       dict set times mid [expr {([dict get $times min] + [dict get $times max]) / 2.0}]
@@ -191,6 +198,7 @@ set status [catch {
 
   # worst hold path into every endpoint
   set endpoint_rows {}
+  set falling_paths {}
   set port_launch {}
   set macro_hold {}
   set macro_capture {}
@@ -206,6 +214,14 @@ set status [catch {
       set cell_name [get_full_name $cell]
       set pin_name [get_property $endpoint lib_pin_name]
       set slack [$end slack]
+      # A path from or to a falling-edge register is a half-cycle path, which sign-off times; its
+      # skew against the rising-edge classes means nothing, so it is counted and left out.
+      set start [get_property $end startpoint]
+      if {[dict exists $falling_cells $cell_name] ||
+          (![get_property $start is_port] && [dict exists $falling_cells [get_full_name [get_property $start instance]]])} {
+        dict lappend falling_paths $scene [get_full_name $endpoint]
+        continue
+      }
 
       if {[dict exists $macro_cells $cell_name]} {
         if {[string match func_* $scene]} {
@@ -359,6 +375,14 @@ set status [catch {
   set out [open $::env(REPORT) w]
   puts $out "Clock skew of [file normalize $::env(ODB)]"
   puts $out [expr {$estimate eq "placement" ? "Parasitics estimated from the placement; port classes from the session's reference" : "Parasitics of [file normalize $::env(SPEF_DIR)]"}]
+  puts $out ""
+  puts $out [format "Falling-edge registers, left out of every class: %s" \
+    [expr {[dict size $falling_cells] ? [join [dict keys $falling_cells] {, }] : "none"}]]
+  foreach scene $skew_scenes {
+    set ends [expr {[dict exists $falling_paths $scene] ? [dict get $falling_paths $scene] : {}}]
+    puts $out [format "  %s: %d endpoints of their worst hold paths left out%s" $scene [llength $ends] \
+      [expr {[llength $ends] ? " ([join [lrange $ends 0 3] {, }])" : ""}]]
+  }
   puts $out ""
   puts $out "Skew at the flop endpoints (D and SCD), by the worst hold path into each (ps)"
   puts $out "skew: capture clock arrival at the endpoint's clock pin (late) less launch clock arrival at the"

@@ -1,5 +1,7 @@
 # Insertion delay of clk and aclk at one corner (CORNER), or the table of every corner (PARTS)
 
+source [file join [file dirname [info script]] clock_edges.tcl]
+
 set clocks {clk aclk}
 set corner_suffix {
   slow    {slow_1p08V_125C slow_1p08V_125C}
@@ -116,8 +118,13 @@ proc measure {} {
   }
   foreach clock $clocks {
     set times {}
+    set falling 0
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       if {[dict exists $sram_pins [get_full_name $pin]]} continue
+      if {[falling_only $pin]} {
+        incr falling
+        continue
+      }
       lassign [rise_arrival $pin] pin_clock time
       if {$pin_clock ne $clock} { error "[get_full_name $pin] is a register of $clock but takes $pin_clock" }
       lappend times $time
@@ -127,6 +134,7 @@ proc measure {} {
     lappend lines [format "insertion %s %s registers %d mean %s min %s max %s sram_pins %d sram_mean %s" \
       $clock $corner [llength $times] [ns [mean $times]] [ns [tcl::mathfunc::min {*}$times]] \
       [ns [tcl::mathfunc::max {*}$times]] [llength $srams] [expr {[llength $srams] ? [ns [mean $srams]] : "-"}]]
+    lappend lines [format "falling %s %s registers %d" $clock $corner $falling]
   }
   foreach clock [dict keys $sram_times] {
     if {$clock ni $clocks} { error "SRAM clock pins on $clock, which is neither clk nor aclk" }
@@ -147,6 +155,7 @@ proc table {} {
   set sources {}
   set figures {}
   set corners {}
+  set falling_counts {}
   foreach part $::env(PARTS) {
     readable $part "a corner's figures"
     set in [open $part]
@@ -154,6 +163,11 @@ proc table {} {
       switch [lindex $line 0] {
         layout { dict set layouts [lindex $line 1] 1 }
         parasitics { lappend sources $line }
+        falling {
+          if {[llength $line] != 5} { error "cannot read the line '$line' of $part" }
+          lassign $line kind clock corner - count
+          dict set falling_counts $clock $corner $count
+        }
         insertion {
           lassign $line kind clock corner
           set fields [lrange $line 3 end]
@@ -170,6 +184,7 @@ proc table {} {
   foreach clock $clocks {
     foreach corner $corners {
       if {![dict exists $figures $clock $corner]} { error "no figures for $clock at the $corner corner" }
+      if {![dict exists $falling_counts $clock $corner]} { error "no falling-edge count for $clock at the $corner corner" }
     }
   }
 
@@ -181,7 +196,8 @@ proc table {} {
   puts $out "the port) and sign-off's parasitics of the corner. It is taken midway between the early and the"
   puts $out "late arrival, which under the constraints' symmetric derate is the nominal delay. registers counts"
   puts $out "the flop clock pins and sram_pins the SRAM clock pins (CLK and BIST_CLK of each port). Each corner"
-  puts $out "was timed in a session of its own."
+  puts $out "was timed in a session of its own. Registers clocked on the falling edge have no rising-edge"
+  puts $out "arrival and are left out of the figures; the falling lines count them."
   puts $out ""
   puts $out "layout [lindex [dict keys $layouts] 0]"
   puts $out [join $sources \n]
@@ -189,6 +205,11 @@ proc table {} {
   foreach clock $clocks {
     foreach corner $corners {
       puts $out "insertion $clock $corner [dict get $figures $clock $corner]"
+    }
+  }
+  foreach clock $clocks {
+    foreach corner $corners {
+      puts $out "falling $clock $corner registers [dict get $falling_counts $clock $corner]"
     }
   }
   puts $out ""

@@ -54,7 +54,7 @@ reason = "the scan flops are swapped in and stitched into 16 chains in the layou
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous and enters the core through u_core_reset, four flops on clk that change only on clock edges, and the AXI slave's notice through a fifth flop on clk beside the first, whose second stage is the slave's register on aclk, which shares the edges of clk"
+reason = "rst_n is asynchronous and enters the core through u_core_reset, four flops on clk that change only on clock edges, and the AXI slave's notice through a fifth flop on the falling edge of clk, whose second stage is the slave's register on aclk, which shares the rising edges of clk"
 
 [[crossing]]
 scheme = "synchroniser"

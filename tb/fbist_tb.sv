@@ -2385,15 +2385,18 @@ module fbist_tb;
       reset_at_valid();
     endtask
 
-    // The slave at a core reset that falls next to an aclk edge E, with rst_n low for 8 cycles.
-    // With after_edge, rst_n falls in the clk cycle after E and the master raises its valid in
-    // that same cycle, so the slave sees it at E + 2 and the core reset takes hold at E + 4;
-    // otherwise rst_n falls in the cycle before E and the reset takes hold at E + 3. No handshake
+    // The slave at a core reset that falls next to an aclk edge E, with rst_n low for 8 cycles. The
+    // master raises its valid half a cycle after E, so the slave sees it at E + 2, and rst_n falls
+    // fall_at clk periods from E. In the clk cycle after E (0.6) the core reset takes hold at E + 4;
+    // in the cycle before E (-0.4) it takes hold at E + 3. At 0.95 and -0.05 the fall comes close
+    // before a rising edge of clk, and at 0.45 close before a falling one, where a flop that samples
+    // rst_n can take it one edge late; zero-delay simulation never does that, and make bench_notice
+    // runs these cases with each such flop late in turn. No handshake
     // may fall from the hold until the core is out of reset (the monitor of the Resets section),
     // and the transfer that waited is then served by the core out of reset: a read of PULSE gives
     // its reset value, a write to it lands. taken_edge is the clk edge, counted from rst_n's rise,
     // of the transfer's address handshake.
-    task reset_next_to_valid(input bit write, input bit after_edge, output int taken_edge);
+    task reset_next_to_valid(input bit write, input real fall_at, output int taken_edge);
       logic [1:0] resp;
       logic [31:0] data;
       int cycles;
@@ -2401,10 +2404,8 @@ module fbist_tb;
       realtime rise_ref;
       realtime taken_time;
       string what;
-      string side;
-      side = after_edge ? "after" : "before";
-      what = $sformatf("reset_core: %s of PULSE offered as rst_n falls in the clk cycle %s an aclk edge",
-                       direction(write), side);
+      what = $sformatf("reset_core: %s of PULSE offered as rst_n falls %0.2f clk periods from an aclk edge",
+                       direction(write), fall_at);
       axi_write(A_PULSE, 32'h00050003, RESP_OKAY);
       do @(negedge clk); while (aclk !== 1'b0);
       fork
@@ -2415,9 +2416,7 @@ module fbist_tb;
             bus_read(A_PULSE, data, resp, cycles, aborted);
         end
         begin
-          if (after_edge)
-            do @(negedge clk); while (aclk !== 1'b1);
-          #(0.1 * period_ns);
+          #((fall_at + 0.5) * period_ns);
           set_inputs(1'b0, axi_rst_n, 1'b0);
           #(8 * period_ns);
           rise_ref = last_clk_rise;
@@ -2444,11 +2443,12 @@ module fbist_tb;
     endtask
 
     task reset_at_valid();
+      real fall_at [5] = '{0.6, -0.4, 0.95, 0.45, -0.05};
       int taken_edge;
       set_random_timing(0);
       for (int write = 0; write < 2; write++)
-        for (int after_edge = 1; after_edge >= 0; after_edge--)
-          reset_next_to_valid(write, after_edge, taken_edge);
+        foreach (fall_at[i])
+          reset_next_to_valid(write, fall_at[i], taken_edge);
       set_random_timing(1);
     endtask
 

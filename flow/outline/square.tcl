@@ -338,29 +338,31 @@ set power_sources {
 # either side, the rest cover the control registers at the smallest reach that the count allows, and
 # every cluster but the register file's three then moves towards the middle of the registers it is
 # nearest to.
-# 23 clusters, cover reach 334 um, worst register 255.5 um (logger0), on release 1.8's placement
+# 23 clusters, cover reach 334 um, worst register 255.5 um (logger0), on release 1.8's placement.
+# Release 1.10's netlist left logger 2 323 um from a cluster, and make spare_moves on that placement
+# (held as in the main outline) moved five clusters: every control register is then within 248 um.
 set spare_clusters {
-  fuse      1880   701 port
-  axi        400   761 axi
-  source     690   401 port
-  lane0      340   261 port
-  lane1      500   331 port
-  lane2     1020   501 port
-  lane3     1140   251 port
-  regs0      680   691 core
-  regs1      550   691 core
-  regs2      810   691 core
-  log0a      580  1671 standard
-  log3a     1410  1611 standard
-  log0b      960  1531 standard
-  log1a      900  1361 standard
-  log1b      570  1261 standard
-  log2a     1370  1251 standard
-  deca       810  1001 standard
-  log3b     1570   791 standard
-  log3c     1430   751 standard
-  regs3      970   761 core
-  scheda     430    31 standard
-  schedb    1240    31 standard
-  log2b     1100  1141 standard
+  fuse     1880  701 port
+  axi       400  761 axi
+  source    690  401 port
+  lane0     340  261 port
+  lane1     500  331 port
+  lane2    1020  501 port
+  lane3    1140  251 port
+  regs0     680  691 core
+  regs1     550  691 core
+  regs2     810  691 core
+  log0a     490 1570 standard
+  log3a    1340 1640 standard
+  log0b     930 1540 standard
+  log1a     870 1380 standard
+  log1b     570 1261 standard
+  log2a    1370 1251 standard
+  deca      810 1001 standard
+  log3b    1570  791 standard
+  log3c    1430  751 standard
+  regs3    1060  850 core
+  scheda    430   31 standard
+  schedb   1240   31 standard
+  log2b    1100 1141 standard
 }

@@ -246,24 +246,27 @@ set power_sources {
 # logger 3 and the fuse port 350 um from their clusters, so scripts/spare_moves.py moved eight clusters
 # on release 1.8's placement (make spare_moves), each to a place where no bin under it holds half the
 # tracks of any of Metal3 to Metal5 in release 1.8's routed layout; regs0 to regs2, the AXI slave's and
-# the port clusters stay. Every control register of that placement is then within 271 um.
+# the port clusters stay. Release 1.10's netlist, with one more inverter on clk, gave a new placement
+# that left logger 3 375 um from a cluster; make spare_moves on it moved eleven clusters in fourteen
+# steps, off the bins that the first routed layout of that netlist fills, and every control register
+# of that placement is then within 267 um.
 set spare_clusters {
   regs0     840  730 core
   regs1     640  710 core
   regs2     940  580 core
   regs3     800  280 core
-  sched0    950  930 standard
-  sched1   1070  410 standard
-  dec0      970 1240 standard
-  dec1     1250  770 standard
-  dec2      720 1140 standard
-  log0a     490 1180 standard
-  log1a     490  880 standard
-  log0b    1530  640 standard
-  log1b    1790  880 standard
-  log3a    1540 1240 standard
+  sched0   1040 1040 standard
+  sched1   1030  250 standard
+  dec0     1030 1200 standard
+  dec1     1240  770 standard
+  dec2      820 1060 standard
+  log0a     500 1210 standard
+  log1a     490  890 standard
+  log0b    1540  640 standard
+  log1b    1850  820 standard
+  log3a    1720 1130 standard
   log3b    1870 1330 standard
-  log2a    1920  540 standard
+  log2a    1870  600 standard
   fuse     2230  480 port
   axi       330  600 axi
   lane0     470  210 port
