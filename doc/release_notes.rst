@@ -1,3 +1,20 @@
+Release 1.10
+------------
+
+Release 1.10 is a new full-layer revision of both layouts with one repair of the reset synchronizer.
+The ports, the register map, the outlines, the pins and the tap places are release 1.9's. For the chip:
+
+- Function: the AXI slave's notice of a core reset is sampled on the falling edge of ``clk``, so the
+  slave closes its readies at least one ``clk`` edge before the core reset takes hold whichever edge the
+  synchronizer's first stage and the notice's flop take a close fall of ``rst_n`` on; in release 1.9 a
+  transfer offered as ``rst_n`` fell could be taken at the edge at which the reset took hold and answered
+  SLVERR. Drivers need no change.
+- Clocks: one register on the falling edge of ``clk``, behind an inverter of the clock tree; it has
+  only internal paths.
+- Masks: every mask changes in both layouts.
+- Timing views, power and insertion delays: to be written again (the main layout is signed off; its
+  hand-off and the square's sign-off are not yet made).
+
 Release 1.9
 -----------
 

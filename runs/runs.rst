@@ -683,3 +683,13 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 737,116
      - ``31_release_1_9.rst``
+   * - release 1.10 main layout, clean checkout, with ``--record``
+     - cebf42e
+     - whole sign-off of ``fbist`` and ``fbist-130``, SIGNOFF PASS; every own check passed
+     - +1.760 (115 MHz), +0.757 (130 MHz)
+     - 0
+     - +0.0114
+     - 0
+     - 0 (deck)
+     - 734,765
+     - ``32_release_1_10.rst``

@@ -9,20 +9,20 @@ fbist,bench_shift_end_ns,293277
 fbist,bench_shift_start_ns,173297
 fbist,bench_workload_end_ns,77059.4
 fbist,bench_workload_start_ns,5795.22
-fbist,cell_area_um2,737116
+fbist,cell_area_um2,734765
 fbist,compare_gbps,58.8844
 fbist,core_area_um2,3.5546e+06
 fbist,die_area_um2,3.63927e+06
 fbist,excepted_endpoints,14
 fbist,exceptions,8
-fbist,hold_slack_ns,0.004451
+fbist,hold_slack_ns,0.011382
 fbist,max_delays_ns,26.085
 fbist,period_ns,8.695
-fbist,power_mw,59.3329
-fbist,setup_slack_ns,1.504
-fbist,synth_cells,25484
-fbist,timed_endpoints,37299
-fbist,wire_length_um,3.53383e+06
+fbist,power_mw,58.5394
+fbist,setup_slack_ns,1.76032
+fbist,synth_cells,25585
+fbist,timed_endpoints,37275
+fbist,wire_length_um,3.44223e+06
 fbist-130,bench_compare_bits_per_cycle,512
 fbist-130,bench_cycles,8192
 fbist-130,bench_mbist_end_ns,276279
@@ -33,20 +33,20 @@ fbist-130,bench_shift_end_ns,293277
 fbist-130,bench_shift_start_ns,173297
 fbist-130,bench_workload_end_ns,77059.4
 fbist-130,bench_workload_start_ns,5795.22
-fbist-130,cell_area_um2,737116
+fbist-130,cell_area_um2,734765
 fbist-130,compare_gbps,66.5627
 fbist-130,core_area_um2,3.5546e+06
 fbist-130,die_area_um2,3.63927e+06
 fbist-130,excepted_endpoints,14
 fbist-130,exceptions,8
-fbist-130,hold_slack_ns,0.004451
+fbist-130,hold_slack_ns,0.011382
 fbist-130,max_delays_ns,23.076
 fbist-130,period_ns,7.692
-fbist-130,power_mw,67.0682
-fbist-130,setup_slack_ns,0.500997
-fbist-130,synth_cells,25484
-fbist-130,timed_endpoints,37299
-fbist-130,wire_length_um,3.53383e+06
+fbist-130,power_mw,66.1712
+fbist-130,setup_slack_ns,0.757322
+fbist-130,synth_cells,25585
+fbist-130,timed_endpoints,37275
+fbist-130,wire_length_um,3.44223e+06
 fbist-elements,bench_compare_bits_per_cycle,512
 fbist-elements,bench_cycles,8192
 fbist-elements,bench_mbist_end_ns,276366
