@@ -136,7 +136,7 @@ $(LAYOUT_DIR)/5_1_cts.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
 # SRAM clock skew, then setup and hold repair behind the tree in both modes
 repair: $(LAYOUT_DIR)/5_2_cts_repair.stamp
 $(LAYOUT_DIR)/5_2_cts_repair.stamp: $(LAYOUT_DIR)/5_1_cts.stamp FORCE
-	$(call run_stage,repair,$(LAYOUT_DIR)/5_1_cts.odb $(BACK_INPUTS) flow/repair_post_cts.tcl,,\
+	$(call run_stage,repair,$(LAYOUT_DIR)/5_1_cts.odb $(BACK_INPUTS) flow/repair_post_cts.tcl $(OUTLINE_TCL),,\
 	LAYOUT_IN=$(LAYOUT_DIR)/5_1_cts.odb LAYOUT_OUT=$(LAYOUT_DIR)/5_2_cts_repair.odb \
 	$(RUN_LAYOUT) flow/repair_post_cts.tcl)
 

@@ -959,3 +959,17 @@ carries its fix.
        the notice late on a copy that samples on the rising edge); test=reset_core offers a read and a
        write of PULSE as ``rst_n`` falls 0.6, -0.4, 0.95, 0.45 and -0.05 ``clk`` periods from an ``aclk``
        edge
+   * - 118
+     - On the square outline's first tree of release 1.10 the flash input class read 65 ps (slow) and
+       25 ps (fast) ahead of the ``clk`` mean on sign-off's parasitics. The tree builder delivered the
+       capture lead unevenly between the lanes (21 to 117 ps ahead at slow), and 40 ps of lead in place
+       of 57 moved the class by 2 ps. A leaf north of ``u_image_lo`` also held one register south of it;
+       its net ran 1,300 um round the store, and once the repair round after routing split it, the
+       router wrote most of the net at default width, which failed the trunk check.
+     - moderate
+     - ``flow/repair_post_cts.tcl`` puts a buffer in front of the clock pin of the lane gate whose
+       capture registers run earliest, one gate at a time, until the class's mean at the slow corner
+       on the placement estimate reaches the outline file's floor (square only). On the square a leaf
+       group with registers on opposite sides of a macro is cut again (``flow/clock_tree.tcl``).
+     - ``make check_skew OUTLINE=square`` (flash input to ``clk`` class within 30 ps at both corners)
+       and ``make check_clock OUTLINE=square`` (trunk widths)

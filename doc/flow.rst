@@ -71,7 +71,10 @@ limit of 8, with 88 ``buf_16`` and 222 ``buf_8`` among its leaves, and 13 levels
   150 ps of slew at the typical corner, so a leaf whose pins read over 110 ps on the placement estimate
   is sized up to ``buf_8`` or ``buf_16``. The first layout, without the cut and the sizing, had 172 pins
   over the limit, up to 320 ps, on lane registers whose groups spread along the die. The spare flops of
-  each cluster get a leaf of their own at the cluster.
+  each cluster get a leaf of their own at the cluster. On the square outline (``leaf_clear_of_macros``
+  in its outline file) a group with two registers on opposite sides of a macro is cut again: a leaf
+  north of ``u_image_lo`` with one register south of it was routed round the store on 1,300 um of net,
+  and once the round after routing split it (below), the router wrote most of that net at default width.
 - Clock gates. A gate with four registers or fewer within 60 um drives them itself. Any other group
   gets its own leaves, and the gate drives up to eight of them. The kit has one gate size, which cannot
   drive a long net, so a gate whose leaves spread over more than 600 um is copied, each copy sitting at
@@ -199,7 +202,15 @@ spread of the two clock paths, less the common part, which is the analysis's and
   balanced tree still ends late: +98 ps at the slow corner on the first rebuild. ``flow/cts.tcl`` gives
   these 548 registers a clock latency of minus the outline file's ``flash_capture_lead`` (0.045 ns in
   the main outline, 0.057 ns in the square from release 1.9), which the tree builder turns into skew
-  (``-latency_as_skew``). The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
+  (``-latency_as_skew``). It delivers the lead unevenly between the lanes: on the first square tree
+  of release 1.10 sign-off's parasitics read the four lanes 21 to 117 ps ahead of the mean at the
+  slow corner, the class 65 ps (slow) and 25 ps (fast), and 40 ps of lead in place of 57 moved it by
+  2 ps. Where the outline file sets ``capture_floor`` (the square), ``flow/repair_post_cts.tcl`` puts an
+  ``sg13g2_buf_2`` in front of the clock pin of the lane gate whose capture registers run earliest, one
+  gate at a time on the placement estimate, until the class's mean at the slow corner reaches the floor
+  (``5_capture_trim.txt``). The trim costs hold margin on the paths into the delayed registers: on the
+  square's layout with the floor at 0 the route stage found 292 hold violations on its estimate, where
+  the same database without the trim had 17. The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
   190 ps at the slow corner, to -92 ps, and 0.045 ns by 77 ps. ``make check_skew`` counts a port class from
   the reference register that sign-off's constraints name for the mode and corner (``effective.sdc`` in
   sign-off's timing folders). Sign-off times one corner a session and takes the register nearest the

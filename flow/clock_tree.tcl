@@ -71,6 +71,56 @@ proc split_compact {items cap span} {
   return $result
 }
 
+# split_compact, then, where the outline file sets leaf_clear_of_macros, a group with two members on
+# opposite sides of a macro cut again. On the square outline a leaf north
+# of u_image_lo held one register south of it: its net ran 1,300 um round the macro, and the router
+# wrote most of it at default width once the round after routing made it drive a buffer.
+proc through_macro {x0 y0 x1 y1} {
+  global tree_macro_boxes
+  if {![info exists tree_macro_boxes]} {
+    set tree_macro_boxes {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend tree_macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    }
+  }
+  foreach box $tree_macro_boxes {
+    lassign $box left bottom right top
+    foreach {a0 b0 a1 b1 low high side_low side_high} [list $x0 $y0 $x1 $y1 $left $right $bottom $top $y0 $x0 $y1 $x1 $bottom $top $left $right] {
+      # a line from one side of the box (b below side_low) to the other (b above side_high), crossing
+      # between low and high
+      if {!(($b0 <= $side_low && $b1 >= $side_high) || ($b1 <= $side_low && $b0 >= $side_high))} continue
+      set middle [expr {($side_low + $side_high) / 2.0}]
+      set a [expr {$a0 + ($a1 - $a0) * ($middle - $b0) / ($b1 - $b0)}]
+      if {$a > $low && $a < $high} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc split_clear {items cap span} {
+  global leaf_clear_of_macros
+  set groups [split_compact $items $cap $span]
+  if {![info exists leaf_clear_of_macros] || !$leaf_clear_of_macros} { return $groups }
+  set result {}
+  foreach group $groups {
+    set across 0
+    foreach first $group {
+      foreach second $group {
+        if {[through_macro {*}[lrange $first 0 1] {*}[lrange $second 0 1]]} { set across 1 }
+      }
+    }
+    if {$across && [llength $group] > 1} {
+      set result [concat $result [split_clear $group [expr {([llength $group] + 1) / 2}] $span]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 proc centroid {items} {
   set x 0.0
   set y 0.0
@@ -143,7 +193,7 @@ proc build_tree {prefix root} {
   # leaves of the free registers
   set leaf_items {}
   set index 0
-  foreach group [split_compact $flops $tree_fanout $leaf_span] {
+  foreach group [split_clear $flops $tree_fanout $leaf_span] {
     lappend leaf_items [leaf ${prefix}_leaf_$index $group ""]
     incr index
   }
@@ -196,7 +246,7 @@ proc build_tree {prefix root} {
       continue
     }
     set leaves {}
-    foreach group [split_compact $sinks $tree_fanout $leaf_span] {
+    foreach group [split_clear $sinks $tree_fanout $leaf_span] {
       lappend leaves [concat [centroid $group] [list $group]]
     }
     set copy 0

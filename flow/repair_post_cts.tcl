@@ -62,6 +62,86 @@ dict for {pin scenes} [sram_advance] {
 }
 close $table
 
+# flash read capture trim
+# The tree builder delivers the lead of cts.tcl unevenly between the lanes. On the square outline's
+# first layout of release 1.10 this estimate read the lanes' capture registers 5 to 91 ps ahead of
+# the clk mean at the slow corner (lane 3 the most, its gates' clock pins 87 ps ahead of the other
+# gates'), and sign-off's parasitics read the class 65 ps (slow) and 25 ps (fast) ahead, where the
+# lead had moved it by 2 ps between 40 and 57 ps. Where the outline file sets capture_floor (ns),
+# the clock gates above the capture registers get a buffer in front of their clock pin, the gate
+# whose registers run earliest first, one at a time, until the class's mean at the slow corner on
+# this estimate reaches the floor. A buffer's net and the gate's clock net both drive cells, so
+# both are trunk nets and take the wide rule.
+source $::env(OUTLINE_TCL)
+proc capture_gate {pin} {
+  # the clock gate above a register's clock pin through its leaf and a gate's drive buffer
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match *slgcp* $master]} { return $cell }
+    if {![string match sg13g2_buf_* $master]} { return "" }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+proc capture_offsets {pins} {
+  # {gate {offsets}}: each capture register's halfway arrival less the clk mean at the slow corner
+  set mean [mean_clock_arrival clk func_slow]
+  set offsets {}
+  foreach pin $pins {
+    lassign [rise_arrival $pin func_slow] clock time
+    if {$clock ne "clk"} { error "capture trim: no clk arrival at [get_full_name $pin]" }
+    set gate [capture_gate $pin]
+    dict lappend offsets [expr {$gate eq "" ? "" : [$gate getName]}] [expr {$time - $mean}]
+  }
+  return $offsets
+}
+if {[info exists capture_floor]} {
+  set capture_pins {}
+  foreach pin [get_fanout -from [get_ports flash*_rdata*] -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_property $pin instance] -filter "direction == input"] {
+      if {[get_property $clock_pin is_clock]} { dict set capture_pins [get_full_name $clock_pin] $clock_pin }
+    }
+  }
+  set capture_pins [dict values $capture_pins]
+  set trim_report [open $reports/5_capture_trim.txt w]
+  puts $trim_report "Flash read capture trim: class mean at the slow corner on the placement estimate (ps), floor [expr {1e3 * $capture_floor}]"
+  for {set added 0} {1} {incr added} {
+    set offsets [capture_offsets $capture_pins]
+    set all [concat {*}[dict values $offsets]]
+    set class_mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set earliest ""
+    dict for {gate values} $offsets {
+      if {$gate eq ""} continue
+      set gate_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      if {$earliest eq "" || $gate_mean < [lindex $earliest 1]} { set earliest [list $gate $gate_mean [llength $values]] }
+    }
+    puts $trim_report [format "buffers %2d  class %+.1f  earliest gate %s %+.1f (%d registers)" $added \
+      [expr {1e3 * $class_mean}] [lindex $earliest 0] [expr {1e3 * [lindex $earliest 1]}] [lindex $earliest 2]]
+    if {$class_mean >= $capture_floor} break
+    if {$earliest eq "" || $added >= 40} {
+      close $trim_report
+      error "capture trim: the class stays [format %.1f [expr {1e3 * $class_mean}]] ps below the clk mean after $added buffers"
+    }
+    set clock_pin [[$block findInst [lindex $earliest 0]] findITerm CLK]
+    set upper [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [lindex $earliest 0]/CLK] \
+      -buffer_name capture_clock -net_name capture_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch [get_full_name $buffer]
+    $upper setNonDefaultRule $rule
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setNonDefaultRule $rule
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+  }
+  close $trim_report
+}
+
 puts "before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -160,10 +160,20 @@ proc outline_clock_trunk_end {} {
   list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 }
 
-# flash read capture: how early the lanes' capture registers are clocked (flow/cts.tcl). With the clock
-# gates' drive buffers of flow/clock_tree.tcl, 45 ps left the class 13 ps (slow) and 30 ps (fast; 31 ps
-# in shift) behind the clk mean on sign-off's parasitics, and 57 ps puts it 24 ps and 13 ps ahead.
+# flash read capture: how early the lanes' capture registers are clocked (flow/cts.tcl). The tree builder
+# delivers the lead unevenly between the lanes: on release 1.10's first square tree sign-off's parasitics
+# read them 21 to 117 ps ahead of the clk mean at slow and the class 65 ps (slow) and 25 ps (fast) ahead,
+# and 40 ps of lead in place of 57 moved the class by 2 ps. flow/repair_post_cts.tcl therefore delays the
+# earliest lanes' clock gates until the class's mean at the slow corner on the placement estimate reaches
+# capture_floor. In three layouts sign-off's parasitics read the trimmed class from 10 ps earlier to 5 ps
+# later than that estimate, and a gate's buffer moves the class by up to 12 ps.
 set flash_capture_lead 0.057
+set capture_floor 0.000
+
+# clock leaves: no leaf's registers on two sides of a macro (flow/clock_tree.tcl). The image stores lie
+# across the south band with registers on both sides, and a leaf that reached across u_image_lo came
+# out with 1,300 um of net round it.
+set leaf_clear_of_macros 1
 
 # placement
 # Left to itself, the placer pulls lane 0's read compare about 90 um east of its bank's pins, towards
