@@ -136,7 +136,7 @@ $(LAYOUT_DIR)/5_1_cts.stamp: $(LAYOUT_DIR)/4_place.stamp FORCE
 # SRAM clock skew, then setup and hold repair behind the tree in both modes
 repair: $(LAYOUT_DIR)/5_2_cts_repair.stamp
 $(LAYOUT_DIR)/5_2_cts_repair.stamp: $(LAYOUT_DIR)/5_1_cts.stamp FORCE
-	$(call run_stage,repair,$(LAYOUT_DIR)/5_1_cts.odb $(BACK_INPUTS) flow/repair_post_cts.tcl $(OUTLINE_TCL),,\
+	$(call run_stage,repair,$(LAYOUT_DIR)/5_1_cts.odb $(BACK_INPUTS) flow/repair_post_cts.tcl,,\
 	LAYOUT_IN=$(LAYOUT_DIR)/5_1_cts.odb LAYOUT_OUT=$(LAYOUT_DIR)/5_2_cts_repair.odb \
 	$(RUN_LAYOUT) flow/repair_post_cts.tcl)
 
@@ -164,7 +164,7 @@ $(LAYOUT_DIR)/6_route_timing.stamp: $(LAYOUT_DIR)/6_route.stamp FORCE
 # last violations repaired on the routed database with sign-off's parasitics
 eco: $(LAYOUT_DIR)/6_eco.stamp
 $(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_route_timing.stamp FORCE
-	$(call run_stage,eco,$(LAYOUT_DIR)/6_route.odb $(ROUTE_SPEF) $(BACK_INPUTS) flow/eco.tcl $(ROUTE_HOOK),,\
+	$(call run_stage,eco,$(LAYOUT_DIR)/6_route.odb $(ROUTE_SPEF) $(BACK_INPUTS) flow/eco.tcl flow/clock_tree.tcl $(OUTLINE_TCL) $(ROUTE_HOOK),,\
 	LAYOUT_IN=$(LAYOUT_DIR)/6_route.odb LAYOUT_OUT=$(LAYOUT_DIR)/6_eco.odb ECO_SPEF_DIR=$(ROUTE_SIGNOFF)/parasitics \
 	ROUTE_HOOK=$(ROUTE_HOOK) $(RUN_LAYOUT) flow/eco.tcl)
 

@@ -967,9 +967,9 @@ carries its fix.
        its net ran 1,300 um round the store, and once the repair round after routing split it, the
        router wrote most of the net at default width, which failed the trunk check.
      - moderate
-     - ``flow/repair_post_cts.tcl`` puts a buffer in front of the clock pin of the lane gate whose
+     - The ECO round (``flow/eco.tcl``) puts a buffer in front of the clock pin of the lane gate whose
        capture registers run earliest, one gate at a time, until the class's mean at the slow corner
-       on the placement estimate reaches the outline file's floor (square only). On the square a leaf
+       on sign-off's parasitics reaches the outline file's floor (square only). On the square a leaf
        group with registers on opposite sides of a macro is cut again (``flow/clock_tree.tcl``).
      - ``make check_skew OUTLINE=square`` (flash input to ``clk`` class within 30 ps at both corners)
        and ``make check_clock OUTLINE=square`` (trunk widths)

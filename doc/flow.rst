@@ -205,12 +205,13 @@ spread of the two clock paths, less the common part, which is the analysis's and
   (``-latency_as_skew``). It delivers the lead unevenly between the lanes: on the first square tree
   of release 1.10 sign-off's parasitics read the four lanes 21 to 117 ps ahead of the mean at the
   slow corner, the class 65 ps (slow) and 25 ps (fast), and 40 ps of lead in place of 57 moved it by
-  2 ps. Where the outline file sets ``capture_floor`` (the square), ``flow/repair_post_cts.tcl`` puts an
-  ``sg13g2_buf_2`` in front of the clock pin of the lane gate whose capture registers run earliest, one
-  gate at a time on the placement estimate, until the class's mean at the slow corner reaches the floor
-  (``5_capture_trim.txt``). The trim costs hold margin on the paths into the delayed registers: on the
-  square's layout with the floor at 0 the route stage found 292 hold violations on its estimate, where
-  the same database without the trim had 17. The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
+  2 ps. Where the outline file sets ``capture_floor`` (the square), the ECO round (``flow/eco.tcl``) puts
+  an ``sg13g2_buf_2`` in front of the clock pin of the lane gate whose capture registers run earliest,
+  one gate at a time on sign-off's parasitics, until the class's mean at the slow corner reaches the
+  floor (``6_eco_capture_trim.txt``). The trim costs hold margin on the paths into the delayed
+  registers. Made on the tree stage's estimate, it left the route stage 292 hold ends to pad where the
+  same database without it had 17, and the layout 280 hold cells. Made in the ECO round, where the hold
+  repair pads only what sign-off's parasitics find, the layout has 162. The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
   190 ps at the slow corner, to -92 ps, and 0.045 ns by 77 ps. ``make check_skew`` counts a port class from
   the reference register that sign-off's constraints name for the mode and corner (``effective.sdc`` in
   sign-off's timing folders). Sign-off times one corner a session and takes the register nearest the

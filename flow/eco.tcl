@@ -303,6 +303,82 @@ dict for {clock_pin advance} [sram_clock_advance] {
 }
 close $sram_steps
 
+# flash read capture trim
+# The tree builder delivers the capture lead of cts.tcl unevenly between the lanes. On the square
+# outline's first tree of release 1.10 sign-off's parasitics read the lanes' capture registers 21 to
+# 117 ps ahead of the clk mean at the slow corner and the class 65 ps (slow) and 25 ps (fast) ahead,
+# and 40 ps of lead in place of 57 moved the class by 2 ps. Where the outline file sets
+# capture_floor (ns), the lane gate whose capture registers run earliest gets an sg13g2_buf_2 in
+# front of its clock pin, one gate at a time, until the class's mean at the slow corner reaches the
+# floor. This is done here, on sign-off's parasitics, since on the tree stage's estimate the route
+# stage then padded 292 hold ends into the delayed registers, against 17 without the trim. The
+# buffer's input net and its output net both drive cells, so both take the trunk's wide rule.
+source $::env(OUTLINE_TCL)
+proc capture_gate {pin} {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match *slgcp* $master]} { return $cell }
+    if {![string match sg13g2_buf_* $master]} { return "" }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+proc capture_offsets {pins} {
+  set mean [mean_clock_arrival clk func_slow]
+  set offsets {}
+  foreach pin $pins {
+    lassign [rise_arrival $pin func_slow] clock time
+    if {$clock ne "clk"} { error "capture trim: no clk arrival at [get_full_name $pin]" }
+    set gate [capture_gate $pin]
+    dict lappend offsets [expr {$gate eq "" ? "" : [$gate getName]}] [expr {$time - $mean}]
+  }
+  return $offsets
+}
+if {[info exists capture_floor]} {
+  set capture_pins {}
+  foreach pin [get_fanout -from [get_ports flash*_rdata*] -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_property $pin instance] -filter "direction == input"] {
+      if {[get_property $clock_pin is_clock]} { dict set capture_pins [get_full_name $clock_pin] $clock_pin }
+    }
+  }
+  set capture_pins [dict values $capture_pins]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  set trim_report [open $reports/${stage}_capture_trim.txt w]
+  puts $trim_report "Flash read capture trim: class mean against the clk mean at the slow corner, sign-off's parasitics (ps), floor [expr {1e3 * $capture_floor}]"
+  for {set added 0} {1} {incr added} {
+    set offsets [capture_offsets $capture_pins]
+    set all [concat {*}[dict values $offsets]]
+    set class_mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set earliest ""
+    dict for {gate values} $offsets {
+      if {$gate eq ""} continue
+      set gate_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      if {$earliest eq "" || $gate_mean < [lindex $earliest 1]} { set earliest [list $gate $gate_mean [llength $values]] }
+    }
+    puts $trim_report [format "buffers %2d  class %+.1f  earliest gate %s %+.1f (%d registers)" $added \
+      [expr {1e3 * $class_mean}] [lindex $earliest 0] [expr {1e3 * [lindex $earliest 1]}] [lindex $earliest 2]]
+    if {$class_mean >= $capture_floor} break
+    if {$earliest eq "" || $added >= 40} {
+      close $trim_report
+      error "capture trim: the class stays [format %.1f [expr {1e3 * $class_mean}]] ps behind the clk mean after $added buffers"
+    }
+    set clock_pin [[$block findInst [lindex $earliest 0]] findITerm CLK]
+    set upper [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [lindex $earliest 0]/CLK] \
+      -buffer_name capture_clock -net_name capture_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch [get_full_name $buffer]
+    $upper setNonDefaultRule $trunk_rule
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setNonDefaultRule $trunk_rule
+  }
+  close $trim_report
+}
+
 # register clock pins
 # Sign-off's clocks check holds every register's clock pin to 150 ps of slew at the typical corner,
 # and the timing folders below do not list it. A leaf whose routed net detours round a macro can pass

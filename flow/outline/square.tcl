@@ -161,12 +161,9 @@ proc outline_clock_trunk_end {} {
 }
 
 # flash read capture: how early the lanes' capture registers are clocked (flow/cts.tcl). The tree builder
-# delivers the lead unevenly between the lanes: on release 1.10's first square tree sign-off's parasitics
-# read them 21 to 117 ps ahead of the clk mean at slow and the class 65 ps (slow) and 25 ps (fast) ahead,
-# and 40 ps of lead in place of 57 moved the class by 2 ps. flow/repair_post_cts.tcl therefore delays the
-# earliest lanes' clock gates until the class's mean at the slow corner on the placement estimate reaches
-# capture_floor. In three layouts sign-off's parasitics read the trimmed class from 10 ps earlier to 5 ps
-# later than that estimate, and a gate's buffer moves the class by up to 12 ps.
+# delivers the lead unevenly between the lanes, so the ECO round (flow/eco.tcl) delays the earliest lanes'
+# clock gates until the class's mean at the slow corner on sign-off's parasitics reaches capture_floor.
+# A gate's buffer moves the class by up to 12 ps.
 set flash_capture_lead 0.057
 set capture_floor 0.000
 
