@@ -213,7 +213,17 @@ checkout of bf4b530 after its sign-offs, passed 24 checks each and wrote 31 file
 sign-off, passed the same 24 checks and wrote 31 files, ``make handoff_bad`` failed the check on exactly its
 five faults, and ``make views_compare`` against release 1.8's hand-off kept every arc of the nine views
 (none lost or gained, values moved by up to 1.13 ns at slow, ``scan_in[14]``'s setup) and the abstract's
-size and all 957 pins; the table gives that run's readings (``runs/31_release_1_9.rst``).
+size and all 957 pins (``runs/31_release_1_9.rst``).
+
+Release 1.10's main hand-off, from the clean checkout of cebf42e after its sign-off, passed the same 24
+checks and wrote 31 files, and ``make handoff_bad`` failed the check on exactly its five faults. ``make
+views_compare`` against release 1.9's hand-off lost no arc. Each of the nine views gained two arcs on
+``clk``, ``max_clock_tree_path`` and ``min_clock_tree_path`` (``negative_unate``), from the reset notice's
+flop on the falling edge, and the six functional views gained a third, the ``setup_falling`` check of
+``rst_n``. Values of the shared arcs moved by up to 1.04 ns at slow (``scan_out[4]``'s clock-to-output).
+The compare left out the tables that changed shape (191 to 436 a view). The abstract kept its size and
+all 957 pins, with new antenna figures on 526 pins. The table gives that run's readings
+(``runs/32_release_1_10.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +243,9 @@ size and all 957 pins; the table gives that run's readings (``runs/31_release_1_
      - 2887 (func) and 2886 (shift) plain commands, 955 ports named, clocks ``clk`` and ``aclk``
    * - timing views
      - 955 pins each, 951 port delays matched by arcs in the functional views and 935 in the shift
-       views, mean clock-to-output 1.633, 2.422 and 3.828 ns from fast to slow
+       views, mean clock-to-output 1.532, 2.268 and 3.571 ns from fast to slow
    * - parasitics
-     - 36,912 nets in each SPEF, none missing or unknown to the netlist
+     - 36,856 nets in each SPEF, none missing or unknown to the netlist
    * - activity
      - every pin annotated at each corner
 

@@ -18,13 +18,14 @@ because paths between the two domains inside the block rely on it. The block's c
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip needs each
 clock's insertion delay to balance its own tree against the block. The table gives it from the port, at
-time 0, to the flop clock pins (7,146 on ``clk`` and 103 on ``aclk``): the mean, and the earliest and
-latest flop. Each corner was timed in a session of its own with the functional constraints, their
-driving cell at the port, and sign-off's extracted parasitics of that corner, midway between the early
-and late arrival. The main layout's figures come from ``make insertion`` on release 1.9's layout (final
-DEF MD5 ``5f9c49747171cf198a321c3c0f823dd0``) with the parasitics of its release sign-off run, and its
-hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on ``clk`` and run
-ahead of the flops, at 1.638 ns (slow), 1.054 ns (typical) and 0.738 ns (fast) on average in the main
+time 0, to the flop clock pins (7,145 on ``clk`` and 103 on ``aclk``): the mean, and the earliest and
+latest flop. The reset notice's flop, the one ``clk`` flop clocked on the falling edge, has no rising-edge
+arrival and is left out. Each corner was timed in a session of its own with the functional constraints,
+their driving cell at the port, and sign-off's extracted parasitics of that corner, midway between the
+early and late arrival. The main layout's figures come from ``make insertion`` on release 1.10's layout
+(final DEF MD5 ``63721462e45610da5a83f3bde02f4992``) with the parasitics of its release sign-off run, and
+its hand-off carries the same report as ``insertion.txt``. The 42 SRAM clock pins are all on ``clk`` and
+run ahead of the flops, at 1.39 ns (slow), 0.908 ns (typical) and 0.64 ns (fast) on average in the main
 layout.
 
 .. list-table::
@@ -37,33 +38,33 @@ layout.
      - square derivative, mean (release 1.8)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.565 ns
-     - 2.191 to 2.722 ns
+     - 2.281 ns
+     - 2.029 to 2.475 ns
      - 2.783 ns
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.619 ns
-     - 1.353 to 1.734 ns
+     - 1.446 ns
+     - 1.263 to 1.570 ns
      - 1.767 ns
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.096 ns
-     - 0.875 to 1.189 ns
+     - 0.984 ns
+     - 0.829 to 1.067 ns
      - 1.204 ns
    * - ``aclk``
      - slow, 1.08 V, 125 C
-     - 2.591 ns
-     - 2.558 to 2.636 ns
+     - 2.230 ns
+     - 2.161 to 2.291 ns
      - 2.688 ns
    * - ``aclk``
      - typical, 1.20 V, 25 C
-     - 1.657 ns
-     - 1.631 to 1.683 ns
+     - 1.427 ns
+     - 1.384 to 1.464 ns
      - 1.716 ns
    * - ``aclk``
      - fast, 1.32 V, -40 C
-     - 1.159 ns
-     - 1.134 to 1.176 ns
+     - 0.996 ns
+     - 0.966 to 1.019 ns
      - 1.196 ns
 
 The last column is the square derivative's release 1.8 layout, from ``make insertion OUTLINE=square`` (final DEF MD5 ``36226d4c63c58f5bb1aea1c9c083a75c``) with the parasitics of its sign-off from the same clean checkout. Its earliest to latest flop spread is 2.542 to 3.076 ns at slow and 0.973 to 1.328 ns at fast, and its SRAM clock pins run at 1.934, 1.244 and 0.870 ns on average. The square layout that this commit builds has not yet had its whole sign-off, and its figures come with it.
@@ -131,8 +132,8 @@ corner, and at 130 MHz at the typical and fast corners and under the MBIST march
 times 1.25). The last columns give the least TopVia2 cuts and TopMetal2 width that carry the largest of
 the 130 MHz figures under the same derating as the block's grid (60% of the LEF's DC limit, then 70% of
 that: 4.2 mA a cut and 6.72 mA/um); a chip that runs the block at 115 MHz only may size from the first
-column the same way. A strap that feeds several taps must carry their sum. The fast corner sets every
-tap's figure in the main layout but north 3's, which the MBIST march sets.
+column the same way. A strap that feeds several taps must carry their sum. The fast corner sets the
+figure of north 1 and the two south taps in the main layout, and the MBIST march sets north 2 and north 3.
 
 .. list-table::
    :header-rows: 1
@@ -149,52 +150,54 @@ tap's figure in the main layout but north 3's, which the MBIST march sets.
    * - north 1
      - 382.24, 1498.22
      - 422.24, 1498.22
-     - 14.60
-     - 16.51
-     - 18.23
-     - 13.82
+     - 14.38
+     - 16.25
+     - 17.94
+     - 17.13
      - 5
-     - 2.71
+     - 2.67
    * - north 2
      - 1186.72, 1498.22
      - 1226.72, 1498.22
-     - 8.90
-     - 10.06
+     - 8.91
+     - 10.07
      - 11.09
-     - 9.37
+     - 11.75
      - 3
-     - 1.65
+     - 1.75
    * - north 3
      - 1990.72, 1498.22
      - 2030.72, 1498.22
-     - 11.38
-     - 12.86
-     - 14.24
-     - 14.28
-     - 4
-     - 2.12
+     - 11.13
+     - 12.57
+     - 13.94
+     - 17.58
+     - 5
+     - 2.62
    * - south 1
      - 462.40, 10.00
      - 502.40, 10.00
-     - 14.17
-     - 16.03
-     - 17.64
-     - 10.12
+     - 14.04
+     - 15.87
+     - 17.47
+     - 12.59
      - 5
-     - 2.62
+     - 2.60
    * - south 2
      - 1427.68, 10.00
      - 1467.68, 10.00
-     - 14.01
-     - 15.84
-     - 17.42
-     - 11.79
+     - 13.78
+     - 15.57
+     - 17.14
+     - 14.58
      - 5
-     - 2.59
+     - 2.55
 
-The five taps of a rail together carry 61.8 mA at 115 MHz and 69.9 mA at 130 MHz at typical, and
-77.0 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``). The table is release
-1.9's main layout's.
+The five taps of a rail together carry 61.0 mA at 115 MHz and 68.9 mA at 130 MHz at typical, and
+76.0 mA at 130 MHz at the fast corner, at 1.25 times the workload (``doc/power.rst``). The table is release
+1.10's main layout's (final DEF MD5 ``63721462e45610da5a83f3bde02f4992``). Its MBIST column is the march's
+own power times 1.25, as for the other columns. Release 1.9's table gave the march at its own power,
+which put north 3 at four cuts.
 
 Straps over a VDD and VSS pair run side by side. The kit's recommended rule TM2.bR asks for 5 um between
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um (2 um
@@ -202,8 +205,8 @@ otherwise, TM2.b). With the taps of a pair 40 um apart, two equal straps over th
 35 um wide.
 
 The block's own static drop, with its taps held at the supply, is at most 0.36% of the supply at the
-workload at 115 MHz (4.35 mV) and 0.45% at 1.25 times, and 0.41% (4.91 mV) and 0.51% at 130 MHz; at
-the fast corner at 130 MHz 0.41% and 0.51% of 1.32 V (release 1.9's main layout). The chip's own drop from its supply to the taps
+workload at 115 MHz (4.28 mV) and 0.45% at 1.25 times, and 0.40% (4.83 mV) and 0.50% at 130 MHz; at
+the fast corner at 130 MHz 0.40% and 0.50% of 1.32 V (release 1.10's main layout). The chip's own drop from its supply to the taps
 adds to these figures. If the chip holds the block's cells to the specification's 2% from its own supply,
 its grid up to the taps may take about 1.4% of the supply at 1.25 times the 130 MHz workload (1.5% at
 115 MHz).
@@ -224,42 +227,42 @@ for the 130 MHz rows, whose workload runs at 7.692 ns):
    * - 115 MHz
      - slow, 125 C
      - 1.08 V
-     - 49.83 mW
-     - 12.29 mW
+     - 49.18 mW
+     - 11.69 mW
      - 1.50 mW
    * - 115 MHz
      - typical, 25 C
      - 1.20 V
-     - 59.33 mW
-     - 15.13 mW
+     - 58.54 mW
+     - 14.40 mW
      - 1.55 mW
    * - 115 MHz
      - fast, -40 C
      - 1.32 V
-     - 71.97 mW
-     - 18.43 mW
+     - 71.02 mW
+     - 17.54 mW
      - 2.10 mW
    * - 130 MHz
      - slow, 125 C
      - 1.08 V
-     - 56.32 mW
-     - 13.89 mW
+     - 55.58 mW
+     - 13.21 mW
      - 1.70 mW
    * - 130 MHz
      - typical, 25 C
      - 1.20 V
-     - 67.07 mW
-     - 17.11 mW
+     - 66.17 mW
+     - 16.28 mW
      - 1.75 mW
    * - 130 MHz
      - fast, -40 C
      - 1.32 V
-     - 81.35 mW
-     - 20.83 mW
+     - 80.28 mW
+     - 19.83 mW
      - 2.38 mW
 
-At the typical corner MBIST over all 13 SRAMs draws 61.24 mW at 115 MHz and 69.22 mW at 130 MHz, the
-program element 28.04 mW and 31.70 mW, and scan shift at 25 MHz 25.19 mW at both grades. The figures are release 1.9's
+At the typical corner MBIST over all 13 SRAMs draws 60.74 mW at 115 MHz and 68.66 mW at 130 MHz, the
+program element 27.54 mW and 31.13 mW, and scan shift at 25 MHz 24.93 mW at both grades. The figures are release 1.10's
 main layout's; the square's (release 1.8) are in ``doc/power.rst``.
 
 130 MHz grade

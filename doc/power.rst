@@ -1364,3 +1364,48 @@ figures stay release 1.8's above.
 The clock network stays 0.13 mW over the aim of 15.0 mW at 115 MHz, within the bound of 15.8 mW. The
 drop stays within the block's share of 0.6% at 1.25 times the 130 MHz workload (``make check_ir_share``:
 0.410% at its own power within 0.48%).
+
+Release 1.10
+------------
+
+Release 1.10 clocks the flop of the AXI slave's reset notice on the falling edge of ``clk``, which adds
+that flop's clock inverter to the netlist, and lays the main layout out again with release 1.9's grid,
+taps and supply pins (``runs/32_release_1_10.rst``). Its figures come from the clean checkout's
+sign-off of cebf42e, ``make power_split`` at both grades there, and the power runs of every activity on
+the same layout (final DEF MD5 ``63721462e45610da5a83f3bde02f4992``), which ran in the working build
+and were copied into the clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - typical unless named (sign-off's reading)
+     - main layout
+     - release 1.9
+   * - workload, 115 MHz: slow / typical / fast (mW)
+     - 49.18 / 58.54 / 71.02
+     - 49.83 / 59.33 / 71.97
+   * - workload, 130 MHz: slow / typical / fast (mW)
+     - 55.58 / 66.17 / 80.28
+     - 56.32 / 67.07 / 81.35
+   * - clock network, 115 / 130 MHz (mW)
+     - 14.40 / 16.28
+     - 15.13 / 17.11
+   * - split at 115 MHz: hold / clock / SRAM / spares / rest (mW)
+     - 0.009 / 14.399 / 1.550 / 0.272 / 42.309
+     - 0.015 / 15.132 / 1.550 / 0.267 / 42.369
+   * - MBIST, program at 115 / 130 MHz, scan shift (mW)
+     - 60.74 / 68.66, 27.54 / 31.13, 24.93
+     - 61.24 / 69.22, 28.04 / 31.70, 25.19
+   * - static drop, 115 MHz; 130 MHz; 1.25 times 130 MHz
+     - 0.36%; 0.40%; 0.50%
+     - 0.36%; 0.41%; 0.51%
+   * - EM at 1.25 times 130 MHz, typical / fast: Metal1, Metal5, TopMetal1
+     - 59.4% / 64.5%, 46.5% / 51.1%, 9.0% / 10.0%
+     - 53.0% / 58.2%, 46.8% / 51.5%, 9.2% / 10.1%
+
+The clock network now meets the aim of 15.0 mW at 115 MHz (14.399 mW), and the split counts 1,584
+instances on it against release 1.9's 1,668. Every aim of the split is met at both grades. Metal1
+electromigration rose by 6.4 points at typical and 6.3 at fast, within the 70% target. The worst segment
+is now a VSS rail at (693.6, 162.5) um, nearest the south 1 tap, where release 1.9's lay at (1374.3,
+64.3) um beside south 2. The drop stays within the block's share of 0.6% at 1.25 times the 130 MHz
+workload (``make check_ir_share``: 0.403% at its own power within 0.48%).

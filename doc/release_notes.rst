@@ -12,8 +12,13 @@ The ports, the register map, the outlines, the pins and the tap places are relea
 - Clocks: one register on the falling edge of ``clk``, behind an inverter of the clock tree; it has
   only internal paths.
 - Masks: every mask changes in both layouts.
-- Timing views, power and insertion delays: to be written again (the main layout is signed off; its
-  hand-off and the square's sign-off are not yet made).
+- Timing views: each gains the falling-edge register's two clock-tree arcs on ``clk``, and the functional
+  views a ``setup_falling`` check of ``rst_n``. No arc is lost.
+- Main layout: insertion delay 2.281 / 1.446 / 0.984 ns on ``clk`` (slow, typical, fast), 0.28 ns less
+  than release 1.9's at slow; workload power 58.54 mW at 115 MHz and 66.17 mW at 130 MHz (typical). The
+  integration notes' tap table is release 1.10's, with the MBIST march now at 1.25 times its own power,
+  so north 3 needs five TopVia2 cuts and north 2 a 1.75 um TopMetal2 strap.
+- Square layout: not yet signed off; its views, power and insertion delays are release 1.8's.
 
 Release 1.9
 -----------

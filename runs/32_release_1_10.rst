@@ -106,7 +106,157 @@ build's. SIGNOFF PASS ``fbist`` and ``fbist-130``, 29 checks each; every check o
      - 52.06% / 54.98%
      - 52.02% / 55.05%
 
-Not run for release 1.10: the power runs at the slow and fast corners and of the MBIST, program and
-shift activities (a queue in the working build was stopped before its first run ended), so the power
-split, the hand-off (which needs them), the views compare and the tap table; the square's whole
-sign-off.
+Power, hand-off and views (main layout)
+---------------------------------------
+
+The power runs of the read element at the slow and fast corners and of the MBIST, program and shift
+activities (``make power_read`` with ``POWER_CORNER``, ``make power_mbist``, ``make power_program`` and
+``make power_shift``, each also at ``POWER_GRADE=130``) ran in the working build on the same final DEF.
+Every one of their reports gives the DEF hash of the sign-off above, and their folders were copied into
+the clean clone. There, after the sign-off, ``make power_split`` (both grades), ``make handoff``, ``make
+handoff_bad``, ``make views_compare`` against release 1.9's hand-off, ``make tap_table`` and ``make
+insertion`` ran. Every target passed.
+
+.. code-block:: text
+
+   power_split: aim clock_power_mw 14.399 mW, at most 15.8 (aim 15.0): met
+   power_split: aim clock_power_mw 16.276 mW, at most 17.9 (aim 17.9): met
+   check_handoff: 24 passed, 0 failed
+   handoff: 31 files in build/fbist/handoff
+   handoff_bad: the check fails on exactly abstract_blockages abstract_keepout sdc_func liberty_func_slow spef_fast
+   build/fbist/handoff/fbist_func_slow.lib: 1911 arcs; 0 lost, 3 gained
+   gained clk  max_clock_tree_path negative_unate
+   gained clk  min_clock_tree_path negative_unate
+   gained rst_n clk setup_falling
+   cell_rise        largest change 1.0378 at scan_out[4] clk rising_edge #2
+   lef_compare: 957 pins, size 2412.96 BY 1508.22; antenna figures changed on 526 pins; obstructions 131 against 96 rectangles (not judged)
+   lef_compare: PASS, size and every pin equal
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (main layout)
+     - release 1.10
+     - release 1.9
+     - run (release 1.10)
+   * - workload, 115 MHz, slow / typical / fast
+     - 49.18 / 58.54 / 71.02 mW
+     - 49.83 / 59.33 / 71.97 mW
+     - ``make power_read`` (slow, fast), sign-off (typical)
+   * - workload, 130 MHz, slow / typical / fast
+     - 55.58 / 66.17 / 80.28 mW
+     - 56.32 / 67.07 / 81.35 mW
+     - ``make power_read POWER_GRADE=130`` (slow, fast), sign-off (typical)
+   * - clock network, 115 / 130 MHz, typical, against aims of 15.0 / 17.9 mW
+     - 14.40 / 16.28 mW, both met
+     - 15.13 / 17.11 mW, 15.0 mW missed
+     - ``make power_split``, both grades
+   * - MBIST, program, 115 / 130 MHz, typical
+     - 60.74 / 68.66, 27.54 / 31.13 mW
+     - 61.24 / 69.22, 28.04 / 31.70 mW
+     - ``make power_mbist``, ``make power_program``
+   * - scan shift, typical
+     - 24.93 mW
+     - 25.19 mW
+     - ``make power_shift``
+   * - ``clk`` insertion, slow / typical / fast
+     - 2.281 / 1.446 / 0.984 ns
+     - 2.565 / 1.619 / 1.096 ns
+     - ``make insertion``
+   * - ``aclk`` insertion, slow / typical / fast
+     - 2.230 / 1.427 / 0.996 ns
+     - 2.591 / 1.657 / 1.159 ns
+     - ``make insertion``
+   * - hand-off checks, files
+     - 24 of 24, 31 files
+     - 24 of 24, 31 files
+     - ``make handoff``
+   * - views against the release before
+     - 0 arcs lost, 3 gained in each functional view and 2 in each shift view, 957 pins equal
+     - 0 lost, 0 gained, 957 pins equal
+     - ``make views_compare``
+
+The gained arcs come from the reset notice's flop on the falling edge of ``clk``. It gives every view a
+``max_clock_tree_path`` and a ``min_clock_tree_path`` arc on ``clk`` (``negative_unate``), and the
+functional views a ``setup_falling`` check of ``rst_n``. The insertion report leaves that flop out of the
+means (7,145 ``clk`` flops against 7,146). Of the shared arcs, ``scan_out[4]``'s clock-to-output moved
+most (1.04 ns at slow), and among the checks ``rst_n``'s ``setup_rising`` (0.75 ns at slow). The compare
+did not judge the 191 to 436 tables in each view that changed shape, the abstract's obstructions, or its
+antenna figures. ``make power_split`` repeated the figures of every folder that it read, at each corner
+of both grades, and ``make tap_table`` printed the tap currents of every power run.
+
+
+The integration notes' tap table now gives the MBIST march at 1.25 times its own power, as its text
+always said; release 1.9's table gave the march at its own power (the ``x1`` column of the MBIST run's
+``em.txt``), which put north 3 at four TopVia2 cuts where five are needed.
+
+Square layout (working build)
+-----------------------------
+
+The square's first tree of this netlist read the flash input class 65 ps (slow) and 25 ps (fast)
+ahead of the ``clk`` mean. A timing session on that layout with sign-off's parasitics (a script not kept)
+split it by lane and by the stage above each register:
+
+.. code-block:: text
+
+   group (kind)           n  slow: reg-mean sink-meansink below  fast: reg-mean sink-meansink below
+   lane0 leaf-drive-gate 128   -66  -136  529     -15  -48  219
+   lane1 leaf-drive-gate 128   -21  -130  567      +1  -44  232
+   lane2 leaf-drive-gate 128   -50  -146  554     -27  -68  227
+   lane3 leaf-drive-gate 128  -117  -201  542     -54  -91  223
+   other leaf-drive-gate 2440   -6  -100  552      -2  -42  226
+
+The delay below the lane gates matches the other gated registers'; the tree builder reaches the lane
+gates' clock pins unevenly (lane 3's 101 ps ahead of the other gates' at slow), and the same pattern
+shows on the placement estimate right after the tree. The lead was not the lever: 40 ps in place of 57
+moved the class by 2 ps. The square now delays the earliest lane gates by a buffer each until the
+class's mean reaches a floor (design review row 118), and cuts a leaf group with registers on opposite
+sides of a macro. All runs at ``THREADS=8``, figures from ``signoff run signoff/fbist_square.toml
+--only slack``, ``make check_skew``, ``make check_clock`` and ``make spare_report`` on each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - flash class, slow / fast
+     - trunk check
+     - hold cells
+     - cell area, all / other than spares
+   * - no trim (cebf42e)
+     - -65 / -25 ps
+     - fails (an SRAM trim net, 50.5 um narrow)
+     - not counted
+     - not counted
+   * - trim on the tree stage's estimate, floor 20 ps
+     - +13 / +12 ps
+     - fails (a leaf across ``u_image_lo``, 1,270 um narrow)
+     - not counted
+     - not counted
+   * - the same with the leaf cut
+     - +30 / +20 ps (shift slow +31, over)
+     - passes
+     - not counted
+     - not counted
+   * - the same, floor 0 ps
+     - +3 / +6 ps
+     - passes
+     - 280
+     - 742,033 / 731,497 um2, both over
+   * - trim in the ECO round, floor 0 ps (9a0a52d)
+     - +3 / +8 ps
+     - passes
+     - 162
+     - 741,890 / 731,356 um2, the second over
+
+The last layout (final DEF MD5 ``c3863eaf38190a31ea2816500283794a``) passes sign-off's slack check
+(setup +1.786 ns, hold +0.0113 ns), our skew check (SRAM pins 0.311 to 0.392 ns ahead at fast), trunk
+check (573 ``clk`` trunk nets), hold-cell census and spare reach (249.6 um). It fails the spare report
+on area: the cells other than spares are 356 um2 over 731,000 um2, while the whole is within the
+742,000 um2 goal. The route stage's setup repair made the difference: with no failing end it resized
+816 cells and added 357 buffers (+4,658 um2 of buffers outside the tree and the hold cells). On the main
+layout the same repair added 345 buffers. With floors of -10 and -20 ps on the tree stage's estimate the
+repair stage's setup repair skipped its buffer removal and came out 16,000 um2 larger, so the area
+moves far with small changes upstream.
+
+Not run for the square: its whole sign-off, power, hand-off and views compare. Its column in the README
+is still release 1.8's.
