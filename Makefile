@@ -143,7 +143,7 @@ $(LAYOUT_DIR)/5_2_cts_repair.stamp: $(LAYOUT_DIR)/5_1_cts.stamp FORCE
 # global route, antenna diodes, fill and detailed route
 route: $(LAYOUT_DIR)/6_route.stamp
 $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_2_cts_repair.stamp FORCE
-	$(call run_stage,route,$(LAYOUT_DIR)/5_2_cts_repair.odb $(BACK_INPUTS) flow/route.tcl $(ROUTE_HOOK),,\
+	$(call run_stage,route,$(LAYOUT_DIR)/5_2_cts_repair.odb $(BACK_INPUTS) flow/route.tcl $(OUTLINE_TCL) $(ROUTE_HOOK),,\
 	LAYOUT_IN=$(LAYOUT_DIR)/5_2_cts_repair.odb LAYOUT_OUT=$(LAYOUT_DIR)/6_route.odb ROUTE_HOOK=$(ROUTE_HOOK) \
 	$(RUN_LAYOUT) flow/route.tcl)
 

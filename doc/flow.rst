@@ -197,27 +197,27 @@ spread of the two clock paths, less the common part, which is the analysis's and
 
 - Registers of one clock are balanced: the mean nominal skew of each ``clk`` to ``clk`` class (scan hop,
   ``clk`` to ``clk`` data, flash input to ``clk``) must lie within 30 ps at both corners.
-- The flash inputs' budgets count from ``clk``'s mean register arrival (the constraints' port
-  reference), while the lane registers that capture them sit behind the lane clock gates, which a
-  balanced tree still ends late: +98 ps at the slow corner on the first rebuild. ``flow/cts.tcl`` gives
-  these 548 registers a clock latency of minus the outline file's ``flash_capture_lead`` (0.045 ns in
-  the main outline, 0.057 ns in the square from release 1.9), which the tree builder turns into skew
-  (``-latency_as_skew``). It delivers the lead unevenly between the lanes: on the first square tree
-  of release 1.10 sign-off's parasitics read the four lanes 21 to 117 ps ahead of the mean at the
-  slow corner, the class 65 ps (slow) and 25 ps (fast), and 40 ps of lead in place of 57 moved it by
-  2 ps. Where the outline file sets ``capture_floor`` (the square), the ECO round (``flow/eco.tcl``) puts
-  an ``sg13g2_buf_2`` in front of the clock pin of the lane gate whose capture registers run earliest,
-  one gate at a time on sign-off's parasitics, until the class's mean at the slow corner reaches the
-  floor (``6_eco_capture_trim.txt``). The trim costs hold margin on the paths into the delayed
+- The flash inputs' budgets count from ``clk``'s mean register arrival (the constraints' port reference),
+  while the lane registers that capture them sit behind the lane clock gates, which a balanced tree still
+  ends late: +98 ps at the slow corner on the first rebuild. ``flow/cts.tcl`` gives these 548 registers a
+  clock latency of minus the outline file's ``flash_capture_lead`` (0.045 ns in the main outline, 0.057 ns
+  in the square from release 1.9), which the tree builder turns into skew (``-latency_as_skew``). The tree
+  builder gives such registers more lead than the latency asks: 0.09 ns moved the class by 190 ps at the
+  slow corner, to -92 ps, and 0.045 ns by 77 ps. It delivers the lead unevenly between the lanes: on the
+  first square tree of release 1.10 sign-off's parasitics read the four lanes 21 to 117 ps ahead of the
+  mean at the slow corner, the class 65 ps (slow) and 25 ps (fast), and 40 ps of lead in place of 57 moved
+  it by 2 ps. Where the outline file sets ``capture_floor`` (the square), the ECO round (``flow/eco.tcl``)
+  puts an ``sg13g2_buf_2`` in front of the clock pin of the lane gate whose capture registers run
+  earliest, one gate at a time on sign-off's parasitics, until the class's mean at the slow corner reaches
+  the floor (``6_eco_capture_trim.txt``). The trim costs hold margin on the paths into the delayed
   registers. Made on the tree stage's estimate, it left the route stage 292 hold ends to pad where the
   same database without it had 17, and the layout 280 hold cells. Made in the ECO round, where the hold
-  repair pads only what sign-off's parasitics find, the layout has 162. The tree builder gives such registers more lead than the latency asks: 0.09 ns moved the class by
-  190 ps at the slow corner, to -92 ps, and 0.045 ns by 77 ps. ``make check_skew`` counts a port class from
-  the reference register that sign-off's constraints name for the mode and corner (``effective.sdc`` in
-  sign-off's timing folders). Sign-off times one corner a session and takes the register nearest the
-  mean there; a session of several corners, like the check's own, takes one register for all corners
-  and picks it before its scenes have parasitics, 72 ps (slow) and 42 ps (fast) below the mean on
-  release 1.3's first layout (``runs/19_release_1_3_skew.rst``).
+  repair pads only what sign-off's parasitics find, the layout has 162. ``make check_skew`` counts a port
+  class from the reference register that sign-off's constraints name for the mode and corner
+  (``effective.sdc`` in sign-off's timing folders). Sign-off times one corner a session and takes the
+  register nearest the mean there; a session of several corners, like the check's own, takes one register
+  for all corners and picks it before its scenes have parasitics, 72 ps (slow) and 42 ps (fast) below the
+  mean on release 1.3's first layout (``runs/19_release_1_3_skew.rst``).
 - Every SRAM clock pin runs ahead of the registers that launch into its port by 0.30 to 0.40 ns at the
   fast corner (0.7 to 0.9 ns at the slow one). Each picosecond of advance takes one off the SRAM
   pins' hold need and gives one to the read paths, and costs one on the paths into the macros, which have
@@ -390,6 +390,13 @@ Antenna violations are repaired with ``sg13g2_antennanp`` diodes at a 20% ratio 
 before detailed routing, and only ``sg13g2_fill_*``: the kit's decap cells break rule M1.b. The detailed
 router also cures antenna violations with metal jumpers. Long nets that it reroutes can break the rule again,
 so up to three more rounds of diode repair and detailed routing follow, with the fill taken out around each.
+
+On global routes the setup repair resizes and buffers cells across the design even where no end fails
+its 50 ps margin. On the square outline, whose cells other than spares stand near their 731,000 um2
+limit, it added 357 buffers and resized 816 cells, and the layout came to 731,356 um2. The square's
+outline file therefore sets ``setup_repair_failing_only``, and ``flow/route.tcl`` runs the repair there
+only when an end fails the margin: 728,117 um2 in the working build, with setup at +1.705 ns (115 MHz)
+and +0.702 ns (130 MHz). The main layout keeps the repair as signed off.
 
 Final views
 -----------

@@ -42,7 +42,14 @@ report_tns -max -digits 3 >> $reports/6_global_route_slack.txt
 # repair on global routes
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05
+# The setup repair resizes and buffers cells across the design even when no end fails its margin. On
+# the square outline, whose cells other than spares stand at their area limit, that took 357 buffers
+# and 816 resized cells (3,300 um2), so an outline file that sets setup_repair_failing_only skips it
+# unless an end fails.
+source $::env(OUTLINE_TCL)
+if {![info exists setup_repair_failing_only] || [worst_slack -max] < 0.05} {
+  repair_timing -setup -setup_margin 0.05
+}
 repair_hold 0.02 0.05
 detailed_placement
 global_connect

@@ -172,6 +172,9 @@ set capture_floor 0.000
 # out with 1,300 um of net round it.
 set leaf_clear_of_macros 1
 
+# route stage: setup repair only where an end fails (flow/route.tcl)
+set setup_repair_failing_only 1
+
 # placement
 # Left to itself, the placer pulls lane 0's read compare about 90 um east of its bank's pins, towards
 # the logic that the lanes share. Each lane's compare (the cells from its flash read data pins up to
