@@ -973,3 +973,13 @@ carries its fix.
        group with registers on opposite sides of a macro is cut again (``flow/clock_tree.tcl``).
      - ``make check_skew OUTLINE=square`` (flash input to ``clk`` class within 30 ps at both corners)
        and ``make check_clock OUTLINE=square`` (trunk widths)
+   * - 119
+     - With the capture trim the square's cells other than spares came to 731,356 um2, over the
+       731,000 um2 limit, though the whole stayed within the 742,000 um2 goal. On global routes the
+       setup repair resized 816 cells and added 357 buffers with no end failing its margin.
+     - moderate
+     - The square's outline file sets ``setup_repair_failing_only``, and ``flow/route.tcl`` then runs that
+       repair only when an end fails its 50 ps margin (728,117 um2 in the working build). The main
+       layout keeps the repair as signed off.
+     - ``make spare_report OUTLINE=square`` (other cells at most 731,000 um2) and sign-off's slack check
+       at both grades

@@ -247,8 +247,13 @@ sides of a macro. All runs at ``THREADS=8``, figures from ``signoff run signoff/
      - passes
      - 162
      - 741,890 / 731,356 um2, the second over
+   * - the same, setup repair on global routes only where an end fails (9c18bbb)
+     - +1 / +6 ps
+     - passes
+     - 175
+     - 738,651 / 728,117 um2
 
-The last layout (final DEF MD5 ``c3863eaf38190a31ea2816500283794a``) passes sign-off's slack check
+The fifth layout (final DEF MD5 ``c3863eaf38190a31ea2816500283794a``) passes sign-off's slack check
 (setup +1.786 ns, hold +0.0113 ns), our skew check (SRAM pins 0.311 to 0.392 ns ahead at fast), trunk
 check (573 ``clk`` trunk nets), hold-cell census and spare reach (249.6 um). It fails the spare report
 on area: the cells other than spares are 356 um2 over 731,000 um2, while the whole is within the
@@ -258,5 +263,22 @@ layout the same repair added 345 buffers. With floors of -10 and -20 ps on the t
 repair stage's setup repair skipped its buffer removal and came out 16,000 um2 larger, so the area
 moves far with small changes upstream.
 
-Not run for the square: its whole sign-off, power, hand-off and views compare. Its column in the README
-is still release 1.8's.
+The sixth layout runs that repair only where an end fails, set in the square's outline file (design
+review row 119); the main layout keeps it as signed off, and its final DEF built from 9c18bbb is
+unchanged. The square's final DEF is ``dedb14a30b8e9ac7efad7613fe75deb5``: sign-off's slack check passes
+at 115 MHz (setup +1.705 ns, hold +0.0133 ns) and at 130 MHz (+0.702 ns, above the 0.6 ns aim), its
+clocks and electrical checks pass, and so do our skew check (SRAM pins 0.308 to 0.400 ns ahead at fast),
+trunk check (569 ``clk`` and 25 ``aclk`` trunk nets), hold-cell census (175), spare report and
+utilization check (54.99% final).
+
+.. code-block:: text
+
+   spare cell area 10534.4 um2 (limit 11000), other cell area 728116.9 um2 (limit 731000)
+   PASS spare_report: 801 spare cells, worst reach 249.6 um, spare area 10534 um2
+   flop D, input port to clk    func   slow     545   +223   +158   +286       +1
+   flop D, input port to clk    func   fast     548    +84    +50   +127       +6
+   figures: period_ns=7.692 setup_slack_ns=0.70205 hold_slack_ns=0.013343
+
+Not run for the square: its whole sign-off from a clean checkout, and with it the power split, the
+hand-off and the views compare. The power runs of its activities were started in the working build on
+this DEF. Its column in the README is still release 1.8's.
