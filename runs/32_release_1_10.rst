@@ -279,6 +279,39 @@ utilization check (54.99% final).
    flop D, input port to clk    func   fast     548    +84    +50   +127       +6
    figures: period_ns=7.692 setup_slack_ns=0.70205 hold_slack_ns=0.013343
 
-Not run for the square: its whole sign-off from a clean checkout, and with it the power split, the
-hand-off and the views compare. The power runs of its activities were started in the working build on
-this DEF. Its column in the README is still release 1.8's.
+The power runs of every activity (``make power_read``, ``power_mbist``, ``power_program`` and
+``power_shift`` with ``OUTLINE=square``, each at both grades, ``THREADS=4``) ran in the working build on
+this DEF and passed, with our EM check in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - square, working build (power runs)
+     - 115 MHz
+     - 130 MHz
+   * - read element, slow / fast
+     - 48.79 / 70.66 mW
+     - 55.14 / 79.87 mW
+   * - clock network, slow / fast
+     - 11.91 / 17.93 mW
+     - 13.46 / 20.26 mW
+   * - MBIST
+     - 61.34 mW
+     - 69.34 mW
+   * - program
+     - 27.85 mW
+     - 31.49 mW
+   * - scan shift
+     - 25.03 mW
+     - 25.03 mW
+
+Sign-off's other checks on the same DEF in the working build, each in a folder of its own at ``-j 4``:
+``--only clocks,electrical``, ``--only routing,antenna,corners,parasitics,sdc,constrained,exceptions,
+macros,grid,placement,structure,crossings`` and ``--only equiv,gatesim,ir`` passed, and ``--only
+drc,lvs,ir`` passed after the merged GDS was made again (``make build/fbist-square/layout/7_final_gds.stamp
+OUTLINE=square``; a first LVS on the GDS of an earlier square layout failed on 595,936 missing shapes, as
+it should). Not run in these folders: lock, design, bench, coverage, mutants, rtl, size, power, goals.
+
+Not run for the square: its whole sign-off from a clean checkout, and with it the typical-corner
+power, the power split, the hand-off and the views compare. Its column in the README is still release
+1.8's.
