@@ -979,7 +979,7 @@ carries its fix.
        setup repair resized 816 cells and added 357 buffers with no end failing its margin.
      - moderate
      - The square's outline file sets ``setup_repair_failing_only``, and ``flow/route.tcl`` then runs that
-       repair only when an end fails its 50 ps margin (728,117 um2 in the working build). The main
+       repair only when an end fails its 50 ps margin (728,117 um2 in release 1.10's sign-off). The main
        layout keeps the repair as signed off.
      - ``make spare_report OUTLINE=square`` (other cells at most 731,000 um2) and sign-off's slack check
        at both grades

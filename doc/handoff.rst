@@ -222,8 +222,12 @@ views_compare`` against release 1.9's hand-off lost no arc. Each of the nine vie
 flop on the falling edge, and the six functional views gained a third, the ``setup_falling`` check of
 ``rst_n``. Values of the shared arcs moved by up to 1.04 ns at slow (``scan_out[4]``'s clock-to-output).
 The compare left out the tables that changed shape (191 to 436 a view). The abstract kept its size and
-all 957 pins, with new antenna figures on 526 pins. The table gives that run's readings
-(``runs/32_release_1_10.rst``).
+all 957 pins, with new antenna figures on 526 pins. Release 1.10's square hand-off, from the clean
+checkout of dc52ddc after the square's sign-off, passed the same 24 checks and wrote 31 files, and
+``make handoff_bad OUTLINE=square`` failed the check on exactly its five faults. Its views were compared
+with the main layout's views of release 1.10 (release 1.8's square hand-off was no longer at hand): no
+arc lost or gained in any of the nine views, and all 957 pins equal by name, direction, use and layers.
+The table gives the main layout's readings (``runs/32_release_1_10.rst``).
 
 .. list-table::
    :header-rows: 1

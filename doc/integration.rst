@@ -35,39 +35,43 @@ layout.
      - corner
      - main layout, mean
      - main layout, earliest to latest flop
-     - square derivative, mean (release 1.8)
+     - square derivative, mean
    * - ``clk``
      - slow, 1.08 V, 125 C
      - 2.281 ns
      - 2.029 to 2.475 ns
-     - 2.783 ns
+     - 2.629 ns
    * - ``clk``
      - typical, 1.20 V, 25 C
      - 1.446 ns
      - 1.263 to 1.570 ns
-     - 1.767 ns
+     - 1.662 ns
    * - ``clk``
      - fast, 1.32 V, -40 C
      - 0.984 ns
      - 0.829 to 1.067 ns
-     - 1.204 ns
+     - 1.128 ns
    * - ``aclk``
      - slow, 1.08 V, 125 C
      - 2.230 ns
      - 2.161 to 2.291 ns
-     - 2.688 ns
+     - 2.593 ns
    * - ``aclk``
      - typical, 1.20 V, 25 C
      - 1.427 ns
      - 1.384 to 1.464 ns
-     - 1.716 ns
+     - 1.660 ns
    * - ``aclk``
      - fast, 1.32 V, -40 C
      - 0.996 ns
      - 0.966 to 1.019 ns
-     - 1.196 ns
+     - 1.160 ns
 
-The last column is the square derivative's release 1.8 layout, from ``make insertion OUTLINE=square`` (final DEF MD5 ``36226d4c63c58f5bb1aea1c9c083a75c``) with the parasitics of its sign-off from the same clean checkout. Its earliest to latest flop spread is 2.542 to 3.076 ns at slow and 0.973 to 1.328 ns at fast, and its SRAM clock pins run at 1.934, 1.244 and 0.870 ns on average. The square layout that this commit builds has not yet had its whole sign-off, and its figures come with it.
+The last column is the square derivative's release 1.10 layout, from ``make insertion OUTLINE=square``
+(final DEF MD5 ``dedb14a30b8e9ac7efad7613fe75deb5``) with the parasitics of its release sign-off run,
+and its hand-off carries the same report. Its earliest to latest flop spread is 2.507 to 2.811 ns at
+slow, 1.561 to 1.813 ns at typical and 1.008 to 1.249 ns at fast, and its SRAM clock pins run at 1.703,
+1.100 and 0.771 ns on average.
 
 Resets
 ------
@@ -263,7 +267,7 @@ for the 130 MHz rows, whose workload runs at 7.692 ns):
 
 At the typical corner MBIST over all 13 SRAMs draws 60.74 mW at 115 MHz and 68.66 mW at 130 MHz, the
 program element 27.54 mW and 31.13 mW, and scan shift at 25 MHz 24.93 mW at both grades. The figures are release 1.10's
-main layout's; the square's (release 1.8) are in ``doc/power.rst``.
+main layout's; the square's are in ``doc/power.rst``.
 
 130 MHz grade
 -------------
@@ -301,7 +305,7 @@ holds the flash commands idle and ``fuse_valid`` low. ``scan_en`` opens every cl
 Square derivative
 -----------------
 
-The square derivative (release 1.7, laid out again in release 1.8) is the same block, netlist and function in a square outline of 1908.00 x
+The square derivative (release 1.7, laid out again in releases 1.8 and 1.10) is the same block, netlist and function in a square outline of 1908.00 x
 1908.90 um for a chip that gives the block a square slot beside its flash array. Everything above holds
 for it but what this section names. Its hand-off is built by ``make handoff OUTLINE=square`` from its own
 layout and sign-off (``build/fbist-square/handoff``), with the same file names as the main layout's.
@@ -314,13 +318,15 @@ layout and sign-off (``build/fbist-square/handoff``), with the same file names a
   ``rst_n`` at the middle of the north edge (953.76 um) with ``aclk``, ``axi_rst_n`` and the test pins west
   of them. Every port has the names, layers and directions of the main layout's abstract (``make
   views_compare OUTLINE=square``).
-- Clocks: the insertion delays are in the table of section Clocks. They are 0.03 to 0.11 ns longer than the main layout's, since the clock pins at the middle of the north edge lie 1,800 um from the lane band against 1,400 um, so a chip that takes both layouts balances its tree to each. ``aclk`` stays within 100 ps of ``clk`` in our clock check (-83 ps slow, -7 ps fast); the means in the table differ by 95 ps at slow and 8 ps at fast.
-- Timing views: in release 1.7 every arc of the main layout's nine views (``func``, ``shift`` and ``func_130`` at three corners) was kept and none was new, with values up to 1.45 ns apart at slow, and the abstract's 957 pins kept the main layout's names, directions, uses and layers (``make views_compare OUTLINE=square``). Release 1.8's views were not compared.
+- Clocks: the insertion delays are in the table of section Clocks. They are 0.14 to 0.36 ns longer than the main layout's, since the clock pins at the middle of the north edge lie 1,800 um from the lane band against 1,400 um, so a chip that takes both layouts balances its tree to each. ``aclk`` stays within 100 ps of ``clk`` in our clock check (-52 ps slow, +7 ps fast); the means in the table differ by 36 ps at slow and 32 ps at fast.
+- Timing views: the nine views (``func``, ``shift`` and ``func_130`` at three corners) have every arc of the main layout's views of release 1.10 and no other, with values up to 0.98 ns apart at slow for a port (``fuse_data[10]``'s clock-to-output) and an ``aclk`` minimum period of 3.39 ns against 5.28 ns; the abstract's 957 pins keep the main layout's names, directions, uses and layers (``make views_compare OUTLINE=square``, ``runs/32_release_1_10.rst``).
 
 The taps stand at the same fractions of the width as in the main layout, VDD 40 um west of VSS, 20 x 20 um
 on TopMetal1. The table gives each tap's larger rail's current at 1.25 times the power, as for the main
-layout, from our EM check of the power runs on the release layout (final DEF MD5
-``36226d4c63c58f5bb1aea1c9c083a75c``), and the least TopVia2 cuts and TopMetal2 width that carry the
+layout: the workload from our EM check of the release sign-off's folders at both grades and of the read
+element's power run at the fast corner, and the MBIST march at 1.25 times its own power from its power
+run, on release 1.10's layout (final DEF MD5 ``dedb14a30b8e9ac7efad7613fe75deb5``, ``make tap_table
+OUTLINE=square``). The last two columns give the least TopVia2 cuts and TopMetal2 width that carry the
 largest 130 MHz figure under the same derating (4.2 mA a cut, 6.72 mA/um).
 
 .. list-table::
@@ -338,50 +344,52 @@ largest 130 MHz figure under the same derating (4.2 mA a cut, 6.72 mA/um).
    * - north 1
      - 298.00, 1898.90
      - 338.00, 1898.90
-     - 14.61
-     - 16.53
-     - 18.29
-     - 14.95
+     - 14.39
+     - 16.26
+     - 17.99
+     - 18.50
      - 5
-     - 2.72
+     - 2.75
    * - north 2
      - 934.00, 1898.90
      - 974.00, 1898.90
-     - 10.78
-     - 12.19
-     - 13.49
-     - 10.64
+     - 10.82
+     - 12.23
+     - 13.52
+     - 13.21
      - 4
      - 2.01
    * - north 3
      - 1570.00, 1898.90
      - 1610.00, 1898.90
-     - 11.06
-     - 12.50
-     - 13.88
-     - 14.64
-     - 4
-     - 2.18
+     - 10.88
+     - 12.30
+     - 13.64
+     - 17.94
+     - 5
+     - 2.67
    * - south 1
      - 361.60, 10.00
      - 401.60, 10.00
-     - 14.76
-     - 16.69
-     - 18.41
-     - 10.33
+     - 14.58
+     - 16.48
+     - 18.16
+     - 12.70
      - 5
-     - 2.74
+     - 2.70
    * - south 2
      - 1124.80, 10.00
      - 1164.80, 10.00
-     - 11.88
-     - 13.42
-     - 14.82
-     - 9.86
+     - 11.77
+     - 13.31
+     - 14.67
+     - 12.13
      - 4
-     - 2.21
+     - 2.18
 
-At 1.25 times the 130 MHz workload the block's own static drop is 0.46% (0.37% at the workload's own 66.39 mW) at the typical corner,
+The five taps of a rail together carry 60.6 mA at 115 MHz and 68.5 mA at 130 MHz at typical, and
+75.6 mA at 130 MHz at the fast corner, at 1.25 times the workload. At 1.25 times the 130 MHz workload
+the block's own static drop is 0.46% (0.37% at the workload's own 65.74 mW) at the typical corner,
 within the 0.6% that the chip's 1.4% up to the taps leaves it (``make check_ir_share``).
 
 Release 1.6

@@ -1409,3 +1409,44 @@ electromigration rose by 6.4 points at typical and 6.3 at fast, within the 70% t
 is now a VSS rail at (693.6, 162.5) um, nearest the south 1 tap, where release 1.9's lay at (1374.3,
 64.3) um beside south 2. The drop stays within the block's share of 0.6% at 1.25 times the 130 MHz
 workload (``make check_ir_share``: 0.403% at its own power within 0.48%).
+
+The square layout of release 1.10 has the square grid, taps and supply pins of release 1.7. Its figures
+come from the clean checkout's sign-off of the square at dc52ddc, ``make power_split OUTLINE=square``
+at both grades there, and the power runs of every activity on the same layout (final DEF MD5
+``dedb14a30b8e9ac7efad7613fe75deb5``), which ran in the working build and were copied into the clean
+checkout (``runs/32_release_1_10.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - typical unless named (sign-off's reading)
+     - square, release 1.10
+     - square, release 1.8
+   * - workload, 115 MHz: slow / typical / fast (mW)
+     - 48.79 / 58.16 / 70.66
+     - 49.25 / 58.73 / 71.45
+   * - workload, 130 MHz: slow / typical / fast (mW)
+     - 55.14 / 65.74 / 79.87
+     - 55.66 / 66.39 / 80.76
+   * - clock network, 115 / 130 MHz (mW)
+     - 14.69 / 16.61
+     - 15.21 / 17.19
+   * - split at 115 MHz: hold / clock / SRAM / spares / rest (mW)
+     - 0.015 / 14.693 / 1.550 / 0.256 / 41.642
+     -
+   * - MBIST, program at 115 / 130 MHz, scan shift (mW)
+     - 61.34 / 69.34, 27.85 / 31.49, 25.03
+     - 62.17 / 70.28, 28.70 / 32.44, 25.10
+   * - static drop, 115 MHz; 130 MHz; 1.25 times 130 MHz
+     - 0.33%; 0.37%; 0.46%
+     - 0.33%; 0.37%; 0.46%
+   * - EM at 1.25 times 130 MHz, typical / fast: Metal1, Metal5, TopMetal1
+     - 58.9% / 64.5%, 49.5% / 54.5%, 9.1% / 10.0%
+     - 62.7% / 68.8%, 50.1% / 55.3%, 9.2% / 10.2%
+
+The square's clock network meets the aim of 15.0 mW at 115 MHz (14.693 mW), where release 1.8's
+missed it, and every aim of the split is met at both grades. It draws 0.29 mW more than the main
+layout's (14.399 mW), with 1,659 instances on it against 1,584: the tree is deeper, and the ECO round
+puts a buffer before the clock pins of eight lane gates (design review row 118). The drop
+stays within the block's share of 0.6% at 1.25 times the 130 MHz workload (``make check_ir_share``:
+0.371% at its own power within 0.48%).

@@ -18,7 +18,11 @@ The ports, the register map, the outlines, the pins and the tap places are relea
   than release 1.9's at slow; workload power 58.54 mW at 115 MHz and 66.17 mW at 130 MHz (typical). The
   integration notes' tap table is release 1.10's, with the MBIST march now at 1.25 times its own power,
   so north 3 needs five TopVia2 cuts and north 2 a 1.75 um TopMetal2 strap.
-- Square layout: not yet signed off; its views, power and insertion delays are release 1.8's.
+- Square layout: insertion delay 2.629 / 1.662 / 1.128 ns on ``clk`` (slow, typical, fast), 0.15 ns
+  less than release 1.8's at slow and 0.35 ns more than the main layout's; workload power 58.16 mW at
+  115 MHz and 65.74 mW at 130 MHz (typical). Its tap table in the integration notes is release 1.10's,
+  with the MBIST march at 1.25 times its own power, so north 3 now needs five TopVia2 cuts, as north 1
+  and south 1 do.
 
 Release 1.9
 -----------

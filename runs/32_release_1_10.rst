@@ -312,6 +312,201 @@ drc,lvs,ir`` passed after the merged GDS was made again (``make build/fbist-squa
 OUTLINE=square``; a first LVS on the GDS of an earlier square layout failed on 595,936 missing shapes, as
 it should). Not run in these folders: lock, design, bench, coverage, mutants, rtl, size, power, goals.
 
-Not run for the square: its whole sign-off from a clean checkout, and with it the typical-corner
-power, the power split, the hand-off and the views compare. Its column in the README is still release
-1.8's.
+These runs did not include the square's whole sign-off from a clean checkout, its typical-corner
+power, power split, hand-off or views compare. Those followed on the same DEF (next section).
+
+Sign-off (square layout)
+------------------------
+
+``make signoff OUTLINE=square SIGNOFF_FLAGS=--record THREADS=8`` in one clean clone of dc52ddc with an
+empty ``build/``, 21:44 to 23:53 on a new machine. The final DEF MD5 was
+``dedb14a30b8e9ac7efad7613fe75deb5``, the same as the candidate's above and the same as a working build
+made from the same commit on that machine. SIGNOFF PASS ``fbist-square`` and ``fbist-square-130``, 29
+checks each, and every check of our own passed. ``runs/signoff.csv`` holds the rows of this run for both
+configurations. The commits after cebf42e change the flow for the square outline alone and
+the run records, so the square layout of release 1.10 is the layout of dc52ddc.
+
+.. code-block:: text
+
+   SIGNOFF PASS fbist-square: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fbist-square-130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   floorplan: 22 passed, 0 failed
+   PASS utilization 51.97% at the floorplan, target 52.0 +/- 3.0
+   PASS trunk_width_clk    clk: 569 trunk nets, 1050 leaf nets; 0 without the rule, 0 with narrow wire, ...
+   PASS insertion_slow     aclk - clk = -52 ps at the slow corner (limit 100), parasitics extracted, 7_final.spef
+   PASS insertion_fast     aclk - clk = 7 ps at the fast corner (limit 100), parasitics extracted, 7_final.spef
+   scan_flush: PASS
+   bench_kit: every run passed
+   hold_census: PASS 175 hold cells, limit 1000
+   clock_skew: PASS
+   worst reach 249.6 um, g_bank[3].u_logger.log_read_d2$_DFF_PP0_ (logger3) to deca
+   spare cell area 10534.4 um2 (limit 11000), other cell area 728116.9 um2 (limit 731000)
+   check_ir_share: PASS: 0.371% at own power within 0.48% (0.464% at x1.25 within 0.60%)
+   signoff signoff/fbist_square.toml signoff/fbist_square_130.toml: every check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.10 square
+     - release 1.8 square
+   * - setup, func slow, 115 / 130 MHz
+     - +1.705 / +0.702 ns
+     - +1.802 / +0.799 ns
+   * - setup, func fast, 115 / 130 MHz; shift slow / fast
+     - +3.580 / +2.979 ns; +26.39 / +28.58 ns
+     - +3.889 / +2.886 ns; +26.49 / +28.60 ns
+   * - hold, func fast / slow; shift fast / slow
+     - +0.0133 / +0.025 ns; +0.0139 / +0.187 ns
+     - +0.0077 / +0.034 ns; +0.0134 / +0.140 ns
+   * - hold cells (census)
+     - 175
+     - 188
+   * - cell area; other than spares
+     - 738,651 um2; 728,117 um2
+     - 735,463 um2
+   * - workload power at 115 / 130 MHz, typical (sign-off)
+     - 58.16 / 65.74 mW
+     - 58.73 / 66.39 mW
+   * - static drop, 130 MHz typical, own power / 1.25 times
+     - 0.371% / 0.464%
+     - 0.37% / 0.46%
+   * - EM at 1.25 times 130 MHz, Metal1 typical / fast
+     - 58.9% / 64.5%
+     - 62.7% / 68.8%
+   * - skew, ``clk`` to ``clk``; flash input class (slow / fast)
+     - -3 / -2 ps; +1 / +6 ps
+     - +4 / +4 ps; -33 / -26 ps
+   * - SRAM clock pins ahead at fast
+     - 0.308 to 0.400 ns
+     - 0.324 to 0.396 ns
+   * - ``aclk`` - ``clk`` insertion, slow / fast (check_clock)
+     - -52 / +7 ps
+     - -83 / -7 ps
+   * - trunk nets, ``clk`` / ``aclk``, all wide
+     - 569 / 25
+     - 583 / 27
+   * - spare reach (spare report)
+     - 249.6 um
+     - 394.8 um
+   * - utilization, floorplan / final
+     - 51.97% / 54.99%
+     - 51.93% / 54.90%
+
+Power, hand-off and views (square layout)
+-----------------------------------------
+
+The power runs of every activity (``make power_read`` with ``POWER_CORNER``, ``make power_mbist``,
+``make power_program`` and ``make power_shift`` with ``OUTLINE=square``, each also at
+``POWER_GRADE=130``, ``THREADS=4``) ran again in the working build of the new machine on the same final
+DEF, in two chains side by side; each gave the figure of the candidate's run above to the last digit,
+and each report names the final DEF by the hash of the clean clone's. Their folders were copied into the
+clean clone, where the sign-off's own check at the fast corner at 130 MHz had already made
+``power_read_130_fast_1p32V_m40C`` (its ``em.txt`` equal to the working build's but for the log path,
+so that folder was kept). There ``make power_split OUTLINE=square`` (both grades), ``make handoff
+OUTLINE=square``, ``make handoff_bad OUTLINE=square``, ``make views_compare OUTLINE=square``, ``make
+tap_table OUTLINE=square`` and ``make insertion OUTLINE=square`` ran. Every target passed.
+
+.. code-block:: text
+
+   power_split: aim clock_power_mw 14.693 mW, at most 15.8 (aim 15.0): met
+   power_split: aim power_mw 58.156 mW, at most 60.9 (aim 60.9): met
+   power_split: aim clock_power_mw 16.608 mW, at most 17.9 (aim 17.9): met
+   power_split: aim power_mw 65.738 mW, at most 68.8 (aim 68.8): met
+   check_handoff: 24 passed, 0 failed
+   handoff: 31 files in build/fbist-square/handoff
+   handoff_bad: the check fails on exactly abstract_blockages abstract_keepout sdc_func liberty_func_slow spef_fast
+   insertion clk slow registers 7145 mean 2.629 min 2.507 max 2.811 sram_pins 42 sram_mean 1.703
+   insertion clk typical registers 7145 mean 1.662 min 1.561 max 1.813 sram_pins 42 sram_mean 1.1
+   insertion clk fast registers 7145 mean 1.128 min 1.008 max 1.249 sram_pins 42 sram_mean 0.771
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (square layout)
+     - release 1.10
+     - release 1.8
+     - run (release 1.10)
+   * - workload, 115 MHz, slow / typical / fast
+     - 48.79 / 58.16 / 70.66 mW
+     - 49.25 / 58.73 / 71.45 mW
+     - ``make power_read`` (slow, fast), sign-off (typical)
+   * - workload, 130 MHz, slow / typical / fast
+     - 55.14 / 65.74 / 79.87 mW
+     - 55.66 / 66.39 / 80.76 mW
+     - ``make power_read POWER_GRADE=130`` (slow, fast), sign-off (typical)
+   * - clock network, 115 / 130 MHz, typical, against aims of 15.0 / 17.9 mW
+     - 14.69 / 16.61 mW, both met
+     - 15.21 / 17.19 mW, 15.0 mW missed
+     - ``make power_split``, both grades
+   * - split at 115 MHz: hold / clock / SRAM / spares / rest
+     - 0.015 / 14.693 / 1.550 / 0.256 / 41.642 mW
+     - 
+     - ``make power_split``
+   * - MBIST, program, 115 / 130 MHz, typical
+     - 61.34 / 69.34, 27.85 / 31.49 mW
+     - 62.17 / 70.28, 28.70 / 32.44 mW
+     - ``make power_mbist``, ``make power_program``
+   * - scan shift, typical
+     - 25.03 mW
+     - 25.10 mW
+     - ``make power_shift``
+   * - ``clk`` insertion, slow / typical / fast
+     - 2.629 / 1.662 / 1.128 ns
+     - 2.783 / 1.767 / 1.204 ns
+     - ``make insertion``
+   * - ``aclk`` insertion, slow / typical / fast
+     - 2.593 / 1.660 / 1.160 ns
+     - 2.688 / 1.716 / 1.196 ns
+     - ``make insertion``
+   * - hand-off checks, files
+     - 24 of 24, 31 files
+     - 24 of 24, 31 files
+     - ``make handoff``
+   * - views against the main layout of release 1.10
+     - 0 arcs lost or gained in any of the nine views, 957 pins equal by name
+     - not compared
+     - ``make views_compare``
+
+The square's clock tree is shorter than release 1.8's (0.15 ns at slow) but 0.35 ns longer than the main
+layout's of release 1.10 at slow (2.629 against 2.281 ns), since the main layout's tree shortened by
+0.28 ns in this release. The aim that the square's insertion be no more than the main layout's is
+missed, as in releases 1.7 and 1.8.
+
+Release 1.8's square hand-off, the natural reference for the views compare, was in the build cache of
+a machine that has since been replaced, and making it again needs that release's whole sign-off. The
+square's views were compared instead with the main layout's views of this release, as release 1.7's
+were. That reference was made in the working build from the main layout built from dc52ddc (final DEF
+MD5 ``63721462e45610da5a83f3bde02f4992``, release 1.10's) and sign-off's parasitics of that DEF: ``signoff
+run`` of ``fbist`` and ``fbist-130`` with ``--only parasitics,power,ir``, the read element's power runs at
+slow and fast at both grades, ``make gds`` and ``make handoff``. The hand-off target wrote the timing
+views, the abstract and ``insertion.txt`` and then stopped at the SAIF step, because a partial run's
+report has no bench figures. Its ``insertion.txt`` gave release 1.10's main figures to the last digit
+(2.281 / 1.446 / 0.984 ns). The compare covers those views and the abstract's pins, not a release hand-off.
+
+.. code-block:: text
+
+   .../mainref_handoff/fbist_func_slow.lib: 1911 arcs; build/fbist-square/handoff/fbist_func_slow.lib: 1911 arcs; 0 lost, 0 gained
+   464 tables of shared arcs changed shape and were not compared
+   cell_rise        largest change 0.9772 at fuse_data[10] clk rising_edge
+   rise_constraint  largest change 1.8910 at aclk aclk minimum_period
+   .../mainref_handoff/fbist_shift_slow.lib: 1880 arcs; build/fbist-square/handoff/fbist_shift_slow.lib: 1880 arcs; 0 lost, 0 gained
+   rise_constraint  largest change 1.1959 at scan_in[14] clk setup_rising
+   lef_compare: 957 pins, size 1908 BY 1908.9; antenna figures changed on 702 pins; obstructions 96 against 143 rectangles (not judged)
+   lef_compare: PASS, every pin equal in name, direction, use and layers (size 2412.96 BY 1508.22 against 1908 BY 1908.9)
+
+Every arc of the nine views is in both layouts' views and none is in one alone. The largest change of a
+shared value at slow is the ``aclk`` minimum period, 3.389 ns on the square against 5.280 ns on the main
+layout (the ``clk`` minimum period is 6.991 against 6.935 ns), well inside the 17.39 ns period. The
+largest change of a port arc is ``fuse_data[10]``'s clock-to-output, 0.98 ns at slow (the fuse port
+stands on the east edge in both layouts, at other distances from the clock pin). The compare did not
+judge the 232 to 464 tables in each view that changed shape, the abstract's obstructions, or its
+antenna figures.
+
+The tap table of the integration notes (section Square derivative) is now release 1.10's square's, from
+``make tap_table OUTLINE=square`` and our EM check of sign-off's folders at both grades, with the
+MBIST march at 1.25 times its own power as for the main layout. North 1 needs five TopVia2 cuts and a
+2.75 um TopMetal2 strap for the MBIST march at 130 MHz, north 3 five cuts, and south 1 five cuts for
+the read element at the fast corner. Release 1.8's square table gave north 3 four cuts, with 14.64 mA in
+its MBIST column: near this release's march at its own power (14.35 mA), not at 1.25 times it
+(17.94 mA), as in release 1.9's main table.

@@ -693,3 +693,24 @@ markers, or sign-off's deck where it ran.
      - 0 (deck)
      - 734,765
      - ``32_release_1_10.rst``
+   * - release 1.10 square trials: capture trim, leaf cut, setup repair only where an end fails (working build)
+     - 81053b4 to 9c18bbb
+     - sign-off's slack check, ``make check_skew``, ``make check_clock`` and ``make spare_report``; the
+       trim on the tree stage's estimate failed the trunk check, then the spare report's area
+     - +1.786 (9a0a52d), +1.705 (9c18bbb)
+     - 0
+     - +0.0113, +0.0133
+     - 
+     - 
+     - 741,890, 738,651
+     - ``32_release_1_10.rst``
+   * - release 1.10 square, clean checkout, with ``--record``
+     - dc52ddc
+     - whole sign-off of ``fbist-square`` and ``fbist-square-130``, SIGNOFF PASS; every own check passed
+     - +1.705 (115 MHz), +0.702 (130 MHz)
+     - 0
+     - +0.0133
+     - 0
+     - 0 (deck)
+     - 738,651
+     - ``32_release_1_10.rst``

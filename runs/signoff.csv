@@ -105,20 +105,20 @@ fbist-square,bench_shift_end_ns,293277
 fbist-square,bench_shift_start_ns,173297
 fbist-square,bench_workload_end_ns,77059.4
 fbist-square,bench_workload_start_ns,5795.22
-fbist-square,cell_area_um2,735463
+fbist-square,cell_area_um2,738651
 fbist-square,compare_gbps,58.8844
 fbist-square,core_area_um2,3.56088e+06
 fbist-square,die_area_um2,3.64218e+06
 fbist-square,excepted_endpoints,14
 fbist-square,exceptions,8
-fbist-square,hold_slack_ns,0.007697
+fbist-square,hold_slack_ns,0.013343
 fbist-square,max_delays_ns,26.085
 fbist-square,period_ns,8.695
-fbist-square,power_mw,58.7291
-fbist-square,setup_slack_ns,1.80222
-fbist-square,synth_cells,25484
+fbist-square,power_mw,58.1559
+fbist-square,setup_slack_ns,1.70505
+fbist-square,synth_cells,25585
 fbist-square,timed_endpoints,37275
-fbist-square,wire_length_um,3.58911e+06
+fbist-square,wire_length_um,3.56692e+06
 fbist-square-130,bench_compare_bits_per_cycle,512
 fbist-square-130,bench_cycles,8192
 fbist-square-130,bench_mbist_end_ns,276279
@@ -129,17 +129,17 @@ fbist-square-130,bench_shift_end_ns,293277
 fbist-square-130,bench_shift_start_ns,173297
 fbist-square-130,bench_workload_end_ns,77059.4
 fbist-square-130,bench_workload_start_ns,5795.22
-fbist-square-130,cell_area_um2,735463
+fbist-square-130,cell_area_um2,738651
 fbist-square-130,compare_gbps,66.5627
 fbist-square-130,core_area_um2,3.56088e+06
 fbist-square-130,die_area_um2,3.64218e+06
 fbist-square-130,excepted_endpoints,14
 fbist-square-130,exceptions,8
-fbist-square-130,hold_slack_ns,0.007697
+fbist-square-130,hold_slack_ns,0.013343
 fbist-square-130,max_delays_ns,23.076
 fbist-square-130,period_ns,7.692
-fbist-square-130,power_mw,66.3856
-fbist-square-130,setup_slack_ns,0.799219
-fbist-square-130,synth_cells,25484
+fbist-square-130,power_mw,65.7377
+fbist-square-130,setup_slack_ns,0.702055
+fbist-square-130,synth_cells,25585
 fbist-square-130,timed_endpoints,37275
-fbist-square-130,wire_length_um,3.58911e+06
+fbist-square-130,wire_length_um,3.56692e+06
