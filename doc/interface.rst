@@ -275,10 +275,11 @@ the start on shows one of the two. Counting the cycle in which the last command 
 cycle 0, ``STATUS.busy`` reads 0 from cycle 13.
 
 ``CTRL.abort`` stops issuing and ends the test the same way, after the reads in flight, and
-``STATUS.busy`` then reads 0 from cycle 17, counting the cycle in which the abort or the stop takes
-effect as cycle 0. An abort whose write handshake is at
-``clk`` edge 0 takes effect in the cycle after edge 1, as a stop does in its cycle 7, so the flash
-commands are idle from edge 2. An abort during the counter clear ends the test once the clear is
+``STATUS.busy`` then reads 0 from cycle 17, counting as cycle 0 the cycle in which the abort or the stop
+takes effect or, if that comes first, the cycle in which the scheduler takes END, four cycles before the
+program's last command would be on the flash ports. An abort whose write handshake is at ``clk`` edge 0
+takes effect in the cycle after edge 1, as a stop does in its cycle 7, so the flash commands are idle
+from edge 2. An abort during the counter clear ends the test once the clear is
 complete.
 
 A program of more than 128 elements, or a code word that matches no length, ends the test with
